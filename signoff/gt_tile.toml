@@ -1,0 +1,21 @@
+include = "signoff/gt_tile.limits.toml"
+design = "designs/gt_tile.json"
+
+[files]
+synth = "build/gt_tile/1_synth.v"
+odb = "build/gt_tile/6_final.odb"
+gds = "build/gt_tile/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/gt_tile/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/gt_tile/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are swapped in and stitched in the layout flow"

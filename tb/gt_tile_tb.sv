@@ -1,0 +1,492 @@
+module gt_tile_tb;
+
+  localparam int CONDITIONS      = 12;
+  localparam int MAX_WRITES      = 1024;
+  localparam int MAX_CROSSINGS   = 128;
+  localparam int PERIOD          = 25;
+  localparam int RING            = 64;       // scoreboard depth in cycles
+  localparam int RESET_CYCLES    = 10;
+  localparam int MID_RESET       = 4;
+  localparam int WATCHDOG_CYCLES = 30000;
+  localparam int SHOWN_ERRORS    = 40;
+
+  // DEVICE UNDER TEST
+  logic                  core_clk;
+  logic                  rst_n;
+  logic                  bc_valid;
+  logic [1:0]            bc_type;
+  logic [143:0]          bc_data;
+  logic                  cfg_valid;
+  logic                  cfg_write;
+  logic [7:0]            cfg_addr;
+  logic [31:0]           cfg_wdata;
+  logic [CONDITIONS-1:0] tile_alg;
+  logic                  res_valid;
+  logic [15:0]           res_data;
+  logic [3:0]            scan_out;
+
+  gt_tile dut (
+    .core_clk  (core_clk),
+    .rst_n     (rst_n),
+    .bc_valid  (bc_valid),
+    .bc_type   (bc_type),
+    .bc_data   (bc_data),
+    .cfg_valid (cfg_valid),
+    .cfg_write (cfg_write),
+    .cfg_addr  (cfg_addr),
+    .cfg_wdata (cfg_wdata),
+    .tile_alg  (tile_alg),
+    .res_valid (res_valid),
+    .res_data  (res_data),
+    .scan_en   (1'b0),
+    .scan_in   (4'b0000),
+    .scan_out  (scan_out)
+  );
+
+  // VECTORS
+  logic [31:0]  meta       [3];
+  // one bit above each line's width marks an entry that no file line filled
+  logic [40:0]  config_mem [MAX_WRITES];
+  logic [144:0] beat_mem   [4*MAX_CROSSINGS];
+  logic [16:0]  alg_mem    [MAX_CROSSINGS];
+  logic [48:0]  record_mem [MAX_CROSSINGS];
+  int           writes_total;
+  int           crossings_total;
+
+  // SCOREBOARD
+  logic                  lane_due   [RING];
+  logic [15:0]           lane_data  [RING];
+  logic                  alg_due    [RING];
+  logic [CONDITIONS-1:0] alg_value  [RING];
+  logic [CONDITIONS-1:0] alg_expected;
+  logic [31:0]           shadow     [256];
+  logic                  programmed;
+  int                    cycle;
+  int                    judge_from;
+  int                    errors;
+  int                    lane_checks;
+  int                    record_beats;
+  int                    read_beats;
+  int                    alg_updates;
+  int                    read_pointer;
+  int                    rewrite_pointer;
+  logic [15:0]           lane_kind  [RING];   // bit 0 record beat, bit 1 read beat
+
+  // HELPERS
+  function automatic logic [31:0] field_mask(input logic [7:0] addr);
+    int offset;
+    if (addr == 8'h00) begin
+      return 32'h0000_000F;
+    end
+    if (addr == 8'h01) begin
+      return 32'((64'd1 << CONDITIONS) - 1);
+    end
+    if (int'(addr) >= 'h40 && int'(addr) < 'h40 + 8 * CONDITIONS) begin
+      offset = (int'(addr) - 'h40) % 8;
+      case (offset)
+        0, 2:    return 32'h0FFF_0FFF;
+        1, 3:    return 32'h01FF_01FF;
+        4, 5:    return 32'h0007_FFFF;
+        default: return 32'h00FF_FFFF;
+      endcase
+    end
+    return 32'h0;
+  endfunction
+
+  function automatic logic [7:0] unmapped_address(input int n);
+    case (n % 4)
+      0:       return 8'h02;
+      1:       return 8'h3F;
+      2:       return 8'(8'h40 + 8 * CONDITIONS);
+      default: return 8'hFF;
+    endcase
+  endfunction
+
+  function automatic bit read_phase(input int phase);
+    // read beats fall at phase + 3 and + 4, clear of the record beats at phases 8 to 10
+    case (phase)
+      1, 3, 8, 10, 12, 14, 16, 18, 20, 22: return 1'b1;
+      default:                              return 1'b0;
+    endcase
+  endfunction
+
+  task automatic fail(input string what);
+    errors++;
+    if (errors <= SHOWN_ERRORS) begin
+      $display("ERROR cycle %0d: %s", cycle, what);
+    end
+  endtask
+
+  task automatic drive_idle();
+    logic [31:0] noise [5];
+    foreach (noise[i]) noise[i] = $urandom;
+    bc_valid  = 1'b0;
+    bc_type   = noise[4][1:0];
+    bc_data   = {noise[0], noise[1], noise[2], noise[3], noise[4][31:16]};
+    cfg_valid = 1'b0;
+    cfg_write = noise[4][2];
+    cfg_addr  = noise[4][15:8];
+    cfg_wdata = noise[3] ^ noise[1];
+  endtask
+
+  task automatic clear_scoreboard();
+    foreach (lane_due[i]) begin
+      lane_due[i]  = 1'b0;
+      lane_data[i] = 16'h0;
+      lane_kind[i] = 16'h0;
+      alg_due[i]   = 1'b0;
+      alg_value[i] = '0;
+    end
+    alg_expected = '0;
+  endtask
+
+  task automatic expect_lane(input int at, input logic [15:0] data, input int kind);
+    int slot;
+    slot = at % RING;
+    if (lane_due[slot]) begin
+      fail($sformatf("bench schedules two result beats in cycle %0d", at));
+    end
+    lane_due[slot]  = 1'b1;
+    lane_data[slot] = data;
+    lane_kind[slot] = 16'(kind);
+  endtask
+
+  task automatic expect_alg(input int at, input logic [CONDITIONS-1:0] value);
+    alg_due[at % RING]   = 1'b1;
+    alg_value[at % RING] = value;
+  endtask
+
+  // CYCLE
+  // Outputs of cycle n are judged at the falling edge inside cycle n, and inputs for
+  // cycle n are driven right after, so they are registered at edge n + 1.
+  task automatic next_cycle();
+    int            slot;
+    logic          due;
+    logic [15:0]   data;
+    @(negedge core_clk);
+    cycle++;
+    slot = cycle % RING;
+    if (alg_due[slot]) begin
+      alg_expected  = alg_value[slot];
+      alg_due[slot] = 1'b0;
+      alg_updates++;
+    end
+    due  = lane_due[slot];
+    data = due ? lane_data[slot] : 16'h0;
+    if (cycle >= judge_from) begin
+      if (tile_alg !== alg_expected) begin
+        fail($sformatf("tile_alg %h, expected %h", tile_alg, alg_expected));
+      end
+      if (res_valid !== due || res_data !== data) begin
+        fail($sformatf("result lane valid %b data %h, expected valid %b data %h (%s)", res_valid, res_data,
+                       due, data, lane_kind[slot] == 1 ? "record beat" : lane_kind[slot] == 2 ? "read beat" : "idle"));
+      end
+      lane_checks++;
+      if (due && lane_kind[slot] == 1) begin
+        record_beats++;
+      end
+      if (due && lane_kind[slot] == 2) begin
+        read_beats++;
+      end
+    end
+    lane_due[slot]  = 1'b0;
+    lane_kind[slot] = 16'h0;
+    drive_idle();
+  endtask
+
+  task automatic idle_cycles(input int count);
+    repeat (count) next_cycle();
+  endtask
+
+  // CONFIGURATION ACCESSES
+  task automatic issue_write(input logic [7:0] addr, input logic [31:0] data);
+    cfg_valid    = 1'b1;
+    cfg_write    = 1'b1;
+    cfg_addr     = addr;
+    cfg_wdata    = data;
+    shadow[addr] = data & field_mask(addr);
+  endtask
+
+  task automatic issue_read(input logic [7:0] addr);
+    cfg_valid = 1'b1;
+    cfg_write = 1'b0;
+    cfg_addr  = addr;
+    expect_lane(cycle + 3, shadow[addr][15:0], 2);
+    expect_lane(cycle + 4, shadow[addr][31:16], 2);
+  endtask
+
+  task automatic write_config();
+    for (int w = 0; w < writes_total; w++) begin
+      issue_write(config_mem[w][39:32], config_mem[w][31:0]);
+      next_cycle();
+    end
+    programmed = 1'b1;
+    idle_cycles(3);
+  endtask
+
+  task automatic read_back_config();
+    for (int w = 0; w < writes_total; w++) begin
+      issue_read(config_mem[w][39:32]);
+      idle_cycles(2);
+    end
+    for (int n = 0; n < 4; n++) begin
+      issue_read(unmapped_address(n));
+      idle_cycles(2);
+    end
+    idle_cycles(3);
+  endtask
+
+  task automatic read_all();
+    for (int a = 0; a < 256; a++) begin
+      issue_read(8'(a));
+      idle_cycles(2);
+    end
+    idle_cycles(3);
+  endtask
+
+  task automatic write_all(input logic [31:0] pattern, input logic address_salt);
+    for (int a = 0; a < 256; a++) begin
+      issue_write(8'(a), address_salt ? pattern ^ {4{8'(a)}} : pattern);
+      next_cycle();
+    end
+    idle_cycles(3);
+  endtask
+
+  // RESET
+  // The tile is reset one edge after it sees rst_n low, so the two cycles from the
+  // first low cycle are not judged; every result due after them is dropped.
+  task automatic start_reset();
+    rst_n      = 1'b0;
+    judge_from = cycle + 2;
+    clear_scoreboard();
+    foreach (shadow[a]) shadow[a] = 32'h0;
+    programmed = 1'b0;
+  endtask
+
+  task automatic reset_tile(input int low_cycles);
+    start_reset();
+    idle_cycles(low_cycles);
+    rst_n = 1'b1;
+  endtask
+
+  // CROSSINGS
+  // A crossing takes 25 cycles: beats of types 0 to 3 in phases 0 to 3, reads between
+  // the record beats, a rewrite of a programmed register with its own value in phase 5
+  // and a write to an unmapped address in phase 24. It stops before phase stop_phase.
+  task automatic run_crossing(input int k, input logic zero_result, input int stop_phase);
+    logic [47:0] record;
+    logic [7:0]  addr;
+    for (int phase = 0; phase < stop_phase && phase < PERIOD; phase++) begin
+      if (k >= 0 && phase < 4) begin
+        bc_valid = 1'b1;
+        bc_type  = 2'(phase);
+        bc_data  = beat_mem[4 * k + phase][143:0];
+      end
+      if (k >= 0 && phase == 3) begin
+        record = zero_result ? 48'h0 : record_mem[k][47:0];
+        expect_alg(cycle + 26, zero_result ? '0 : alg_mem[k][CONDITIONS-1:0]);
+        expect_lane(cycle + 30, record[15:0], 1);
+        expect_lane(cycle + 31, record[31:16], 1);
+        expect_lane(cycle + 32, record[47:32], 1);
+      end
+      if (read_phase(phase)) begin
+        issue_read(8'(read_pointer));
+        read_pointer = (read_pointer + 1) % 256;
+      end else if (phase == 5 && programmed && writes_total > 0) begin
+        issue_write(config_mem[rewrite_pointer][39:32], config_mem[rewrite_pointer][31:0]);
+        rewrite_pointer = (rewrite_pointer + 1) % writes_total;
+      end else if (phase == 24) begin
+        addr = unmapped_address(k + 4);
+        issue_write(addr, $urandom);
+      end
+      next_cycle();
+    end
+  endtask
+
+  task automatic run_crossings(input int first, input int last);
+    for (int k = first; k <= last; k++) begin
+      run_crossing(k, 1'b0, PERIOD);
+    end
+  endtask
+
+  task automatic drain();
+    run_crossing(-1, 1'b0, PERIOD);
+    run_crossing(-1, 1'b0, PERIOD);
+  endtask
+
+  // RUNS
+  task automatic load_case(input string name);
+    string folder;
+    folder = {"tests/cases/tile_", name};
+    foreach (meta[i]) meta[i] = 32'h0;
+    $readmemh({folder, "/meta.hex"}, meta);
+    writes_total    = int'(meta[1]);
+    crossings_total = int'(meta[2]);
+    if (meta[0] != 32'(CONDITIONS)) begin
+      fail($sformatf("%s: meta.hex gives %0d conditions, the bench has %0d", folder, meta[0], CONDITIONS));
+      writes_total    = 0;
+      crossings_total = 0;
+      return;
+    end
+    if (writes_total > MAX_WRITES || crossings_total > MAX_CROSSINGS || crossings_total < 1) begin
+      fail($sformatf("%s: %0d writes and %0d crossings do not fit the bench", folder, writes_total, crossings_total));
+      writes_total    = 0;
+      crossings_total = 0;
+      return;
+    end
+    foreach (config_mem[i]) config_mem[i] = {1'b1, 40'h0};
+    foreach (beat_mem[i]) beat_mem[i] = {1'b1, 144'h0};
+    foreach (alg_mem[i]) alg_mem[i] = {1'b1, 16'h0};
+    foreach (record_mem[i]) record_mem[i] = {1'b1, 48'h0};
+    $readmemh({folder, "/config.hex"}, config_mem, 0, writes_total - 1);
+    $readmemh({folder, "/beats.hex"}, beat_mem, 0, 4 * crossings_total - 1);
+    $readmemh({folder, "/alg.hex"}, alg_mem, 0, crossings_total - 1);
+    $readmemh({folder, "/record.hex"}, record_mem, 0, crossings_total - 1);
+
+    // a missing or short file leaves marked entries
+    for (int w = 0; w < writes_total; w++) begin
+      if (config_mem[w][40]) begin
+        fail($sformatf("%s/config.hex: line %0d missing", folder, w + 1));
+      end
+    end
+    for (int k = 0; k < crossings_total; k++) begin
+      if (beat_mem[4 * k][144] || beat_mem[4 * k + 1][144] || beat_mem[4 * k + 2][144] || beat_mem[4 * k + 3][144]
+          || alg_mem[k][16] || record_mem[k][48]) begin
+        fail($sformatf("%s: crossing %0d missing from beats.hex, alg.hex or record.hex", folder, k));
+        crossings_total = 0;
+        return;
+      end
+    end
+    $display("case %s: %0d writes, %0d crossings", folder, writes_total, crossings_total);
+  endtask
+
+  task automatic case_run();
+    write_config();
+    read_back_config();
+    run_crossings(0, crossings_total - 1);
+    drain();
+  endtask
+
+  task automatic registers_run();
+    read_all();
+    write_all(32'hFFFF_FFFF, 1'b0);
+    read_all();
+    write_all(32'hA5C3_5A3C, 1'b1);
+    read_all();
+    write_all(32'h0000_0000, 1'b0);
+    read_all();
+    write_config();
+    read_back_config();
+    run_crossings(0, 5);
+    drain();
+  endtask
+
+  task automatic reset_run();
+    int first;
+    write_config();
+    read_back_config();
+
+    // reset in the middle of a scan, while a read is in flight
+    first = 4;
+    while (first < crossings_total - 7 && alg_mem[first - 1] == 16'h0) first++;
+    $display("reset in the scan of crossing %0d and in the record beats of crossing %0d", first, first + 3);
+    run_crossings(0, first - 1);
+    run_crossing(first, 1'b0, 12);
+    reset_tile(MID_RESET);
+
+    // first cycle after the reset: a write, then every register reads its reset value
+    next_cycle();
+    issue_write(8'h00, 32'hFFFF_FFFE);
+    next_cycle();
+    idle_cycles(3);
+    read_all();
+
+    // a crossing with every condition disabled, then the programming again
+    run_crossing(first, 1'b1, PERIOD);
+    drain();
+    write_config();
+    read_back_config();
+    run_crossings(first + 1, first + 3);
+
+    // reset while the record beats are on the lane
+    run_crossing(first + 4, 1'b0, 9);
+    reset_tile(MID_RESET);
+    idle_cycles(2);
+    write_config();
+    run_crossings(first + 5, first + 6);
+    drain();
+  endtask
+
+  // MAIN
+  real   period_ns;
+  string test;
+
+  always @(posedge core_clk) begin
+    if (cycle > WATCHDOG_CYCLES) begin
+      $display("ERROR watchdog: no end after %0d cycles", WATCHDOG_CYCLES);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  initial begin
+    period_ns       = 1.0;
+    test            = "workload";
+    core_clk        = 1'b0;
+    rst_n           = 1'b0;
+    cycle           = 0;
+    judge_from      = 2;
+    errors          = 0;
+    lane_checks     = 0;
+    record_beats    = 0;
+    read_beats      = 0;
+    alg_updates     = 0;
+    read_pointer    = 0;
+    rewrite_pointer = 0;
+    programmed      = 1'b0;
+    writes_total    = 0;
+    crossings_total = 0;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("test=%s", test));
+    clear_scoreboard();
+    foreach (shadow[a]) shadow[a] = 32'h0;
+    drive_idle();
+
+    fork
+      forever begin
+        #(period_ns / 2.0);
+        core_clk = ~core_clk;
+      end
+    join_none
+
+    case (test)
+      "regs", "reset": load_case("workload");
+      default:         load_case(test);
+    endcase
+
+    if (crossings_total > 0) begin
+      idle_cycles(RESET_CYCLES);
+      rst_n = 1'b1;
+      idle_cycles(2);
+      case (test)
+        "regs":  registers_run();
+        "reset": reset_run();
+        default: case_run();
+      endcase
+    end
+
+    $display("test %s: %0d cycles, %0d lane cycles judged, %0d record beats, %0d read beats, %0d tile_alg updates",
+             test, cycle, lane_checks, record_beats, read_beats, alg_updates);
+    if (record_beats == 0 || read_beats == 0 || alg_updates == 0) begin
+      fail("nothing was judged");
+    end
+    if (errors > 0) begin
+      $error("%0d mismatches", errors);
+      $display("BENCH FAIL");
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule
