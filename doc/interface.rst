@@ -334,9 +334,13 @@ Transfers
 * ``ahb_hsize`` other than 2, or ``ahb_haddr[1:0]`` not zero, gives an ERROR
   response and no access.
 * ``ID`` and ``STATUS`` answer with no wait state.
-* A core-domain access crosses to ``core_clk`` and back. The slave holds
-  ``ahb_hreadyout`` low until it ends, typically 12 to 20 fabric cycles for a
-  write and up to 30 for a tile read.
+* Every address other than ``ID`` and ``STATUS`` belongs to the core domain,
+  unmapped ones included. A core-domain access crosses to ``core_clk`` and
+  back. The slave holds ``ahb_hreadyout`` low until it ends: 4 or 5 wait
+  states for a write or a core register read, and 6 to 9 for a tile read.
+* ``STATUS`` reads 1 for about two fabric cycles after ``ahb_hresetn`` rises,
+  because its synchronizer resets to "in reset". A core-domain access that
+  starts then waits for the synchronizer instead of failing.
 * While the core domain is in reset, as ``STATUS`` shows it, a core-domain
   access ends with an ERROR response and writes nothing. An access that is
   waiting when the core domain enters reset ends the same way.
