@@ -1,0 +1,169 @@
+Escallonia-GT design review
+===========================
+
+The plan was reviewed before any design work, against the requirements and
+the plan alone. The review worked concrete cases through the plan step by
+step (area and pin counts against the floorplan, timing budgets across the
+tile boundary and the corners, the clock, reset and power plans, and the
+design's own hazards) and recomputed its budgets. Only faults that could be
+shown with a failing case were reported. Each one was fixed in the plan
+before design work began, and the specification carries the fixed plan.
+
+The table lists every finding with the run that covers it. A top run is a run
+of the top testbench (``tb/escallonia_gt_tb.sv``) selected by
+``+test=NAME``, and a tile run is one of the tile testbench
+(``tb/gt_tile_tb.sv``). Every testbench run is also repeated on the
+synthesized and final netlists, from random start states, by the sign-off
+gate simulation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - With open windows (pT minimum 0, full eta, mass from 0), a crossing
+       with no muons gives four zero words. Pair (0, 1) has mass 0 and
+       delta-R squared 0, both windows hold, and a mu-mu bit fires in every
+       crossing. A real muon paired with an empty slot fires as well.
+     - serious
+     - Every leg cut includes "present" (pT not zero), in the
+       specification, the model and the RTL.
+     - top ``absent``, tile ``absent``
+   * - 2
+     - A read-back before the first ``soc`` hangs the AHB bus. The timer
+       waited for the first ``soc`` and, held at phase 0, sat in a record
+       beat of the result lane, so no read beat came and ``ahb_hreadyout``
+       stayed low.
+     - serious
+     - The timer free-runs from the end of core reset and the first ``soc``
+       re-phases it once. A read is issued only where its beats miss the
+       record beats, and no record is due in the 52 cycles after alignment.
+     - top ``early`` (tile registers written and read back before any
+       ``soc``, and a read started at each of 140 offsets from the first
+       ``soc``)
+   * - 3
+     - The record looked up quality and flags by the winning indices in the
+       object registers, which are reloaded from edge 45, while the running
+       best is final at edge 47. The record of crossing *k* carried the
+       quality and flags of crossing *k* + 1. A 12-way choice of the
+       largest mass (about 1.2 ns) did not fit cycle 47 either.
+     - serious
+     - Quality and flags travel with the pair through the arithmetic into
+       the running best. The choice of the tile's best record has its own
+       cycles after edge 47 (record chosen at edge 51).
+     - top ``workload`` (40 crossings whose quality and flags differ from
+       one crossing to the next, records compared with the model), tile
+       ``workload``
+   * - 4
+     - Eta is 9-bit signed, so Δη reaches 511 when −256 meets +255. A cosh
+       table of 511 entries is read one past its end, which gives X in the
+       RTL and a mismatch with the model.
+     - serious
+     - The cosh table has 512 entries. Delta-R squared reaches
+       511² + 128² = 277,505, still within 19 bits.
+     - top ``extremes`` (eta −256 against +255, phi 0 against 128 and 255),
+       tile ``extremes``
+   * - 5
+     - A synchronous reset cannot clear clock-gated registers. With the gate
+       enable low in reset and ``scan_en`` low, the condition registers and
+       running bests never see an edge and keep random values, so
+       ``alg_*`` is X or random after reset.
+     - serious
+     - Every clock gate ORs its domain's reset into its enable. The reset
+       that enters the gate is the one the gated registers sample, so the
+       gate adds no reset cycle.
+     - four-state Icarus simulation after reset (no control output
+       unknown), gate simulation of every run from random starts, top
+       ``core_reset``, ``reset_write`` and ``reset_read`` (2-cycle resets),
+       tile ``reset``
+   * - 6
+     - A 3-cycle core reset clears the core side of the handshake while the
+       fabric side, sampling every 4 ns, misses it. Afterwards the core side
+       waits to see the request low and the fabric side waits for an
+       acknowledge, so the AHB bus hangs.
+     - serious
+     - The core reset is stretched inside the block to at least 16 core
+       cycles. The fabric side learns of it from the last stage of the core
+       reset pipeline through a synchronizer that resets to "in reset", and
+       ends a waiting transfer with ERROR.
+     - top ``reset_write`` and ``reset_read`` (core resets of 2, 3, 4, 5
+       and 8 cycles at every core cycle offset of a write and a read), top
+       ``core_reset``
+   * - 7
+     - A two-flop release synchronizer kept the AHB slave in reset for two
+       cycles after HRESETn rose, while a master may start a transfer at
+       once. A write in the first cycle was lost with an OKAY response.
+     - serious
+     - ``ahb_hresetn`` is released in step with ``fab_clk``, timed as an AHB
+       input, and is the fabric domain's synchronous reset with no release
+       synchronizer.
+     - top ``fabric_reset`` (a write and a read started in the first cycle
+       with ``ahb_hresetn`` high)
+   * - 8
+     - A 12 µm channel has 770 vertical tracks on M3, M5 and M7 (437 on M5
+       and M7), and wires over a tile reach only its edge pins. A parallel
+       broadcast of 577 nets fills three quarters of every bus channel before
+       the configuration bus, repeaters and straps.
+     - serious
+     - The broadcast carries one type a cycle on 147 wires (144 bits, type
+       tag, strobe), which the sorter's output order already gives, with no
+       change in latency.
+     - top global route, with its congestion map and per-channel table in
+       the run record
+   * - 9
+     - An eg-eg condition with leg A barrel and leg B any eta is tried on
+       pair (0, 1) only with eg0 as leg A. A pair whose barrel object is eg1
+       is missed.
+     - minor
+     - For one type the pair passes on A(*i*)·B(*j*) or A(*j*)·B(*i*).
+     - top ``uneven``, tile ``uneven`` and ``onetype``
+   * - 10
+     - Equal port latency was assumed. A port two cycles late loses its last
+       slots and takes the next crossing's first objects into this one.
+     - minor
+     - Equal port latency is an interface rule of the block. A ``soc`` at
+       another phase sets that port's sticky ``ALIGN_ERROR`` bit, and late
+       words are dropped and counted.
+     - top ``errors`` (``soc`` at phase 17 on one port, tau late by one
+       cycle and jet by two)
+   * - 11
+     - The enable was read per pair, so a condition enabled during a scan
+       counted the pairs before the write as disabled and the later ones as
+       enabled, mixing two programmings in one crossing.
+     - minor
+     - The enable is sampled once a crossing with the leg cuts. Software
+       disables a condition, waits two crossings, rewrites it and enables it
+       again.
+     - top ``early`` (an enable written in each of the 25 phases, on two
+       tiles)
+   * - 12
+     - Clearing the held address and data at a fabric reset, while the core
+       samples them, can write a core register that was never addressed.
+     - minor
+     - The holding registers have no reset and load only with a new
+       request.
+     - top ``fabric_reset`` (``ahb_hresetn`` in each cycle of a write and a
+       read, and with a 2-cycle core reset)
+   * - 13
+     - The horizontal routing budget of 2,800 tracks counted all of M2 and
+       the south margin, which the keep-out cuts.
+     - minor
+     - The budgets count M4 and M6 of the two row channels (864 tracks at
+       11.88 µm) and M5 and M7 of each bus channel (432), with the broadcast
+       at 147 wires.
+     - top global route, per-channel table against the budgets of the
+       specification
+   * - 14
+     - A row pitch of 101 µm is not a multiple of the 4.32 µm M6 strap
+       pitch, so the tile straps in rows 1 and 2 lie 1.6 µm and 3.3 µm off
+       the top's straps.
+     - minor
+     - The row pitch is 99.36 µm, 23 strap pitches (87.48 µm tile and
+       11.88 µm channel).
+     - sign-off ``grid`` and ``ir`` of ``escallonia_gt`` (every tile strap
+       connected, drop within 2% at each tile)

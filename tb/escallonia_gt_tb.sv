@@ -1,0 +1,893 @@
+module escallonia_gt_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // PARAMETERS
+  localparam int CONDITIONS = 12;
+  localparam int TILES = 16;
+  localparam int ALG_BITS = TILES * CONDITIONS;
+  localparam logic [31:0] ID_VALUE = {16'h4754, 8'(CONDITIONS), 8'd16};
+  localparam real FAB_HALF = 2.0;
+  localparam real FAB_PHASE = 0.37;             // fab_clk edges never meet core_clk edges
+
+  // DUT PORTS
+  logic                core_clk = 0;
+  logic                core_rst_n = 0;
+  logic                fab_clk = 0;
+  logic                ahb_hresetn = 0;
+  logic                scan_en = 0;
+  logic [16:0]         scan_in = '0;
+  logic [16:0]         scan_out;
+  logic [35:0]         obj_mu_data = '0;
+  logic                obj_mu_valid = 0;
+  logic                obj_mu_soc = 0;
+  logic [35:0]         obj_eg_data = '0;
+  logic                obj_eg_valid = 0;
+  logic                obj_eg_soc = 0;
+  logic [35:0]         obj_tau_data = '0;
+  logic                obj_tau_valid = 0;
+  logic                obj_tau_soc = 0;
+  logic [35:0]         obj_jet_data = '0;
+  logic                obj_jet_valid = 0;
+  logic                obj_jet_soc = 0;
+  logic [ALG_BITS-1:0] alg_bits;
+  logic                alg_valid;
+  logic                ro_valid;
+  logic                ro_first;
+  logic [63:0]         ro_data;
+  logic                ahb_hsel = 0;
+  logic [15:0]         ahb_haddr = '0;
+  logic [1:0]          ahb_htrans = '0;
+  logic                ahb_hwrite = 0;
+  logic [2:0]          ahb_hsize = 3'd2;
+  logic [31:0]         ahb_hwdata = '0;
+  logic                ahb_hready;
+  logic                ahb_hreadyout;
+  logic                ahb_hresp;
+  logic [31:0]         ahb_hrdata;
+
+  escallonia_gt dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .fab_clk       (fab_clk),
+    .ahb_hresetn   (ahb_hresetn),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .obj_mu_data   (obj_mu_data),
+    .obj_mu_valid  (obj_mu_valid),
+    .obj_mu_soc    (obj_mu_soc),
+    .obj_eg_data   (obj_eg_data),
+    .obj_eg_valid  (obj_eg_valid),
+    .obj_eg_soc    (obj_eg_soc),
+    .obj_tau_data  (obj_tau_data),
+    .obj_tau_valid (obj_tau_valid),
+    .obj_tau_soc   (obj_tau_soc),
+    .obj_jet_data  (obj_jet_data),
+    .obj_jet_valid (obj_jet_valid),
+    .obj_jet_soc   (obj_jet_soc),
+    .alg_bits      (alg_bits),
+    .alg_valid     (alg_valid),
+    .ro_valid      (ro_valid),
+    .ro_first      (ro_first),
+    .ro_data       (ro_data),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .ahb_hrdata    (ahb_hrdata)
+  );
+
+  // CLOCKS
+  real core_period = 1.0;
+  int  core_cyc = 0;
+  int  fab_cyc = 0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 1.0;
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    #(FAB_PHASE);
+    forever begin
+      fab_clk = 1;
+      #(FAB_HALF);
+      fab_clk = 0;
+      #(FAB_HALF);
+    end
+  end
+
+  always @(posedge core_clk)
+    core_cyc <= core_cyc + 1;
+
+  always @(posedge fab_clk)
+    fab_cyc <= fab_cyc + 1;
+
+  // RESULT
+  int errors = 0;
+
+  task automatic fail(input string message);
+    errors++;
+    $error("%s", message);
+  endtask
+
+  task automatic finish_run();
+    $display("checked %0d crossings, %0d with two allowed results; longest AHB wait: write %0d, read %0d fabric cycles",
+             sb_crossings_checked, sb_alternatives, ahb_max_write_waits, ahb_max_read_waits);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  `include "gt_tb_model.svh"
+  `include "gt_tb_check.svh"
+  `include "gt_tb_ahb.svh"
+
+  // WATCHDOG
+  real watchdog_ns = 400000.0;
+
+  initial begin
+    #1;
+    #(watchdog_ns);
+    fail($sformatf("watchdog: run did not end within %0.0f ns", watchdog_ns));
+    finish_run();
+  end
+
+  // CORE RESET EDGES
+  int core_rise_fab = 0;                        // fabric cycle in which core_rst_n rose
+
+  always @(core_rst_n) begin
+    if (core_rst_n === 1'b1)
+      core_rise_fab = fab_cyc;
+  end
+
+  // COMMON STEPS
+  task automatic wait_core(int n);
+    repeat (n) @(posedge core_clk);
+  endtask
+
+  task automatic wait_fab(int n);
+    repeat (n) @(posedge fab_clk);
+  endtask
+
+  // Waits until a transfer pushed now is shown in fabric cycle target or later.
+  task automatic wait_fab_cycle(int target);
+    do begin
+      @(posedge fab_clk);
+      #0.1;
+    end while (fab_cyc < target);
+  endtask
+
+  // Returns once a core-domain access may start: 12 fabric cycles after core_rst_n rises.
+  task automatic wait_core_access();
+    while (core_rst_n !== 1'b1 || core_cyc <= core_rst_start + core_rst_len)
+      @(posedge core_clk);
+    wait_fab_cycle(core_rise_fab + 12);
+  endtask
+
+  task automatic core_reset(int len);
+    core_rst_start = core_cyc + 1;
+    core_rst_len = len;
+    wait_core(len + 2);
+  endtask
+
+  function automatic int next_phase0(int from);
+    int rel;
+    rel = from - sb_n0;
+    if (!sb_aligned)
+      return from;
+    return sb_n0 + ((rel + 24) / 25) * 25;
+  endfunction
+
+  // Settles a tile write cut by a fabric reset from the value read back.
+  task automatic settle_pending(int t, int word, logic [31:0] old_value, logic [31:0] new_value);
+    logic [31:0] rdata;
+    ahb_read(tile_addr(t, word), rdata);
+    if (rdata !== old_value && rdata !== (new_value & tile_reg_mask(word)))
+      fail($sformatf("tile %0d word %02h holds %08h after a cut write, expected %08h or %08h",
+                     t, word, rdata, old_value, new_value & tile_reg_mask(word)));
+    shadow[t][word] = rdata;
+    cfg_pend_valid = 0;
+  endtask
+
+  function automatic logic [31:0] expected_reg(logic [15:0] addr);
+    if (addr == 16'h0000)
+      return ID_VALUE;
+    if (addr == 16'h0100)
+      return {28'd0, sb_align};
+    if (addr == 16'h0104)
+      return sb_drop;
+    if (is_tile_addr(addr))
+      return shadow[addr_tile(addr)][addr_word(addr)];
+    return 32'd0;
+  endfunction
+
+  // Startup checks: ID in the first fabric cycle out of reset, the core
+  // domain still in reset, then the first access that may complete.
+  task automatic startup();
+    logic [31:0] rdata;
+    int          id;
+    id = ahb_push(0, 16'h0000, 32'd0);
+    ahb_wait(id);
+    if (op_err[id] !== 1'b0 || op_rdata[id] !== ID_VALUE || op_waits[id] != 0 || op_start_fab[id] != 1)
+      fail($sformatf("ID in the first fabric cycle: resp %b data %08h waits %0d cycle %0d",
+                     op_err[id], op_rdata[id], op_waits[id], op_start_fab[id]));
+    if (op_rdata[id][15:8] != CONDITIONS) begin
+      fail($sformatf("ID gives %0d conditions, bench has %0d", op_rdata[id][15:8], CONDITIONS));
+      finish_run();
+    end
+    ahb_read_check(16'h0004, 32'd1, "STATUS in core reset");
+    ahb_expect_error(0, 16'h0100, 32'd0, 3'd2, "core access in core reset");
+    wait_core_access();
+    ahb_read_check(16'h0004, 32'd0, "STATUS");
+    ahb_read_check(16'h0100, 32'd0, "ALIGN_ERROR");
+    ahb_read_check(16'h0104, 32'd0, "DROP_COUNT");
+    ahb_read_check(16'h0108, 32'd0, "CROSSING before alignment");
+  endtask
+
+  // DIRECTED CONFIGURATION
+  function automatic logic [31:0] random_pt_window();
+    int low;
+    int high;
+    low = ($urandom % 4 == 0) ? 0 : $urandom % 120;
+    high = ($urandom % 3 == 0) ? 4095 : low + 100 + $urandom % 900;
+    return {4'd0, 12'(high), 4'd0, 12'(low)};
+  endfunction
+
+  function automatic logic [31:0] random_eta_window();
+    int low;
+    int high;
+    low = ($urandom % 3 == 0) ? -256 : -($urandom % 150);
+    high = ($urandom % 3 == 0) ? 255 : $urandom % 150;
+    return {7'd0, 9'(high), 7'd0, 9'(low)};
+  endfunction
+
+  task automatic program_condition(int t, int c);
+    int dr2_min;
+    int mass_min;
+    dr2_min = ($urandom % 2) ? 0 : $urandom % 3000;
+    mass_min = ($urandom % 2) ? 0 : $urandom % 20000;
+    ahb_write(cond_addr(t, c, 0), random_pt_window());
+    ahb_write(cond_addr(t, c, 1), random_eta_window());
+    ahb_write(cond_addr(t, c, 2), random_pt_window());
+    ahb_write(cond_addr(t, c, 3), random_eta_window());
+    ahb_write(cond_addr(t, c, 4), dr2_min);
+    ahb_write(cond_addr(t, c, 5), ($urandom % 3 == 0) ? 32'h7ffff : dr2_min + 2000 + $urandom % 80000);
+    ahb_write(cond_addr(t, c, 6), mass_min);
+    ahb_write(cond_addr(t, c, 7), ($urandom % 3 == 0) ? 32'hff_ffff : mass_min + $urandom % 3000000);
+  endtask
+
+  task automatic program_open(int t, int c);
+    ahb_write(cond_addr(t, c, 0), 32'h0fff_0000);
+    ahb_write(cond_addr(t, c, 1), 32'h00ff_0100);
+    ahb_write(cond_addr(t, c, 2), 32'h0fff_0000);
+    ahb_write(cond_addr(t, c, 3), 32'h00ff_0100);
+    ahb_write(cond_addr(t, c, 4), 32'd0);
+    ahb_write(cond_addr(t, c, 5), 32'h7ffff);
+    ahb_write(cond_addr(t, c, 6), 32'd0);
+    ahb_write(cond_addr(t, c, 7), 32'hff_ffff);
+  endtask
+
+  // Every type pair once; conditions 0 and the last enabled, the rest left
+  // disabled for the tests that rewrite them under traffic.
+  task automatic program_directed();
+    for (int t = 0; t < TILES; t++) begin
+      ahb_write(tile_addr(t, 0), {28'd0, 2'(t / 4), 2'(t % 4)});
+      program_condition(t, 0);
+      program_condition(t, CONDITIONS - 1);
+      ahb_write(tile_addr(t, 1), (32'd1 << (CONDITIONS - 1)) | 32'd1);
+    end
+  endtask
+
+  task automatic start_random_stream(int from);
+    drv_random = 1;
+    drv_garbage = 1;
+    drv_count = 1 << 20;
+    drv_start = next_phase0(from);
+  endtask
+
+  task automatic stop_stream();
+    drv_start = -1;
+  endtask
+
+  task automatic check_crossing_register();
+    int          id;
+    int          low;
+    int          high;
+    logic [31:0] value;
+    id = ahb_push(0, 16'h0108, 32'd0);
+    low = (core_cyc - sb_n0) / 25;
+    ahb_wait(id);
+    high = (core_cyc - sb_n0) / 25;
+    value = op_rdata[id % OPS];
+    if (op_err[id % OPS] !== 1'b0 || value[16] !== 1'b1 || value[31:17] != 0
+        || int'(value[11:0]) < (low - 1) % 4096 || int'(value[11:0]) > high % 4096)
+      fail($sformatf("CROSSING read %08h, expected aligned and crossing %0d to %0d", value, low - 1, high));
+  endtask
+
+  // VECTOR CASES
+  logic [31:0] meta [3];
+  logic [47:0] cfg_mem [8192];
+
+  task automatic load_case(input string name, output int writes, output int crossings);
+    int    fd;
+    string dir;
+    dir = {"tests/cases/", name, "/"};
+    foreach (meta[i])
+      meta[i] = 32'hffff_ffff;
+    fd = $fopen({dir, "meta.hex"}, "r");
+    if (fd == 0) begin
+      fail({"missing vector case ", dir});
+      finish_run();
+    end
+    $fclose(fd);
+    $readmemh({dir, "meta.hex"}, meta);
+    if (meta[0] != CONDITIONS) begin
+      fail($sformatf("%smeta.hex gives CONDITIONS %0d, bench has %0d", dir, meta[0], CONDITIONS));
+      finish_run();
+    end
+    writes = meta[1];
+    crossings = meta[2];
+    if (writes > 8192 || crossings > MAX_CROSSINGS || crossings < 1) begin
+      fail($sformatf("%smeta.hex: %0d writes and %0d crossings are out of range", dir, writes, crossings));
+      finish_run();
+    end
+    if (writes > 0)
+      $readmemh({dir, "config.hex"}, cfg_mem, 0, writes - 1);
+    $readmemh({dir, "objects.hex"}, obj_mem, 0, crossings * 12 - 1);
+    $readmemh({dir, "alg.hex"}, vec_alg, 0, crossings - 1);
+    $readmemh({dir, "readout.hex"}, vec_ro, 0, crossings * 17 - 1);
+  endtask
+
+  task automatic run_case(input string name, input bit workload);
+    int writes;
+    int crossings;
+    int end_cycle;
+    load_case(name, writes, crossings);
+    startup();
+    for (int i = 0; i < writes; i++)
+      ahb_write(cfg_mem[i][47:32], cfg_mem[i][31:0]);
+    vec_n = crossings;
+    drv_random = 0;
+    drv_garbage = !workload;
+    drv_len = crossings;
+    drv_count = crossings;
+    measure = workload;
+    drv_start = core_cyc + 4;
+    wait_core(30);
+
+    // Status reads while the crossings run
+    end_cycle = drv_start + 25 * crossings + 80;
+    while (core_cyc + 200 < end_cycle) begin
+      check_crossing_register();
+      ahb_read_check(16'h0100, 32'd0, "ALIGN_ERROR");
+      ahb_read_check(16'h0104, 32'd0, "DROP_COUNT");
+      wait_core(100);
+    end
+    while (core_cyc < end_cycle)
+      @(posedge core_clk);
+    if (sb_crossings_checked < crossings)
+      fail($sformatf("only %0d of %0d crossings were checked", sb_crossings_checked, crossings));
+
+    if (workload) begin
+      $display("FIGURE cycles_per_crossing %0d", max_alg_gap);
+      $display("FIGURE latency_cycles %0d", latency_max);
+      $display("FIGURE latency_spread_cycles %0d", latency_max - latency_min);
+      if (alg_pulses < crossings || latency_max < 0)
+        fail($sformatf("workload measured %0d algorithm words for %0d crossings", alg_pulses, crossings));
+    end
+  endtask
+
+  // CORE RESET IN TRAFFIC
+  task automatic test_core_reset();
+    int          id [5];
+    logic [31:0] old_value;
+    int          rise;
+    int          low_from;
+    logic        err;
+    logic [31:0] rdata;
+
+    startup();
+    program_directed();
+    start_random_stream(core_cyc + 2);
+    wait_core(150);
+
+    // Give the status registers something to lose
+    force_soc_cycle[0] = next_phase0(core_cyc + 10) + 15;
+    force_soc_mask[0] = 4'b1000;
+    drv_extra[1] = 25'h0001000;
+    wait_core(100);
+    drv_extra[1] = '0;
+    wait_core(60);
+    ahb_read_check(16'h0100, 32'd8, "ALIGN_ERROR before core reset");
+    ahb_read_check(16'h0104, sb_drop, "DROP_COUNT before core reset");
+    if (sb_drop == 0)
+      fail("bench: no drops counted before the core reset");
+
+    // Reset while a tile read waits, with more transfers queued behind it
+    old_value = shadow[3][8'h40];
+    id[0] = ahb_push(0, cond_addr(3, 0, 0), 32'd0);
+    low_from = core_cyc + 11;
+    core_rst_start = low_from;
+    core_rst_len = 120;
+    rise = low_from + 120;
+    stop_stream();
+    force_soc_cycle[1] = rise + 23;
+    force_soc_mask[1] = 4'b1111;
+    drv_start = rise + 24;
+    id[1] = ahb_push(0, 16'h0000, 32'd0);
+    id[2] = ahb_push(0, 16'h0004, 32'd0);
+    id[3] = ahb_push(1, tile_addr(2, 1), 32'hfff);
+    id[4] = ahb_push(0, tile_addr(3, 0), 32'd0);
+    for (int i = 0; i < 5; i++)
+      ahb_wait(id[i]);
+    if (!(op_err[id[0]] === 1'b1 || (op_err[id[0]] === 1'b0 && op_rdata[id[0]] === old_value)))
+      fail($sformatf("tile read cut by core reset: resp %b data %08h", op_err[id[0]], op_rdata[id[0]]));
+    if (op_err[id[1]] !== 1'b0 || op_rdata[id[1]] !== ID_VALUE || op_waits[id[1]] != 0)
+      fail($sformatf("ID in core reset: resp %b data %08h waits %0d", op_err[id[1]], op_rdata[id[1]], op_waits[id[1]]));
+    if (op_err[id[2]] !== 1'b0 || op_rdata[id[2]] !== 32'd1)
+      fail($sformatf("STATUS in core reset: resp %b data %08h", op_err[id[2]], op_rdata[id[2]]));
+    if (op_err[id[3]] !== 1'b1)
+      fail("tile write in core reset got OKAY");
+    if (op_err[id[4]] !== 1'b1)
+      fail("tile read in core reset got OKAY");
+    ahb_expect_error(0, 16'h0108, 32'd0, 3'd2, "CROSSING in core reset");
+    ahb_expect_error(1, 16'h0104, 32'd0, 3'd2, "DROP_COUNT in core reset");
+
+    // Registers after the reset
+    wait_core_access();
+    ahb_read_check(16'h0004, 32'd0, "STATUS after core reset");
+    ahb_read_check(16'h0100, 32'd0, "ALIGN_ERROR after core reset");
+    ahb_read_check(16'h0104, 32'd0, "DROP_COUNT after core reset");
+    for (int t = 0; t < TILES; t++) begin
+      ahb_read_check(tile_addr(t, 0), 32'd0, "TILE_TYPES after core reset");
+      ahb_read_check(tile_addr(t, 1), 32'd0, "COND_ENABLE after core reset");
+    end
+    for (int r = 0; r < 8; r++) begin
+      ahb_read_check(cond_addr(3, 0, r), 32'd0, "condition register after core reset");
+      ahb_read_check(cond_addr(12, CONDITIONS - 1, r), 32'd0, "condition register after core reset");
+    end
+    if (!sb_aligned || sb_n0 != rise + 24)
+      fail($sformatf("bench: alignment at %0d, expected %0d", sb_n0, rise + 24));
+    check_crossing_register();
+
+    // Program again under traffic
+    program_directed();
+    wait_core(200);
+
+    // Access start against the release of a short core reset
+    for (int len = 2; len <= 8; len += 6) begin
+      core_reset(len);
+      while (core_rst_n !== 1'b1)
+        @(posedge core_clk);
+      wait_fab_cycle(core_rise_fab + 5);
+      ahb_expect_error(0, 16'h0100, 32'd0, 3'd2, "core access starting 6 fabric cycles after core reset");
+      wait_fab_cycle(core_rise_fab + 12);
+      ahb_access(0, 16'h0100, 32'd0, err, rdata);
+      if (err !== 1'b0 || rdata !== 32'd0)
+        fail($sformatf("core access 12 fabric cycles after core reset: resp %b data %08h", err, rdata));
+      ahb_read_check(16'h0004, 32'd0, "STATUS");
+      wait_core(100);
+    end
+    program_directed();
+    wait_core(300);
+  endtask
+
+  // FABRIC RESET IN TRAFFIC
+  // A reset cuts a transfer in each of its cycles. The next transfer starts
+  // in the first cycle with ahb_hresetn high.
+  task automatic test_fabric_reset();
+    int          write_waits;
+    int          read_waits;
+    int          id;
+    int          t;
+    int          t2;
+    int          word;
+    int          word2;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] value2;
+    logic [31:0] rdata;
+
+    startup();
+    program_directed();
+    start_random_stream(core_cyc + 2);
+
+    id = ahb_push(1, cond_addr(5, 3, 0), 32'h0123_0045);
+    ahb_wait(id);
+    write_waits = op_waits[id % OPS];
+    id = ahb_push(0, cond_addr(5, 3, 0), 32'd0);
+    ahb_wait(id);
+    read_waits = op_waits[id % OPS];
+    $display("write %0d, read %0d wait cycles", write_waits, read_waits);
+
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int k = 1; k <= (pass == 0 ? write_waits : read_waits) + 2; k++) begin
+        t = (k + pass * 7) % TILES;
+        word = 'h40 + 8 * (1 + k % (CONDITIONS - 2)) + k % 8;
+        t2 = (t + 5) % TILES;
+        word2 = 'h40 + 8 * (1 + (k + 3) % (CONDITIONS - 2)) + (k + 1) % 8;
+        old_value = shadow[t][word];
+        new_value = $urandom;
+        id = ahb_push(pass == 0, tile_addr(t, word), new_value);
+        op_fab_rst_off[id % OPS] = k;
+        op_fab_rst_len[id % OPS] = 1;
+        ahb_wait(id);
+        while (fab_rst_at >= 0 || fab_rst_left > 0)
+          @(posedge fab_clk);
+
+        // First transfer after the reset, then the cut register
+        value2 = $urandom & tile_reg_mask(word2);
+        if (k % 2 == 0) begin
+          ahb_write(tile_addr(t2, word2), value2);
+          ahb_read_check(tile_addr(t2, word2), value2, "register written first after ahb_hresetn");
+        end else begin
+          ahb_read_check(tile_addr(t2, word2), shadow[t2][word2], "register read first after ahb_hresetn");
+        end
+        if (pass == 0 && !op_aborted[id % OPS])
+          ahb_read_check(tile_addr(t, word), shadow[t][word], "register of a write ended before ahb_hresetn");
+        else if (pass == 0)
+          settle_pending(t, word, old_value, new_value);
+        else if (!op_aborted[id % OPS] && (op_err[id % OPS] !== 1'b0 || op_rdata[id % OPS] !== old_value))
+          fail($sformatf("read ended before ahb_hresetn returned %08h, expected %08h", op_rdata[id % OPS], old_value));
+      end
+    end
+
+    // Both resets at their minimum in each cycle of a write and a read
+    for (int pass = 0; pass < 2; pass++)
+      for (int k = 1; k <= (pass == 0 ? write_waits : read_waits) + 2; k++) begin
+        id = ahb_push(pass == 0, cond_addr(k % TILES, 2, 0), $urandom);
+        op_fab_rst_off[id % OPS] = k;
+        op_fab_rst_len[id % OPS] = 1;
+        op_core_rst_off[id % OPS] = 4 * k;
+        op_core_rst_len[id % OPS] = 2;
+        ahb_wait(id);
+        while (fab_rst_at >= 0 || fab_rst_left > 0)
+          @(posedge fab_clk);
+        ahb_read_check(16'h0000, ID_VALUE, "ID first after both resets");
+        wait_core_access();
+        ahb_read_check(cond_addr(k % TILES, 2, 0), 32'd0, "register after both resets");
+        new_value = $urandom & 32'h0fff_0fff;
+        ahb_write(cond_addr(k % TILES, 2, 0), new_value);
+        ahb_read_check(cond_addr(k % TILES, 2, 0), new_value, "register written after both resets");
+      end
+
+    // Registers kept through the fabric resets
+    program_directed();
+    for (int i = 0; i < 20; i++) begin
+      id = ahb_push(0, tile_addr(i % TILES, 1), 32'd0);
+      op_fab_rst_off[id % OPS] = 1 + i % 6;
+      op_fab_rst_len[id % OPS] = 1 + i % 3;
+      ahb_wait(id);
+      while (fab_rst_at >= 0 || fab_rst_left > 0)
+        @(posedge fab_clk);
+    end
+    for (int t3 = 0; t3 < TILES; t3++) begin
+      ahb_read_check(tile_addr(t3, 0), shadow[t3][0], "TILE_TYPES kept through ahb_hresetn");
+      ahb_read_check(tile_addr(t3, 1), shadow[t3][1], "COND_ENABLE kept through ahb_hresetn");
+      for (int r = 0; r < 8; r++)
+        ahb_read_check(cond_addr(t3, 0, r), shadow[t3]['h40 + r], "condition register kept through ahb_hresetn");
+    end
+    wait_core(200);
+  endtask
+
+  // CORE RESET SWEEP
+  // Core reset pulses from the minimum up, at every core cycle offset from
+  // the address phase of a write or a read to past its end.
+  task automatic test_reset_sweep(bit write);
+    int          lengths [5] = '{2, 3, 4, 5, 8};
+    int          waits;
+    int          id;
+    int          t;
+    logic [15:0] addr;
+    logic [31:0] value;
+    logic [31:0] next_value;
+    int          okay_count;
+    int          error_count;
+
+    startup();
+    start_random_stream(core_cyc + 2);
+    addr = cond_addr(0, 0, 0);
+    value = 32'h0aaa_0555;
+    ahb_write(addr, value);
+    id = ahb_push(write, addr, value);
+    ahb_wait(id);
+    waits = op_waits[id % OPS];
+    okay_count = 0;
+    error_count = 0;
+
+    for (int l = 0; l < 5; l++)
+      for (int off = 0; off <= 4 * (waits + 3); off += stride) begin
+        id = ahb_push(write, addr, write ? $urandom : 32'd0);
+        op_core_rst_off[id % OPS] = off;
+        op_core_rst_len[id % OPS] = lengths[l];
+        ahb_wait(id);
+        if (op_err[id % OPS] === 1'b1)
+          error_count++;
+        else
+          okay_count++;
+        if (!write && op_err[id % OPS] === 1'b0 && op_rdata[id % OPS] !== value)
+          fail($sformatf("read ended OKAY under a %0d-cycle core reset at offset %0d with %08h, expected %08h",
+                         lengths[l], off, op_rdata[id % OPS], value));
+        while (core_cyc < core_rst_start + core_rst_len)
+          @(posedge core_clk);
+        wait_core_access();
+        ahb_read_check(addr, 32'd0, $sformatf("after a %0d-cycle core reset at offset %0d", lengths[l], off));
+        t = (l * 5 + off) % TILES;
+        addr = cond_addr(t, off % CONDITIONS, off % 8);
+        next_value = $urandom & tile_reg_mask(addr_word(addr));
+        ahb_write(addr, next_value);
+        ahb_read_check(addr, next_value, "written after core reset");
+        value = next_value;
+      end
+    $display("core reset sweep: %0d transfers ended OKAY, %0d with ERROR", okay_count, error_count);
+    if (!write && error_count == 0)
+      fail("bench: no read of the sweep met the core reset");
+  endtask
+
+  // ERRORS AND LIMITS
+  task automatic test_errors();
+    logic [15:0] unmapped [12] = '{16'h0008, 16'h00fc, 16'h010c, 16'h0110, 16'h0200, 16'h2000,
+                                   16'h3ffc, 16'h8000, 16'hfffc, 16'h4008, 16'h40fc, 16'h47fc};
+    int          id;
+    int          first;
+    logic [31:0] rdata;
+    logic [31:0] value;
+    logic        err;
+
+    startup();
+
+    // Register widths, reads and writes of every kind
+    for (int word = 0; word < 'h40 + 8 * CONDITIONS + 8; word++) begin
+      if (tile_reg_mask(word) != 0 || word % 7 == 0) begin
+        ahb_write(tile_addr(9, word), 32'hffff_ffff);
+        ahb_read_check(tile_addr(9, word), tile_reg_mask(word), "all ones");
+      end
+    end
+    for (int word = 0; word < 'h40 + 8 * CONDITIONS; word++)
+      if (tile_reg_mask(word) != 0)
+        ahb_write(tile_addr(9, word), 32'd0);
+    unmapped[9] = tile_addr(4, 2);
+    unmapped[10] = tile_addr(7, 'h3f);
+    unmapped[11] = tile_addr(15, 'h40 + 8 * CONDITIONS);
+    foreach (unmapped[i]) begin
+      ahb_write(unmapped[i], 32'hffff_ffff);
+      ahb_read_check(unmapped[i], 32'd0, "unmapped");
+    end
+    ahb_access(1, 16'h0000, 32'd0, err, rdata);
+    ahb_access(1, 16'h0004, 32'hffff_ffff, err, rdata);
+    ahb_access(1, 16'h0108, 32'hffff_ffff, err, rdata);
+    ahb_read_check(16'h0000, ID_VALUE, "ID after a write");
+    ahb_read_check(16'h0004, 32'd0, "STATUS after a write");
+    ahb_read_check(16'h0108, 32'd0, "CROSSING after a write");
+
+    // Bad size and misaligned address
+    ahb_write(tile_addr(6, 'h41), 32'h0011_0022);
+    for (int size = 0; size < 8; size++)
+      if (size != 2) begin
+        ahb_expect_error(1, tile_addr(6, 'h41), 32'hffff_ffff, 3'(size), "bad size");
+        ahb_expect_error(0, 16'h0000, 32'd0, 3'(size), "bad size on ID");
+      end
+    for (int low = 1; low < 4; low++) begin
+      ahb_expect_error(1, tile_addr(6, 'h41) + 16'(low), 32'hffff_ffff, 3'd2, "misaligned");
+      ahb_expect_error(0, 16'h0004 + 16'(low), 32'd0, 3'd2, "misaligned");
+    end
+    ahb_read_check(tile_addr(6, 'h41), 32'h0011_0022, "after refused writes");
+
+    // IDLE, BUSY, unselected and not-ready transfers do nothing
+    for (int i = 0; i < 4; i++) begin
+      id = ahb_push(1, tile_addr(6, 'h41), 32'hffff_ffff, 3'd2, i == 0 ? 2'd0 : 2'd1);
+      if (i == 2) begin
+        op_trans[id % OPS] = 2'd2;
+        op_sel[id % OPS] = 0;
+      end
+      if (i == 3) begin
+        op_trans[id % OPS] = 2'd2;
+        op_ghost[id % OPS] = 1;
+      end
+      ahb_wait(id);
+    end
+    ahb_read_check(tile_addr(6, 'h41), 32'h0011_0022, "after IDLE, BUSY and unselected writes");
+
+    // Back to back: pipelined transfers of each kind
+    first = ahb_push(0, 16'h0000, 32'd0);
+    void'(ahb_push(1, tile_addr(6, 'h42), 32'h0033_0044));
+    void'(ahb_push(0, tile_addr(6, 'h42), 32'd0));
+    void'(ahb_push(0, 16'h0004, 32'd0, 3'd1));
+    void'(ahb_push(0, tile_addr(6, 'h41), 32'd0));
+    void'(ahb_push(1, 16'h0002, 32'd0));
+    void'(ahb_push(0, 16'h0000, 32'd0));
+    id = ahb_push(1, tile_addr(6, 'h42), 32'h0055_0066, 3'd2, 2'd3);
+    ahb_wait(id);
+    if (op_rdata[first % OPS] !== ID_VALUE || op_rdata[(first + 2) % OPS] !== 32'h0033_0044
+        || op_err[(first + 3) % OPS] !== 1'b1 || op_rdata[(first + 4) % OPS] !== 32'h0011_0022
+        || op_err[(first + 5) % OPS] !== 1'b1 || op_rdata[(first + 6) % OPS] !== ID_VALUE)
+      fail("pipelined transfers returned wrong data or response");
+    for (int i = 0; i < 8; i++)
+      if (i != 3 && i != 5 && op_err[(first + i) % OPS] !== 1'b0)
+        fail($sformatf("pipelined transfer %0d got ERROR", i));
+    ahb_read_check(tile_addr(6, 'h42), 32'h0055_0066, "SEQ write");
+
+    // Alignment errors: a wrong phase on one port, then ports late by one and two
+    program_directed();
+    start_random_stream(core_cyc + 2);
+    wait_core(100);
+    force_soc_cycle[0] = next_phase0(core_cyc + 5) + 17;
+    force_soc_mask[0] = 4'b0010;
+    wait_core(80);
+    ahb_read_check(16'h0100, 32'h2, "ALIGN_ERROR after soc at phase 17 on eg");
+    ahb_write(16'h0100, 32'h1);
+    ahb_read_check(16'h0100, 32'h2, "ALIGN_ERROR after clearing mu");
+    ahb_write(16'h0100, 32'hffff_fff2);
+    ahb_read_check(16'h0100, 32'h0, "ALIGN_ERROR after clearing eg");
+    wait_core(60);
+
+    stop_stream();
+    wait_core(30);
+    drv_delay[2] = 1;
+    drv_delay[3] = 2;
+    drv_random_pct = 95;
+    start_random_stream(core_cyc + 2);
+    wait_core(250);
+    drv_random_pct = 60;
+    stop_stream();
+    wait_core(30);
+    drv_delay[2] = 0;
+    drv_delay[3] = 0;
+    ahb_read_check(16'h0100, 32'hc, "ALIGN_ERROR with tau late by one and jet by two");
+    if (sb_drop[31:24] == 0 || sb_drop[23:16] == 0)
+      fail("bench: late ports dropped nothing");
+    ahb_read_check(16'h0104, sb_drop, "DROP_COUNT of the late ports");
+    ahb_write(16'h0100, 32'hc);
+    ahb_write(16'h0104, 32'd0);
+    ahb_read_check(16'h0104, 32'd0, "DROP_COUNT after write");
+    ahb_read_check(16'h0100, 32'd0, "ALIGN_ERROR after write");
+
+    // Thirteenth objects and words in every dropped phase, up to saturation
+    drv_extra[0] = 25'h1fff000;
+    drv_extra[1] = 25'h0001000;
+    drv_extra[3] = 25'h1000000;
+    start_random_stream(core_cyc + 2);
+    wait_core(25 * 22);
+    drv_extra[0] = '0;
+    drv_extra[1] = '0;
+    drv_extra[3] = '0;
+    wait_core(30);
+    if (sb_drop[7:0] != 8'hff)
+      fail("bench: mu drops did not saturate");
+    ahb_read(16'h0104, rdata);
+    if (rdata !== sb_drop)
+      fail($sformatf("DROP_COUNT %08h, expected %08h", rdata, sb_drop));
+    ahb_read(16'h0104, value);
+    $display("DROP_COUNT read twice: %08h then %08h", rdata, value);
+    ahb_write(16'h0104, 32'h1234_5678);
+    ahb_read_check(16'h0104, 32'd0, "DROP_COUNT after write");
+    check_crossing_register();
+    wait_core(100);
+  endtask
+
+  // EARLY ACCESS AND ENABLE TIMING
+  task automatic test_early();
+    int          id;
+    int          rise;
+    logic [31:0] value;
+    int          phase;
+
+    // Tile registers old_value any soc, and a read that spans the first soc
+    startup();
+    for (int t = 0; t < TILES; t += 5) begin
+      value = $urandom & 32'h0fff_0fff;
+      ahb_write(cond_addr(t, 1, 0), value);
+      ahb_read_check(cond_addr(t, 1, 0), value, "before any soc");
+    end
+    stop_stream();
+    drv_random = 1;
+    drv_garbage = 1;
+    drv_count = 6;
+    for (int off = 0; off < 140; off += stride) begin
+      stop_stream();
+      core_reset(2);
+      wait_core_access();
+      value = $urandom & 32'h00ff_ffff;
+      ahb_write(cond_addr(off % TILES, 2, 6), value);
+      drv_start = -1;
+      id = ahb_push(0, cond_addr(off % TILES, 2, 6), 32'd0);
+      op_soc_off[id % OPS] = off;
+      ahb_wait(id);
+      if (op_err[id % OPS] !== 1'b0 || op_rdata[id % OPS] !== value)
+        fail($sformatf("read spanning the first soc at offset %0d: resp %b data %08h, expected %08h",
+                       off, op_err[id % OPS], op_rdata[id % OPS], value));
+      while (!sb_aligned)
+        @(posedge core_clk);
+    end
+    wait_core(100);
+
+    // Enable written in each cycle of a scan. Pair (0, 0) has the largest
+    // mass, so a scan that saw the enable only from a later pair would
+    // report another pair.
+    core_reset(2);
+    wait_core_access();
+    for (int k = 0; k < 2; k++)
+      for (int s = 0; s < 12; s++) begin
+        obj_mem[k * 12 + s] = '0;
+        if (s < 4) begin
+          obj_mem[k * 12 + s][37 * 0 +: 37] = {1'b1, 3'(s), 4'(s + 1), 8'd0, 9'd0, 12'(900 - 100 * s - k)};
+          obj_mem[k * 12 + s][37 * 2 +: 37] = {1'b1, 3'(s + 2), 4'(s + 5), 8'd64, 9'd100, 12'(800 - 90 * s)};
+          obj_mem[k * 12 + s][37 * 3 +: 37] = {1'b1, 3'(s + 4), 4'(s + 9), 8'd32, s == 0 ? 9'd120 : 9'd0, 12'(700 - 80 * s)};
+        end
+      end
+    ahb_write(tile_addr(4, 0), 32'h8);
+    program_open(4, 3);
+    ahb_write(tile_addr(15, 0), 32'hf);
+    program_open(15, 7);
+    drv_random = 0;
+    drv_garbage = 1;
+    drv_len = 2;
+    drv_count = 1 << 20;
+    drv_start = core_cyc + 2;
+    wait_core(100);
+    for (int target = 0; target < 50; target++) begin
+      ahb_write(tile_addr(4, 1), 32'd0);
+      ahb_write(tile_addr(15, 1), 32'd0);
+      wait_core(60);
+      phase = -1;
+      while (phase != target % 25) begin
+        @(posedge fab_clk);
+        phase = (core_cyc - sb_n0) % 25;
+      end
+      id = ahb_push(1, tile_addr(target < 25 ? 4 : 15, 1), target < 25 ? 32'h8 : 32'h80);
+      ahb_wait(id);
+      wait_core(60);
+    end
+    wait_core(100);
+  endtask
+
+  // RUN SELECTION
+  string test_name;
+  int    stride = 1;                            // offset step of the sweeps
+
+  initial begin
+    for (int r = 0; r < RING; r++)
+      exp_k[r] = -1;
+    shadow_clear();
+    fab_was_reset = 1;
+    ahb_debug = $test$plusargs("debug");
+    reset_debug = $test$plusargs("reset_debug");
+    if (!$value$plusargs("stride=%d", stride) || stride < 1)
+      stride = 1;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    $display("test %s, core_clk %0.3f ns, fab_clk %0.1f ns", test_name, core_period, 2.0 * FAB_HALF);
+    case (test_name)
+      "workload":     watchdog_ns = 300000.0;
+      "reset_write",
+      "reset_read":   watchdog_ns = 1500000.0;
+      default:        watchdog_ns = 600000.0;
+    endcase
+    case (test_name)
+      "workload":     run_case("workload", 1);
+      "absent",
+      "extremes",
+      "uneven",
+      "random":       run_case(test_name, 0);
+      "core_reset":   test_core_reset();
+      "fabric_reset": test_fabric_reset();
+      "reset_write":  test_reset_sweep(1);
+      "reset_read":   test_reset_sweep(0);
+      "errors":       test_errors();
+      "early":        test_early();
+      default:        fail({"unknown test ", test_name});
+    endcase
+    finish_run();
+  end
+
+endmodule
