@@ -1,18 +1,19 @@
 {
   "top": "gt_tile",
   "files": [
-    "rtl/gt_cosh_table.sv",
-    "rtl/gt_cos_table.sv",
-    "rtl/gt_clock_gate.sv",
-    "rtl/gt_config_register.sv",
-    "rtl/gt_tile_config.sv",
-    "rtl/gt_tile_capture.sv",
-    "rtl/gt_pair_scanner.sv",
-    "rtl/gt_pair_math.sv",
-    "rtl/gt_loop_feed.sv",
+    "rtl/gt_tile.sv",
     "rtl/gt_condition.sv",
+    "rtl/gt_loop_feed.sv",
+    "rtl/gt_pair_math.sv",
+    "rtl/gt_pair_scanner.sv",
+    "rtl/gt_tile_capture.sv",
+    "rtl/gt_tile_config.sv",
     "rtl/gt_tile_result.sv",
-    "rtl/gt_tile.sv"
+    "rtl/gt_clock_gate.sv",
+    "rtl/gt_carry_save.sv",
+    "rtl/gt_cos_table.sv",
+    "rtl/gt_cosh_table.sv",
+    "rtl/gt_config_register.sv"
   ],
   "inc": [],
   "clocks": [
@@ -45,10 +46,10 @@
       "+test=extremes",
       "+test=uneven",
       "+test=ties",
-      "+test=ties2",
       "+test=random",
       "+test=bounds",
       "+test=limits",
+      "+test=tables",
       "+test=regs",
       "+test=reset"
     ]

@@ -22,12 +22,12 @@ Parameters
 ============== ======= ==============================================
 name           value   meaning
 ============== ======= ==============================================
-``CONDITIONS`` 12      conditions in each tile (8 to 16 allowed)
-tiles          16      fixed; tile *t* holds conditions 12\ *t* to 12\ *t* + 11
+``CONDITIONS`` 9       conditions in each tile (8 to 16 allowed)
+tiles          16      fixed; tile *t* holds conditions 9\ *t* to 9\ *t* + 8
 ============== ======= ==============================================
 
 All widths below that depend on the number of conditions are written for
-``CONDITIONS`` = 12.
+``CONDITIONS`` = 9.
 
 Block ports
 -----------
@@ -67,7 +67,7 @@ Algorithm word and readout, east
 =================== ===== ===== =================================================
 port                dir   width description
 =================== ===== ===== =================================================
-``alg_bits``        out   192   one bit per condition; bit 12\ *t* + *c* is condition *c* of tile *t*
+``alg_bits``        out   144   one bit per condition; bit 9\ *t* + *c* is condition *c* of tile *t*
 ``alg_valid``       out   1     ``alg_bits`` holds a crossing's result (one cycle each crossing)
 ``ro_valid``        out   1     ``ro_data`` holds a readout word
 ``ro_first``        out   1     the word is the header of a crossing
@@ -173,7 +173,7 @@ header bits field
 63:60       0
 59:48       crossing number, counted from 0 at alignment, modulo 4096
 47:32       hit mask: bit *t* is the hit bit of tile *t*'s record
-31:28       ``ALIGN_ERROR`` as it stands in the cycle that the header is built
+31:28       ``ALIGN_ERROR`` as it stands in cycle 55 of the crossing
 27:0        0
 =========== ==================================================================
 
@@ -292,7 +292,7 @@ address             name              domain access   fields
 0x0004              ``STATUS``        fabric RO       0 the core domain is in reset
 0x0100              ``ALIGN_ERROR``   core   RW1C     3:0 sticky alignment error of mu, eg, tau, jet
 0x0104              ``DROP_COUNT``    core   RO, WC   7:0 mu, 15:8 eg, 23:16 tau, 31:24 jet, each saturating at 255
-0x0108              ``CROSSING``      core   RO       11:0 crossing number, 16 the timer is aligned
+0x0108              ``CROSSING``      core   RO       11:0 crossing number (0 before alignment), 16 the timer is aligned
 0x4000 + 0x400 *t*  tile *t* window   core   RW       tile registers (see below)
 =================== ================= ====== ======== ==========================================================
 
@@ -401,6 +401,9 @@ the reset is pipelined to the tiles. In the bench's terms, with
 ``core_rst_n`` low in cycle *R* − 1 and high from cycle *R*:
 
 * the minimum low time of ``core_rst_n`` is 2 ``core_clk`` cycles;
+* the core domain enters reset 10 edges after ``core_rst_n`` is first
+  sampled low, so the block's core outputs reach their reset values within 12
+  cycles after ``core_rst_n`` falls;
 * from cycle *R* + 24 on, the core domain is out of reset: an ``soc`` on the
   pins in cycle *R* + 24 is taken, and one in any earlier cycle is ignored;
 * the fabric domain learns that the core is in reset through a two-stage
@@ -433,7 +436,7 @@ port               dir   width  description
 ``cfg_write``      in    1      write when high
 ``cfg_addr``       in    8      word address in the tile window
 ``cfg_wdata``      in    32     write data
-``tile_alg``       out   12     algorithm bits of the tile's conditions
+``tile_alg``       out   9      algorithm bits of the tile's conditions
 ``res_valid``      out   1      ``res_data`` holds a beat
 ``res_data``       out   16     result lane
 ``scan_en``        in    1      scan shift enable
@@ -441,8 +444,12 @@ port               dir   width  description
 ``scan_out``       out   4      scan chain outputs; low until chains are stitched
 ================== ===== ====== =======================================================
 
-The tile's reset is synchronous: its registers are reset at every edge at
-which ``rst_n`` is low.
+The tile's reset is synchronous. The tile registers ``rst_n`` once at its
+pin, so its registers are reset at every edge that follows a cycle in which
+the registered copy is low: the tile enters and leaves reset one edge later
+than ``rst_n`` does at its pin. The top drives ``rst_n`` one stage ahead of
+its own core registers, so the top and all sixteen tiles leave reset on the
+same edge.
 
 Broadcast
 ~~~~~~~~~

@@ -244,7 +244,11 @@ has a fixed part (capture, scanner, pair arithmetic and tables) and a part
 that grows with each condition (its registers, leg cuts, windows and running
 best).
 
-The value is 12. The first synthesis gave N cells a tile.
+The first synthesis gave 30,385 cells a tile at 12 conditions. Synthesis at
+8, 9 and 10 conditions gave 23,995, 25,729 and 27,490 cells, so a condition
+costs about 1,600 cells. The value is 9, the nearest to 26,000 cells (25,729).
+The block then has 144 conditions and a 144-bit algorithm word. The run record
+of this choice is in runs/.
 
 The value is the module default and is never overridden at the instance,
 because the hardened tile must match its RTL. The widths of ``alg_bits``,
@@ -591,7 +595,7 @@ The worst horizontal cut is just east of the hub. It carries:
 
 This count assumes that the collect register of each tile's bits is placed
 between that tile and the east output registers, so the bits of the eastern
-tiles never pass the hub. Collecting all 192 bits in the hub would add about
+tiles never pass the hub. Collecting all 144 bits in the hub would add about
 190 nets to this cut and bring it above 80%.
 
 A bus channel carries the broadcast (147), the 41 common configuration wires
@@ -642,4 +646,4 @@ tile keeps about 350 ps from its pins to its first register and from its last
 register to its pins. The budgets count from the mean clock arrival at the
 tile's registers, and no minimum delay is credited to the top's wiring.
 
-The tile SDC sets an input delay of N ps and an output delay of N ps.
+The tile SDC sets an input delay of 650 ps and an output delay of 650 ps, with minimum delays of 0.

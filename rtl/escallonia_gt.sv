@@ -24,7 +24,7 @@ module escallonia_gt (
   input  logic         obj_jet_soc,
 
   // algorithm word and readout, east
-  output logic [191:0] alg_bits,
+  output logic [143:0] alg_bits,
   output logic         alg_valid,
   output logic         ro_valid,
   output logic         ro_first,
@@ -43,7 +43,7 @@ module escallonia_gt (
   output logic [31:0]  ahb_hrdata
 );
 
-  localparam int CONDITIONS = 12;   // must match the default of gt_tile
+  localparam int CONDITIONS = 9;    // must match the default of gt_tile
   localparam int TILES = 16;
 
   // chains are stitched in the flow
@@ -55,6 +55,7 @@ module escallonia_gt (
   // in cycle R + 24 is the first one taken. STRETCH and DEPTH change together.
   logic sync_rst_n;
   logic rst_n;
+  logic tile_rst_n;
   logic core_in_reset;
 
   gt_reset_sync #(
@@ -71,6 +72,7 @@ module escallonia_gt (
     .core_clk      (core_clk),
     .sync_rst_n    (sync_rst_n),
     .rst_n         (rst_n),
+    .tile_rst_n    (tile_rst_n),
     .core_in_reset (core_in_reset)
   );
 
@@ -255,7 +257,7 @@ module escallonia_gt (
 
     gt_tile u_tile (
       .core_clk  (core_clk),
-      .rst_n     (rst_n),
+      .rst_n     (tile_rst_n),
       .bc_valid  (bc_valid),
       .bc_type   (bc_type),
       .bc_data   (bc_data),

@@ -76,17 +76,20 @@ module gt_pair_math (
   assign phi_j = object_j[28:21];
   assign pair_tag = {pair_index_i, pair_index_j, object_i[32:29], object_j[32:29], object_i[35:33], object_j[35:33]};
 
-  // STAGE 1: DIFFERENCES AND PT PARTIAL PRODUCTS
-  logic signed [9:0]  eta_forward;
-  logic signed [9:0]  eta_backward;
-  logic        [7:0]  phi_difference;
-  logic        [8:0]  eta_delta_next;
-  logic        [7:0]  phi_delta_next;
-  logic        [8:0]  eta_delta;
-  logic        [7:0]  phi_delta;
-  logic        [17:0] pt_high;
-  logic        [17:0] pt_low;
-  logic        [17:0] tag_1;
+  // STAGE 1: DIFFERENCES AND PT PRODUCT IN CARRY-SAVE FORM
+  logic signed [9:0]        eta_forward;
+  logic signed [9:0]        eta_backward;
+  logic        [7:0]        phi_difference;
+  logic        [8:0]        eta_delta_next;
+  logic        [7:0]        phi_delta_next;
+  logic        [11:0][23:0] pt_rows;
+  logic        [23:0]       pt_sum_next;
+  logic        [23:0]       pt_carry_next;
+  logic        [8:0]        eta_delta;
+  logic        [7:0]        phi_delta;
+  logic        [23:0]       pt_sum;
+  logic        [23:0]       pt_carry;
+  logic        [17:0]       tag_1;
 
   assign eta_forward = eta_i - eta_j;
   assign eta_backward = eta_j - eta_i;
@@ -96,21 +99,37 @@ module gt_pair_math (
   assign phi_difference = phi_i - phi_j;
   assign phi_delta_next = (phi_difference[7] & (|phi_difference[6:0])) ? (8'd0 - phi_difference) : phi_difference;
 
+  for (genvar k = 0; k < 12; k++) begin : g_pt_row
+    assign pt_rows[k] = pt_j[k] ? (24'(pt_i) << k) : 24'd0;
+  end
+
+  gt_carry_save #(.WIDTH(24), .ROWS(12)) u_pt_tree (
+    .rows  (pt_rows),
+    .sum   (pt_sum_next),
+    .carry (pt_carry_next)
+  );
+
   always_ff @(posedge stage_clk[1]) begin
     eta_delta <= eta_delta_next;
     phi_delta <= phi_delta_next;
-    pt_high <= pt_i * pt_j[11:6];
-    pt_low <= pt_i * pt_j[5:0];
+    pt_sum <= pt_sum_next;
+    pt_carry <= pt_carry_next;
     tag_1 <= pair_tag;
   end
 
-  // STAGE 2: TABLE LOOKUPS, SQUARES, PT PRODUCT
+  // STAGE 2: TABLE LOOKUPS, SQUARE TERMS, PT PRODUCT
+  // Each square is kept as three small products of its upper and lower
+  // digits, because eta_delta also drives the whole cosh table.
   logic        [27:0] cosh_next;
   logic signed [11:0] cos_next;
   logic        [27:0] cosh_value;
   logic signed [11:0] cos_value;
-  logic        [17:0] eta_square;
-  logic        [14:0] phi_square;
+  logic        [7:0]  eta_high_square;
+  logic        [9:0]  eta_cross;
+  logic        [9:0]  eta_low_square;
+  logic        [7:0]  phi_high_square;
+  logic        [8:0]  phi_cross;
+  logic        [7:0]  phi_low_square;
   logic        [23:0] pt_product_2;
   logic        [17:0] tag_2;
 
@@ -127,50 +146,81 @@ module gt_pair_math (
   always_ff @(posedge stage_clk[2]) begin
     cosh_value <= cosh_next;
     cos_value <= cos_next;
-    eta_square <= eta_delta * eta_delta;
-    phi_square <= phi_delta * phi_delta;
-    pt_product_2 <= {pt_high, 6'b0} + {6'b0, pt_low};
+    eta_high_square <= eta_delta[8:5] * eta_delta[8:5];
+    eta_cross <= eta_delta[8:5] * eta_delta[4:0];
+    eta_low_square <= eta_delta[4:0] * eta_delta[4:0];
+    phi_high_square <= phi_delta[7:4] * phi_delta[7:4];
+    phi_cross <= phi_delta[7:4] * phi_delta[3:0];
+    phi_low_square <= phi_delta[3:0] * phi_delta[3:0];
+    pt_product_2 <= pt_sum + pt_carry;
     tag_2 <= tag_1;
   end
 
   // STAGE 3: MASS FACTOR AND DELTA-R SQUARED
-  logic [27:0] factor;
-  logic [18:0] dr2_3;
-  logic [23:0] pt_product_3;
-  logic [17:0] tag_3;
+  logic [5:0][18:0] square_rows;
+  logic [18:0]      dr2_sum;
+  logic [18:0]      dr2_carry;
+  logic [27:0]      factor;
+  logic [18:0]      dr2_3;
+  logic [23:0]      pt_product_3;
+  logic [17:0]      tag_3;
+
+  assign square_rows[0] = {1'b0, eta_high_square, 10'b0};
+  assign square_rows[1] = {3'b0, eta_cross, 6'b0};
+  assign square_rows[2] = {9'b0, eta_low_square};
+  assign square_rows[3] = {3'b0, phi_high_square, 8'b0};
+  assign square_rows[4] = {5'b0, phi_cross, 5'b0};
+  assign square_rows[5] = {11'b0, phi_low_square};
+
+  gt_carry_save #(.WIDTH(19), .ROWS(6)) u_dr2_tree (
+    .rows  (square_rows),
+    .sum   (dr2_sum),
+    .carry (dr2_carry)
+  );
 
   always_ff @(posedge stage_clk[3]) begin
     factor <= cosh_value - {{16{cos_value[11]}}, cos_value};
-    dr2_3 <= {1'b0, eta_square} + {4'b0, phi_square};
+    dr2_3 <= dr2_sum + dr2_carry;
     pt_product_3 <= pt_product_2;
     tag_3 <= tag_2;
   end
 
-  // STAGE 4: PARTIAL PRODUCTS
-  // The 24 x 28 bit product is split into four 24 x 7 bit partial products,
-  // so that each stage holds one short carry-save tree and one carry chain.
-  logic [3:0][30:0] partial;
-  logic [18:0]      dr2_4;
-  logic [17:0]      tag_4;
+  // STAGE 4: MASS PRODUCT IN CARRY-SAVE FORM
+  logic [27:0][51:0] product_rows;
+  logic [51:0]       product_sum_next;
+  logic [51:0]       product_carry_next;
+  logic [51:0]       product_sum;
+  logic [51:0]       product_carry;
+  logic [18:0]       dr2_4;
+  logic [17:0]       tag_4;
+
+  for (genvar k = 0; k < 28; k++) begin : g_product_row
+    assign product_rows[k] = factor[k] ? (52'(pt_product_3) << k) : 52'd0;
+  end
+
+  gt_carry_save #(.WIDTH(52), .ROWS(28)) u_product_tree (
+    .rows  (product_rows),
+    .sum   (product_sum_next),
+    .carry (product_carry_next)
+  );
 
   always_ff @(posedge stage_clk[4]) begin
-    for (int p = 0; p < 4; p++) begin
-      partial[p] <= pt_product_3 * factor[7 * p +: 7];
-    end
+    product_sum <= product_sum_next;
+    product_carry <= product_carry_next;
     dr2_4 <= dr2_3;
     tag_4 <= tag_3;
   end
 
-  // STAGE 5: PRODUCT SUM AND SCALING
-  logic [51:0] product_sum;
+  // STAGE 5: PRODUCT AND SCALING
+  logic [51:0] product;
   logic [41:0] product_scaled;
   logic [18:0] dr2_5;
   logic [17:0] tag_5;
 
-  assign product_sum = {21'b0, partial[0]} + {14'b0, partial[1], 7'b0} + {7'b0, partial[2], 14'b0} + {partial[3], 21'b0};
+  assign product = product_sum + product_carry;
 
   always_ff @(posedge stage_clk[5]) begin
-    product_scaled <= product_sum[51:10];
+    product_scaled <= product[51:10];
     dr2_5 <= dr2_4;
     tag_5 <= tag_4;
   end

@@ -1,6 +1,6 @@
 // Condition tile: object capture, pair scan, pair arithmetic and the tile's conditions.
 module gt_tile #(
-  parameter int CONDITIONS = 12
+  parameter int CONDITIONS = 9
 ) (
   input  logic                  core_clk,
   input  logic                  rst_n,
@@ -32,6 +32,15 @@ module gt_tile #(
   // chains are stitched in the flow
   assign scan_out = '0;
 
+  // RESET
+  // The pin is registered once so that the top's long reset route and the
+  // tile's own fan-out tree each get a full cycle.
+  logic reset_n;
+
+  always_ff @(posedge core_clk) begin
+    reset_n <= rst_n;
+  end
+
   // CONFIGURATION
   logic [1:0]                       type_a;
   logic [1:0]                       type_b;
@@ -53,7 +62,7 @@ module gt_tile #(
 
   gt_tile_config #(.CONDITIONS(CONDITIONS)) u_config (
     .core_clk      (core_clk),
-    .rst_n         (rst_n),
+    .rst_n         (reset_n),
     .scan_en       (scan_en),
     .cfg_valid     (cfg_valid),
     .cfg_write     (cfg_write),
@@ -85,7 +94,7 @@ module gt_tile #(
 
   gt_tile_capture u_capture (
     .core_clk       (core_clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .scan_en        (scan_en),
     .bc_valid       (bc_valid),
     .bc_type        (bc_type),
@@ -121,7 +130,7 @@ module gt_tile #(
 
   gt_pair_scanner u_scanner (
     .core_clk       (core_clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .scan_en        (scan_en),
     .crossing_start (crossing_start),
     .type_a         (type_a),
@@ -148,7 +157,7 @@ module gt_tile #(
 
   gt_pair_math u_math (
     .core_clk     (core_clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n),
     .scan_en      (scan_en),
     .pair_valid   (pair_valid),
     .pair_first   (pair_first),
@@ -173,7 +182,7 @@ module gt_tile #(
 
   gt_loop_feed #(.COPIES(COPIES)) u_loop_feed (
     .core_clk   (core_clk),
-    .rst_n      (rst_n),
+    .rst_n      (reset_n),
     .scan_en    (scan_en),
     .valid      (math_valid),
     .first      (math_first),
@@ -194,7 +203,7 @@ module gt_tile #(
   for (genvar c = 0; c < CONDITIONS; c++) begin : g_condition
     gt_condition u_condition (
       .core_clk      (core_clk),
-      .rst_n         (rst_n),
+      .rst_n         (reset_n),
       .scan_en       (scan_en),
       .sample        (crossing_start),
       .enable        (cond_enable[c]),
@@ -232,7 +241,7 @@ module gt_tile #(
   // RESULT
   gt_tile_result #(.CONDITIONS(CONDITIONS)) u_result (
     .core_clk   (core_clk),
-    .rst_n      (rst_n),
+    .rst_n      (reset_n),
     .scan_en    (scan_en),
     .loop_last  (loop_last),
     .hit        (hit),

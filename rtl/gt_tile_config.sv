@@ -191,11 +191,12 @@ module gt_tile_config #(
   end
 
   // READ MULTIPLEXER
-  // Every word is masked by its own select and the masks are ORed, so the
-  // selection is a balanced AND-OR tree rather than a priority chain.
+  // Each condition's word is masked by its own select and the results are
+  // ORed, so the choice is an AND-OR tree rather than a priority chain.
   logic [CONDITIONS-1:0][7:0][31:0] condition_word;
+  logic [CONDITIONS-1:0][31:0]      condition_read;
+  logic [CONDITIONS:0][31:0]        read_collect;
   logic [31:0]                      tile_word;
-  logic [31:0]                      read_word;
 
   always_comb begin
     tile_word = '0;
@@ -207,6 +208,8 @@ module gt_tile_config #(
     end
   end
 
+  assign read_collect[0] = tile_word;
+
   for (genvar c = 0; c < CONDITIONS; c++) begin : g_word
     assign condition_word[c][LEG_A_PT] = {4'b0, leg_a_pt_max[c], 4'b0, leg_a_pt_min[c]};
     assign condition_word[c][LEG_A_ETA] = {7'b0, leg_a_eta_max[c], 7'b0, leg_a_eta_min[c]};
@@ -216,15 +219,8 @@ module gt_tile_config #(
     assign condition_word[c][DR2_MAX] = {13'b0, dr2_max[c]};
     assign condition_word[c][MASS_MIN] = {8'b0, mass_min[c]};
     assign condition_word[c][MASS_MAX] = {8'b0, mass_max[c]};
-  end
-
-  always_comb begin
-    read_word = tile_word;
-    for (int c = 0; c < CONDITIONS; c++) begin
-      for (int r = 0; r < 8; r++) begin
-        read_word = read_word | (condition_word[c][r] & {32{condition_selected[c] & (access_addr[2:0] == 3'(r))}});
-      end
-    end
+    assign condition_read[c] = condition_word[c][access_addr[2:0]] & {32{condition_selected[c]}};
+    assign read_collect[c + 1] = read_collect[c] | condition_read[c];
   end
 
   // READ DATA REGISTER
@@ -250,7 +246,7 @@ module gt_tile_config #(
   );
 
   always_ff @(posedge read_clk) begin
-    read_data <= read_word;
+    read_data <= read_collect[CONDITIONS];
   end
 
 endmodule

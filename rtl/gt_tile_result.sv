@@ -22,15 +22,14 @@ module gt_tile_result #(
 );
 
   localparam int LEAVES = 16;
-  localparam int NODE = 47;             // the record without its constant bit 0
+  localparam int NODE = 29;             // hit, mass, condition number
 
-  // node fields: 46 hit, 45:42 condition, 41:38 indices, 37:14 mass, 13:0 qualities and flags
   function automatic logic [NODE-1:0] larger(
     input logic [NODE-1:0] lower,
     input logic [NODE-1:0] upper
   );
     // the lower condition number wins on equal masses
-    if ({upper[46], upper[37:14]} > {lower[46], lower[37:14]}) begin
+    if (upper[28:4] > lower[28:4]) begin
       larger = upper;
     end else begin
       larger = lower;
@@ -78,11 +77,13 @@ module gt_tile_result #(
   logic [7:0][NODE-1:0]        level_one;
   logic [3:0][NODE-1:0]        level_two;
   logic [1:0][NODE-1:0]        level_three;
-  logic [NODE-1:0]             record;
+  logic [NODE-1:0]             winner;
+  logic [17:0]                 winner_tag;
+  logic [46:0]                 record;      // record bits 47:1
 
   for (genvar c = 0; c < LEAVES; c++) begin : g_leaf
     if (c < CONDITIONS) begin : g_used
-      assign leaf[c] = hit[c] ? {1'b1, 4'(c), best_tag[c][17:14], best_mass[c], best_tag[c][13:0]} : '0;
+      assign leaf[c] = hit[c] ? {1'b1, best_mass[c], 4'(c)} : '0;
     end else begin : g_unused
       assign leaf[c] = '0;
     end
@@ -106,8 +107,23 @@ module gt_tile_result #(
     end
   end
 
+  // The pair tag is taken from the winner's own best register here. The
+  // running bests of the next crossing change five cycles later at the earliest.
+  assign winner = larger(level_three[0], level_three[1]);
+
+  always_comb begin
+    winner_tag = '0;
+    for (int c = 0; c < CONDITIONS; c++) begin
+      winner_tag = winner_tag | (best_tag[c] & {18{winner[3:0] == 4'(c)}});
+    end
+  end
+
   always_ff @(posedge level_clk[3]) begin
-    record <= larger(level_three[0], level_three[1]);
+    if (winner[28]) begin
+      record <= {1'b1, winner[3:0], winner_tag[17:14], winner[27:4], winner_tag[13:0]};
+    end else begin
+      record <= '0;
+    end
   end
 
   // RESULT LANE

@@ -1,0 +1,99 @@
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+NUM_CORES ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+OPENROAD  ?= openroad
+YOSYS     ?= yosys
+export NUM_CORES FLOW_HOME
+
+RUN_STAGE := flow/scripts/run_stage.sh
+
+.PHONY: all test
+all: tile-place tile-check
+
+# The project's test command, as CI runs it.
+test:
+	NUM_CORES=$(NUM_CORES) scripts/test.sh
+
+# TILE
+TILE       := build/gt_tile
+TILE_FLOW  := flow/gt_tile
+TILE_ORFS  := $(TILE)/orfs
+TILE_SYNTH := $(TILE_ORFS)/results/asap7/gt_tile/base
+TILE_RTL    = $(shell flow/scripts/rtl_files.sh rtl gt_tile)
+
+# The platform sets its own list, so the tile's is given on the command line.
+# DFFHQx4 has no scan twin.
+TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+TILE_ORFS_ARGS = -f $(FLOW_HOME)/Makefile --no-print-directory \
+  DESIGN_CONFIG=$(CURDIR)/$(TILE_FLOW)/config.mk \
+  WORK_HOME=$(CURDIR)/$(TILE_ORFS) FLOW_VARIANT=base \
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(TILE_DONT_USE)'
+
+TILE_OPENROAD = env TILE_BUILD=$(TILE) TILE_FLOW=$(TILE_FLOW) TILE_DONT_USE='$(TILE_DONT_USE)' \
+  $(OPENROAD) -threads $(NUM_CORES) -no_init -no_splash -exit
+OPENROAD_VERSION = $(shell $(OPENROAD) -version 2>/dev/null | head -1)
+
+.PHONY: tile-synth tile-floorplan tile-pdn tile-place tile-early tile-check tile-check-fail
+
+tile-synth:
+	$(if $(TILE_RTL),,$(error no RTL found for gt_tile))
+	$(RUN_STAGE) -n 1_synth -d $(TILE) -o $(TILE)/1_synth.v -o $(TILE)/platform.tcl \
+	  $(addprefix -i ,$(TILE_RTL) $(TILE_FLOW)/config.mk $(TILE_FLOW)/func.sdc) \
+	  -v 'DONT_USE_CELLS=$(TILE_DONT_USE)' -v 'FLOW_HOME=$(FLOW_HOME)' \
+	  -v '$(shell $(YOSYS) -V)' -v '$(OPENROAD_VERSION)' \
+	  -- $(MAKE) --no-print-directory do-tile-synth
+
+.PHONY: do-tile-synth
+do-tile-synth:
+	rm -rf $(TILE_ORFS)
+	$(MAKE) $(TILE_ORFS_ARGS) synth
+	cp $(TILE_SYNTH)/1_2_yosys.v $(TILE)/1_synth.v
+	cp $(TILE_ORFS)/reports/asap7/gt_tile/base/synth_stat.txt $(TILE)/1_synth_stat.txt
+	$(MAKE) -s $(TILE_ORFS_ARGS) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS \
+	  print-LIB_FILES print-BC_NLDM_LIB_FILES print-PLATFORM_DIR print-TAP_CELL_NAME \
+	  | sed -nE 's/^([A-Z_]+): *(.*)$$/set \1 {\2}/p' > $(TILE)/platform.tcl
+
+tile-floorplan: tile-synth
+	$(RUN_STAGE) -n 2_floorplan -d $(TILE) -o $(TILE)/2_floorplan.odb \
+	  $(addprefix -i ,$(TILE)/1_synth.v $(TILE)/platform.tcl $(TILE_FLOW)/settings.tcl \
+	    $(TILE_FLOW)/floorplan.tcl $(TILE_FLOW)/scan.tcl $(TILE_FLOW)/func.sdc) \
+	  -v '$(OPENROAD_VERSION)' \
+	  -- $(TILE_OPENROAD) $(TILE_FLOW)/floorplan.tcl
+
+tile-pdn: tile-floorplan
+	$(RUN_STAGE) -n 3_pdn -d $(TILE) -o $(TILE)/3_pdn.odb \
+	  $(addprefix -i ,$(TILE)/2_floorplan.odb $(TILE)/platform.tcl $(TILE_FLOW)/settings.tcl \
+	    $(TILE_FLOW)/pdn.tcl) \
+	  -v '$(OPENROAD_VERSION)' \
+	  -- $(TILE_OPENROAD) $(TILE_FLOW)/pdn.tcl
+
+tile-place: tile-pdn
+	$(RUN_STAGE) -n 4_place -d $(TILE) -o $(TILE)/4_place.odb -o $(TILE)/4_place.def \
+	  $(addprefix -i ,$(TILE)/3_pdn.odb $(TILE)/platform.tcl $(TILE_FLOW)/settings.tcl \
+	    $(TILE_FLOW)/place.tcl $(TILE_FLOW)/func.sdc flow/scripts/cell_mix.tcl) \
+	  -v 'DONT_USE_CELLS=$(TILE_DONT_USE)' \
+	  -v '$(OPENROAD_VERSION)' \
+	  -- $(TILE_OPENROAD) $(TILE_FLOW)/place.tcl
+
+tile-early: tile-place
+	signoff run signoff/gt_tile.toml --early $(TILE)/4_place.odb --out $(TILE)/so_early
+
+# The check reads the database that it is given, so the failing case below
+# can hand it a copy with a pin moved to the wrong edge.
+TILE_CHECK = env TILE_BUILD=$(TILE) TILE_FLOW=$(TILE_FLOW) \
+  $(OPENROAD) -no_init -no_splash -exit flow/check_floorplan.tcl
+
+tile-check: tile-place
+	env CHECK_DB=$(TILE)/4_place.odb $(TILE_CHECK)
+
+tile-check-fail: tile-place
+	env TILE_BUILD=$(TILE) $(OPENROAD) -no_init -no_splash -exit flow/scripts/move_pin.tcl
+	if env CHECK_DB=$(TILE)/check_fail/4_place.odb $(TILE_CHECK) > $(TILE)/check_fail/check.log; then \
+	  echo "check_floorplan passed a tile with a pin on the wrong edge" >&2; exit 1; \
+	fi
+	grep -F "FAIL  every pin on its planned side: bc_valid (east, planned west)" $(TILE)/check_fail/check.log
+
+-include flow/escallonia_gt/top.mk

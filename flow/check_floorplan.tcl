@@ -1,0 +1,166 @@
+source flow/scripts/cell_mix.tcl
+
+set failures 0
+
+proc check {condition message {offenders {}}} {
+  global failures
+  if {[llength $offenders]} {
+    append message ": [join [lrange $offenders 0 9] {, }]"
+    if {[llength $offenders] > 10} {
+      append message " and [expr {[llength $offenders] - 10}] more"
+    }
+  }
+  if {[uplevel 1 [list expr $condition]]} {
+    puts "pass  $message"
+  } else {
+    puts "FAIL  $message"
+    incr failures
+  }
+}
+
+proc microns {block value} {
+  return [expr {$value / double([[$block getTech] getDbUnitsPerMicron])}]
+}
+
+# Die edge that a pin's shapes touch: west, east, south, north or inside.
+proc pin_edge {block bterm} {
+  set die [$block getDieArea]
+  set edges {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box xMin] == [$die xMin]} { lappend edges west }
+      if {[$box xMax] == [$die xMax]} { lappend edges east }
+      if {[$box yMin] == [$die yMin]} { lappend edges south }
+      if {[$box yMax] == [$die yMax]} { lappend edges north }
+    }
+  }
+  set edges [lsort -unique $edges]
+  return [expr {[llength $edges] == 1 ? $edges : "inside"}]
+}
+
+proc pin_layers {bterm} {
+  set layers {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend layers [[$box getTechLayer] getName]
+    }
+  }
+  return [lsort -unique $layers]
+}
+
+proc layer_level {block name} {
+  return [[[$block getTech] findLayer $name] getRoutingLevel]
+}
+
+# TILE
+# Targets of the plan's Floorplan and Budgets sections, refined from the first
+# synthesis: 58% starting utilization, a height that with the 11.88 um channel
+# makes a row pitch of a whole number of M6 strap pitches, signals on M2 to M6,
+# and at most 35% SLVT cells.
+proc check_gt_tile {block} {
+  source $::env(TILE_FLOW)/settings.tcl
+  set planned_height 100.44
+  set planned_width 68.9
+  set channel 11.88
+
+  # settings
+  check {$tile_utilization == 0.58} "starting utilization setting is 58% ($tile_utilization)"
+  check {$tile_height == $planned_height} "tile height setting is $planned_height um ($tile_height)"
+  set strap_count [expr {($tile_height + $channel) / $strap_pitch}]
+  check {abs($strap_count - round($strap_count)) < 1e-6} \
+    "row pitch [expr {$tile_height + $channel}] um is a whole number of $strap_pitch um strap pitches"
+  check {$min_routing_layer eq "M2" && $max_routing_layer eq "M6"} \
+    "routing layers set to M2..M6 ($min_routing_layer..$max_routing_layer)"
+
+  # outline
+  set die [$block getDieArea]
+  set width [microns $block [expr {[$die xMax] - [$die xMin]}]]
+  set height [microns $block [expr {[$die yMax] - [$die yMin]}]]
+  check {abs($height - $planned_height) < 0.001} "tile height $height um is $planned_height um"
+  check {abs($width - $planned_width) <= 0.05 * $planned_width} \
+    "tile width $width um within 5% of $planned_width um"
+
+  # utilization
+  set utilization [utilization $block]
+  check {$utilization >= 0.53 && $utilization <= 0.66} \
+    [format "placed utilization %.1f%% within 53..66%% (58%% at the start)" [expr {100 * $utilization}]]
+
+  # pins
+  set sides {
+    bc_*      west
+    cfg_*     west
+    rst_n     west
+    core_clk  east
+    tile_alg* east
+    res_*     east
+    scan_*    east
+  }
+  set max_level [layer_level $block $max_routing_layer]
+  set min_level [layer_level $block $min_routing_layer]
+  set misplaced {}
+  set unplanned {}
+  set high {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set type [$bterm getSigType]
+    if {$type in {POWER GROUND}} {
+      check {[pin_layers $bterm] eq "M6"} "supply pins of $name only on M6 ([pin_layers $bterm])"
+      continue
+    }
+    set planned ""
+    foreach {pattern side} $sides {
+      if {[string match $pattern $name]} {
+        set planned $side
+        break
+      }
+    }
+    if {$planned eq ""} {
+      lappend unplanned $name
+      continue
+    }
+    set edge [pin_edge $block $bterm]
+    if {$edge ne $planned} {
+      lappend misplaced "$name ($edge, planned $planned)"
+    }
+    foreach layer [pin_layers $bterm] {
+      set level [layer_level $block $layer]
+      if {$level > $max_level || $level < $min_level} {
+        lappend high "$name ($layer)"
+      }
+    }
+  }
+  check {![llength $unplanned]} "every signal port has a planned side" $unplanned
+  check {![llength $misplaced]} "every pin on its planned side" $misplaced
+  check {![llength $high]} "signal pins on $min_routing_layer..$max_routing_layer" $high
+
+  # cells
+  set mix [cell_mix $block]
+  set share [expr {double([dict get $mix SL]) / [dict get $mix cells]}]
+  check {$share <= 0.35} [format "SLVT share %.1f%% at most 35%%" [expr {100 * $share}]]
+  set plain {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isSequential] && ![string match SDFH* [$master getName]]
+        && ![string match ICG* [$master getName]]} {
+      lappend plain [$inst getName]
+    }
+  }
+  check {![llength $plain]} "every flop is a scan flop" $plain
+}
+
+# CHECK
+read_db $::env(CHECK_DB)
+set block [ord::get_db_block]
+switch [$block getName] {
+  gt_tile {
+    check_gt_tile $block
+  }
+  default {
+    error "no floorplan targets for [$block getName]"
+  }
+}
+if {$failures} {
+  puts "check_floorplan: $failures failed on $::env(CHECK_DB)"
+  exit 1
+}
+puts "check_floorplan: all passed on $::env(CHECK_DB)"

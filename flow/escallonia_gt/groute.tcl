@@ -1,0 +1,173 @@
+set out $::env(TOP_BUILD)
+set flow $::env(TOP_FLOW)
+source $::env(TOP_PLATFORM)
+file mkdir $out/reports
+
+# DATABASE AND CONSTRAINTS
+read_db $out/4_place.odb
+foreach lib [concat $LIB_FILES $TILE_SLOW_LIB] {
+  read_liberty $lib
+}
+read_sdc $flow/func.sdc
+source $PLATFORM_DIR/setRC.tcl
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+
+# GLOBAL ROUTE
+# Top signals use M2 to M7. Over a tile only M7 is free, because the tile's
+# abstract blocks M1 to M6, so horizontal wires must run in the row channels
+# and the margins.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_iterations 30 -allow_congestion -verbose \
+  -congestion_report_file $out/reports/congestion.rpt
+
+estimate_parasitics -global_routing
+set report $out/reports/groute_timing.txt
+file delete -force $report
+report_wns -digits 1 >> $report
+report_tns -digits 1 >> $report
+report_worst_slack -min -digits 1 >> $report
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end -digits 1 >> $report
+
+# CHANNEL USAGE
+# Nets are counted where a cut line crosses a channel: a vertical line for the
+# row channels (guides on M4 and M6) and a horizontal line for the columns'
+# channels (guides on M5 and M7). Tracks are counted over the channel's full
+# width, as in the routing budgets, and the power straps are left in.
+set tiles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "gt_tile"} {
+    lappend tiles [$inst getBBox]
+  }
+}
+set xs {}
+set ys {}
+foreach box $tiles {
+  lappend xs [$box xMin] [$box xMax]
+  lappend ys [$box yMin] [$box yMax]
+}
+set xs [lsort -integer -unique $xs]
+set ys [lsort -integer -unique $ys]
+
+# Each channel as {name low high}: between two tile edges along one axis.
+set row_channels {}
+foreach {low high} [lrange $ys 1 end-1] index {0 1} {
+  lappend row_channels [list "row $index|[expr {$index + 1}]" $low $high]
+}
+set column_channels {}
+foreach {low high} [lrange $xs 1 end-1] index {0 1 2 3 4} {
+  lappend column_channels [list "column $index|[expr {$index + 1}]" $low $high]
+}
+
+set guides {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" && [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach guide [$net getGuides] {
+    if {[lsearch {M4 M5 M6 M7} [[$guide getLayer] getName]] < 0} {
+      continue
+    }
+    set box [$guide getBox]
+    lappend guides [list [$net getId] [[$guide getLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc tracks {layer low high} {
+  set pitch [[$::tech findLayer $layer] getPitch]
+  return [expr {($high - $low) / $pitch}]
+}
+
+# Nets whose guides on the layers cross the cut at position, inside the span.
+proc crossing {layers axis position low high} {
+  set nets {}
+  foreach guide $::guides {
+    lassign $guide id layer x0 y0 x1 y1
+    if {[lsearch $layers $layer] < 0} {
+      continue
+    }
+    if {$axis eq "x"} {
+      set centre [expr {($y0 + $y1) / 2}]
+      if {$x0 <= $position && $x1 > $position && $centre >= $low && $centre < $high} {
+        dict set nets $id 1
+      }
+    } else {
+      set centre [expr {($x0 + $x1) / 2}]
+      if {$y0 <= $position && $y1 > $position && $centre >= $low && $centre < $high} {
+        dict set nets $id 1
+      }
+    }
+  }
+  return [dict size $nets]
+}
+
+set table $out/reports/channels.txt
+set file [open $table w]
+puts $file "Row channels, horizontal: nets on M4 and M6 crossing a vertical cut"
+puts $file [format "%-10s %10s %10s %10s %10s %8s" cut_x_um "row 0|1" "row 1|2" both tracks budget]
+set worst_row 0
+set row_tracks 0
+foreach channel $row_channels {
+  lassign $channel name low high
+  incr row_tracks [expr {[tracks M4 $low $high] + [tracks M6 $low $high]}]
+}
+# Cuts at the middle of every tile column and of every column channel.
+set cuts {}
+foreach {low high} $xs {
+  lappend cuts [expr {($low + $high) / 2}]
+}
+foreach {low high} [lrange $xs 1 end-1] {
+  lappend cuts [expr {($low + $high) / 2}]
+}
+foreach cut [lsort -integer $cuts] {
+  set counts {}
+  foreach channel $row_channels {
+    lassign $channel name low high
+    lappend counts [crossing {M4 M6} x $cut $low $high]
+  }
+  set both [tcl::mathop::+ {*}$counts]
+  set worst_row [expr {max($worst_row, $both)}]
+  puts $file [format "%-10.2f %10d %10d %10d %10d %8d" [expr {$cut / double($dbu)}] {*}$counts $both $row_tracks 500]
+}
+
+puts $file "\nColumn channels, vertical: nets on M5 and M7 crossing a horizontal cut"
+puts $file [format "%-12s %10s %10s %10s %10s %8s" channel "row 0" "row 1" "row 2" tracks budget]
+set worst_bus 0
+foreach channel $column_channels {
+  lassign $channel name low high
+  set counts {}
+  foreach {bottom top} $ys {
+    lappend counts [crossing {M5 M7} y [expr {($bottom + $top) / 2}] $low $high]
+  }
+  set capacity [expr {[tracks M5 $low $high] + [tracks M7 $low $high]}]
+  set budget [expr {[lsearch {"column 0|1" "column 2|3" "column 4|5"} $name] >= 0 ? 200 : "-"}]
+  if {$budget ne "-"} {
+    set worst_bus [expr {max($worst_bus, [tcl::mathfunc::max {*}$counts])}]
+  }
+  puts $file [format "%-12s %10d %10d %10d %10d %8s" $name {*}$counts $capacity $budget]
+}
+puts $file "\nWorst row cut $worst_row nets (plan 500, $row_tracks tracks), worst bus channel $worst_bus nets (plan 200)"
+close $file
+puts [exec cat $table]
+
+write_db $out/5_groute.odb
+write_guides $out/5_groute.guide
+
+# CONGESTION PICTURE
+# The stage runs under an off-screen display for this.
+if {![gui::enabled]} {
+  error "no display for the congestion picture"
+}
+set die [$block getDieArea]
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+gui::set_display_controls "Misc/Scale bar" visible true
+save_image -resolution 0.5 \
+  -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] \
+  $out/reports/congestion.png
+exit

@@ -1,0 +1,78 @@
+set out $::env(TOP_BUILD)
+set flow $::env(TOP_FLOW)
+source $::env(TOP_PLATFORM)
+file mkdir $out/reports
+
+# DATABASE AND CONSTRAINTS
+# Slow corner only, with the tile's slow model.
+read_db $out/3_pdn.odb
+foreach lib [concat $LIB_FILES $TILE_SLOW_LIB] {
+  read_liberty $lib
+}
+read_sdc $flow/func.sdc
+source $PLATFORM_DIR/setRC.tcl
+
+# The scan enable is held by case analysis in the functional mode, and the
+# repair would then leave its net of several hundred loads unbuffered.
+unset_case_analysis [get_ports scan_en]
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+foreach pattern {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*} {
+  set_dont_use [get_lib_cells */$pattern]
+}
+
+# GLOBAL PLACEMENT
+# The top's cells go into the margins, the channels and the hub, which is
+# the only free tile position. The rest of the core is tiles.
+# The placement is driven by wire length: in timing-driven mode the virtual
+# rebuffering of the long channel nets stops with RSZ-2008 on this floorplan,
+# so timing is recovered by the repairs below.
+global_placement -density 0.60 -pad_left 1 -pad_right 1
+estimate_parasitics -placement
+
+# REPAIR
+# Every port that switches gets its own buffer. Long routes to the far tiles
+# are buffered here, and the buffers can only land in the channels and
+# margins, since the tiles have no rows.
+buffer_ports -inputs -outputs
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_pin_swap
+
+# DETAILED PLACEMENT
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# REPORTS
+set report $out/reports/place_timing.txt
+file delete -force $report
+report_wns -digits 1 >> $report
+report_tns -digits 1 >> $report
+report_worst_slack -min -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+  -format end -digits 1 >> $report
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 \
+  -fields {fanout capacitance slew net} -format full -digits 1 >> $report
+
+# The long paths of the floorplan, each group on its own: the broadcast and
+# the configuration bus to the tiles, the result lanes and algorithm bits back
+# from them, and the sorter.
+set paths $out/reports/place_paths.txt
+file delete -force $paths
+report_checks -path_delay max -to [get_pins {g_tile*/bc_*}] -group_path_count 3 -endpoint_path_count 1 \
+  -fields {fanout net} -format full -digits 1 >> $paths
+report_checks -path_delay max -to [get_pins {g_tile*/cfg_*}] -group_path_count 3 -endpoint_path_count 1 \
+  -format end -digits 1 >> $paths
+report_checks -path_delay max -from [get_pins {g_tile*/res_* g_tile*/tile_alg*}] -group_path_count 3 \
+  -endpoint_path_count 1 -fields {fanout net} -format full -digits 1 >> $paths
+report_checks -path_delay max -to [get_pins {u_sorter*/D}] -group_path_count 3 \
+  -endpoint_path_count 1 -format full -digits 1 >> $paths
+report_design_area
+report_wns -digits 1
+report_tns -digits 1
+
+write_db $out/4_place.odb
+write_def $out/4_place.def

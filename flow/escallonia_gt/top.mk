@@ -1,0 +1,110 @@
+# TOP
+TOP       := build/escallonia_gt
+TOP_FLOW  := flow/escallonia_gt
+TOP_ORFS  := $(TOP)/orfs
+TOP_SYNTH := $(TOP_ORFS)/results/asap7/escallonia_gt/base
+TOP_RTL    = $(shell flow/scripts/rtl_files.sh rtl escallonia_gt)
+
+# The tile's views. TILE_VIEWS may point elsewhere on the command line while
+# the tile is not placed yet; the views are then taken as they are.
+TILE_VIEWS_BUILT := $(TILE)/views
+TILE_VIEWS       ?= $(TILE_VIEWS_BUILT)
+TILE_VIEW_FILES   = $(TILE_VIEWS)/gt_tile.lef $(TILE_VIEWS)/gt_tile_ss.lib $(TILE_VIEWS)/gt_tile_ff.lib
+TILE_VIEW_DB      = $(if $(wildcard $(TILE)/6_final.odb),$(TILE)/6_final.odb,$(TILE)/4_place.odb)
+TOP_VIEWS_DEP     = $(if $(filter $(TILE_VIEWS_BUILT),$(TILE_VIEWS)),tile-views)
+
+# The platform sets its own list, so the top's is given on the command line.
+# DFFHQx4 has no scan twin.
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+TOP_ORFS_ARGS = -f $(FLOW_HOME)/Makefile --no-print-directory \
+  DESIGN_CONFIG=$(CURDIR)/$(TOP_FLOW)/config.mk \
+  WORK_HOME=$(CURDIR)/$(TOP_ORFS) FLOW_VARIANT=base \
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(TOP_DONT_USE)' \
+  TILE_VIEWS=$(abspath $(TILE_VIEWS))
+
+TOP_OPENROAD = env TOP_BUILD=$(TOP) TOP_FLOW=$(TOP_FLOW) TOP_PLATFORM=$(TOP)/platform.tcl \
+  $(OPENROAD) -threads $(NUM_CORES) -no_init -no_splash -exit
+
+# The global route draws its congestion picture on an off-screen display.
+TOP_OPENROAD_GUI = env TOP_BUILD=$(TOP) TOP_FLOW=$(TOP_FLOW) TOP_PLATFORM=$(TOP)/platform.tcl QT_QPA_PLATFORM=offscreen \
+  $(OPENROAD) -gui -threads $(NUM_CORES) -no_init -no_splash
+
+.PHONY: tile-views top-synth top-floorplan top-pdn top-place top-groute top-early
+
+# TILE VIEWS
+# Each view is written in its own session, so that the fast model does not
+# take the slow corner's clock to output. The views are written from the
+# tile's database as it stands: the tile's own stages are left to its flow.
+tile-views:
+	mkdir -p $(TILE)/views
+	$(RUN_STAGE) -n views -d $(TILE)/views \
+	  -o $(TILE)/views/gt_tile.lef -o $(TILE)/views/gt_tile_ss.lib -o $(TILE)/views/gt_tile_tt.lib \
+	  -o $(TILE)/views/gt_tile_ff.lib \
+	  $(addprefix -i ,$(TILE_VIEW_DB) $(TILE)/platform.tcl $(TILE_FLOW)/func.sdc $(TOP_FLOW)/tile_views.tcl) \
+	  -v '$(OPENROAD_VERSION)' \
+	  -- $(MAKE) --no-print-directory do-tile-views
+
+TILE_VIEW_OPENROAD = env TILE_DB=$(TILE_VIEW_DB) TILE_VIEWS=$(TILE)/views TILE_PLATFORM=$(TILE)/platform.tcl \
+  TILE_SDC=$(TILE_FLOW)/func.sdc TILE_SPEF=$(TILE)/6_final.spef \
+  $(OPENROAD) -threads $(NUM_CORES) -no_init -no_splash -exit
+
+.PHONY: do-tile-views
+do-tile-views:
+	TILE_VIEW=lef $(TILE_VIEW_OPENROAD) $(TOP_FLOW)/tile_views.tcl
+	TILE_VIEW=ss $(TILE_VIEW_OPENROAD) $(TOP_FLOW)/tile_views.tcl
+	TILE_VIEW=tt $(TILE_VIEW_OPENROAD) $(TOP_FLOW)/tile_views.tcl
+	TILE_VIEW=ff $(TILE_VIEW_OPENROAD) $(TOP_FLOW)/tile_views.tcl
+
+# SYNTHESIS
+top-synth: $(TOP_VIEWS_DEP)
+	$(if $(TOP_RTL),,$(error no RTL found for escallonia_gt))
+	$(RUN_STAGE) -n 1_synth -d $(TOP) -o $(TOP)/1_synth.v -o $(TOP)/platform.tcl \
+	  $(addprefix -i ,$(TOP_RTL) $(TOP_FLOW)/config.mk $(TOP_FLOW)/func.sdc $(TILE_VIEW_FILES)) \
+	  -v 'DONT_USE_CELLS=$(TOP_DONT_USE)' -v 'FLOW_HOME=$(FLOW_HOME)' \
+	  -v '$(shell $(YOSYS) -V)' -v '$(OPENROAD_VERSION)' \
+	  -- $(MAKE) --no-print-directory do-top-synth
+
+# The front end leaves the tile's parameters on the black-box instances, which
+# no netlist reader downstream accepts. They are dropped: the tile is
+# hardened with its defaults and is never given other values.
+.PHONY: do-top-synth
+do-top-synth:
+	rm -rf $(TOP_ORFS)
+	$(MAKE) $(TOP_ORFS_ARGS) $(CURDIR)/$(TOP_SYNTH)/1_2_yosys.v
+	perl -0pe 's/\bgt_tile\s+#\((?:[^()]|\([^()]*\))*\)\s*/gt_tile /g' $(TOP_SYNTH)/1_2_yosys.v > $(TOP)/1_synth.v
+	if grep -q 'gt_tile #' $(TOP)/1_synth.v; then echo "tile parameters left in the netlist" >&2; exit 1; fi
+	cp $(TOP_ORFS)/reports/asap7/escallonia_gt/base/synth_stat.txt $(TOP)/1_synth_stat.txt
+	$(MAKE) -s $(TOP_ORFS_ARGS) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS \
+	  print-LIB_FILES print-BC_NLDM_LIB_FILES print-PLATFORM_DIR print-TAP_CELL_NAME \
+	  | sed -nE 's/^([A-Z_]+): *(.*)$$/set \1 {\2}/p' > $(TOP)/platform.tcl
+	echo "set TILE_SLOW_LIB {$(abspath $(TILE_VIEWS))/gt_tile_ss.lib}" >> $(TOP)/platform.tcl
+	echo "set TILE_FAST_LIB {$(abspath $(TILE_VIEWS))/gt_tile_ff.lib}" >> $(TOP)/platform.tcl
+
+# FLOORPLAN, GRID, PLACEMENT, GLOBAL ROUTE
+top-floorplan: top-synth
+	$(RUN_STAGE) -n 2_floorplan -d $(TOP) -o $(TOP)/2_floorplan.odb \
+	  $(addprefix -i ,$(TOP)/1_synth.v $(TOP)/platform.tcl $(TOP_FLOW)/floorplan.tcl $(TILE_VIEW_FILES)) \
+	  -v '$(OPENROAD_VERSION)' \
+	  -- $(TOP_OPENROAD) $(TOP_FLOW)/floorplan.tcl
+
+top-pdn: top-floorplan
+	$(RUN_STAGE) -n 3_pdn -d $(TOP) -o $(TOP)/3_pdn.odb \
+	  $(addprefix -i ,$(TOP)/2_floorplan.odb $(TOP_FLOW)/pdn.tcl) \
+	  -v '$(OPENROAD_VERSION)' \
+	  -- $(TOP_OPENROAD) $(TOP_FLOW)/pdn.tcl
+
+top-place: top-pdn
+	$(RUN_STAGE) -n 4_place -d $(TOP) -o $(TOP)/4_place.odb \
+	  $(addprefix -i ,$(TOP)/3_pdn.odb $(TOP)/platform.tcl $(TOP_FLOW)/place.tcl $(TOP_FLOW)/func.sdc $(TILE_VIEW_FILES)) \
+	  -v '$(OPENROAD_VERSION)' \
+	  -- $(TOP_OPENROAD) $(TOP_FLOW)/place.tcl
+
+top-groute: top-place
+	$(RUN_STAGE) -n 5_groute -d $(TOP) -o $(TOP)/5_groute.odb -o $(TOP)/reports/channels.txt -o $(TOP)/reports/congestion.png \
+	  $(addprefix -i ,$(TOP)/4_place.odb $(TOP)/platform.tcl $(TOP_FLOW)/groute.tcl $(TOP_FLOW)/func.sdc $(TILE_VIEW_FILES)) \
+	  -v '$(OPENROAD_VERSION)' \
+	  -- $(TOP_OPENROAD_GUI) $(TOP_FLOW)/groute.tcl
+
+top-early: top-place
+	signoff run signoff/escallonia_gt.toml --early $(TOP)/4_place.odb --out $(TOP)/so_early
