@@ -49,11 +49,16 @@ module gt_tile_config #(
   localparam int MASS_MAX  = 7;
 
   // BUS INPUT REGISTERS
-  logic        access;
-  logic        access_write;
-  logic [7:0]  access_addr;
-  logic [27:0] access_data;
-  logic        bus_clk;
+  // The address is held in one copy per group of four conditions, so that no
+  // copy drives more than a few hundred decode and multiplexer inputs. Each
+  // copy has its own clock gate, which also keeps synthesis from merging them.
+  localparam int GROUPS = (CONDITIONS + 3) / 4;
+
+  logic                   access;
+  logic                   access_write;
+  logic [GROUPS-1:0][7:0] access_addr;
+  logic [27:0]            access_data;
+  logic                   data_clk;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -65,16 +70,34 @@ module gt_tile_config #(
     end
   end
 
-  gt_clock_gate u_bus_gate (
+  for (genvar g = 0; g < GROUPS; g++) begin : g_address
+    logic       address_clk;
+    logic [7:0] address;
+
+    gt_clock_gate u_gate (
+      .clk         (core_clk),
+      .rst_n       (rst_n),
+      .enable      (cfg_valid),
+      .test_enable (scan_en),
+      .gated_clk   (address_clk)
+    );
+
+    always_ff @(posedge address_clk) begin
+      address <= cfg_addr;
+    end
+
+    assign access_addr[g] = address;
+  end
+
+  gt_clock_gate u_data_gate (
     .clk         (core_clk),
     .rst_n       (rst_n),
-    .enable      (cfg_valid),
+    .enable      (cfg_valid & cfg_write),
     .test_enable (scan_en),
-    .gated_clk   (bus_clk)
+    .gated_clk   (data_clk)
   );
 
-  always_ff @(posedge bus_clk) begin
-    access_addr <= cfg_addr;
+  always_ff @(posedge data_clk) begin
     access_data <= cfg_wdata[27:0];
   end
 
@@ -86,13 +109,13 @@ module gt_tile_config #(
   logic [CONDITIONS-1:0][7:0]    write_condition;
 
   assign write_strobe = access & access_write;
-  assign write_types = write_strobe & (access_addr == ADDR_TILE_TYPES);
-  assign write_enable = write_strobe & (access_addr == ADDR_COND_ENABLE);
+  assign write_types = write_strobe & (access_addr[0] == ADDR_TILE_TYPES);
+  assign write_enable = write_strobe & (access_addr[0] == ADDR_COND_ENABLE);
 
   for (genvar c = 0; c < CONDITIONS; c++) begin : g_decode
-    assign condition_selected[c] = (access_addr[7:3] == 5'(FIRST_CONDITION + c));
+    assign condition_selected[c] = (access_addr[c / 4][7:3] == 5'(FIRST_CONDITION + c));
     for (genvar r = 0; r < 8; r++) begin : g_offset
-      assign write_condition[c][r] = write_strobe & condition_selected[c] & (access_addr[2:0] == 3'(r));
+      assign write_condition[c][r] = write_strobe & condition_selected[c] & (access_addr[c / 4][2:0] == 3'(r));
     end
   end
 
@@ -200,10 +223,10 @@ module gt_tile_config #(
 
   always_comb begin
     tile_word = '0;
-    if (access_addr == ADDR_TILE_TYPES) begin
+    if (access_addr[0] == ADDR_TILE_TYPES) begin
       tile_word[3:0] = {type_b, type_a};
     end
-    if (access_addr == ADDR_COND_ENABLE) begin
+    if (access_addr[0] == ADDR_COND_ENABLE) begin
       tile_word[CONDITIONS-1:0] = cond_enable;
     end
   end
@@ -219,7 +242,7 @@ module gt_tile_config #(
     assign condition_word[c][DR2_MAX] = {13'b0, dr2_max[c]};
     assign condition_word[c][MASS_MIN] = {8'b0, mass_min[c]};
     assign condition_word[c][MASS_MAX] = {8'b0, mass_max[c]};
-    assign condition_read[c] = condition_word[c][access_addr[2:0]] & {32{condition_selected[c]}};
+    assign condition_read[c] = condition_word[c][access_addr[c / 4][2:0]] & {32{condition_selected[c]}};
     assign read_collect[c + 1] = read_collect[c] | condition_read[c];
   end
 

@@ -63,7 +63,7 @@ start tile_function signoff_verdict "$OUT/tile_function.signoff" signoff/gt_tile
 start top_function signoff_verdict "$OUT/top_function.signoff" signoff/escallonia_gt.toml \
   --only lock,design,bench --out build/test/so_top_function
 
-# TILE FLOW THROUGH PLACEMENT, THEN ITS EARLY CHECKS AND FLOORPLAN TARGETS
+# TILE FLOW THROUGH PLACEMENT, ITS EARLY CHECKS AND FLOORPLAN TARGETS
 tile_flow() {
   make tile-place NUM_CORES="$NUM_CORES" || return 1
   signoff_verdict build/test/tile_early.signoff signoff/gt_tile.toml \
@@ -71,19 +71,25 @@ tile_flow() {
   make tile-check || return 1
   make tile-check-fail
 }
-start tile_flow tile_flow
 
-# TOP SYNTHESIS AND ITS EARLY CHECKS
+# TOP SYNTHESIS ON THE PLACED TILE'S VIEWS, AND ITS EARLY CHECKS
 top_early() {
-  make top-synth NUM_CORES=4 || return 1
+  make tile-views top-synth NUM_CORES="$NUM_CORES" || return 1
   signoff_verdict build/test/top_early.signoff signoff/escallonia_gt.toml \
     --early build/escallonia_gt/1_synth.v --out build/test/so_top_early
 }
-start top_early top_early
+
+flow() {
+  echo "== tile flow"
+  tile_flow || return 1
+  echo "== top synthesis"
+  top_early
+}
+start flow flow
 
 passed=0
 failed=0
-for name in tables cases tile_function top_function tile_flow top_early; do
+for name in tables cases tile_function top_function flow; do
   finish "$name"
   if [ "${results[$name]}" = pass ]; then
     passed=$((passed + 1))
