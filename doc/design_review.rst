@@ -12,9 +12,9 @@ before design work began, and the specification carries the fixed plan.
 The table lists every finding with the run that covers it. A top run is a run
 of the top testbench (``tb/escallonia_gt_tb.sv``) selected by
 ``+test=NAME``, and a tile run is one of the tile testbench
-(``tb/gt_tile_tb.sv``). Every testbench run is also repeated on the
-synthesized and final netlists, from random start states, by the sign-off
-gate simulation.
+(``tb/gt_tile_tb.sv``). The sign-off gate simulation repeats every
+testbench run on the synthesized and final netlists from random start
+states once the layout reaches GDS; it has not been run yet.
 
 .. list-table::
    :header-rows: 1
@@ -78,7 +78,8 @@ gate simulation.
        that enters the gate is the one the gated registers sample, so the
        gate adds no reset cycle.
      - four-state Icarus simulation after reset (no control output
-       unknown), gate simulation of every run from random starts, top
+       unknown) and gate simulation of every run from random starts, both
+       not run yet; top
        ``core_reset``, ``reset_write`` and ``reset_read`` (2-cycle resets),
        tile ``reset``
    * - 6
@@ -163,7 +164,9 @@ gate simulation.
        pitch, so the tile straps in rows 1 and 2 lie 1.6 µm and 3.3 µm off
        the top's straps.
      - minor
-     - The row pitch is 99.36 µm, 23 strap pitches (87.48 µm tile and
-       11.88 µm channel).
+     - The row pitch is a whole number of strap pitches: 112.32 µm, 26
+       pitches (100.44 µm tile and 11.88 µm channel). The top's grid script
+       puts every M8 strap over a tile strap of its net.
      - sign-off ``grid`` and ``ir`` of ``escallonia_gt`` (every tile strap
-       connected, drop within 2% at each tile)
+       connected, drop within 2% at each tile). Not run yet: the top has
+       not been routed.

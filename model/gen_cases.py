@@ -2,6 +2,7 @@
 """Write the block and tile test cases under tests/cases from the reference model."""
 
 import argparse
+import math
 import pathlib
 import random
 import sys
@@ -248,10 +249,13 @@ def unmapped_tile_addresses(conditions):
     return addresses
 
 
+def disabled_conditions(name, conditions):
+    return sorted({c % conditions for c in DISABLED.get(name, ())})
+
+
 def disable_listed(program, name):
-    for c in DISABLED.get(name, ()):
-        if c < len(program.conditions):
-            program.conditions[c].enabled = False
+    for c in disabled_conditions(name, len(program.conditions)):
+        program.conditions[c].enabled = False
 
 
 def tile_writes(r, program, conditions, junk_share=0.0, skip_zero=False, unmapped=0):
@@ -273,8 +277,9 @@ def meta_text(conditions, writes, crossings):
     return hex_lines([conditions, writes, crossings], 8)
 
 
-DISABLED = {"onetype": (4, 9), "absent": (2, 10), "extremes": (5,), "uneven": (8, 11), "ties": (4, 6),
-            "ties2": (0, 7), "random": (3, 11), "bounds": (1, 10), "workload": (6,)}
+# Negative numbers count from the last condition, so that every size keeps them.
+DISABLED = {"onetype": (4, -1), "absent": (2, 6), "extremes": (5,), "uneven": (-1, -4), "ties": (4, 6),
+            "ties2": (0, 7), "random": (3, -1), "bounds": (1, -2), "workload": (6,)}
 
 
 class TileCase:
@@ -291,9 +296,7 @@ class TileCase:
         self.results = [gm.tile_from_beats(self.applied, beats) for beats in beats_by_crossing]
 
         # conditions left disabled on purpose must fire once enabled
-        for c in DISABLED.get(name, ()):
-            if c >= conditions:
-                continue
+        for c in disabled_conditions(name, conditions):
             require(not self.applied.conditions[c].enabled, f"tile_{name}: condition {c} is enabled")
             enabled = gm.TileRegisters(conditions)
             for addr, data in writes:
@@ -444,10 +447,28 @@ def top_writes(r, programs, conditions, junk_share=0.0, unmapped=0):
     return writes
 
 
-def shuffled_type_pairs(r):
-    pairs = list(ALL_TYPE_PAIRS)
-    r.shuffle(pairs)
-    return pairs
+# Tiles that work on one type in each case. Together they hold every tile once, so that a fault
+# of one tile's scanner shows in some case.
+ONE_TYPE_TILES = {"workload": (0, 5, 10, 15), "absent": (1, 6, 11, 12), "uneven": (2, 7, 8, 13),
+                  "random": (3, 14), "extremes": (4, 9)}
+
+
+def placed_programs(r, conditions, name, two_type, make):
+    """Programs for the case's one-type tiles and for two_type other tiles at random places, with
+    random type pairs; the other tiles keep their reset values.
+
+    Only the workload programs every tile. The other cases program fewer, because the bench
+    spends most of their run on register writes.
+    """
+    programs = [gm.TileProgram(count=conditions) for _ in range(gm.TILES)]
+    one_type = ONE_TYPE_TILES[name]
+    same = r.sample(range(gm.TYPES), len(one_type))
+    others = r.sample([t for t in range(gm.TILES) if t not in one_type], two_type)
+    pairs = r.sample([(a, b) for a, b in ALL_TYPE_PAIRS if a != b], two_type)
+    placed = [(t, (a, a)) for t, a in zip(one_type, same)] + list(zip(others, pairs))
+    for n, (tile, (a, b)) in enumerate(sorted(placed)):
+        programs[tile] = make(n, a, b)
+    return programs
 
 
 def top_beats(crossings):
@@ -457,12 +478,12 @@ def top_beats(crossings):
 # TOP CASES
 def top_workload(conditions):
     r = random.Random(1001)
-    crossings = workload_crossings(r, 40)
+    crossings = workload_crossings(r, 100)
     beats = top_beats(crossings)
-    programs = []
-    for a, b in shuffled_type_pairs(r):
-        programmed = sorted(r.sample(range(conditions), r.randint(4, 6)))
-        programs.append(tuned_program(r, a, b, beats, conditions, programmed))
+
+    # every condition of every tile programmed, so that each tile's registers matter
+    programs = placed_programs(r, conditions, "workload", 12,
+                               lambda n, a, b: tuned_program(r, a, b, beats, conditions))
     case = TopCase("workload", programs, crossings, top_writes(r, programs, conditions), conditions)
 
     # records that change only in quality and flags between consecutive crossings
@@ -491,19 +512,22 @@ def top_absent(conditions):
                 objects = [realistic_object(r)] if (k + t) % 2 else []
             types.append(fill_slots(r, objects, junk_share=0.8))
         crossings.append(types)
-    programs = []
-    for a, b in shuffled_type_pairs(r):
+
+    # every type on each leg, one type and two
+    def make(n, a, b):
         program = gm.TileProgram(a, b, count=conditions)
         program.conditions[0] = open_condition()
         program.conditions[conditions - 1] = open_condition()
         program.conditions[r.randrange(1, conditions - 1)] = gm.Condition(
             True, gm.Leg(0, 0, -256, 255), gm.Leg(0, 4095, -256, 255), 0, 0x7FFFF, 0, gm.MASS_MAX)
-        programs.append(program)
+        return program
+
+    programs = placed_programs(r, conditions, "absent", 4, make)
     case = TopCase("absent", programs, crossings, top_writes(r, programs, conditions), conditions)
     faulty = case.tile_results(absent_fails=False)
     good = case.tile_results()
     differ = sum(g.record != f.record or g.alg != f.alg for gk, fk in zip(good, faulty) for g, f in zip(gk, fk))
-    require(differ >= 40, f"absent: only {differ} tile results tell absent objects apart")
+    require(differ >= 20, f"absent: only {differ} tile results tell absent objects apart")
     return case
 
 
@@ -580,7 +604,9 @@ def extreme_program(r, a, b, conditions, rotate, programmed=None):
 def top_extremes(conditions):
     r = random.Random(1003)
     crossings = fixed_extreme_crossings() + [extreme_crossing(r) for _ in range(12)]
-    programs = [extreme_program(r, a, b, conditions, 5 * t, 6) for t, (a, b) in enumerate(shuffled_type_pairs(r))]
+    # eight tiles of six conditions, rotated by five, hold every extreme condition
+    programs = placed_programs(r, conditions, "extremes", 6,
+                               lambda n, a, b: extreme_program(r, a, b, conditions, 5 * n, 6))
     case = TopCase("extremes", programs, crossings, top_writes(r, programs, conditions, 0.5, 4), conditions)
     stats = {}
     for row in case.tile_results():
@@ -605,12 +631,19 @@ def uneven_crossing(r):
 def top_uneven(conditions):
     r = random.Random(1004)
     crossings = [uneven_crossing(r) for _ in range(16)]
-    programs = []
-    for a, b in shuffled_type_pairs(r):
+
+    # The legs are reversed only in one-type tiles, and must never be in the others. A one-type
+    # tile also gets a condition that only a pair of an object with itself could pass.
+    def make(n, a, b):
         program = gm.TileProgram(a, b, count=conditions)
-        for c in r.sample(range(conditions), 6):
+        chosen = r.sample(range(conditions), 7)
+        for c in chosen[:6]:
             program.conditions[c] = uneven_condition(r)
-        programs.append(program)
+        if a == b:
+            program.conditions[chosen[6]] = gm.Condition(True, open_leg(), open_leg(), 0, 0, 0, 0)
+        return program
+
+    programs = placed_programs(r, conditions, "uneven", 4, make)
     case = TopCase("uneven", programs, crossings, top_writes(r, programs, conditions), conditions)
     good = case.tile_results()
     faulty = case.tile_results(reverse_legs=False)
@@ -632,14 +665,16 @@ def top_random(conditions):
     r = random.Random(1005)
     crossings = [dense_crossing(r) for _ in range(16)]
     beats = top_beats(crossings)
-    programs = []
-    for a, b in shuffled_type_pairs(r):
+
+    def make(n, a, b):
         program = gm.TileProgram(a, b, count=conditions)
         entries = [pair_entries(program, crossing) for crossing in beats]
         for c in r.sample(range(conditions), r.randint(4, conditions // 2 + 2)):
             maker = (lambda: boundary_condition(r, entries)) if r.random() < 0.5 else (lambda: random_condition(r))
             program.conditions[c] = tune_condition(r, maker, a == b, entries, 0.05, 0.95, 20)
-        programs.append(program)
+        return program
+
+    programs = placed_programs(r, conditions, "random", 6, make)
     writes = top_writes(r, programs, conditions, 0.7, 8)
     return TopCase("random", programs, crossings, writes, conditions)
 
@@ -696,20 +731,21 @@ def tile_absent(conditions):
     return case
 
 
-def tile_extremes(conditions):
-    r = random.Random(2003)
+def tile_extremes(conditions, name="extremes", seed=2003, rotate=1):
+    """The extreme conditions from the rotation onwards, as many as the tile holds."""
+    r = random.Random(seed)
     type_a, type_b = 3, 0
     beats_by_crossing = []
     for crossing in fixed_extreme_crossings():
         beats_by_crossing.append([[word for valid, word in crossing[t][:4]] for t in range(gm.TYPES)])
     for _ in range(20):
         beats_by_crossing.append([[extreme_object(r) for _ in range(4)] for _ in range(gm.TYPES)])
-    program = extreme_program(r, type_a, type_b, conditions, 1)
-    disable_listed(program, "extremes")
+    program = extreme_program(r, type_a, type_b, conditions, rotate)
+    disable_listed(program, name)
     writes = tile_writes(r, program, conditions, junk_share=0.5, unmapped=3)
-    case = TileCase("extremes", program, beats_by_crossing, writes, conditions)
+    case = TileCase(name, program, beats_by_crossing, writes, conditions)
     for key in ("saturated", "deta511", "dphi128", "dphi_wrap"):
-        require(case.stat(key) > 0, f"tile_extremes: no passing pair with {key}")
+        require(case.stat(key) > 0, f"tile_{name}: no passing pair with {key}")
     return case
 
 
@@ -821,14 +857,48 @@ def tile_limits(conditions):
     return case
 
 
+def tile_tables(conditions):
+    """One pair a crossing, with delta-eta k in crossing k, so that every cosh entry and every cos entry
+    reaches a record. The pT product is the largest that does not saturate, so that the mass shows as
+    many table bits as it can."""
+    r = random.Random(2012)
+    type_a, type_b = 2, 0
+    beats_by_crossing = []
+    for k in range(512):
+        deta = k
+        dphi = (37 * k) % 129
+        factor = gm.COSH[deta] - gm.COS[dphi]
+        product = min(4095 * 4095, ((1 << 34) - 1) // factor) if factor else 4095 * 4095
+        pt_a = max(1, min(4095, math.isqrt(product)))
+        pt_b = max(1, min(4095, product // pt_a))
+        eta_low = r.randint(-256, 255 - deta)
+        phi = r.randrange(256)
+        etas = (eta_low, eta_low + deta) if r.random() < 0.5 else (eta_low + deta, eta_low)
+        phis = (phi, (phi + dphi) % 256) if r.random() < 0.5 else (phi, (phi - dphi) % 256)
+        beats = [[absent_junk(r) for _ in range(4)] for _ in range(gm.TYPES)]
+        beats[type_a][r.randrange(4)] = gm.make_object(pt_a, etas[0], phis[0], r.randrange(16), r.randrange(8))
+        beats[type_b][r.randrange(4)] = gm.make_object(pt_b, etas[1], phis[1], r.randrange(16), r.randrange(8))
+        beats_by_crossing.append(beats)
+    program = gm.TileProgram(type_a, type_b, count=conditions)
+    for c in range(conditions):
+        program.conditions[c] = open_condition()
+    writes = tile_writes(r, program, conditions, skip_zero=True)
+    case = TileCase("tables", program, beats_by_crossing, writes, conditions)
+    require(not case.stat("saturated"), "tile_tables: a pair saturates")
+    require(all(result.record >> 47 for result in case.results), "tile_tables: a crossing without its pair")
+    return case
+
+
 def all_cases(conditions):
     tops = [top_workload(conditions), top_absent(conditions), top_extremes(conditions),
             top_uneven(conditions), top_random(conditions)]
     tiles = [tile_workload(conditions),
              tile_workload(conditions, "onetype", (3, 3), 2007, 30),
-             tile_absent(conditions), tile_extremes(conditions), tile_uneven(conditions),
+             tile_absent(conditions), tile_extremes(conditions),
+             tile_extremes(conditions, "extremes2", 2011, 1 + conditions), tile_uneven(conditions),
              tile_ties(conditions), tile_ties(conditions, "ties2", (0, 1), 2008),
-             tile_random(conditions), tile_bounds(conditions), tile_limits(conditions)]
+             tile_random(conditions), tile_bounds(conditions), tile_limits(conditions),
+             tile_tables(conditions)]
     files = {}
     for case in tops:
         for name, text in case.files().items():

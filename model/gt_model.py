@@ -3,7 +3,7 @@
 import math
 
 # SIZES
-CONDITIONS = 12
+CONDITIONS = 9
 TILES = 16
 TYPES = 4
 TYPE_NAMES = ("mu", "eg", "tau", "jet")

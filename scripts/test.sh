@@ -59,9 +59,9 @@ start cases python3 model/gen_cases.py --check
 
 # FUNCTION, BOTH LEVELS
 start tile_function signoff_verdict "$OUT/tile_function.signoff" signoff/gt_tile.toml \
-  --only lock,design,bench --out build/test/so_tile_function
+  --only lock,design,bench,mutants --out build/test/so_tile_function
 start top_function signoff_verdict "$OUT/top_function.signoff" signoff/escallonia_gt.toml \
-  --only lock,design,bench --out build/test/so_top_function
+  --only lock,design,bench,mutants --out build/test/so_top_function
 
 # TILE FLOW THROUGH PLACEMENT, ITS EARLY CHECKS AND FLOORPLAN TARGETS
 tile_flow() {

@@ -78,3 +78,8 @@ input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
+
+[[coverage.exclude]]
+module = "gt_ahb_slave"
+text = ["default: begin"]
+reason = "the fabric state register has five of its eight codes in use and no input leads to the other three; the default returns a corrupted state to idle"

@@ -3,12 +3,13 @@ module escallonia_gt_tb;
   timeprecision 1ps;
 
   // PARAMETERS
-  localparam int CONDITIONS = 12;
+  localparam int CONDITIONS = 9;
   localparam int TILES = 16;
   localparam int ALG_BITS = TILES * CONDITIONS;
   localparam logic [31:0] ID_VALUE = {16'h4754, 8'(CONDITIONS), 8'd16};
   localparam real FAB_HALF = 2.0;
   localparam real FAB_PHASE = 0.37;             // fab_clk edges never meet core_clk edges
+  localparam logic [15:0] SOME_TILES = 16'h9249; // tiles 0, 3, 6, 9, 12, 15: one-type and two-type pairs of every type
 
   // DUT PORTS
   logic                core_clk = 0;
@@ -277,13 +278,16 @@ module escallonia_gt_tb;
     ahb_write(cond_addr(t, c, 7), 32'hff_ffff);
   endtask
 
-  // Every type pair once; conditions 0 and the last enabled, the rest left
-  // disabled for the tests that rewrite them under traffic.
-  task automatic program_directed();
+  // Every type pair once, with conditions 0 and the last enabled and the rest
+  // left disabled for the tests that rewrite them under traffic. Only the
+  // tiles in the mask get thresholds, which keeps the runs short.
+  task automatic program_directed(logic [15:0] tiles);
     for (int t = 0; t < TILES; t++) begin
       ahb_write(tile_addr(t, 0), {28'd0, 2'(t / 4), 2'(t % 4)});
-      program_condition(t, 0);
-      program_condition(t, CONDITIONS - 1);
+      if (tiles[t]) begin
+        program_condition(t, 0);
+        program_condition(t, CONDITIONS - 1);
+      end
       ahb_write(tile_addr(t, 1), (32'd1 << (CONDITIONS - 1)) | 32'd1);
     end
   endtask
@@ -317,6 +321,25 @@ module escallonia_gt_tb;
   // VECTOR CASES
   logic [31:0] meta [3];
   logic [47:0] cfg_mem [8192];
+
+  // Writes of a case, pipelined on the bus. Only used before the first soc,
+  // because the scoreboard follows one pending tile write at a time.
+  task automatic ahb_write_list(int writes);
+    int first;
+    int last;
+    for (int i = 0; i < writes; i += OPS / 2) begin
+      first = -1;
+      for (int j = i; j < writes && j < i + OPS / 2; j++) begin
+        last = ahb_push(1, cfg_mem[j][47:32], cfg_mem[j][31:0]);
+        if (first < 0)
+          first = last;
+      end
+      ahb_wait(last);
+      for (int id = first; id <= last; id++)
+        if (op_err[id % OPS] !== 1'b0)
+          fail($sformatf("AHB: write %04h = %08h got ERROR", op_addr[id % OPS], op_wdata[id % OPS]));
+    end
+  endtask
 
   task automatic load_case(input string name, output int writes, output int crossings);
     int    fd;
@@ -354,8 +377,7 @@ module escallonia_gt_tb;
     int end_cycle;
     load_case(name, writes, crossings);
     startup();
-    for (int i = 0; i < writes; i++)
-      ahb_write(cfg_mem[i][47:32], cfg_mem[i][31:0]);
+    ahb_write_list(writes);
     vec_n = crossings;
     drv_random = 0;
     drv_garbage = !workload;
@@ -397,7 +419,7 @@ module escallonia_gt_tb;
     logic [31:0] rdata;
 
     startup();
-    program_directed();
+    program_directed(SOME_TILES);
     start_random_stream(core_cyc + 2);
     wait_core(150);
 
@@ -461,7 +483,7 @@ module escallonia_gt_tb;
     check_crossing_register();
 
     // Program again under traffic
-    program_directed();
+    program_directed(SOME_TILES);
     wait_core(200);
 
     // Access start against the release of a short core reset
@@ -478,7 +500,7 @@ module escallonia_gt_tb;
       ahb_read_check(16'h0004, 32'd0, "STATUS");
       wait_core(100);
     end
-    program_directed();
+    program_directed(16'h8001);
     wait_core(300);
   endtask
 
@@ -499,7 +521,7 @@ module escallonia_gt_tb;
     logic [31:0] rdata;
 
     startup();
-    program_directed();
+    program_directed(16'h0021);
     start_random_stream(core_cyc + 2);
 
     id = ahb_push(1, cond_addr(5, 3, 0), 32'h0123_0045);
@@ -562,7 +584,7 @@ module escallonia_gt_tb;
       end
 
     // Registers kept through the fabric resets
-    program_directed();
+    program_directed(SOME_TILES);
     for (int i = 0; i < 20; i++) begin
       id = ahb_push(0, tile_addr(i % TILES, 1), 32'd0);
       op_fab_rst_off[id % OPS] = 1 + i % 6;
@@ -574,8 +596,9 @@ module escallonia_gt_tb;
     for (int t3 = 0; t3 < TILES; t3++) begin
       ahb_read_check(tile_addr(t3, 0), shadow[t3][0], "TILE_TYPES kept through ahb_hresetn");
       ahb_read_check(tile_addr(t3, 1), shadow[t3][1], "COND_ENABLE kept through ahb_hresetn");
-      for (int r = 0; r < 8; r++)
-        ahb_read_check(cond_addr(t3, 0, r), shadow[t3]['h40 + r], "condition register kept through ahb_hresetn");
+      if (SOME_TILES[t3])
+        for (int r = 0; r < 8; r++)
+          ahb_read_check(cond_addr(t3, 0, r), shadow[t3]['h40 + r], "condition register kept through ahb_hresetn");
     end
     wait_core(200);
   endtask
@@ -605,8 +628,12 @@ module escallonia_gt_tb;
     okay_count = 0;
     error_count = 0;
 
+    // Every offset at the minimum length. The longer pulses take every third
+    // offset, which still meets each of the four core cycles within a fabric
+    // cycle, because the internal reset is stretched and the pin length
+    // only moves its end.
     for (int l = 0; l < 5; l++)
-      for (int off = 0; off <= 4 * (waits + 3); off += stride) begin
+      for (int off = 0; off <= 4 * (waits + 3); off += l == 0 ? stride : 3 * stride) begin
         id = ahb_push(write, addr, write ? $urandom : 32'd0);
         op_core_rst_off[id % OPS] = off;
         op_core_rst_len[id % OPS] = lengths[l];
@@ -646,16 +673,42 @@ module escallonia_gt_tb;
 
     startup();
 
-    // Register widths, reads and writes of every kind
+    // Register widths, each write followed by its read on a pipelined bus.
+    // The ones stay in tile 9, whose other conditions are never enabled.
+    first = -1;
     for (int word = 0; word < 'h40 + 8 * CONDITIONS + 8; word++) begin
       if (tile_reg_mask(word) != 0 || word % 7 == 0) begin
-        ahb_write(tile_addr(9, word), 32'hffff_ffff);
-        ahb_read_check(tile_addr(9, word), tile_reg_mask(word), "all ones");
+        id = ahb_push(1, tile_addr(9, word), 32'hffff_ffff);
+        if (first < 0)
+          first = id;
+        id = ahb_push(0, tile_addr(9, word), 32'd0);
       end
     end
-    for (int word = 0; word < 'h40 + 8 * CONDITIONS; word++)
-      if (tile_reg_mask(word) != 0)
-        ahb_write(tile_addr(9, word), 32'd0);
+    ahb_wait(id);
+    for (int i = first; i <= id; i += 2)
+      if (op_err[i % OPS] !== 1'b0 || op_err[(i + 1) % OPS] !== 1'b0
+          || op_rdata[(i + 1) % OPS] !== tile_reg_mask(addr_word(op_addr[i % OPS])))
+        fail($sformatf("AHB: all ones at %04h read back %08h with resp %b %b", op_addr[i % OPS],
+                       op_rdata[(i + 1) % OPS], op_err[i % OPS], op_err[(i + 1) % OPS]));
+    // Every tile: types, enables and one register of each kind of one
+    // condition, with condition numbers in turn, each write followed by its read
+    first = -1;
+    for (int t = 0; t < TILES; t++)
+      for (int word = 0; word < 6; word++) begin
+        int a;
+        a = word < 2 ? word : 'h40 + 8 * (t % CONDITIONS) + 2 * (word - 2) + (t / 2) % 2;
+        id = ahb_push(1, tile_addr(t, a), word == 0 ? 32'(t % 15 + 1) : $urandom);
+        if (first < 0)
+          first = id;
+        id = ahb_push(0, tile_addr(t, a), 32'd0);
+      end
+    ahb_wait(id);
+    for (int i = first; i <= id; i += 2)
+      if (op_err[i % OPS] !== 1'b0 || op_err[(i + 1) % OPS] !== 1'b0
+          || op_rdata[(i + 1) % OPS] !== (op_wdata[i % OPS] & tile_reg_mask(addr_word(op_addr[i % OPS]))))
+        fail($sformatf("AHB: %08h written at %04h read back %08h with resp %b %b", op_wdata[i % OPS],
+                       op_addr[i % OPS], op_rdata[(i + 1) % OPS], op_err[i % OPS], op_err[(i + 1) % OPS]));
+
     unmapped[9] = tile_addr(4, 2);
     unmapped[10] = tile_addr(7, 'h3f);
     unmapped[11] = tile_addr(15, 'h40 + 8 * CONDITIONS);
@@ -718,7 +771,7 @@ module escallonia_gt_tb;
     ahb_read_check(tile_addr(6, 'h42), 32'h0055_0066, "SEQ write");
 
     // Alignment errors: a wrong phase on one port, then ports late by one and two
-    program_directed();
+    program_directed(16'h0201);
     start_random_stream(core_cyc + 2);
     wait_core(100);
     force_soc_cycle[0] = next_phase0(core_cyc + 5) + 17;
@@ -778,11 +831,12 @@ module escallonia_gt_tb;
   // EARLY ACCESS AND ENABLE TIMING
   task automatic test_early();
     int          id;
-    int          rise;
+    int          t;
     logic [31:0] value;
     int          phase;
+    int          offsets [$];
 
-    // Tile registers old_value any soc, and a read that spans the first soc
+    // Tile registers before any soc, and a read that spans the first soc
     startup();
     for (int t = 0; t < TILES; t += 5) begin
       value = $urandom & 32'h0fff_0fff;
@@ -793,7 +847,18 @@ module escallonia_gt_tb;
     drv_random = 1;
     drv_garbage = 1;
     drv_count = 6;
-    for (int off = 0; off < 140; off += stride) begin
+    // The read's request reaches the core about 6 cycles after its address
+    // phase and the read ends at most 36 cycles after it, so the first soc
+    // is placed in every cycle up to 40 (before the request, at the slot
+    // decision, in each beat and after the acknowledge). Two later ones
+    // check that nothing is left over.
+    for (int off = 0; off <= 40; off += stride)
+      offsets.push_back(off);
+    offsets.push_back(60);
+    offsets.push_back(100);
+    foreach (offsets[n]) begin
+      int off;
+      off = offsets[n];
       stop_stream();
       core_reset(2);
       wait_core_access();
@@ -835,18 +900,21 @@ module escallonia_gt_tb;
     drv_count = 1 << 20;
     drv_start = core_cyc + 2;
     wait_core(100);
-    for (int target = 0; target < 50; target++) begin
-      ahb_write(tile_addr(4, 1), 32'd0);
-      ahb_write(tile_addr(15, 1), 32'd0);
+    // Each phase is taken once. Tile 4 (two types, 16 pairs) takes the even
+    // phases and tile 15 (one type, 6 pairs) the odd ones, so the enable
+    // lands in every cycle of a crossing, around the sample edge included.
+    for (int target = 0; target < 25; target++) begin
+      t = target % 2 == 0 ? 4 : 15;
+      ahb_write(tile_addr(t, 1), 32'd0);
       wait_core(60);
       phase = -1;
-      while (phase != target % 25) begin
+      while (phase != target) begin
         @(posedge fab_clk);
         phase = (core_cyc - sb_n0) % 25;
       end
-      id = ahb_push(1, tile_addr(target < 25 ? 4 : 15, 1), target < 25 ? 32'h8 : 32'h80);
+      id = ahb_push(1, tile_addr(t, 1), t == 4 ? 32'h8 : 32'h80);
       ahb_wait(id);
-      wait_core(60);
+      wait_core(40);
     end
     wait_core(100);
   endtask

@@ -1,13 +1,13 @@
 module gt_tile_tb;
 
-  localparam int CONDITIONS      = 12;
+  localparam int CONDITIONS      = 9;
   localparam int MAX_WRITES      = 1024;
-  localparam int MAX_CROSSINGS   = 128;
+  localparam int MAX_CROSSINGS   = 640;
   localparam int PERIOD          = 25;
   localparam int RING            = 64;       // scoreboard depth in cycles
   localparam int RESET_CYCLES    = 10;
   localparam int MID_RESET       = 4;
-  localparam int WATCHDOG_CYCLES = 30000;
+  localparam int WATCHDOG_CYCLES = 40000;
   localparam int SHOWN_ERRORS    = 40;
 
   // DEVICE UNDER TEST
@@ -71,6 +71,13 @@ module gt_tile_tb;
   int                    read_pointer;
   int                    rewrite_pointer;
   logic [15:0]           lane_kind  [RING];   // bit 0 record beat, bit 1 read beat
+  logic                  timing_on;
+  int                    timing_count;
+  int                    timing_phase;         // phase of this crossing's timed write, -1 for none
+  int                    timing_cond;
+  logic [7:0]            timing_addr;
+  logic [31:0]           timing_value;
+  logic                  timing_clears;
 
   // HELPERS
   function automatic logic [31:0] field_mask(input logic [7:0] addr);
@@ -269,13 +276,78 @@ module gt_tile_tb;
     rst_n = 1'b1;
   endtask
 
+  // WRITE TIMING
+  // With every condition open and one pair in the crossing, a register of
+  // condition 1 to 7 is written so that it changes one edge before, at or
+  // one edge after the edge that samples it: the leg cuts and enables at
+  // B + 2, the windows at the compare of the pair, B + 9 + k. The value
+  // written fails the pair, so only a change before the edge clears the
+  // condition's bit. The register is written back in phase 24.
+  task automatic plan_timing(input int k);
+    int          type_a;
+    int          type_b;
+    int          index_a;
+    int          index_b;
+    int          target;
+    int          variant;
+    logic [35:0] word;
+    timing_phase = -1;
+    if (!timing_on || k < 1) begin
+      return;
+    end
+    type_a  = int'(shadow[0][1:0]);
+    type_b  = int'(shadow[0][3:2]);
+    index_a = -1;
+    index_b = -1;
+    for (int o = 0; o < 4; o++) begin
+      word = beat_mem[4 * k + type_a][36 * o +: 36];
+      if (word[11:0] != 0) index_a = index_a < 0 ? o : 4;
+      word = beat_mem[4 * k + type_b][36 * o +: 36];
+      if (word[11:0] != 0) index_b = index_b < 0 ? o : 4;
+    end
+    if (type_a == type_b || index_a < 0 || index_a > 3 || index_b < 0 || index_b > 3 || 4 * index_a + index_b > 10) begin
+      return;
+    end
+
+    // 56 condition registers and the enable, each one edge before, at and after
+    target  = (timing_count / 3) % 57;
+    variant = timing_count % 3;
+    if (target == 56) begin
+      timing_cond  = 1 + (timing_count / 171) % 7;
+      timing_addr  = 8'h01;
+      timing_value = field_mask(8'h01) & ~(32'd1 << timing_cond);
+    end else begin
+      timing_cond = 1 + target / 8;
+      timing_addr = 8'('h40 + 8 * timing_cond + target % 8);
+      case (target % 8)
+        0, 2:    timing_value = 32'h0000_0FFF;
+        1, 3:    timing_value = 32'h0100_00FF;
+        4:       timing_value = 32'h0007_FFFF;
+        6:       timing_value = 32'h00FF_FFFF;
+        default: timing_value = 32'h0;
+      endcase
+    end
+    if (target == 56 || target % 8 < 4) begin
+      timing_phase = 2 + variant;
+    end else begin
+      timing_phase = 9 + 4 * index_a + index_b + variant;
+    end
+    timing_clears = variant == 0;
+    timing_count++;
+  endtask
+
   // CROSSINGS
   // A crossing takes 25 cycles: beats of types 0 to 3 in phases 0 to 3, reads between
   // the record beats, a rewrite of a programmed register with its own value in phase 5
   // and a write to an unmapped address in phase 24. It stops before phase stop_phase.
   task automatic run_crossing(input int k, input logic zero_result, input int stop_phase);
-    logic [47:0] record;
-    logic [7:0]  addr;
+    logic [47:0]           record;
+    logic [7:0]            addr;
+    logic [CONDITIONS-1:0] alg;
+    logic [31:0]           restore;
+    int                    written;
+    written = -1;
+    plan_timing(k);
     for (int phase = 0; phase < stop_phase && phase < PERIOD; phase++) begin
       if (k >= 0 && phase < 4) begin
         bc_valid = 1'b1;
@@ -284,20 +356,37 @@ module gt_tile_tb;
       end
       if (k >= 0 && phase == 3) begin
         record = zero_result ? 48'h0 : record_mem[k][47:0];
-        expect_alg(cycle + 26, zero_result ? '0 : alg_mem[k][CONDITIONS-1:0]);
+        alg    = zero_result ? '0 : alg_mem[k][CONDITIONS-1:0];
+        if (timing_phase >= 0 && timing_clears) begin
+          alg[timing_cond] = 1'b0;
+        end
+        expect_alg(cycle + 26, alg);
         expect_lane(cycle + 30, record[15:0], 1);
         expect_lane(cycle + 31, record[31:16], 1);
         expect_lane(cycle + 32, record[47:32], 1);
       end
-      if (read_phase(phase)) begin
+      if (phase == timing_phase) begin
+        restore = shadow[timing_addr];
+        issue_write(timing_addr, timing_value);
+        written = int'(timing_addr);
+      end else if (phase == 24 && timing_phase >= 0) begin
+        issue_write(timing_addr, restore);
+        written = int'(timing_addr);
+      end else if (read_phase(phase) && read_pointer != written) begin
+        // a read right after a write of its own register is left out, since its value is not specified
         issue_read(8'(read_pointer));
         read_pointer = (read_pointer + 1) % 256;
+        written = -1;
       end else if (phase == 5 && programmed && writes_total > 0) begin
         issue_write(config_mem[rewrite_pointer][39:32], config_mem[rewrite_pointer][31:0]);
+        written = int'(config_mem[rewrite_pointer][39:32]);
         rewrite_pointer = (rewrite_pointer + 1) % writes_total;
       end else if (phase == 24) begin
         addr = unmapped_address(k + 4);
         issue_write(addr, $urandom);
+        written = -1;
+      end else begin
+        written = -1;
       end
       next_cycle();
     end
@@ -388,7 +477,7 @@ module gt_tile_tb;
 
     // reset in the middle of a scan, while a read is in flight
     first = 4;
-    while (first < crossings_total - 7 && alg_mem[first - 1] == 16'h0) first++;
+    while (first < crossings_total - 10 && alg_mem[first - 1] == 16'h0) first++;
     $display("reset in the scan of crossing %0d and in the record beats of crossing %0d", first, first + 3);
     run_crossings(0, first - 1);
     run_crossing(first, 1'b0, 12);
@@ -414,12 +503,21 @@ module gt_tile_tb;
     idle_cycles(2);
     write_config();
     run_crossings(first + 5, first + 6);
+
+    // reset with the last pair inside the pair arithmetic, which must not
+    // come out as a record after the reset
+    run_crossing(first + 7, 1'b0, 21);
+    reset_tile(MID_RESET);
+    idle_cycles(2);
+    write_config();
+    run_crossings(first + 8, first + 9);
     drain();
   endtask
 
   // MAIN
   real   period_ns;
   string test;
+  string cases [];
 
   always @(posedge core_clk) begin
     if (cycle > WATCHDOG_CYCLES) begin
@@ -443,11 +541,14 @@ module gt_tile_tb;
     alg_updates     = 0;
     read_pointer    = 0;
     rewrite_pointer = 0;
+    timing_count    = 0;
+    timing_phase    = -1;
     programmed      = 1'b0;
     writes_total    = 0;
     crossings_total = 0;
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("test=%s", test));
+    timing_on = test == "tables";
     clear_scoreboard();
     foreach (shadow[a]) shadow[a] = 32'h0;
     drive_idle();
@@ -459,24 +560,37 @@ module gt_tile_tb;
       end
     join_none
 
+    // a run may hold several cases, each from its own reset
     case (test)
-      "regs", "reset": load_case("workload");
-      default:         load_case(test);
+      "regs", "reset": cases = '{"workload"};
+      "extremes":      cases = '{"extremes", "extremes2"};
+      "ties":          cases = '{"ties", "ties2"};
+      default:         cases = '{test};
     endcase
 
-    if (crossings_total > 0) begin
-      idle_cycles(RESET_CYCLES);
-      rst_n = 1'b1;
-      idle_cycles(2);
-      case (test)
-        "regs":  registers_run();
-        "reset": reset_run();
-        default: case_run();
-      endcase
+    foreach (cases[n]) begin
+      load_case(cases[n]);
+      if (crossings_total > 0) begin
+        if (n > 0) begin
+          start_reset();
+        end
+        rewrite_pointer = 0;
+        idle_cycles(RESET_CYCLES);
+        rst_n = 1'b1;
+        idle_cycles(2);
+        case (test)
+          "regs":  registers_run();
+          "reset": reset_run();
+          default: case_run();
+        endcase
+      end
     end
 
-    $display("test %s: %0d cycles, %0d lane cycles judged, %0d record beats, %0d read beats, %0d tile_alg updates",
-             test, cycle, lane_checks, record_beats, read_beats, alg_updates);
+    $display("test %s: %0d cycles, %0d lane cycles judged, %0d record beats, %0d read beats, %0d tile_alg updates, %0d timed writes",
+             test, cycle, lane_checks, record_beats, read_beats, alg_updates, timing_count);
+    if (timing_on && timing_count < 3 * 57) begin
+      fail($sformatf("only %0d timed writes", timing_count));
+    end
     if (record_beats == 0 || read_beats == 0 || alg_updates == 0) begin
       fail("nothing was judged");
     end
