@@ -180,6 +180,50 @@ tapcell -distance 25 \
   -tapcell_master $TAP_CELL_NAME \
   -endcap_master $TAP_CELL_NAME
 
+# HUB FENCE
+# Every standard cell of the netlist belongs to one of the hub's units (port
+# registers, register files, timer, sorter, broadcast, collect, readout,
+# bridge, AHB slave and reset pipeline), so all of them go into an exclusive
+# region on the free tile position. Repair buffers are added to the group in
+# placement when they land inside it.
+set hub_x0 [expr {$array_x + 2 * $pitch_x}]
+set hub_y0 [expr {$array_y + $pitch_y}]
+set hub_x1 [expr {$hub_x0 + $tile_w}]
+set hub_y1 [expr {$hub_y0 + $tile_h}]
+set hub_region [odb::dbRegion_create $block hub]
+$hub_region setRegionType EXCLUSIVE
+odb::dbBox_create $hub_region $hub_x0 $hub_y0 $hub_x1 $hub_y1
+set hub_group [odb::dbGroup_create $hub_region hub]
+set hub_cells 0
+set hub_area 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$inst isFixed]} {
+    continue
+  }
+  $hub_group addInst $inst
+  incr hub_cells
+  set hub_area [expr {$hub_area + [$master getWidth] * [$master getHeight]}]
+}
+set hub_um2 [expr {($hub_x1 - $hub_x0) * ($hub_y1 - $hub_y0) / double($dbu * $dbu)}]
+puts [format "hub fence (%s, %s) to (%s, %s), %d cells, %.0f of %.0f um2 (%.1f%%)" \
+  [um $hub_x0] [um $hub_y0] [um $hub_x1] [um $hub_y1] $hub_cells \
+  [expr {$hub_area / double($dbu * $dbu)}] $hub_um2 [expr {100.0 * $hub_area / double($dbu * $dbu) / $hub_um2}]]
+
+# CHANNELS AND MARGINS
+# Soft blockages mark the channels and margins as free of logic. The fence
+# already holds every cell of the netlist, and the legalizer ignores soft
+# blockages, so port and repair buffers can still be placed there.
+set core [$block getCoreArea]
+foreach box [list \
+    [list [$core xMin] [$core yMin] $hub_x0 [$core yMax]] \
+    [list $hub_x1 [$core yMin] [$core xMax] [$core yMax]] \
+    [list $hub_x0 [$core yMin] $hub_x1 $hub_y0] \
+    [list $hub_x0 $hub_y1 $hub_x1 [$core yMax]]] {
+  set blockage [odb::dbBlockage_create $block {*}$box]
+  $blockage setSoft
+}
+
 # PORTS
 # Ports lie on the track grid of their layer, in the order of the data flow.
 # Horizontal pins (M4) on the west and east edges, vertical pins (M5) on the

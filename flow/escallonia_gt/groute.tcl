@@ -20,7 +20,13 @@ set dbu [$tech getDbUnitsPerMicron]
 # abstract blocks M1 to M6, so horizontal wires must run in the row channels
 # and the margins.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+
+# The hub's local wiring crowds M2 and M3, which also carry the rails and the
+# via stacks of the grid. Less capacity there and more above sends the long
+# nets up to M4 to M7.
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.40
+set_global_routing_layer_adjustment M4-M7 0.15
 global_route -congestion_iterations 30 -allow_congestion -verbose \
   -congestion_report_file $out/reports/congestion.rpt
 
@@ -31,12 +37,28 @@ report_wns -digits 1 >> $report
 report_tns -digits 1 >> $report
 report_worst_slack -min -digits 1 >> $report
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end -digits 1 >> $report
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 \
+  -fields {fanout capacitance slew net} -format full -digits 1 >> $report
+
+# The long paths of the floorplan, as at placement.
+set paths $out/reports/groute_paths.txt
+file delete -force $paths
+report_checks -path_delay max -to [get_pins {g_tile*/bc_*}] -group_path_count 3 -endpoint_path_count 1 \
+  -fields {fanout net} -format full -digits 1 >> $paths
+report_checks -path_delay max -to [get_pins {g_tile*/cfg_*}] -group_path_count 3 -endpoint_path_count 1 \
+  -format end -digits 1 >> $paths
+report_checks -path_delay max -from [get_pins {g_tile*/res_* g_tile*/tile_alg*}] -group_path_count 3 \
+  -endpoint_path_count 1 -fields {fanout net} -format full -digits 1 >> $paths
+report_checks -path_delay max -to [get_pins {u_sorter*/D}] -group_path_count 3 \
+  -endpoint_path_count 1 -format full -digits 1 >> $paths
 
 # CHANNEL USAGE
 # Nets are counted where a cut line crosses a channel: a vertical line for the
 # row channels (guides on M4 and M6) and a horizontal line for the columns'
 # channels (guides on M5 and M7). Tracks are counted over the channel's full
-# width, as in the routing budgets, and the power straps are left in.
+# width, as in the routing budgets, and the power straps are left in. The
+# last columns count the nets on every layer, M2 and M3 included, which the
+# budgets leave out.
 set tiles {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "gt_tile"} {
@@ -68,9 +90,6 @@ foreach net [$block getNets] {
     continue
   }
   foreach guide [$net getGuides] {
-    if {[lsearch {M4 M5 M6 M7} [[$guide getLayer] getName]] < 0} {
-      continue
-    }
     set box [$guide getBox]
     lappend guides [list [$net getId] [[$guide getLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
@@ -107,7 +126,7 @@ proc crossing {layers axis position low high} {
 set table $out/reports/channels.txt
 set file [open $table w]
 puts $file "Row channels, horizontal: nets on M4 and M6 crossing a vertical cut"
-puts $file [format "%-10s %10s %10s %10s %10s %8s" cut_x_um "row 0|1" "row 1|2" both tracks budget]
+puts $file [format "%-10s %10s %10s %10s %10s %8s %12s %12s" cut_x_um "row 0|1" "row 1|2" both tracks budget "0|1 M2-M7" "1|2 M2-M7"]
 set worst_row 0
 set row_tracks 0
 foreach channel $row_channels {
@@ -130,11 +149,16 @@ foreach cut [lsort -integer $cuts] {
   }
   set both [tcl::mathop::+ {*}$counts]
   set worst_row [expr {max($worst_row, $both)}]
-  puts $file [format "%-10.2f %10d %10d %10d %10d %8d" [expr {$cut / double($dbu)}] {*}$counts $both $row_tracks 500]
+  set every {}
+  foreach channel $row_channels {
+    lassign $channel name low high
+    lappend every [crossing {M2 M3 M4 M5 M6 M7} x $cut $low $high]
+  }
+  puts $file [format "%-10.2f %10d %10d %10d %10d %8d %12d %12d" [expr {$cut / double($dbu)}] {*}$counts $both $row_tracks 500 {*}$every]
 }
 
 puts $file "\nColumn channels, vertical: nets on M5 and M7 crossing a horizontal cut"
-puts $file [format "%-12s %10s %10s %10s %10s %8s" channel "row 0" "row 1" "row 2" tracks budget]
+puts $file [format "%-12s %10s %10s %10s %10s %8s %12s" channel "row 0" "row 1" "row 2" tracks budget "M2-M7 worst"]
 set worst_bus 0
 foreach channel $column_channels {
   lassign $channel name low high
@@ -142,12 +166,16 @@ foreach channel $column_channels {
   foreach {bottom top} $ys {
     lappend counts [crossing {M5 M7} y [expr {($bottom + $top) / 2}] $low $high]
   }
+  set every 0
+  foreach {bottom top} $ys {
+    set every [expr {max($every, [crossing {M2 M3 M4 M5 M6 M7} y [expr {($bottom + $top) / 2}] $low $high])}]
+  }
   set capacity [expr {[tracks M5 $low $high] + [tracks M7 $low $high]}]
   set budget [expr {[lsearch {"column 0|1" "column 2|3" "column 4|5"} $name] >= 0 ? 200 : "-"}]
   if {$budget ne "-"} {
     set worst_bus [expr {max($worst_bus, [tcl::mathfunc::max {*}$counts])}]
   }
-  puts $file [format "%-12s %10d %10d %10d %10d %8s" $name {*}$counts $capacity $budget]
+  puts $file [format "%-12s %10d %10d %10d %10d %8s %12d" $name {*}$counts $capacity $budget $every]
 }
 puts $file "\nWorst row cut $worst_row nets (plan 500, $row_tracks tracks), worst bus channel $worst_bus nets (plan 200)"
 close $file
@@ -157,7 +185,9 @@ write_db $out/5_groute.odb
 write_guides $out/5_groute.guide
 
 # CONGESTION PICTURE
-# The stage runs under an off-screen display for this.
+# The stage runs under an off-screen display for this. The heat map is filled
+# from the router's grid of this session, and the picture is cut to 16
+# colours to keep it small.
 if {![gui::enabled]} {
   error "no display for the congestion picture"
 }
@@ -167,7 +197,10 @@ gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Heat Maps/Routing Congestion" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
+gui::set_heatmap Routing ShowLegend 1
+gui::set_heatmap Routing rebuild
 save_image -resolution 0.5 \
   -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] \
   $out/reports/congestion.png
+exec convert $out/reports/congestion.png -colors 16 $out/reports/congestion.png
 exit

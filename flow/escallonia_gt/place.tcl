@@ -22,21 +22,67 @@ foreach pattern {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*} {
 }
 
 # GLOBAL PLACEMENT
-# The top's cells go into the margins, the channels and the hub, which is
-# the only free tile position. The rest of the core is tiles.
-# The placement is driven by wire length: in timing-driven mode the virtual
-# rebuffering of the long channel nets stops with RSZ-2008 on this floorplan,
-# so timing is recovered by the repairs below.
-global_placement -density 0.60 -pad_left 1 -pad_right 1
+# The top's cells are fenced into the hub, which is the only free tile
+# position. The placement is driven by wire length: in timing-driven mode the
+# virtual rebuffering of the long channel nets stops with RSZ-2008 on this
+# floorplan, so timing is recovered by the repairs below.
+set block [ord::get_db_block]
+set hub_region [$block findRegion hub]
+if {$hub_region eq "NULL"} {
+  error "no hub region in the floorplan"
+}
+set hub_group [$block findGroup hub]
+set hub_box [lindex [$hub_region getBoundaries] 0]
+
+# The placer counts every placement blockage into the fence's own area,
+# wherever it lies, and then finds the hub over 100% full (GPL-0301). With
+# every cell in the fence the soft blockages around it have nothing left to
+# do, and the PLL keep-out has no rows, so all of them are lifted for this
+# step only.
+set blockages {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend blockages [list [$blockage isSoft] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  odb::dbBlockage_destroy $blockage
+}
+global_placement -density 0.70 -pad_left 1 -pad_right 1
+foreach saved $blockages {
+  set blockage [odb::dbBlockage_create $block {*}[lrange $saved 1 end]]
+  if {[lindex $saved 0]} {
+    $blockage setSoft
+  }
+}
 estimate_parasitics -placement
+
+# New buffers join no group. Those that land in the hub are added to it, so
+# that the legalizer keeps them there instead of pushing them out of the
+# fence into the channels.
+proc join_hub {} {
+  set added 0
+  foreach inst [$::block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {$x >= [$::hub_box xMin] && $x < [$::hub_box xMax] && $y >= [$::hub_box yMin] && $y < [$::hub_box yMax]} {
+      $::hub_group addInst $inst
+      incr added
+    }
+  }
+  puts "hub: $added new cells joined the fence"
+}
 
 # REPAIR
 # Every port that switches gets its own buffer. Long routes to the far tiles
-# are buffered here, and the buffers can only land in the channels and
+# are split every 120 um, and the buffers can only land in the channels and
 # margins, since the tiles have no rows.
 buffer_ports -inputs -outputs
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_pin_swap
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 120
+join_hub
+# The port paths lose about 100 ps from the placement estimate to global
+# route, so the repair works to a margin.
+repair_timing -setup -setup_margin 150 -repair_tns 100 -skip_pin_swap
+join_hub
 
 # DETAILED PLACEMENT
 set_placement_padding -global -left 0 -right 0
