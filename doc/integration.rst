@@ -1,8 +1,8 @@
 Escallonia-GT integration notes
 ===============================
 
-Escallonia-GT is delivered as one hard block, ``escallonia_gt``, of about
-440 × 306 µm on ASAP7. It holds sixteen instances of the hardened tile
+Escallonia-GT is delivered as one hard block, ``escallonia_gt``, of
+492.912 × 346.680 µm on ASAP7. It holds sixteen instances of the hardened tile
 ``gt_tile`` and has a hole on its south edge for the PLL. These notes give
 what the chip team needs to place, connect and time it. The port list,
 register map and transfer rules are in *Escallonia-GT interface*, and the
@@ -109,8 +109,8 @@ the chip grid up to those pins comes on top of it.
 PLL hole
 --------
 
-The hole is 50 µm wide and 60 µm high on the south edge, from x = 227.7 µm
-to 277.7 µm and y = 0 to 60 µm of the block's origin (its south-west corner).
+The hole is 50 µm wide and 60 µm high on the south edge, from x = 254.502 µm
+to 304.502 µm and y = 0 to 60 µm of the block's origin (its south-west corner).
 The block places no cells and routes no signals on M1 to M7 inside it, and
 the PLL is placed there by the chip. The block's M8 and M9 power straps pass
 over it. The PLL's output reaches ``core_clk`` on the south edge a few

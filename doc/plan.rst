@@ -282,8 +282,8 @@ that.
 
 The core clock tree runs from the root, in the free upper part of position
 (row 0, column 3), to the sixteen tile clock pins. The tile clock pins face
-channels 1|2 and 3|4 and the outer margins, which lie at 71.9 µm and
-215 µm on either side of the die's centre line, so a balanced H-tree fits
+channels 1|2 and 3|4 and the outer margins, which lie at 80.8 µm and
+241 µm on either side of the die's centre line, so a balanced H-tree fits
 the channels. The top's own registers are balanced to the register arrival
 inside the tiles, as the tile's timing views give it. Flat timing with every
 tile's parasitics checks that balance and the running-best loops of all
@@ -462,39 +462,42 @@ row          col 0   col 1   col 2   col 3   col 4   col 5
 Sizes
 ~~~~~
 
-The tile is sized from the cell estimate of 26,000 cells. At an average of
-0.117 µm² a cell (eight 54 nm placement sites in the 270 nm row), the cells
-take about 3,050 µm². At the specification's starting utilization of 58% the
-tile needs 3,050 / 0.58 = 5,260 µm².
+The tile was first sized from the cell estimate of 26,000 cells at 60 ×
+87.48 µm. The first synthesis at nine conditions gave 3,515 µm² of cells, and
+the scan flops add 253 µm², so the tile needs 3,768 / 0.58 = 6,497 µm² of
+core at the specification's starting utilization of 58%. At the planned
+height that tile would be 78 µm wide and the die 1.8:1, so the height was
+raised instead.
 
-The height is fixed first, by the power grid. The tile's M6 straps, which are
-its power pins, have a pitch of 4.32 µm (16 rows). The top's M8 straps can
-land on them in every row of tiles only if the row pitch is a whole number of
-strap pitches. An 87.48 µm tile (324 rows) and an 11.88 µm channel (44 rows,
-within the 12 µm limit) give a row pitch of 99.36 µm, which is 23 × 4.32 µm.
-The width is then 5,260 / 87.48 = 60 µm, and a tile of 60 × 87.48 µm
-(5,249 µm²) is at 58.1%.
+The height is fixed by the power grid and the die's aspect. The tile's M6
+straps, which are its power pins, have a pitch of 4.32 µm (16 rows). The top's
+M8 straps land on them in every row of tiles only if the row pitch is a whole
+number of strap pitches. A 100.44 µm tile (372 rows) and an 11.88 µm channel
+(44 rows, within the 12 µm limit) give a row pitch of 112.32 µm, which is
+26 × 4.32 µm. The core is then 98.28 µm high and 66.744 µm wide, and the tile
+68.904 × 100.44 µm, placed at 57.4%.
 
 ================ ============================================= ==============
 item             derivation                                    size
 ================ ============================================= ==============
-tile             60 × 87.48 µm                                 5,249 µm²
+tile             68.904 × 100.44 µm                            6,921 µm²
 channel          44 rows of 0.27 µm                            11.88 µm
-row pitch        87.48 + 11.88 = 23 × 4.32 µm                  99.36 µm
-column pitch     60 + 11.88                                    71.88 µm
-die width        6 × 60 + 5 × 11.88 + 2 × 10                   439.4 µm
-die height       3 × 87.48 + 2 × 11.88 + 2 × 10                306.2 µm
-aspect           439.4 / 306.2                                 1.44 : 1
-hub              one tile position, 17,000 cells               about 57%
+row pitch        100.44 + 11.88 = 26 × 4.32 µm                 112.32 µm
+column pitch     68.904 + 11.88                                80.784 µm
+die width        6 × 68.904 + 5 × 11.88 + margins              492.912 µm
+die height       3 × 100.44 + 2 × 11.88 + margins              346.680 µm
+aspect           492.912 / 346.680                             1.42 : 1
+hub              one tile position, 21,643 cells, 3,058 µm²    44% (47% placed)
 ================ ============================================= ==============
 
-The hub's cells are larger on average than a tile's. About a quarter of the
-top's cells are flip-flops (the register files alone are 1,728 bits, and the
-sorter stages and the record buffer hold about as many again), and a scan
-flip-flop (``SDFHx1``) takes 0.36 µm² against the tile average of 0.117 µm².
-About 4,500 flip-flops and 12,500 other cells at the tile average give about
-3,100 µm², or 59% of a position. The port registers, output registers and AHB
-logic sit in the margins, so we plan the hub at about 57%.
+The margins are 10.044 µm west and east and 10.8 µm south and north, so
+that the tile origins sit on the site, row and M4 track grids.
+
+The top came out larger than its estimate of 17,000 cells: 21,643 cells at
+synthesis, of which the sorter alone is about 12,000. All of them are placed
+in an exclusive region at the hub's position, which keeps the register files
+and port registers out of the channels. The channels hold only the repeaters
+of the broadcast, the configuration bus and the result lanes.
 
 Columns 0, 2 and 4 are mirrored about the y axis. Only that mirroring is
 used, so every row keeps its orientation and rails.
@@ -503,16 +506,16 @@ PLL keep-out
 ~~~~~~~~~~~~
 
 The keep-out is 50 µm wide and 60 µm high on the south edge, from
-x = 227.7 µm to 277.7 µm and from y = 0 to 60 µm. Its west side is 8 µm east
-of the die's centre line (x = 219.7 µm). It lies inside the position of
-(row 0, column 3), which spans x = 225.64 µm to 285.64 µm, so the tile array
-never meets it. Inside it there are no cells and no routing on M1 to M7. The
+x = 254.502 µm to 304.502 µm and from y = 0 to 60 µm. Its west side is 8 µm
+east of the die's centre line (x = 246.456 µm), snapped to the site grid. It
+lies inside the position of (row 0, column 3), which spans x = 252.396 µm to
+321.300 µm, so the tile array never meets it. Inside it there are no cells and no routing on M1 to M7. The
 rows are cut around it. The top's M8 and M9 straps may cross it, but no via
 drops into it.
 
 ``core_clk`` enters on the south edge at the foot of channel 2|3, just west
 of the keep-out, and runs north in that channel to the clock root above the
-keep-out (y = 60 µm to 97.48 µm).
+keep-out (y = 60 µm to 110.44 µm).
 
 Pins
 ~~~~

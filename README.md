@@ -14,11 +14,12 @@ over a 32-bit AHB-Lite slave on a 250 MHz fabric clock.
 It is built on ASAP7 at 1.0 GHz as a top level (`escallonia_gt`) that holds
 sixteen instances of one hardened tile (`gt_tile`), with no memory macros.
 
-![gt_tile placed](runs/pictures/gt_tile-place.png)
+![escallonia_gt at global route: congestion over the tile array, the hub in row 1 and the PLL keep-out on the south edge](runs/pictures/escallonia_gt-congestion.png)
 
 The block is **not signed off**. This is the trial netlist: both levels are
-placed on their designed floorplans; clock trees, routing, GDS and the full
-`signoff run` come next.
+placed on their designed floorplans and the top is globally routed. Scan
+stitching, clock trees, detailed routing, GDS and the full `signoff run` come
+next. Open items stand in `signoff/pending` and in the run records.
 
 ## Targets and results
 
@@ -30,7 +31,32 @@ placed on their designed floorplans; clock trees, routing, GDS and the full
 | tile placed timing, SS 0.63 V 100 C, 5% OCV, 30 ps | WNS no worse than about -50 ps | +139.7 ps, TNS 0 | runs/gt_tile-place-2.rst |
 | tile SLVT share | at most 35% | 9.1% | runs/gt_tile-place-2.rst |
 | tile starting utilization | 58% | 57.4% placed | runs/gt_tile-place-2.rst |
+| top outline | about 1.4:1, long side west-east | 492.912 x 346.680 um, 1.42:1 | runs/escallonia_gt-groute-2.rst |
+| top cells | about 17,000 planned | 21,643 at synthesis | runs/escallonia_gt-groute-2.rst |
+| top timing at global route, SS, 5% OCV, 30 ps | WNS no worse than about -50 ps | +67.3 ps, TNS 0 (tile views without a built tree) | runs/escallonia_gt-groute-2.rst |
+| top routing, row channels (M4, M6) | about 500 nets of 864 tracks | 365 nets at the worst cut | runs/escallonia_gt-groute-2.rst |
+| top routing, bus channels (M5, M7) | about 200 nets of 432 tracks | 76 nets at the worst cut | runs/escallonia_gt-groute-2.rst |
+| global-route overflow | 0 | 0 | runs/escallonia_gt-groute-2.rst |
+| top SLVT share | at most 35% | 15.4% placed | runs/escallonia_gt-groute-2.rst |
+| mutants, control logic, top bench | 14 of 20 | 12 of 20 (pending) | `.ci/run` on a clean clone of commit 61a5ee3 |
+| mutants, tile bench | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `.ci/run` on a clean clone of commit 61a5ee3 |
 | clocks, IR drop, DRC, LVS, sign-off | SIGNOFF PASS | not run yet | |
+
+## Open items
+
+- The top bench catches 12 of 20 control mutants against a bar of 14; the
+  survivors sit in single tile instances (`signoff/pending`).
+- The tile leaves `scan_en` unbuffered, so the top's drivers of the tiles'
+  `scan_en` break the slew and capacitance limits (32 violations at the top's
+  placement).
+- The tile views carry the tile's unbuilt clock tree, so the top's slacks on
+  the result lanes and `tile_alg` read about 350 ps optimistic (about +180 ps
+  when corrected).
+- Not yet run: scan stitching and the scan shift simulation, clock trees,
+  detailed routing, GDS, the full `signoff run`, flat timing, the
+  final-netlist latency run, the four-state Icarus run and coverage in CI.
+  The generated tables use unpacked-array constants that Icarus 13 cannot
+  read, which the four-state run must resolve.
 
 ## Tools
 
@@ -47,7 +73,7 @@ make test
 ```
 
 It runs, side by side: the generated tables and vector files against their
-generators, `signoff run --only lock,design,bench` at both levels, the tile's
+generators, `signoff run --only lock,design,bench,mutants` at both levels, the tile's
 flow through placement (which fails on an unconstrained endpoint, an SDC line
 that matches nothing or an unconnected supply pin), `signoff run --early` on
 the placed tile, the floorplan target check and its failing demonstration,
