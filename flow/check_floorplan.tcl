@@ -148,12 +148,116 @@ proc check_gt_tile {block} {
   check {![llength $plain]} "every flop is a scan flop" $plain
 }
 
+# TOP
+# Targets of the plan's Floorplan section: the PLL keep-out free of cells and
+# covered on M1 to M7, mirrored columns 0, 2 and 4, ports on their edges,
+# signals on M2 to M7, an outline near 1.4:1 and at most 35% SLVT cells.
+proc check_escallonia_gt {block} {
+  set keepout {50.0 60.0}
+  set die [$block getDieArea]
+  set die_width [microns $block [expr {[$die xMax] - [$die xMin]}]]
+  set die_height [microns $block [expr {[$die yMax] - [$die yMin]}]]
+  set aspect [expr {$die_width / $die_height}]
+  check {$aspect >= 1.3 && $aspect <= 1.5} [format "outline %.3f x %.3f um, aspect %.2f near 1.4" $die_width $die_height $aspect]
+
+  # keep-out: a hard placement blockage on the south edge and an obstruction on each of M1..M7
+  set hard {}
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} { continue }
+    set box [$blockage getBBox]
+    set width [microns $block [expr {[$box xMax] - [$box xMin]}]]
+    set height [microns $block [expr {[$box yMax] - [$box yMin]}]]
+    if {[$box yMin] == [$die yMin] && abs($width - [lindex $keepout 0]) < 0.01
+        && abs($height - [lindex $keepout 1]) < 0.01} {
+      set hard $box
+    }
+  }
+  check {$hard ne ""} "PLL keep-out of [lindex $keepout 0] x [lindex $keepout 1] um placed on the south edge"
+  if {$hard eq ""} { return }
+  set centre [expr {([$die xMin] + [$die xMax]) / 2}]
+  check {[$hard xMin] > $centre} "keep-out east of the die's centre line"
+  set covered {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box xMin] <= [$hard xMin] && [$box xMax] >= [$hard xMax]
+        && [$box yMin] <= [$hard yMin] && [$box yMax] >= [$hard yMax]} {
+      lappend covered [[$box getTechLayer] getName]
+    }
+  }
+  set missing {}
+  foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+    if {[lsearch $covered $layer] < 0} { lappend missing $layer }
+  }
+  check {![llength $missing]} "routing obstruction over the keep-out on M1..M7" $missing
+  set inside {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$box xMax] > [$hard xMin] && [$box xMin] < [$hard xMax]
+        && [$box yMax] > [$hard yMin] && [$box yMin] < [$hard yMax]} {
+      lappend inside [$inst getName]
+    }
+  }
+  check {![llength $inside]} "no cell inside the keep-out" $inside
+
+  # tiles: sixteen, mirrored about the y axis in columns 0, 2 and 4
+  set tiles {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "gt_tile"} { lappend tiles $inst }
+  }
+  check {[llength $tiles] == 16} "sixteen gt_tile instances ([llength $tiles])"
+  set xs {}
+  foreach tile $tiles {
+    lappend xs [[$tile getBBox] xMin]
+  }
+  set xs [lsort -unique -integer $xs]
+  set wrong {}
+  foreach tile $tiles {
+    set column [lsearch $xs [[$tile getBBox] xMin]]
+    set expected [expr {$column % 2 == 0 ? "MY" : "R0"}]
+    if {[$tile getOrient] ne $expected} {
+      lappend wrong "[$tile getName] [$tile getOrient]"
+    }
+  }
+  check {[llength $xs] == 6} "tiles in six columns ([llength $xs])"
+  check {![llength $wrong]} "columns 0, 2 and 4 mirrored (MY), the others R0" $wrong
+
+  # ports
+  set planned {obj_* west alg_* east ro_* east ahb_* north fab_clk north core_clk south core_rst_n south scan_* south}
+  set misplaced {}
+  set high {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} { continue }
+    set name [$bterm getName]
+    foreach {pattern side} $planned {
+      if {[string match $pattern $name]} {
+        set edge [pin_edge $block $bterm]
+        if {$edge ne $side} { lappend misplaced "$name ($edge, planned $side)" }
+        break
+      }
+    }
+    foreach layer [pin_layers $bterm] {
+      set level [layer_level $block $layer]
+      if {$level < 2 || $level > 7} { lappend high "$name on $layer" }
+    }
+  }
+  check {![llength $misplaced]} "every port on its planned edge" $misplaced
+  check {![llength $high]} "signal pins on M2..M7" $high
+
+  # cells
+  set mix [cell_mix $block]
+  set share [expr {double([dict get $mix SL]) / [dict get $mix cells]}]
+  check {$share <= 0.35} [format "SLVT share %.1f%% at most 35%%" [expr {100 * $share}]]
+}
+
 # CHECK
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 switch [$block getName] {
   gt_tile {
     check_gt_tile $block
+  }
+  escallonia_gt {
+    check_escallonia_gt $block
   }
   default {
     error "no floorplan targets for [$block getName]"

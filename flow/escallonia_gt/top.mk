@@ -108,3 +108,9 @@ top-groute: top-place
 
 top-early: top-place
 	signoff run signoff/escallonia_gt.toml --early $(TOP)/4_place.odb --out $(TOP)/so_early
+
+# Floorplan targets of the top (keep-out, mirrored columns, port edges, layers, SLVT share).
+.PHONY: top-check
+top-check: top-place
+	env CHECK_DB=$(TOP)/4_place.odb TILE_BUILD=$(TILE) TILE_FLOW=$(TILE_FLOW) \
+	  $(OPENROAD) -no_init -no_splash -exit flow/check_floorplan.tcl
