@@ -78,3 +78,13 @@ tree. Hold, overflow and DRC stay empty until the stage that measures them.
      -
      - 3,058 (top cells)
      - escallonia_gt-groute-2.rst
+   * - tile, 9 conditions, read multiplexer as an AND-OR chain
+     - 2561d64
+     - placement
+     - +163.0
+     - 0
+     -
+     -
+     -
+     - 25,595 cells, 9.0% SLVT
+     - this table (clean-clone CI run, 8 threads)
