@@ -59,7 +59,7 @@ do-tile-synth:
 tile-floorplan: tile-synth
 	$(RUN_STAGE) -n 2_floorplan -d $(TILE) -o $(TILE)/2_floorplan.odb \
 	  $(addprefix -i ,$(TILE)/1_synth.v $(TILE)/platform.tcl $(TILE_FLOW)/settings.tcl \
-	    $(TILE_FLOW)/floorplan.tcl $(TILE_FLOW)/scan.tcl $(TILE_FLOW)/func.sdc) \
+	    $(TILE_FLOW)/floorplan.tcl flow/scripts/scan_swap.tcl $(TILE_FLOW)/func.sdc) \
 	  -v '$(OPENROAD_VERSION)' \
 	  -- $(TILE_OPENROAD) $(TILE_FLOW)/floorplan.tcl
 
@@ -71,12 +71,55 @@ tile-pdn: tile-floorplan
 	  -- $(TILE_OPENROAD) $(TILE_FLOW)/pdn.tcl
 
 tile-place: tile-pdn
-	$(RUN_STAGE) -n 4_place -d $(TILE) -o $(TILE)/4_place.odb -o $(TILE)/4_place.def \
+	$(RUN_STAGE) -n 4_place -d $(TILE) -o $(TILE)/4_place.odb -o $(TILE)/4_place.def -o $(TILE)/4_place.v \
 	  $(addprefix -i ,$(TILE)/3_pdn.odb $(TILE)/platform.tcl $(TILE_FLOW)/settings.tcl \
-	    $(TILE_FLOW)/place.tcl $(TILE_FLOW)/func.sdc flow/scripts/cell_mix.tcl) \
+	    $(TILE_FLOW)/place.tcl $(TILE_FLOW)/func.sdc flow/scripts/cell_mix.tcl flow/scripts/scan_stitch.tcl flow/scripts/scan_enable.tcl) \
 	  -v 'DONT_USE_CELLS=$(TILE_DONT_USE)' \
 	  -v '$(OPENROAD_VERSION)' \
 	  -- $(TILE_OPENROAD) $(TILE_FLOW)/place.tcl
+
+TILE_STAGE_INPUTS = $(TILE)/platform.tcl $(TILE_FLOW)/settings.tcl $(TILE_FLOW)/func.sdc \
+  flow/scripts/cell_mix.tcl flow/scripts/reports.tcl flow/scripts/scan_enable.tcl
+
+.PHONY: tile-cts tile-groute tile-route tile-final tile-gds
+tile-cts: tile-place
+	$(RUN_STAGE) -n 5_cts -d $(TILE) -o $(TILE)/5_cts.odb \
+	  $(addprefix -i ,$(TILE)/4_place.odb $(TILE_STAGE_INPUTS) $(TILE_FLOW)/cts.tcl) \
+	  -v 'DONT_USE_CELLS=$(TILE_DONT_USE)' -v '$(OPENROAD_VERSION)' \
+	  -- $(TILE_OPENROAD) $(TILE_FLOW)/cts.tcl
+
+tile-groute: tile-cts
+	$(RUN_STAGE) -n 6_groute -d $(TILE) -o $(TILE)/6_groute.odb \
+	  $(addprefix -i ,$(TILE)/5_cts.odb $(TILE_STAGE_INPUTS) $(TILE_FLOW)/groute.tcl) \
+	  -v 'DONT_USE_CELLS=$(TILE_DONT_USE)' -v '$(OPENROAD_VERSION)' \
+	  -- $(TILE_OPENROAD) $(TILE_FLOW)/groute.tcl
+
+tile-route: tile-groute
+	$(RUN_STAGE) -n 6_route -d $(TILE) -o $(TILE)/6_route.odb \
+	  $(addprefix -i ,$(TILE)/6_groute.odb $(TILE_STAGE_INPUTS) $(TILE_FLOW)/route.tcl) \
+	  -v '$(OPENROAD_VERSION)' \
+	  -- $(TILE_OPENROAD) $(TILE_FLOW)/route.tcl
+
+tile-final: tile-route
+	$(RUN_STAGE) -n 6_final -d $(TILE) -o $(TILE)/6_final.odb -o $(TILE)/6_final.def -o $(TILE)/6_final.v \
+	  -o $(TILE)/6_final.spef \
+	  $(addprefix -i ,$(TILE)/6_route.odb $(TILE_STAGE_INPUTS) $(TILE_FLOW)/final.tcl) \
+	  -v '$(OPENROAD_VERSION)' \
+	  -- $(TILE_OPENROAD) $(TILE_FLOW)/final.tcl
+
+# The platform's own stream-out, run on the final DEF in the synthesis
+# results folder, where the layer map and the LEF paths of its KLayout
+# technology resolve.
+tile-gds: tile-final
+	$(RUN_STAGE) -n 6_gds -d $(TILE) -o $(TILE)/6_final.gds \
+	  $(addprefix -i ,$(TILE)/6_final.def) -v '$(shell klayout -v)' \
+	  -- $(MAKE) --no-print-directory do-tile-gds
+
+.PHONY: do-tile-gds
+do-tile-gds:
+	cp $(TILE)/6_final.def $(TILE_SYNTH)/6_final.def
+	$(MAKE) $(TILE_ORFS_ARGS) do-gds
+	cp $(TILE_SYNTH)/6_final.gds $(TILE)/6_final.gds
 
 tile-early: tile-place
 	signoff run signoff/gt_tile.toml --early $(TILE)/4_place.odb --out $(TILE)/so_early
@@ -90,10 +133,11 @@ tile-check: tile-place
 	env CHECK_DB=$(TILE)/4_place.odb $(TILE_CHECK)
 
 tile-check-fail: tile-place
-	env TILE_BUILD=$(TILE) $(OPENROAD) -no_init -no_splash -exit flow/scripts/move_pin.tcl
+	env TILE_BUILD=$(TILE) $(OPENROAD) -no_init -no_splash -exit flow/scripts/spoil_tile.tcl
 	if env CHECK_DB=$(TILE)/check_fail/4_place.odb $(TILE_CHECK) > $(TILE)/check_fail/check.log; then \
 	  echo "check_floorplan passed a tile with a pin on the wrong edge" >&2; exit 1; \
 	fi
 	grep -F "FAIL  every pin on its planned side: bc_valid (east, planned west)" $(TILE)/check_fail/check.log
+	grep -F "FAIL  every scan flop on a chain" $(TILE)/check_fail/check.log
 
 -include flow/escallonia_gt/top.mk

@@ -52,6 +52,113 @@ proc layer_level {block name} {
   return [[[$block getTech] findLayer $name] getRoutingLevel]
 }
 
+# SCAN CHAINS
+# Each chain is walked from its scan input to its scan output through
+# buffers: every scan flop on exactly one chain, no flop fed by its own QN,
+# the planned number of chains, and no chain ending on a synchronizer's
+# first stage (gt_sync capture, gt_reset_sync sample_first).
+proc buffer_loads {net} {
+  set loads {}
+  set pending [list $net]
+  set seen [dict create]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen [$net getId]]} {
+      continue
+    }
+    dict set seen [$net getId] 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend loads [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^BUF} $master]} {
+        set out [[$inst findITerm Y] getNet]
+        if {$out ne "NULL"} {
+          lappend pending $out
+        }
+      } else {
+        lappend loads [list pin $inst [[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  return $loads
+}
+
+proc check_scan_chains {block sources expected} {
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lappend flops $inst
+    }
+  }
+  set visited [dict create]
+  set chains 0
+  set bad_ends {}
+  set broken {}
+  foreach source $sources {
+    lassign $source kind name pin
+    if {$kind eq "port"} {
+      set net [[$block findBTerm $name] getNet]
+    } else {
+      set net [[[$block findInst $name] findITerm $pin] getNet]
+    }
+    if {$net eq "NULL"} {
+      lappend broken "$name$pin unconnected"
+      continue
+    }
+    set length 0
+    set last ""
+    while {1} {
+      set next {}
+      set out_port ""
+      foreach load [buffer_loads $net] {
+        if {[lindex $load 0] eq "port" && [string match scan_out* [lindex $load 1]]} {
+          set out_port [lindex $load 1]
+        } elseif {[lindex $load 0] eq "pin" && [lindex $load 2] eq "SI"} {
+          lappend next [lindex $load 1]
+        }
+      }
+      if {$out_port ne ""} {
+        incr chains
+        if {$last ne "" && [regexp {\.(capture|sample_first)(\\\[[0-9]+\\\])?(\$[^.]*)?$} [$last getName]]} {
+          lappend bad_ends "[$last getName] -> $out_port"
+        }
+        break
+      }
+      if {[llength $next] != 1} {
+        lappend broken "after [expr {$last eq {} ? $name : [$last getName]}]: [llength $next] scan inputs"
+        break
+      }
+      set last [lindex $next 0]
+      if {[dict exists $visited [$last getName]]} {
+        lappend broken "[$last getName] reached twice"
+        break
+      }
+      dict set visited [$last getName] 1
+      incr length
+      set net [[$last findITerm QN] getNet]
+    }
+  }
+  set missed {}
+  foreach inst $flops {
+    if {![dict exists $visited [$inst getName]]} {
+      lappend missed [$inst getName]
+    }
+  }
+  check {$chains == $expected} "$expected scan chains from input to output ($chains)"
+  check {![llength $broken]} "every chain continuous" $broken
+  check {![llength $missed]} "every scan flop on a chain ([dict size $visited] of [llength $flops])" $missed
+  check {![llength $bad_ends]} "no chain ends on a synchronizer's first stage" $bad_ends
+}
+
 # TILE
 # Targets of the plan's Floorplan and Budgets sections, refined from the first
 # synthesis: 58% starting utilization, a height that with the 11.88 um channel
@@ -146,6 +253,12 @@ proc check_gt_tile {block} {
     }
   }
   check {![llength $plain]} "every flop is a scan flop" $plain
+
+  set sources {}
+  for {set chain 0} {$chain < 4} {incr chain} {
+    lappend sources [list port "scan_in\[$chain\]" ""]
+  }
+  check_scan_chains $block $sources 4
 }
 
 # TOP
@@ -247,6 +360,14 @@ proc check_escallonia_gt {block} {
   set mix [cell_mix $block]
   set share [expr {double([dict get $mix SL]) / [dict get $mix cells]}]
   check {$share <= 0.35} [format "SLVT share %.1f%% at most 35%%" [expr {100 * $share}]]
+
+  # scan: core chain i leaves tile i and runs through the hub, chain 16 is the fabric's
+  set sources {}
+  for {set chain 0} {$chain < 16} {incr chain} {
+    lappend sources [list pin "g_tile\\\[$chain\\\].u_tile" "scan_out\[3\]"]
+  }
+  lappend sources [list port "scan_in\[16\]" ""]
+  check_scan_chains $block $sources 17
 }
 
 # CHECK

@@ -8,6 +8,7 @@ foreach lef [concat $SC_LEF $ADDITIONAL_LEFS] {
 }
 read_verilog $out/1_synth.v
 link_design escallonia_gt
+source flow/scripts/scan_swap.tcl
 
 set db [ord::get_db]
 set tech [$db getTech]

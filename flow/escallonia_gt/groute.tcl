@@ -1,19 +1,34 @@
 set out $::env(TOP_BUILD)
 set flow $::env(TOP_FLOW)
 source $::env(TOP_PLATFORM)
+source flow/scripts/reports.tcl
+source flow/scripts/scan_enable.tcl
+source $flow/hub.tcl
 file mkdir $out/reports
 
-# DATABASE AND CONSTRAINTS
-read_db $out/4_place.odb
+# DATABASE, CORNERS AND CONSTRAINTS
+define_corners slow fast
+read_db $out/5_cts.odb
 foreach lib [concat $LIB_FILES $TILE_SLOW_LIB] {
-  read_liberty $lib
+  read_liberty -corner slow $lib
 }
-read_sdc $flow/func.sdc
+foreach lib [concat $BC_NLDM_LIB_FILES $TILE_FAST_LIB] {
+  read_liberty -corner fast $lib
+}
 source $PLATFORM_DIR/setRC.tcl
+set ::clock_tree_built 1
+read_sdc $flow/func.sdc
+free_scan_enable
+set_propagated_clock [all_clocks]
+foreach pattern {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*} {
+  set_dont_use [get_lib_cells */$pattern]
+}
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
+set hub_group [$block findGroup hub]
+set hub_box [lindex [[$block findRegion hub] getBoundaries] 0]
 
 # GLOBAL ROUTE
 # Top signals use M2 to M7. Over a tile only M7 is free, because the tile's
@@ -30,27 +45,20 @@ set_global_routing_layer_adjustment M4-M7 0.15
 global_route -congestion_iterations 30 -allow_congestion -verbose \
   -congestion_report_file $out/reports/congestion.rpt
 
+# REPAIR AT GLOBAL ROUTE
 estimate_parasitics -global_routing
-set report $out/reports/groute_timing.txt
-file delete -force $report
-report_wns -digits 1 >> $report
-report_tns -digits 1 >> $report
-report_worst_slack -min -digits 1 >> $report
-report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end -digits 1 >> $report
-report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 \
-  -fields {fanout capacitance slew net} -format full -digits 1 >> $report
-
-# The long paths of the floorplan, as at placement.
-set paths $out/reports/groute_paths.txt
-file delete -force $paths
-report_checks -path_delay max -to [get_pins {g_tile*/bc_*}] -group_path_count 3 -endpoint_path_count 1 \
-  -fields {fanout net} -format full -digits 1 >> $paths
-report_checks -path_delay max -to [get_pins {g_tile*/cfg_*}] -group_path_count 3 -endpoint_path_count 1 \
-  -format end -digits 1 >> $paths
-report_checks -path_delay max -from [get_pins {g_tile*/res_* g_tile*/tile_alg*}] -group_path_count 3 \
-  -endpoint_path_count 1 -fields {fanout net} -format full -digits 1 >> $paths
-report_checks -path_delay max -to [get_pins {u_sorter*/D}] -group_path_count 3 \
-  -endpoint_path_count 1 -format full -digits 1 >> $paths
+report_wns -digits 1
+report_worst_slack -min -digits 1
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_pin_swap
+repair_timing -hold -hold_margin 8 -max_buffer_percent 20
+join_hub
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/reports/congestion_repair.rpt
+estimate_parasitics -global_routing
+report_stage_timing $out/reports/groute_timing.txt
+report_top_paths $out/reports/groute_paths.txt
 
 # CHANNEL USAGE
 # Nets are counted where a cut line crosses a channel: a vertical line for the
@@ -181,8 +189,7 @@ puts $file "\nWorst row cut $worst_row nets (plan 500, $row_tracks tracks), wors
 close $file
 puts [exec cat $table]
 
-write_db $out/5_groute.odb
-write_guides $out/5_groute.guide
+write_db $out/6_groute.odb
 
 # CONGESTION PICTURE
 # The stage runs under an off-screen display for this. The heat map is filled

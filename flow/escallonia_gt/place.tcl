@@ -1,6 +1,7 @@
 set out $::env(TOP_BUILD)
 set flow $::env(TOP_FLOW)
 source $::env(TOP_PLATFORM)
+source $flow/hub.tcl
 file mkdir $out/reports
 
 # DATABASE AND CONSTRAINTS
@@ -12,9 +13,8 @@ foreach lib [concat $LIB_FILES $TILE_SLOW_LIB] {
 read_sdc $flow/func.sdc
 source $PLATFORM_DIR/setRC.tcl
 
-# The scan enable is held by case analysis in the functional mode, and the
-# repair would then leave its net of several hundred loads unbuffered.
-unset_case_analysis [get_ports scan_en]
+source flow/scripts/scan_enable.tcl
+free_scan_enable
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 foreach pattern {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*} {
@@ -52,25 +52,42 @@ foreach saved $blockages {
     $blockage setSoft
   }
 }
+
+# SCAN CHAINS
+# Core chain i runs through the four chains of tile i, which the RTL links,
+# and then through a share of the hub's core-clock registers to scan_out[i].
+# Chain 16 holds the fabric-clock registers.
+source flow/scripts/scan_stitch.tcl
+set core_flops [scan_flops_of_clock $block core_clk]
+set fabric_flops [scan_flops_of_clock $block fab_clk]
+set all_flops 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && [$master isSequential] && ![string match ICG* [$master getName]]} {
+    incr all_flops
+  }
+}
+if {[llength $core_flops] + [llength $fabric_flops] != $all_flops} {
+  error "scan: [llength $core_flops] core and [llength $fabric_flops] fabric registers of $all_flops"
+}
+set strip_height [expr {round(2.16 * [$block getDbUnitsPerMicron])}]
+set core_order [scan_keep_synchronizers [scan_serpentine $core_flops $strip_height]]
+set fabric_order [scan_keep_synchronizers [scan_serpentine $fabric_flops $strip_height]]
+set chain_report [open $out/reports/scan_chains.txt w]
+set chain 0
+foreach run [scan_split $core_order 16] {
+  set tile_out [scan_block_pin_net $block "g_tile\\\[$chain\\\].u_tile" "scan_out\[3\]"]
+  scan_connect_chain $block $run $tile_out "scan_out\[$chain\]"
+  scan_report_chain $chain_report $chain core_clk $run "scan_in\[$chain\]" "scan_out\[$chain\]"
+  incr chain
+}
+scan_connect_chain $block $fabric_order [scan_source_net $block "scan_in\[16\]"] "scan_out\[16\]"
+scan_report_chain $chain_report 16 fab_clk $fabric_order "scan_in\[16\]" "scan_out\[16\]"
+close $chain_report
+puts "Scan: 16 core chains of [llength $core_flops] hub registers in all, fabric chain of [llength $fabric_flops]"
+
 estimate_parasitics -placement
 
-# New buffers join no group. Those that land in the hub are added to it, so
-# that the legalizer keeps them there instead of pushing them out of the
-# fence into the channels.
-proc join_hub {} {
-  set added 0
-  foreach inst [$::block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    if {$x >= [$::hub_box xMin] && $x < [$::hub_box xMax] && $y >= [$::hub_box yMin] && $y < [$::hub_box yMax]} {
-      $::hub_group addInst $inst
-      incr added
-    }
-  }
-  puts "hub: $added new cells joined the fence"
-}
 
 # REPAIR
 # Every port that switches gets its own buffer. Long routes to the far tiles
@@ -122,3 +139,4 @@ report_tns -digits 1
 
 write_db $out/4_place.odb
 write_def $out/4_place.def
+write_verilog $out/4_place.v

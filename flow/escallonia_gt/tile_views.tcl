@@ -26,13 +26,15 @@ foreach lib $libs {
 }
 
 # The tile's own constraints without set_driving_cell, because the model
-# would count the driver of the clock port into every arc.
+# would count the driver of the clock port into every arc, and without the
+# functional mode's case analysis, so that one model serves the top in both
+# modes with its scan_en and scan_in arcs.
 set source [open $::env(TILE_SDC)]
 set constraints [read $source]
 close $source
 set kept {}
 foreach line [split $constraints "\n"] {
-  if {![regexp {^\s*set_driving_cell\M} $line]} {
+  if {![regexp {^\s*(set_driving_cell|set_case_analysis)\M} $line]} {
     lappend kept $line
   }
 }
@@ -68,5 +70,12 @@ if {$clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 set_clock_latency -source 0 [all_clocks]
+
+# The mean clock arrival at the tile's registers, to which the top balances
+# its own registers.
+source /opt/signoff/sdc.tcl
+set arrival [open $views/gt_tile_${view}_clock.txt w]
+puts $arrival [format "core_clk %.2f" [mean_clock_arrival core_clk]]
+close $arrival
 
 write_timing_model -library_name gt_tile_${view} -cell_name gt_tile $views/gt_tile_${view}.lib

@@ -40,7 +40,7 @@ tile-views:
 	mkdir -p $(TILE)/views
 	$(RUN_STAGE) -n views -d $(TILE)/views \
 	  -o $(TILE)/views/gt_tile.lef -o $(TILE)/views/gt_tile_ss.lib -o $(TILE)/views/gt_tile_tt.lib \
-	  -o $(TILE)/views/gt_tile_ff.lib \
+	  -o $(TILE)/views/gt_tile_ff.lib -o $(TILE)/views/gt_tile_ss_clock.txt -o $(TILE)/views/gt_tile_ff_clock.txt \
 	  $(addprefix -i ,$(TILE_VIEW_DB) $(TILE)/platform.tcl $(TILE_FLOW)/func.sdc $(TOP_FLOW)/tile_views.tcl) \
 	  -v '$(OPENROAD_VERSION)' \
 	  -- $(MAKE) --no-print-directory do-tile-views
@@ -84,7 +84,7 @@ do-top-synth:
 # FLOORPLAN, GRID, PLACEMENT, GLOBAL ROUTE
 top-floorplan: top-synth
 	$(RUN_STAGE) -n 2_floorplan -d $(TOP) -o $(TOP)/2_floorplan.odb \
-	  $(addprefix -i ,$(TOP)/1_synth.v $(TOP)/platform.tcl $(TOP_FLOW)/floorplan.tcl $(TILE_VIEW_FILES)) \
+	  $(addprefix -i ,$(TOP)/1_synth.v $(TOP)/platform.tcl $(TOP_FLOW)/floorplan.tcl flow/scripts/scan_swap.tcl $(TILE_VIEW_FILES)) \
 	  -v '$(OPENROAD_VERSION)' \
 	  -- $(TOP_OPENROAD) $(TOP_FLOW)/floorplan.tcl
 
@@ -95,16 +95,52 @@ top-pdn: top-floorplan
 	  -- $(TOP_OPENROAD) $(TOP_FLOW)/pdn.tcl
 
 top-place: top-pdn
-	$(RUN_STAGE) -n 4_place -d $(TOP) -o $(TOP)/4_place.odb \
-	  $(addprefix -i ,$(TOP)/3_pdn.odb $(TOP)/platform.tcl $(TOP_FLOW)/place.tcl $(TOP_FLOW)/func.sdc $(TILE_VIEW_FILES)) \
+	$(RUN_STAGE) -n 4_place -d $(TOP) -o $(TOP)/4_place.odb -o $(TOP)/4_place.v \
+	  $(addprefix -i ,$(TOP)/3_pdn.odb $(TOP)/platform.tcl $(TOP_FLOW)/place.tcl $(TOP_FLOW)/func.sdc $(TILE_VIEW_FILES) \
+	    flow/scripts/scan_stitch.tcl flow/scripts/scan_enable.tcl) \
 	  -v '$(OPENROAD_VERSION)' \
 	  -- $(TOP_OPENROAD) $(TOP_FLOW)/place.tcl
 
-top-groute: top-place
-	$(RUN_STAGE) -n 5_groute -d $(TOP) -o $(TOP)/5_groute.odb -o $(TOP)/reports/channels.txt -o $(TOP)/reports/congestion.png \
-	  $(addprefix -i ,$(TOP)/4_place.odb $(TOP)/platform.tcl $(TOP_FLOW)/groute.tcl $(TOP_FLOW)/func.sdc $(TILE_VIEW_FILES)) \
+TOP_STAGE_INPUTS = $(TOP)/platform.tcl $(TOP_FLOW)/func.sdc $(TOP_FLOW)/hub.tcl $(TILE_VIEW_FILES) \
+  flow/scripts/reports.tcl flow/scripts/scan_enable.tcl flow/scripts/cell_mix.tcl
+
+.PHONY: top-cts top-route top-final top-gds
+top-cts: top-place
+	$(RUN_STAGE) -n 5_cts -d $(TOP) -o $(TOP)/5_cts.odb \
+	  $(addprefix -i ,$(TOP)/4_place.odb $(TOP_STAGE_INPUTS) $(TOP_FLOW)/cts.tcl $(TILE_VIEWS)/gt_tile_ss_clock.txt) \
+	  -v '$(OPENROAD_VERSION)' \
+	  -- $(TOP_OPENROAD) $(TOP_FLOW)/cts.tcl
+
+top-groute: top-cts
+	$(RUN_STAGE) -n 6_groute -d $(TOP) -o $(TOP)/6_groute.odb -o $(TOP)/reports/channels.txt -o $(TOP)/reports/congestion.png \
+	  $(addprefix -i ,$(TOP)/5_cts.odb $(TOP_STAGE_INPUTS) $(TOP_FLOW)/groute.tcl) \
 	  -v '$(OPENROAD_VERSION)' \
 	  -- $(TOP_OPENROAD_GUI) $(TOP_FLOW)/groute.tcl
+
+top-route: top-groute
+	$(RUN_STAGE) -n 6_route -d $(TOP) -o $(TOP)/6_route.odb \
+	  $(addprefix -i ,$(TOP)/6_groute.odb $(TOP_STAGE_INPUTS) $(TOP_FLOW)/route.tcl) \
+	  -v '$(OPENROAD_VERSION)' \
+	  -- $(TOP_OPENROAD) $(TOP_FLOW)/route.tcl
+
+top-final: top-route
+	$(RUN_STAGE) -n 6_final -d $(TOP) -o $(TOP)/6_final.odb -o $(TOP)/6_final.def -o $(TOP)/6_final.v \
+	  -o $(TOP)/6_final.spef \
+	  $(addprefix -i ,$(TOP)/6_route.odb $(TOP_STAGE_INPUTS) $(TOP_FLOW)/final.tcl) \
+	  -v '$(OPENROAD_VERSION)' \
+	  -- $(TOP_OPENROAD) $(TOP_FLOW)/final.tcl
+
+# The platform's stream-out with the tile's GDS merged in.
+top-gds: top-final tile-gds
+	$(RUN_STAGE) -n 6_gds -d $(TOP) -o $(TOP)/6_final.gds \
+	  $(addprefix -i ,$(TOP)/6_final.def $(TILE)/6_final.gds) -v '$(shell klayout -v)' \
+	  -- $(MAKE) --no-print-directory do-top-gds
+
+.PHONY: do-top-gds
+do-top-gds:
+	cp $(TOP)/6_final.def $(TOP_SYNTH)/6_final.def
+	$(MAKE) $(TOP_ORFS_ARGS) ADDITIONAL_GDS=$(abspath $(TILE))/6_final.gds do-gds
+	cp $(TOP_SYNTH)/6_final.gds $(TOP)/6_final.gds
 
 top-early: top-place
 	signoff run signoff/escallonia_gt.toml --early $(TOP)/4_place.odb --out $(TOP)/so_early

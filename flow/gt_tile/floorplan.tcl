@@ -27,7 +27,7 @@ set block [ord::get_db_block]
 set synth_area [cell_area $block]
 
 # SCAN FLOPS
-source $::env(TILE_FLOW)/scan.tcl
+source flow/scripts/scan_swap.tcl
 set scan_area [cell_area $block]
 puts [format "Cell area: %.1f um2 synthesized, %.1f um2 with scan flops (+%.1f)" \
   $synth_area $scan_area [expr {$scan_area - $synth_area}]]

@@ -1,6 +1,7 @@
 source $::env(TILE_BUILD)/platform.tcl
 source $::env(TILE_FLOW)/settings.tcl
 source flow/scripts/cell_mix.tcl
+source flow/scripts/scan_enable.tcl
 
 read_db $::env(TILE_BUILD)/3_pdn.odb
 source $PLATFORM_DIR/liberty_suppressions.tcl
@@ -37,7 +38,33 @@ set density [expr {min(0.9, [utilization $block] + $place_density_margin)}]
 global_placement -timing_driven -density $density \
   -pad_left $cell_padding -pad_right $cell_padding
 
+# SCAN CHAINS
+# Four chains in horizontal bands, each entering and leaving on the east edge.
+source flow/scripts/scan_stitch.tcl
+set scan_flops [scan_flops_of_clock $block core_clk]
+set all_flops 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isSequential] && ![string match ICG* [[$inst getMaster] getName]]} {
+    incr all_flops
+  }
+}
+if {[llength $scan_flops] != $all_flops} {
+  error "scan: [llength $scan_flops] of $all_flops registers are on core_clk"
+}
+set strip_height [expr {round($scan_strip_height * [$block getDbUnitsPerMicron])}]
+set scan_order [scan_keep_synchronizers [scan_serpentine $scan_flops $strip_height]]
+set chain_report [open $reports/scan_chains.txt w]
+set chain 0
+foreach run [scan_split $scan_order $scan_chains] {
+  scan_connect_chain $block $run [scan_source_net $block "scan_in\[$chain\]"] "scan_out\[$chain\]"
+  scan_report_chain $chain_report $chain core_clk $run "scan_in\[$chain\]" "scan_out\[$chain\]"
+  puts "Scan chain $chain: [llength $run] flops"
+  incr chain
+}
+close $chain_report
+
 # REPAIR
+free_scan_enable
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_last_gasp
@@ -102,3 +129,4 @@ report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
 
 write_db $::env(TILE_BUILD)/4_place.odb
 write_def $::env(TILE_BUILD)/4_place.def
+write_verilog $::env(TILE_BUILD)/4_place.v

@@ -20,8 +20,23 @@ set m5_strap_spacing 0.072
 set m6_strap_width 0.288
 set m6_strap_spacing 0.096
 
+# SCAN
+set scan_chains 4
+set scan_strip_height 2.16
+
 # PLACEMENT AND ROUTING
 set min_routing_layer M2
 set max_routing_layer M6
 set place_density_margin 0.10
 set cell_padding 1
+
+# CLOCK TREE
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 20
+set clock_cluster_diameter 40
+
+# TIMING REPAIR
+# Hold inside the tile reads 4 to 6 ps worse in flat timing, so 8 ps are kept.
+set setup_margin 20
+set hold_margin 8

@@ -1,0 +1,54 @@
+source $::env(TILE_BUILD)/platform.tcl
+source $::env(TILE_FLOW)/settings.tcl
+source flow/scripts/cell_mix.tcl
+source flow/scripts/reports.tcl
+
+# DATABASE AND CORNERS
+define_corners slow fast
+read_db $::env(TILE_BUILD)/6_route.odb
+source $PLATFORM_DIR/liberty_suppressions.tcl
+foreach lib $LIB_FILES {
+  read_liberty -corner slow $lib
+}
+foreach lib $BC_NLDM_LIB_FILES {
+  read_liberty -corner fast $lib
+}
+set block [ord::get_db_block]
+set out $::env(TILE_BUILD)
+set reports $out/reports
+
+# FILL
+set fill_cells {}
+foreach vt {L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# EXTRACTION
+# The kit has one extraction rule set, so both corners read the same SPEF.
+extract_parasitics -ext_model_file $PLATFORM_DIR/rcx_patterns.rules
+write_spef $out/6_final.spef
+read_spef -corner slow $out/6_final.spef
+read_spef -corner fast $out/6_final.spef
+
+# REPORTS
+set ::clock_tree_built 1
+read_sdc $::env(TILE_FLOW)/func.sdc
+set_propagated_clock [all_clocks]
+report_cell_mix $block
+report_design_area
+report_clock_skew -setup -digits 1 > $reports/6_final_clock.txt
+report_clock_skew -hold -digits 1 >> $reports/6_final_clock.txt
+report_clock_latency -digits 1 >> $reports/6_final_clock.txt
+report_stage_timing $reports/6_final_timing.txt
+
+# RESULTS
+write_db $out/6_final.odb
+write_def $out/6_final.def
+set physical_only [concat $fill_cells TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_SL]
+write_verilog -remove_cells $physical_only $out/6_final.v
+write_verilog -include_pwr_gnd -remove_cells $physical_only $out/6_final_pg.v
