@@ -107,19 +107,32 @@ tile-final: tile-route
 	  -v '$(OPENROAD_VERSION)' \
 	  -- $(TILE_OPENROAD) $(TILE_FLOW)/final.tcl
 
+# ECO
+# The last misses of the routed tile are mended on its database.
+TILE_ECO_OPENROAD = env ECO_BUILD=$(TILE) ECO_PLATFORM=$(TILE)/platform.tcl ECO_SDC=$(TILE_FLOW)/func.sdc \
+  ECO_SLOW_LIBS= ECO_FAST_LIBS= ECO_DONT_USE='$(TILE_DONT_USE)' ECO_LAYERS=M2-M6 \
+  ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=8 \
+  $(OPENROAD) -threads $(NUM_CORES) -no_init -no_splash -exit
+
+tile-eco: tile-final
+	$(RUN_STAGE) -n 7_eco -d $(TILE) -o $(TILE)/7_eco.odb -o $(TILE)/7_eco.def -o $(TILE)/7_eco.v -o $(TILE)/7_eco.spef \
+	  $(addprefix -i ,$(TILE)/6_final.odb $(TILE)/6_final.spef $(TILE_STAGE_INPUTS) flow/scripts/eco.tcl flow/scripts/port_buffers.tcl) \
+	  -v 'DONT_USE_CELLS=$(TILE_DONT_USE)' -v '$(OPENROAD_VERSION)' \
+	  -- $(TILE_ECO_OPENROAD) flow/scripts/eco.tcl
+
 # The platform's own stream-out, run on the final DEF in the synthesis
 # results folder, where the layer map and the LEF paths of its KLayout
 # technology resolve.
-tile-gds: tile-final
-	$(RUN_STAGE) -n 6_gds -d $(TILE) -o $(TILE)/6_final.gds \
-	  $(addprefix -i ,$(TILE)/6_final.def) -v '$(shell klayout -v)' \
+tile-gds: tile-eco
+	$(RUN_STAGE) -n 7_gds -d $(TILE) -o $(TILE)/7_eco.gds \
+	  $(addprefix -i ,$(TILE)/7_eco.def) -v '$(shell klayout -v)' \
 	  -- $(MAKE) --no-print-directory do-tile-gds
 
-.PHONY: do-tile-gds
+.PHONY: do-tile-gds tile-eco
 do-tile-gds:
-	cp $(TILE)/6_final.def $(TILE_SYNTH)/6_final.def
+	cp $(TILE)/7_eco.def $(TILE_SYNTH)/6_final.def
 	$(MAKE) $(TILE_ORFS_ARGS) do-gds
-	cp $(TILE_SYNTH)/6_final.gds $(TILE)/6_final.gds
+	cp $(TILE_SYNTH)/6_final.gds $(TILE)/7_eco.gds
 
 tile-early: tile-place
 	signoff run signoff/gt_tile.toml --early $(TILE)/4_place.odb --out $(TILE)/so_early

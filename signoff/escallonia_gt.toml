@@ -18,7 +18,7 @@ sdc = ["flow/escallonia_gt/shift.sdc"]
 [[macro]]
 name = "gt_tile"
 lef = "build/gt_tile/views/gt_tile.lef"
-gds = "build/gt_tile/6_final.gds"
+gds = "build/gt_tile/7_eco.gds"
 lib = { slow = "build/gt_tile/views/gt_tile_ss.lib", typical = "build/gt_tile/views/gt_tile_tt.lib", fast = "build/gt_tile/views/gt_tile_ff.lib" }
 
 [[inserted]]

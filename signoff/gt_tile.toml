@@ -3,8 +3,8 @@ design = "designs/gt_tile.json"
 
 [files]
 synth = "build/gt_tile/1_synth.v"
-odb = "build/gt_tile/6_final.odb"
-gds = "build/gt_tile/6_final.gds"
+odb = "build/gt_tile/7_eco.odb"
+gds = "build/gt_tile/7_eco.gds"
 
 [[mode]]
 name = "func"
@@ -13,6 +13,11 @@ sdc = ["flow/gt_tile/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["flow/gt_tile/shift.sdc"]
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "the configuration bus carries the AHB write word whole to every tile, and the tile's widest register field has 28 bits"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -124,7 +124,8 @@ set middle_y [lindex $rows_y [expr {[llength $rows_y] / 2}]]
 set trunk_x [expr {([[[$block findBTerm core_clk] getBBox] xMin])}]
 set port_x $trunk_x
 
-set root_net [clock_buffer clock_tile_root BUFx24_ASAP7_75t_L $port_x [expr {2.0 * $dbu}] $clock_port_net]
+# The root sits in the free part of the PLL's position, above the keep-out.
+set root_net [clock_buffer clock_tile_root BUFx24_ASAP7_75t_L [expr {$port_x + 10.0 * $dbu}] [expr {85.0 * $dbu}] $clock_port_net]
 set group_x {}
 dict for {key iterms} $groups {
   set sum 0

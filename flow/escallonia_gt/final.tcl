@@ -16,15 +16,22 @@ foreach lib [concat $BC_NLDM_LIB_FILES $TILE_FAST_LIB] {
 set block [ord::get_db_block]
 
 # FILL
+# Only the plain fillers go in after routing: they carry nothing but the
+# rails, where a decap's own shapes could break spacing to the wires.
 set fill_cells {}
 foreach vt {L SL} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+  foreach cell {FILLER FILLERxp5} {
     lappend fill_cells ${cell}_ASAP7_75t_$vt
   }
 }
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
+
+# The database and DEF are written before extraction, which drops the
+# router's patches.
+write_db $out/6_final.odb
+write_def $out/6_final.def
 
 # EXTRACTION
 # The kit has one extraction rule set, so both corners read the same SPEF.
@@ -37,6 +44,7 @@ read_spef -corner fast $out/6_final.spef
 set ::clock_tree_built 1
 read_sdc $flow/func.sdc
 set_propagated_clock [all_clocks]
+write_sdc -digits 2 $out/6_final.sdc
 report_cell_mix $block
 report_design_area
 report_clock_skew -setup -digits 1 > $out/reports/6_final_clock.txt
@@ -46,7 +54,5 @@ report_top_paths $out/reports/6_final_paths.txt
 
 # RESULTS
 set physical_only [concat $fill_cells TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_SL]
-write_db $out/6_final.odb
-write_def $out/6_final.def
 write_verilog -remove_cells $physical_only $out/6_final.v
 write_verilog -include_pwr_gnd -remove_cells $physical_only $out/6_final_pg.v

@@ -84,6 +84,8 @@ foreach run [scan_split $core_order 16] {
 scan_connect_chain $block $fabric_order [scan_source_net $block "scan_in\[16\]"] "scan_out\[16\]"
 scan_report_chain $chain_report 16 fab_clk $fabric_order "scan_in\[16\]" "scan_out\[16\]"
 close $chain_report
+source flow/scripts/port_buffers.tcl
+buffer_unbuffered_outputs $block BUFx4_ASAP7_75t_L scan_out*
 puts "Scan: 16 core chains of [llength $core_flops] hub registers in all, fabric chain of [llength $fabric_flops]"
 
 estimate_parasitics -placement

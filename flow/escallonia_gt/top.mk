@@ -10,7 +10,7 @@ TOP_RTL    = $(shell flow/scripts/rtl_files.sh rtl escallonia_gt)
 TILE_VIEWS_BUILT := $(TILE)/views
 TILE_VIEWS       ?= $(TILE_VIEWS_BUILT)
 TILE_VIEW_FILES   = $(TILE_VIEWS)/gt_tile.lef $(TILE_VIEWS)/gt_tile_ss.lib $(TILE_VIEWS)/gt_tile_ff.lib
-TILE_VIEW_DB      = $(if $(wildcard $(TILE)/6_final.odb),$(TILE)/6_final.odb,$(TILE)/4_place.odb)
+TILE_VIEW_DB      = $(if $(wildcard $(TILE)/7_eco.odb),$(TILE)/7_eco.odb,$(TILE)/4_place.odb)
 TOP_VIEWS_DEP     = $(if $(filter $(TILE_VIEWS_BUILT),$(TILE_VIEWS)),tile-views)
 
 # The platform sets its own list, so the top's is given on the command line.
@@ -41,20 +41,20 @@ tile-views:
 	$(RUN_STAGE) -n views -d $(TILE)/views \
 	  -o $(TILE)/views/gt_tile.lef -o $(TILE)/views/gt_tile_ss.lib -o $(TILE)/views/gt_tile_tt.lib \
 	  -o $(TILE)/views/gt_tile_ff.lib -o $(TILE)/views/gt_tile_ss_clock.txt -o $(TILE)/views/gt_tile_ff_clock.txt \
-	  $(addprefix -i ,$(TILE_VIEW_DB) $(TILE)/platform.tcl $(TILE_FLOW)/func.sdc $(TOP_FLOW)/tile_views.tcl) \
+	  $(addprefix -i ,$(TILE_VIEW_DB) $(TILE)/platform.tcl $(TILE_FLOW)/func.sdc flow/scripts/views.tcl) \
 	  -v '$(OPENROAD_VERSION)' \
 	  -- $(MAKE) --no-print-directory do-tile-views
 
-TILE_VIEW_OPENROAD = env TILE_DB=$(TILE_VIEW_DB) TILE_VIEWS=$(TILE)/views TILE_PLATFORM=$(TILE)/platform.tcl \
-  TILE_SDC=$(TILE_FLOW)/func.sdc TILE_SPEF=$(TILE)/6_final.spef \
+TILE_VIEW_OPENROAD = env VIEW_DB=$(TILE_VIEW_DB) VIEW_FOLDER=$(TILE)/views VIEW_PLATFORM=$(TILE)/platform.tcl \
+  VIEW_NAME=gt_tile VIEW_SDC=$(TILE_FLOW)/func.sdc VIEW_SPEF=$(TILE)/7_eco.spef \
   $(OPENROAD) -threads $(NUM_CORES) -no_init -no_splash -exit
 
 .PHONY: do-tile-views
 do-tile-views:
-	TILE_VIEW=lef $(TILE_VIEW_OPENROAD) $(TOP_FLOW)/tile_views.tcl
-	TILE_VIEW=ss $(TILE_VIEW_OPENROAD) $(TOP_FLOW)/tile_views.tcl
-	TILE_VIEW=tt $(TILE_VIEW_OPENROAD) $(TOP_FLOW)/tile_views.tcl
-	TILE_VIEW=ff $(TILE_VIEW_OPENROAD) $(TOP_FLOW)/tile_views.tcl
+	VIEW=lef $(TILE_VIEW_OPENROAD) flow/scripts/views.tcl
+	VIEW=ss $(TILE_VIEW_OPENROAD) flow/scripts/views.tcl
+	VIEW=tt $(TILE_VIEW_OPENROAD) flow/scripts/views.tcl
+	VIEW=ff $(TILE_VIEW_OPENROAD) flow/scripts/views.tcl
 
 # SYNTHESIS
 top-synth: $(TOP_VIEWS_DEP)
@@ -97,7 +97,7 @@ top-pdn: top-floorplan
 top-place: top-pdn
 	$(RUN_STAGE) -n 4_place -d $(TOP) -o $(TOP)/4_place.odb -o $(TOP)/4_place.v \
 	  $(addprefix -i ,$(TOP)/3_pdn.odb $(TOP)/platform.tcl $(TOP_FLOW)/place.tcl $(TOP_FLOW)/func.sdc $(TILE_VIEW_FILES) \
-	    flow/scripts/scan_stitch.tcl flow/scripts/scan_enable.tcl) \
+	    flow/scripts/scan_stitch.tcl flow/scripts/scan_enable.tcl flow/scripts/port_buffers.tcl) \
 	  -v '$(OPENROAD_VERSION)' \
 	  -- $(TOP_OPENROAD) $(TOP_FLOW)/place.tcl
 
@@ -133,13 +133,13 @@ top-final: top-route
 # The platform's stream-out with the tile's GDS merged in.
 top-gds: top-final tile-gds
 	$(RUN_STAGE) -n 6_gds -d $(TOP) -o $(TOP)/6_final.gds \
-	  $(addprefix -i ,$(TOP)/6_final.def $(TILE)/6_final.gds) -v '$(shell klayout -v)' \
+	  $(addprefix -i ,$(TOP)/6_final.def $(TILE)/7_eco.gds) -v '$(shell klayout -v)' \
 	  -- $(MAKE) --no-print-directory do-top-gds
 
 .PHONY: do-top-gds
 do-top-gds:
 	cp $(TOP)/6_final.def $(TOP_SYNTH)/6_final.def
-	$(MAKE) $(TOP_ORFS_ARGS) ADDITIONAL_GDS=$(abspath $(TILE))/6_final.gds do-gds
+	$(MAKE) $(TOP_ORFS_ARGS) ADDITIONAL_GDS=$(abspath $(TILE))/7_eco.gds do-gds
 	cp $(TOP_SYNTH)/6_final.gds $(TOP)/6_final.gds
 
 top-early: top-place
@@ -150,3 +150,40 @@ top-early: top-place
 top-check: top-place
 	env CHECK_DB=$(TOP)/4_place.odb TILE_BUILD=$(TILE) TILE_FLOW=$(TILE_FLOW) \
 	  $(OPENROAD) -no_init -no_splash -exit flow/check_floorplan.tcl
+
+# HAND-OFF
+# The top's abstract and timing models, each corner in a session of its own,
+# and the files that chip integration takes.
+TOP_VIEW_OPENROAD = env VIEW_DB=$(TOP)/6_final.odb VIEW_FOLDER=$(TOP)/views VIEW_PLATFORM=$(TOP)/platform.tcl \
+  VIEW_NAME=escallonia_gt VIEW_SDC=$(TOP_FLOW)/func.sdc VIEW_SPEF=$(TOP)/6_final.spef \
+  VIEW_MACRO_LIBS=$(abspath $(TILE))/views/gt_tile_@CORNER@.lib \
+  $(OPENROAD) -threads $(NUM_CORES) -no_init -no_splash -exit
+
+.PHONY: top-views do-top-views handoff
+top-views: top-final
+	mkdir -p $(TOP)/views
+	$(RUN_STAGE) -n views -d $(TOP)/views \
+	  -o $(TOP)/views/escallonia_gt.lef -o $(TOP)/views/escallonia_gt_ss.lib -o $(TOP)/views/escallonia_gt_ff.lib \
+	  $(addprefix -i ,$(TOP)/6_final.odb $(TOP)/6_final.spef $(TOP)/platform.tcl $(TOP_FLOW)/func.sdc \
+	    flow/scripts/views.tcl $(TILE_VIEW_FILES)) \
+	  -v '$(OPENROAD_VERSION)' \
+	  -- $(MAKE) --no-print-directory do-top-views
+
+do-top-views:
+	VIEW=lef $(TOP_VIEW_OPENROAD) flow/scripts/views.tcl
+	VIEW=ss $(TOP_VIEW_OPENROAD) flow/scripts/views.tcl
+	VIEW=ff $(TOP_VIEW_OPENROAD) flow/scripts/views.tcl
+
+HANDOFF := build/handoff
+handoff: top-gds top-views tile-views
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/escallonia_gt $(HANDOFF)/gt_tile
+	cp $(TOP)/6_final.gds $(TOP)/6_final.v $(TOP)/6_final.spef $(HANDOFF)/escallonia_gt/
+	cp $(TOP)/views/escallonia_gt.lef $(TOP)/views/escallonia_gt_ss.lib $(TOP)/views/escallonia_gt_ff.lib $(HANDOFF)/escallonia_gt/
+	cp $(TOP)/6_final.sdc $(HANDOFF)/escallonia_gt/escallonia_gt_func.sdc
+	cp $(TOP_FLOW)/shift.sdc $(HANDOFF)/escallonia_gt/escallonia_gt_shift.sdc
+	cp $(TILE)/7_eco.gds $(TILE)/7_eco.v $(TILE)/7_eco.spef $(HANDOFF)/gt_tile/
+	cp $(TILE)/views/gt_tile.lef $(TILE)/views/gt_tile_ss.lib $(TILE)/views/gt_tile_ff.lib $(HANDOFF)/gt_tile/
+	cp $(TILE)/6_final.sdc $(HANDOFF)/gt_tile/gt_tile_func.sdc
+	cp $(TILE_FLOW)/shift.sdc $(HANDOFF)/gt_tile/gt_tile_shift.sdc
+	ls -l $(HANDOFF)/*
