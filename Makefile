@@ -111,7 +111,7 @@ tile-final: tile-route
 # The last misses of the routed tile are mended on its database.
 TILE_ECO_OPENROAD = env ECO_BUILD=$(TILE) ECO_PLATFORM=$(TILE)/platform.tcl ECO_SDC=$(TILE_FLOW)/func.sdc \
   ECO_SLOW_LIBS= ECO_FAST_LIBS= ECO_DONT_USE='$(TILE_DONT_USE)' ECO_LAYERS=M2-M6 \
-  ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=8 \
+  ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=0 \
   $(OPENROAD) -threads $(NUM_CORES) -no_init -no_splash -exit
 
 tile-eco: tile-final
@@ -154,3 +154,69 @@ tile-check-fail: tile-place
 	grep -F "FAIL  every scan flop on a chain" $(TILE)/check_fail/check.log
 
 -include flow/escallonia_gt/top.mk
+
+# PROJECT CHECKS ON THE FINAL LEVELS
+# Clock trees (insertion delay, spread, clock-pin slew at TT), flat timing
+# across the hierarchy from both levels' sign-off outputs, and the workload on
+# the final netlists. Each is shown failing on a bad input.
+CLOCK_REPORT = $(OPENROAD) -no_init -no_splash -exit flow/scripts/clock_report.tcl
+FLAT_JOBS ?= 2
+
+.PHONY: tile-clock tile-clock-fail top-clock flat-timing flat-timing-fail netlist-latency netlist-latency-fail
+tile-clock:
+	env CLOCK_DB=$(TILE)/7_eco.odb CLOCK_SPEF=$(TILE)/7_eco.spef $(CLOCK_REPORT)
+
+# A placed tile has no clock tree, so the report must fail on it.
+tile-clock-fail: tile-place
+	if env CLOCK_DB=$(TILE)/4_place.odb $(CLOCK_REPORT) > $(TILE)/reports/clock_fail.txt 2>&1; then \
+	  echo "clock_report passed a tile without a clock tree" >&2; exit 1; fi
+	grep -F "FAIL  core_clk has a built tree" $(TILE)/reports/clock_fail.txt
+
+top-clock:
+	env CLOCK_DB=$(TOP)/7_eco.odb CLOCK_SPEF=$(TOP)/7_eco.spef $(CLOCK_REPORT)
+
+flat-timing:
+	scripts/flat_timing.sh -t build/signoff/escallonia_gt -b build/signoff/gt_tile -o build/flat_timing -j $(FLAT_JOBS)
+
+# Without the top's parasitics the flat run must stop.
+flat-timing-fail:
+	if scripts/flat_timing.sh -t build/flat_timing/missing -b build/signoff/gt_tile \
+	  -T build/signoff/escallonia_gt/layout/final.v -o build/flat_timing_fail -m func -c SS \
+	  > build/flat_timing_fail.log 2>&1; then echo "flat_timing ran without parasitics" >&2; exit 1; fi
+	grep -F "FAIL  top SPEF build/flat_timing/missing/parasitics/SS.spef is missing" build/flat_timing_fail.log
+
+netlist-latency:
+	scripts/netlist_latency.sh --top $(TOP)/7_eco.v --tile $(TILE)/7_eco.v
+
+# A tile copy with one inverted algorithm bit must fail the check.
+netlist-latency-fail:
+	mkdir -p build/latency_work
+	if scripts/netlist_latency.sh --broken-tile --top $(TOP)/7_eco.v --tile $(TILE)/7_eco.v > build/latency_work/broken_tile.log; then \
+	  echo "netlist_latency.sh passed a broken tile" >&2; exit 1; \
+	fi
+	grep -F "words differ from the model" build/latency_work/broken_tile.log
+
+# SCAN SHIFT
+# The final netlists' chains are shifted through in simulation. The failing
+# case bypasses one flop of a chain in a copy of the netlist.
+.PHONY: tile-scan tile-scan-fail top-scan top-scan-fail
+tile-scan:
+	scripts/scan_flush.sh tile --netlist $(TILE)/7_eco.v --threads $(NUM_CORES) --out $(TILE)/scan_flush
+
+tile-scan-fail:
+	if scripts/scan_flush.sh tile --netlist $(TILE)/7_eco.v --threads $(NUM_CORES) --break 2 --out $(TILE)/scan_flush_fail \
+	    > $(TILE)/scan_flush_fail.log 2>&1; then \
+	  echo "scan_flush passed a tile with a flop bypassed in chain 2" >&2; exit 1; \
+	fi
+	grep -E '^chain 2  .*  FAIL \(length differs\)$$' $(TILE)/scan_flush_fail.log
+
+top-scan:
+	scripts/scan_flush.sh top --netlist $(TOP)/7_eco.v --tile-netlist $(TILE)/7_eco.v \
+	  --threads $(NUM_CORES) --out $(TOP)/scan_flush
+
+top-scan-fail:
+	if scripts/scan_flush.sh top --netlist $(TOP)/7_eco.v --tile-netlist $(TILE)/7_eco.v \
+	    --threads $(NUM_CORES) --break 5 --out $(TOP)/scan_flush_fail > $(TOP)/scan_flush_fail.log 2>&1; then \
+	  echo "scan_flush passed a top with a flop bypassed in chain 5" >&2; exit 1; \
+	fi
+	grep -E '^chain 5  .*  FAIL \(length differs\)$$' $(TOP)/scan_flush_fail.log

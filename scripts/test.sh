@@ -59,9 +59,9 @@ start cases python3 model/gen_cases.py --check
 
 # FUNCTION, BOTH LEVELS
 start tile_function signoff_verdict "$OUT/tile_function.signoff" signoff/gt_tile.toml \
-  --only lock,design,bench,mutants --out build/test/so_tile_function
+  --only lock,design,bench,coverage,mutants --out build/test/so_tile_function
 start top_function signoff_verdict "$OUT/top_function.signoff" signoff/escallonia_gt.toml \
-  --only lock,design,bench,mutants --out build/test/so_top_function
+  --only lock,design,bench,coverage,mutants --out build/test/so_top_function
 
 # TILE FLOW THROUGH PLACEMENT, ITS EARLY CHECKS AND FLOORPLAN TARGETS
 tile_flow() {
@@ -69,7 +69,8 @@ tile_flow() {
   signoff_verdict build/test/tile_early.signoff signoff/gt_tile.toml \
     --early build/gt_tile/4_place.odb --out build/test/so_tile_early || return 1
   make tile-check || return 1
-  make tile-check-fail
+  make tile-check-fail || return 1
+  scripts/scan_flush.sh tile --netlist build/gt_tile/4_place.v --threads "$NUM_CORES" --out build/test/scan_tile
 }
 
 # TOP SYNTHESIS ON THE PLACED TILE'S VIEWS, AND ITS EARLY CHECKS
