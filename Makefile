@@ -220,3 +220,16 @@ top-scan-fail:
 	  echo "scan_flush passed a top with a flop bypassed in chain 5" >&2; exit 1; \
 	fi
 	grep -E '^chain 5  .*  FAIL \(length differs\)$$' $(TOP)/scan_flush_fail.log
+
+# FOUR-STATE RUN
+# Icarus with both resets at their minimum length: no control output may be
+# unknown afterwards. Releasing the core reset early must fail.
+.PHONY: four-state four-state-fail
+four-state:
+	scripts/four_state.sh
+
+four-state-fail:
+	if scripts/four_state.sh --early-release core > build/four_state_fail.log 2>&1; then \
+	  echo "four_state.sh passed an early core reset release" >&2; exit 1; \
+	fi
+	grep -F "alg_valid unknown" build/four_state_fail.log

@@ -77,7 +77,8 @@
       "+test=reset_write",
       "+test=reset_read",
       "+test=errors",
-      "+test=early"
+      "+test=early",
+      "+test=write_all"
     ]
   },
   "spec": "doc/interface.rst",

@@ -124,7 +124,10 @@ timer was aligned.
 
 * Before the first ``soc`` after a core reset the timer free-runs and no
   crossing is processed: object words are ignored and not counted, and
-  ``alg_valid`` and ``ro_valid`` stay low.
+  ``alg_valid`` and ``ro_valid`` stay low. ``CROSSING`` reads 0 and
+  ``ALIGN_ERROR`` stays clear. The first ``soc`` may come any number of
+  cycles after the core domain leaves reset, and nothing that follows
+  depends on how many.
 * The first cycle in which any port shows ``soc`` high (with ``valid`` high
   or low) is phase 0 of crossing 0. This aligns the timer, once. From then on
   every 25 cycles is a crossing, whether objects arrive or not.
@@ -338,11 +341,13 @@ Transfers
   unmapped ones included. A core-domain access crosses to ``core_clk`` and
   back. The slave holds ``ahb_hreadyout`` low until it ends: 4 or 5 wait
   states for a write or a core register read, and 6 to 9 for a tile read.
-* ``STATUS`` reads 1 for about two fabric cycles after ``ahb_hresetn`` rises,
-  because its synchronizer resets to "in reset". A core-domain access that
-  starts then waits for the synchronizer instead of failing.
-* While the core domain is in reset, as ``STATUS`` shows it, a core-domain
-  access ends with an ERROR response and writes nothing. An access that is
+* A read of ``STATUS`` that starts in the first or the second cycle after
+  ``ahb_hresetn`` rises returns 1, because its synchronizer resets to "in
+  reset". A core-domain access that starts in either cycle is not refused.
+  It waits for the synchronizers and ends normally, with at most one more
+  wait state than given above.
+* Apart from that, while the core domain is in reset, as ``STATUS`` shows it,
+  a core-domain access ends with an ERROR response and writes nothing. An access that is
   waiting when the core domain enters reset ends the same way.
 * An ERROR response takes two cycles: ``ahb_hreadyout`` low and ``ahb_hresp``
   high, then both high.
@@ -368,9 +373,10 @@ a read and a write of one register            AHB-Lite carries one transfer at a
                                               written value
 a core-domain access while the core is in     ERROR, nothing written
 reset
-``ahb_hresetn`` during a core-domain write    the write may or may not take effect; the next
-                                              transfer after the reset completes with its own
-                                              address and data
+``ahb_hresetn`` during a core-domain write    the write may or may not take effect, so the
+                                              register holds its old or its new value, and no
+                                              other register changes; the next transfer after
+                                              the reset completes with its own address and data
 ``ahb_hresetn`` during a core-domain read     the read is dropped; the next transfer completes
                                               normally
 ``core_rst_n`` during a core-domain access    the access ends with ERROR once the fabric domain

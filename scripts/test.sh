@@ -57,6 +57,9 @@ signoff_verdict() {
 start tables python3 model/gen_tables.py --check
 start cases python3 model/gen_cases.py --check
 
+# FOUR-STATE RUN AND ITS FAILING CASE
+start four_state bash -c "make -s four-state && make -s four-state-fail"
+
 # FUNCTION, BOTH LEVELS
 start tile_function signoff_verdict "$OUT/tile_function.signoff" signoff/gt_tile.toml \
   --only lock,design,bench,coverage,mutants --out build/test/so_tile_function
@@ -90,7 +93,7 @@ start flow flow
 
 passed=0
 failed=0
-for name in tables cases tile_function top_function flow; do
+for name in tables cases four_state tile_function top_function flow; do
   finish "$name"
   if [ "${results[$name]}" = pass ]; then
     passed=$((passed + 1))

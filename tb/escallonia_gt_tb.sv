@@ -95,13 +95,32 @@ module escallonia_gt_tb;
     forever #(core_period / 2.0) core_clk = ~core_clk;
   end
 
+  // With fab_jitter set, every fabric period is stretched by a random 0 to
+  // 0.95 ns. A zero-delay simulation depends only on the order of the edges,
+  // so a fixed phase would give one count of core edges per fabric cycle and
+  // the crossings would never see the other. Fabric edges are kept 20 ps
+  // away from core edges, where the order would be the simulator's choice.
+  bit fab_jitter = 0;
+
+  function automatic real fab_stretch();
+    real stretch;
+    real edge_time;
+    real after_core;
+    stretch = 0.01 * ($urandom % 96);
+    edge_time = $realtime + FAB_HALF + stretch - core_period / 2.0;
+    after_core = edge_time - core_period * $floor(edge_time / core_period);
+    if (after_core < 0.02 || after_core > core_period - 0.02)
+      stretch += 0.05;
+    return stretch;
+  endfunction
+
   initial begin
     #(FAB_PHASE);
     forever begin
       fab_clk = 1;
       #(FAB_HALF);
       fab_clk = 0;
-      #(FAB_HALF);
+      #(FAB_HALF + (fab_jitter ? fab_stretch() : 0.0));
     end
   end
 
@@ -600,7 +619,157 @@ module escallonia_gt_tb;
         for (int r = 0; r < 8; r++)
           ahb_read_check(cond_addr(t3, 0, r), shadow[t3]['h40 + r], "condition register kept through ahb_hresetn");
     end
+
+    // The same with a jittered fabric clock
+    test_hold_sweep(write_waits + 3, 6);
+    test_first_access(20);
+    for (int t3 = 0; t3 < TILES; t3++) begin
+      ahb_read_check(tile_addr(t3, 0), shadow[t3][0], "TILE_TYPES after the jittered resets");
+      ahb_read_check(tile_addr(t3, 1), shadow[t3][1], "COND_ENABLE after the jittered resets");
+    end
     wait_core(200);
+  endtask
+
+  function automatic int random_cut_word();
+    return 'h40 + 8 * (1 + $urandom % (CONDITIONS - 2)) + $urandom % 8;
+  endfunction
+
+  // HOLDING REGISTERS UNDER A FABRIC RESET
+  // A write to a disabled condition is cut by a one-cycle ahb_hresetn at each
+  // fabric edge from its address phase to past its end, with the fabric
+  // period jittered. The write before it and the one started in the first
+  // cycle after the release go to two other registers, so an address or value
+  // taken from the wrong transfer shows in one of the three read-backs.
+  task automatic test_hold_sweep(int edges, int rounds);
+    int          t [3];
+    int          word [3];
+    logic [15:0] addr [3];
+    logic [31:0] value [3];
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] rdata;
+    int          id_cut;
+    int          id_next;
+    int          kept;
+    int          taken;
+    int          ended;
+    int          next_waits;
+
+    kept = 0;
+    taken = 0;
+    ended = 0;
+    next_waits = 0;
+    fab_jitter = 1;
+    for (int round = 0; round < rounds; round++)
+      for (int k = 1; k <= edges; k++) begin
+        for (int i = 0; i < 3; i++) begin
+          do begin
+            t[i] = $urandom % TILES;
+            word[i] = random_cut_word();
+            addr[i] = tile_addr(t[i], word[i]);
+          end while ((i > 0 && addr[i] == addr[0]) || (i > 1 && addr[i] == addr[1]));
+          value[i] = $urandom;
+        end
+        old_value = shadow[t[1]][word[1]];
+        new_value = value[1] & tile_reg_mask(word[1]);
+        if (new_value == old_value)
+          new_value[0] = !new_value[0];
+        value[1][0] = new_value[0];
+
+        ahb_write(addr[0], value[0]);
+        id_cut = ahb_push(1, addr[1], value[1]);
+        op_fab_rst_off[id_cut % OPS] = k;
+        op_fab_rst_len[id_cut % OPS] = 1;
+        id_next = ahb_push(1, addr[2], value[2]);
+        op_min_resets[id_next % OPS] = fab_resets + 1;
+        ahb_wait(id_next);
+        if (op_err[id_next % OPS] !== 1'b0 || op_start_fab[id_next % OPS] != fab_release)
+          fail($sformatf("write after ahb_hresetn at edge %0d: resp %b, started in fabric cycle %0d, release in %0d",
+                         k, op_err[id_next % OPS], op_start_fab[id_next % OPS], fab_release));
+        if (op_waits[id_next % OPS] > next_waits)
+          next_waits = op_waits[id_next % OPS];
+
+        ahb_read(addr[1], rdata);
+        if (rdata === new_value)
+          taken++;
+        else if (rdata === old_value)
+          kept++;
+        else
+          fail($sformatf("tile %0d word %02h holds %08h after ahb_hresetn at edge %0d of its write, expected %08h or %08h",
+                         t[1], word[1], rdata, k, old_value, new_value));
+        if (!op_aborted[id_cut % OPS]) begin
+          ended++;
+          if (rdata !== new_value)
+            fail($sformatf("tile %0d word %02h holds %08h after a write that ended OKAY, expected %08h",
+                           t[1], word[1], rdata, new_value));
+        end
+        shadow[t[1]][word[1]] = rdata;
+        ahb_read_check(addr[0], shadow[t[0]][word[0]], "written before the cut write");
+        ahb_read_check(addr[2], shadow[t[2]][word[2]], "written first after ahb_hresetn");
+      end
+    fab_jitter = 0;
+    $display("ahb_hresetn in a write, %0d cases: %0d kept the old value, %0d took the new one (%0d ended before the reset); the next write waited at most %0d cycles",
+             rounds * edges, kept, taken, ended, next_waits);
+  endtask
+
+  // FIRST ACCESS AFTER A FABRIC RESET
+  // The core runs and only ahb_hresetn is pulsed, for one cycle, 0 to 5
+  // fabric cycles after the last transfer ended, while its acknowledge may
+  // still be on its way back. A tile write or read starts in the first cycle
+  // with ahb_hresetn high, or behind one or two STATUS reads.
+  task automatic test_first_access(int rounds);
+    int          kind;
+    int          t;
+    int          word;
+    logic [31:0] value;
+    int          id [3];
+    int          ops;
+    int          waits [2];
+
+    waits = '{0, 0};
+    fab_jitter = 1;
+    for (int n = 0; n < rounds; n++) begin
+      kind = n % 4;
+      t = $urandom % TILES;
+      word = random_cut_word();
+      value = $urandom;
+      ops = kind == 3 ? 3 : kind == 2 ? 2 : 1;
+
+      @(posedge fab_clk);
+      #0.1;
+      fab_rst_at = fab_cyc + $urandom % 6;
+      fab_rst_at_len = 1;
+      for (int i = 0; i < ops - 1; i++)
+        id[i] = ahb_push(0, 16'h0004, 32'd0);
+      id[ops - 1] = ahb_push(kind % 2 == 0, tile_addr(t, word), value);
+      for (int i = 0; i < ops; i++)
+        op_min_resets[id[i] % OPS] = fab_resets + 1;
+      ahb_wait(id[ops - 1]);
+
+      if (op_start_fab[id[0] % OPS] != fab_release)
+        fail($sformatf("bench: first transfer after ahb_hresetn started in fabric cycle %0d, release in %0d",
+                       op_start_fab[id[0] % OPS], fab_release));
+      for (int i = 0; i < ops - 1; i++)
+        if (op_err[id[i] % OPS] !== 1'b0 || op_rdata[id[i] % OPS] !== 32'd1)
+          fail($sformatf("STATUS in cycle %0d after ahb_hresetn: resp %b data %08h, expected 1",
+                         i + 1, op_err[id[i] % OPS], op_rdata[id[i] % OPS]));
+      if (op_err[id[ops - 1] % OPS] !== 1'b0)
+        fail($sformatf("tile %s in cycle %0d after ahb_hresetn got ERROR",
+                       kind % 2 == 0 ? "write" : "read", ops));
+      else if (kind % 2 == 1 && op_rdata[id[ops - 1] % OPS] !== shadow[t][word])
+        fail($sformatf("tile read in cycle %0d after ahb_hresetn returned %08h, expected %08h",
+                       ops, op_rdata[id[ops - 1] % OPS], shadow[t][word]));
+      if (op_waits[id[ops - 1] % OPS] > waits[kind % 2])
+        waits[kind % 2] = op_waits[id[ops - 1] % OPS];
+      if (op_waits[id[ops - 1] % OPS] > (kind % 2 == 0 ? 6 : 10))
+        fail($sformatf("tile %s in cycle %0d after ahb_hresetn took %0d wait states",
+                       kind % 2 == 0 ? "write" : "read", ops, op_waits[id[ops - 1] % OPS]));
+      if (kind % 2 == 0)
+        ahb_read_check(tile_addr(t, word), value & tile_reg_mask(word), "written first after ahb_hresetn");
+    end
+    fab_jitter = 0;
+    $display("first access after ahb_hresetn, %0d cases: at most %0d wait states for a write, %0d for a read",
+             rounds, waits[0], waits[1]);
   endtask
 
   // CORE RESET SWEEP
@@ -917,6 +1086,246 @@ module escallonia_gt_tb;
       wait_core(40);
     end
     wait_core(100);
+
+    test_first_soc();
+  endtask
+
+  // FIRST CROSSING AFTER A CORE RESET
+  // Object words with valid high and soc low arrive from the reset up to the
+  // first soc, and an soc in cycle R + 23 is ignored. The first soc comes a
+  // number of idle cycles after R + 24, the first cycle in which one is taken.
+  // Where the idle time allows, the status registers are read before it, and
+  // with the longest one condition 0 of tile 0 (mu-mu after reset) is opened
+  // so that the first crossing has bits and a record.
+  task automatic test_first_soc();
+    int          idle [5] = '{0, 1, 37, 110, 413};
+    logic [15:0] status_words [2] = '{16'h0108, 16'h0104};
+    int          rise;
+    int          first;
+    int          id;
+    logic [31:0] value;
+
+    for (int n = 0; n < 5; n++) begin
+      stop_stream();
+      core_reset(2);
+      rise = core_rst_start + core_rst_len;
+      first = rise + 24 + idle[n];
+      loose_from = core_cyc;
+      loose_to = first - 1;
+      force_soc_cycle[2] = rise + 23;
+      force_soc_mask[2] = 4'b1111;
+      drv_random = 1;
+      drv_garbage = 1;
+      drv_count = 3;
+      drv_start = first;
+
+      if (idle[n] >= 100) begin
+        wait_core_access();
+        if (idle[n] >= 400) begin
+          ahb_write(cond_addr(0, 0, 0), 32'h0fff_0000);
+          ahb_write(cond_addr(0, 0, 1), 32'h00ff_0100);
+          ahb_write(cond_addr(0, 0, 2), 32'h0fff_0000);
+          ahb_write(cond_addr(0, 0, 3), 32'h00ff_0100);
+          ahb_write(cond_addr(0, 0, 5), 32'h7ffff);
+          ahb_write(cond_addr(0, 0, 7), 32'hff_ffff);
+          ahb_write(tile_addr(0, 1), 32'd1);
+        end
+        foreach (status_words[i]) begin
+          id = ahb_push(0, status_words[i], 32'd0);
+          ahb_wait(id);
+          if (core_cyc >= first)
+            fail($sformatf("bench: read of %04h ended after the first soc", status_words[i]));
+          if (op_err[id % OPS] !== 1'b0 || op_rdata[id % OPS] !== 32'd0)
+            fail($sformatf("%04h before the first soc, %0d cycles after reset: resp %b data %08h, expected 0",
+                           status_words[i], core_cyc - rise, op_err[id % OPS], op_rdata[id % OPS]));
+        end
+      end
+
+      while (core_cyc < first + 25 * 3 + 80)
+        @(posedge core_clk);
+      if (!sb_aligned || sb_n0 != first)
+        fail($sformatf("bench: aligned in cycle %0d, first soc in %0d", sb_n0, first));
+      if (first_alg_cycle != first + 50)
+        fail($sformatf("first alg_valid after %0d idle cycles in cycle %0d, expected %0d",
+                       idle[n], first_alg_cycle, first + 50));
+      if (first_ro_cycle != first + 56 || first_ro_word[59:48] !== 12'd0)
+        fail($sformatf("first readout after %0d idle cycles in cycle %0d with header %h, expected cycle %0d and crossing 0",
+                       idle[n], first_ro_cycle, first_ro_word, first + 56));
+      wait_core_access();
+      ahb_read_check(16'h0100, 32'd0, "ALIGN_ERROR after an soc in cycle R + 23");
+      ahb_read_check(16'h0104, 32'd0, "DROP_COUNT after words before the first soc");
+      ahb_read(16'h0108, value);
+      if (value !== {15'd0, 1'b1, 4'd0, 12'((core_cyc - first) / 25)}
+          && value !== {15'd0, 1'b1, 4'd0, 12'((core_cyc - first) / 25 - 1)})
+        fail($sformatf("CROSSING %08h, %0d cycles after the first soc", value, core_cyc - first));
+    end
+    loose_from = -1;
+    loose_to = -1;
+    force_soc_cycle[2] = -1;
+  endtask
+
+  // EVERY TILE REGISTER
+  function automatic logic [31:0] scramble(int a, int b);
+    logic [31:0] x;
+    x = 32'(a) * 32'h9e37_79b1 + 32'(b) * 32'h85eb_ca77 + 32'h2c1b_3c6d;
+    x = x ^ (x >> 15);
+    x = x * 32'h297a_2d39;
+    x = x ^ (x >> 12);
+    x = x * 32'h1656_67b1;
+    return x ^ (x >> 16);
+  endfunction
+
+  // Values from fixed formulas, so that every run sees the same programming.
+  // Each field of a register kind takes a distinct value in every condition
+  // of every tile (index CONDITIONS * t + c), because the multipliers are
+  // prime to the moduli. Above 9 conditions a tile the eta fields repeat,
+  // since their modulus is 150. Bits outside the fields are written with
+  // noise.
+  function automatic logic [31:0] write_all_value(int t, int word);
+    int          index;
+    logic [31:0] noise;
+    int          low;
+    int          high;
+    logic [31:0] value;
+    noise = scramble(t, word);
+    if (word == 0)
+      return 32'(t) | (noise & ~tile_reg_mask(0));
+    if (word == 1)
+      return 32'((t * 37 + 5) % 512) | (noise & ~tile_reg_mask(1));
+    index = CONDITIONS * t + (word - 'h40) / 8;
+    case ((word - 'h40) % 8)
+      0, 2: begin
+        low = ((word - 'h40) % 8 == 0) ? (index * 37) % 300 : (index * 53 + 17) % 300;
+        high = low + 280 + int'(noise % 400);
+        value = {4'd0, 12'(high), 4'd0, 12'(low)};
+      end
+      1, 3: begin
+        low = ((word - 'h40) % 8 == 1) ? (index * 29) % 150 - 160 : (index * 71 + 5) % 150 - 160;
+        high = low + 170 + int'(noise % 150);
+        value = {7'd0, 9'(high > 255 ? 255 : high), 7'd0, 9'(low)};
+      end
+      4:       value = 32'((index * 97) % 5000);
+      5:       value = 32'(20000 + (index * 389) % 50000);
+      6:       value = 32'((index * 7919) % 1000000);
+      default: value = 32'(5000000 + (index * 104729) % 10000000);
+    endcase
+    return value | (noise & ~tile_reg_mask(word));
+  endfunction
+
+  function automatic logic [36:0] write_all_object(int k, int kind, int s);
+    logic [31:0] roll;
+    logic [31:0] upper;
+    logic [35:0] o;
+    roll = scramble(k * 64 + kind * 16 + s, 1);
+    upper = scramble(k, s);
+    o = {upper[3:0], scramble(s, k)};
+    if (roll[5:0] < 3)
+      o[11:0] = 12'd0;
+    else if (roll[5:0] < 5)
+      o[11:0] = 12'hfff;
+    else
+      o[11:0] = 12'(1 + roll[31:16] % 700);
+    if (roll[11:6] < 2)
+      o[20:12] = 9'h100;
+    else if (roll[11:6] < 4)
+      o[20:12] = 9'h0ff;
+    else
+      o[20:12] = 9'($signed(32'(roll[27:12] % 261)) - 130);
+    return {roll[15:12] < 11, o};
+  endfunction
+
+  // Every register of every tile is written with its own value, then all are
+  // read back, so a write that also lands in another register, or misses its
+  // own, shows. The first register of each condition is written again after
+  // the last, so that no register is written last in its condition. The
+  // values are a working programming: every tile has its own type pair and
+  // every condition its own windows. Crossings then run with every condition
+  // enabled, and with alternate conditions enabled on other type pairs.
+  task automatic test_write_all();
+    localparam int CROSSINGS = 48;
+    logic [15:0] writes [$];
+    logic [15:0] reads [$];
+    logic [15:0] addr [$];
+    int          first;
+    int          last;
+    int          undecided;
+    string       names;
+
+    startup();
+    for (int t = 0; t < TILES; t++) begin
+      for (int word = 0; word < 'h40 + 8 * CONDITIONS; word++)
+        if (tile_reg_mask(word) != 0) begin
+          writes.push_back(tile_addr(t, word));
+          reads.push_back(tile_addr(t, word));
+          if (word >= 'h40 && (word - 'h40) % 8 == 7)
+            writes.push_back(tile_addr(t, word - 7));
+        end
+    end
+
+    for (int pass = 0; pass < 2; pass++) begin
+      addr = pass == 0 ? writes : reads;
+      for (int i = 0; i < addr.size(); i += OPS / 2) begin
+        first = -1;
+        for (int j = i; j < addr.size() && j < i + OPS / 2; j++) begin
+          last = ahb_push(pass == 0, addr[j], write_all_value(addr_tile(addr[j]), addr_word(addr[j])));
+          if (first < 0)
+            first = last;
+        end
+        ahb_wait(last);
+        for (int id = first; id <= last; id++)
+          if (op_err[id % OPS] !== 1'b0)
+            fail($sformatf("AHB: %s %04h got ERROR", pass == 0 ? "write" : "read", op_addr[id % OPS]));
+          else if (pass == 1 && op_rdata[id % OPS] !== (op_wdata[id % OPS] & tile_reg_mask(addr_word(op_addr[id % OPS]))))
+            fail($sformatf("tile %0d word %02h read back %08h after every register was written, expected %08h",
+                           addr_tile(op_addr[id % OPS]), addr_word(op_addr[id % OPS]), op_rdata[id % OPS],
+                           op_wdata[id % OPS] & tile_reg_mask(addr_word(op_addr[id % OPS]))));
+      end
+    end
+    $display("%0d tile registers written and read back", reads.size());
+
+    // Every condition enabled
+    for (int k = 0; k < CROSSINGS; k++)
+      for (int s = 0; s < 12; s++)
+        for (int kind = 0; kind < 4; kind++)
+          obj_mem[k * 12 + s][37 * kind +: 37] = write_all_object(k, kind, s);
+    for (int t = 0; t < TILES; t++)
+      ahb_write(tile_addr(t, 1), (32'd1 << CONDITIONS) - 1);
+    for (int b = 0; b < ALG_BITS; b++) begin
+      bit_ones[b] = 0;
+      bit_zeros[b] = 0;
+    end
+    count_from = 0;
+    count_to = CROSSINGS - 1;
+    drv_random = 0;
+    drv_garbage = 1;
+    drv_len = CROSSINGS;
+    drv_count = CROSSINGS;
+    drv_start = core_cyc + 4;
+    wait_core(25 * CROSSINGS + 80);
+    undecided = 0;
+    names = "";
+    for (int b = 0; b < ALG_BITS; b++)
+      if (bit_ones[b] == 0 || bit_zeros[b] == 0) begin
+        undecided++;
+        names = {names, $sformatf(" %0d.%0d (%0d set)", b / CONDITIONS, b % CONDITIONS, bit_ones[b])};
+      end
+    if (undecided > 0)
+      fail($sformatf("bench: %0d conditions, given as tile.condition, kept one value over %0d crossings:%s",
+                     undecided, CROSSINGS, names));
+
+    // Alternate conditions on one type, then the others on a pair of two
+    // types, so that every tile also scans the six pairs of one type
+    for (int group = 0; group < 2; group++) begin
+      for (int t = 0; t < TILES; t++) begin
+        ahb_write(tile_addr(t, 0), group == 0 ? 32'(5 * (t % 4)) : 32'(1 + t % 3));
+        ahb_write(tile_addr(t, 1), (t + group) % 2 == 0 ? 32'h155 : 32'h0aa);
+      end
+      drv_count = 12;
+      drv_start = next_phase0(core_cyc + 2);
+      wait_core(25 * 12 + 80);
+    end
+    if (sb_crossings_checked < CROSSINGS + 24)
+      fail($sformatf("bench: %0d crossings checked", sb_crossings_checked));
   endtask
 
   // RUN SELECTION
@@ -953,6 +1362,7 @@ module escallonia_gt_tb;
       "reset_read":   test_reset_sweep(0);
       "errors":       test_errors();
       "early":        test_early();
+      "write_all":    test_write_all();
       default:        fail({"unknown test ", test_name});
     endcase
     finish_run();

@@ -17,6 +17,7 @@ int          op_core_rst_len [OPS];
 int          op_fab_rst_off [OPS];
 int          op_fab_rst_len [OPS];
 int          op_soc_off [OPS];
+int          op_min_resets [OPS];             // held back until this many fabric resets have begun
 logic        op_done [OPS];
 logic        op_err [OPS];
 logic        op_aborted [OPS];
@@ -37,6 +38,8 @@ bit hready_low = 0;
 int fab_rst_left = 0;
 int fab_rst_at = -1;
 int fab_rst_at_len = 0;
+int fab_resets = 0;
+int fab_release = -1;                         // first fabric cycle with ahb_hresetn high after a reset
 int ahb_max_write_waits = 0;
 int ahb_max_read_waits = 0;
 bit align_clear_pend = 0;
@@ -61,6 +64,7 @@ function automatic int ahb_push(bit write, logic [15:0] addr, logic [31:0] wdata
   op_fab_rst_off[i] = -1;
   op_fab_rst_len[i] = 0;
   op_soc_off[i] = -1;
+  op_min_resets[i] = 0;
   op_done[i] = 0;
   op_err[i] = 0;
   op_aborted[i] = 0;
@@ -176,6 +180,7 @@ always @(negedge fab_clk) begin : ahb_master
   if (fab_rst_at == c) begin
     fab_rst_left = fab_rst_at_len;
     fab_rst_at = -1;
+    fab_resets++;
   end
 
   if (fab_rst_left > 0) begin
@@ -201,6 +206,8 @@ always @(negedge fab_clk) begin : ahb_master
     if (fab_was_reset && (ready !== 1'b1 || resp !== 1'b0 || rdata !== 32'd0))
       fail($sformatf("AHB: after ahb_hresetn hreadyout %b hresp %b hrdata %08h, expected 1, 0, 0",
                      ready, resp, rdata));
+    if (fab_was_reset)
+      fab_release = c;
     fab_was_reset = 0;
 
     if (dp_op >= 0 && dp_first) begin
@@ -220,7 +227,8 @@ always @(negedge fab_clk) begin : ahb_master
       fail("AHB: unknown hreadyout or hresp");
 
     // Address phase
-    if (ap_op < 0 && op_next < op_pushed && !(op_ghost[op_next % OPS] && dp_op >= 0)) begin
+    if (ap_op < 0 && op_next < op_pushed && !(op_ghost[op_next % OPS] && dp_op >= 0)
+        && fab_resets >= op_min_resets[op_next % OPS]) begin
       ap_op = op_next % OPS;
       op_next++;
       ahb_present(ap_op, c);

@@ -21,6 +21,8 @@ int           drv_delay [4] = '{0, 0, 0, 0};
 logic [24:0]  drv_extra [4] = '{0, 0, 0, 0};   // phases 12..24 with a valid word
 int           force_soc_cycle [8] = '{-1, -1, -1, -1, -1, -1, -1, -1};
 logic [3:0]   force_soc_mask [8];
+int           loose_from = -1;                // valid words with soc low on every port, from this cycle
+int           loose_to = -1;                  // to this one
 
 function automatic logic [35:0] random_object();
   logic [35:0] o;
@@ -77,6 +79,11 @@ always @(negedge core_clk) begin : object_driver
         end
       end
     end
+    if (!valid[t] && core_cyc >= loose_from && core_cyc <= loose_to) begin
+      valid[t] = 1;
+      data[t] = random_object();
+      data[t][11:0] = 12'd1 + 12'($urandom % 4000);
+    end
     for (int f = 0; f < 8; f++)
       if (force_soc_cycle[f] == core_cyc && force_soc_mask[f][t])
         soc[t] = 1;
@@ -116,6 +123,9 @@ logic [3:0]  align_history [8];
 logic [35:0] cap [4][12];
 logic [ALG_BITS-1:0] last_alg = '0;
 int          sb_crossings_checked = 0;
+int          first_alg_cycle = -1;            // first alg_valid and ro_valid since the last core reset
+int          first_ro_cycle = -1;
+logic [63:0] first_ro_word;
 int          sb_alternatives = 0;
 int          model_notes = 0;
 
@@ -139,6 +149,12 @@ int max_alg_gap = 0;
 int latency_max = -1;
 int latency_min = 1 << 30;
 int alg_pulses = 0;
+
+// Bit counts over crossings count_from to count_to
+int count_from = -1;
+int count_to = -1;
+int bit_ones [ALG_BITS];
+int bit_zeros [ALG_BITS];
 
 function automatic bit core_ready_at(int c);
   return c >= sb_last_low + 1 + 24;
@@ -208,6 +224,12 @@ task automatic sb_check_alg(int c, int k, logic [ALG_BITS-1:0] bits);
   for (int a = 0; a < 2; a++)
     if (bits !== exp_alg[r][a])
       exp_alive[r][a] = 0;
+  if (k >= count_from && k <= count_to)
+    for (int b = 0; b < ALG_BITS; b++)
+      if (bits[b] === 1'b1)
+        bit_ones[b]++;
+      else
+        bit_zeros[b]++;
   if (exp_alive[r] == 2'b00 && !exp_reported[r]) begin
     exp_reported[r] = 1;
     fail($sformatf("alg_bits of crossing %0d in cycle %0d: got %h expected %h", k, c, bits, exp_alg[r][0]));
@@ -296,6 +318,8 @@ always @(posedge core_clk) begin : scoreboard
     last_alg = '0;
     shadow_clear();
     cfg_pend_valid = 0;
+    first_alg_cycle = -1;
+    first_ro_cycle = -1;
     for (int r = 0; r < RING; r++)
       exp_k[r] = -1;
   end else if (sb_in_reset && core_ready_at(c)) begin
@@ -333,6 +357,12 @@ always @(posedge core_clk) begin : scoreboard
   align_history[0] = sb_align;
 
   // Outputs
+  if (rst && c >= sb_dont_care_until && first_alg_cycle < 0 && alg_valid !== 1'b0)
+    first_alg_cycle = c;
+  if (rst && c >= sb_dont_care_until && first_ro_cycle < 0 && ro_valid !== 1'b0) begin
+    first_ro_cycle = c;
+    first_ro_word = ro_data;
+  end
   if (measure && alg_valid === 1'b1) begin
     alg_pulses++;
     if (last_alg_valid >= 0 && c - last_alg_valid > max_alg_gap)
