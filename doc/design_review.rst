@@ -14,7 +14,7 @@ of the top testbench (``tb/escallonia_gt_tb.sv``) selected by
 ``+test=NAME``, and a tile run is one of the tile testbench
 (``tb/gt_tile_tb.sv``). The sign-off gate simulation repeats every
 testbench run on the synthesized and final netlists from random start
-states once the layout reaches GDS; it has not been run yet.
+states; its results are in the run records of the routed levels.
 
 .. list-table::
    :header-rows: 1
@@ -44,8 +44,8 @@ states once the layout reaches GDS; it has not been run yet.
        re-phases it once. A read is issued only where its beats miss the
        record beats, and no record is due in the 52 cycles after alignment.
      - top ``early`` (tile registers written and read back before any
-       ``soc``, and a read started at each of 140 offsets from the first
-       ``soc``)
+       ``soc``, a read started at each of 140 offsets from the first
+       ``soc``, and the first ``soc`` after 0 to 413 idle cycles)
    * - 3
      - The record looked up quality and flags by the winning indices in the
        object registers, which are reloaded from edge 45, while the running
@@ -77,11 +77,10 @@ states once the layout reaches GDS; it has not been run yet.
      - Every clock gate ORs its domain's reset into its enable. The reset
        that enters the gate is the one the gated registers sample, so the
        gate adds no reset cycle.
-     - four-state Icarus simulation after reset (no control output
-       unknown) and gate simulation of every run from random starts, both
-       not run yet; top
-       ``core_reset``, ``reset_write`` and ``reset_read`` (2-cycle resets),
-       tile ``reset``
+     - four-state Icarus simulation after both resets at their minimum
+       length (``scripts/four_state.sh``, no output unknown), gate
+       simulation of every run from random starts; top ``core_reset``,
+       ``reset_write`` and ``reset_read`` (2-cycle resets), tile ``reset``
    * - 6
      - A 3-cycle core reset clears the core side of the handshake while the
        fabric side, sampling every 4 ns, misses it. Afterwards the core side
@@ -104,7 +103,8 @@ states once the layout reaches GDS; it has not been run yet.
        input, and is the fabric domain's synchronous reset with no release
        synchronizer.
      - top ``fabric_reset`` (a write and a read started in the first cycle
-       with ``ahb_hresetn`` high)
+       with ``ahb_hresetn`` high, alone and behind a ``STATUS`` read, with
+       the fabric clock's phase drawn at random)
    * - 8
      - A 12 µm channel has 770 vertical tracks on M3, M5 and M7 (437 on M5
        and M7), and wires over a tile reach only its edge pins. A parallel
@@ -149,7 +149,9 @@ states once the layout reaches GDS; it has not been run yet.
      - The holding registers have no reset and load only with a new
        request.
      - top ``fabric_reset`` (``ahb_hresetn`` in each cycle of a write and a
-       read, and with a 2-cycle core reset)
+       read, and with a 2-cycle core reset; a one-cycle reset at each
+       fabric edge of a write with the fabric clock's phase drawn at
+       random, neighbouring registers read back)
    * - 13
      - The horizontal routing budget of 2,800 tracks counted all of M2 and
        the south margin, which the keep-out cuts.
@@ -170,3 +172,50 @@ states once the layout reaches GDS; it has not been run yet.
      - sign-off ``grid`` and ``ir`` of ``escallonia_gt`` (every tile strap
        connected, drop within 2% at each tile). Not run yet: the top has
        not been routed.
+
+Second review
+-------------
+
+A second reading of the plan against the requirements gave three more
+cases. Two of them held for the plan as written and are listed here. The
+third, that the free-running timer would produce crossings before the first
+``soc``, did not: the plan already kept every strobe, slot and count off
+until the first ``soc`` aligns the timer. Its test was added all the same
+(top ``early``, first ``soc`` after 0 to 413 idle cycles).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 15
+     - Register banks sit behind ``gt_clock_gate``, which opens in reset.
+       Were the request's address and data holding registers such a bank,
+       a fabric reset in the cycle that the core's synchronizer resolves
+       the request would load them while the core samples them, and a
+       running core would take a mixed address or value.
+     - serious
+     - The holding registers are plain load-enable flip-flops outside any
+       clock gate. They load only as the request rises, and the fabric
+       reset blocks that load.
+     - top ``fabric_reset`` (a one-cycle reset at each fabric edge of a
+       write, the fabric clock's phase drawn at random: the register holds
+       its old or its new value, and its neighbours are unchanged)
+   * - 16
+     - The fabric's copy of the core reset status resets to "in reset".
+       After a fabric-only reset, an access in the first cycle would find
+       the synchronizer's second stage still at its reset value and end
+       with ERROR, although neither domain is in reset.
+     - serious
+     - The acknowledge synchronizer also resets to its busy value, and a
+       core-domain access waits with ``ahb_hreadyout`` low until it clears.
+       Both synchronizers take the real values on the same edges, so the
+       choice between ERROR and a request is made on the real status.
+     - top ``fabric_reset`` (a write and a read in the first cycle after a
+       fabric-only reset, alone and behind a ``STATUS`` read, the fabric
+       clock's phase drawn at random: all end OKAY within one more wait
+       state)

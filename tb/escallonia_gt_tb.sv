@@ -245,6 +245,10 @@ module escallonia_gt_tb;
       fail($sformatf("ID gives %0d conditions, bench has %0d", op_rdata[id][15:8], CONDITIONS));
       finish_run();
     end
+    // From power-up the core domain is in reset only 10 edges after the pin is
+    // sampled low, and the fabric sees it two fabric edges later.
+    while (core_cyc < 20)
+      @(posedge core_clk);
     ahb_read_check(16'h0004, 32'd1, "STATUS in core reset");
     ahb_expect_error(0, 16'h0100, 32'd0, 3'd2, "core access in core reset");
     wait_core_access();

@@ -1,6 +1,8 @@
 // CORE RESET DRIVER
+// The power-up reset is held for 16 cycles, so that the first core-domain
+// access of the startup checks still falls within 6 fabric cycles of its end.
 int core_rst_start = 0;
-int core_rst_len = 2;
+int core_rst_len = 16;
 
 always @(negedge core_clk)
   core_rst_n = !(core_cyc >= core_rst_start && core_cyc < core_rst_start + core_rst_len);
