@@ -463,31 +463,31 @@ Sizes
 ~~~~~
 
 The tile was first sized from the cell estimate of 26,000 cells at 60 ×
-87.48 µm. The first synthesis at nine conditions gave 3,515 µm² of cells, and
-the scan flops add 253 µm², so the tile needs 3,768 / 0.58 = 6,497 µm² of
-core at the specification's starting utilization of 58%. At the planned
-height that tile would be 78 µm wide and the die 1.8:1, so the height was
-raised instead.
+87.48 µm. Synthesis at nine conditions gives 3,536 µm² of cells, and the
+scan flops add 254 µm², so the tile needs 3,790 / 0.58 = 6,535 µm² of core
+at the specification's starting utilization of 58%. At the planned height
+that tile would be 78 µm wide and the die 1.8:1, so the height was raised
+instead.
 
 The height is fixed by the power grid and the die's aspect. The tile's M6
 straps, which are its power pins, have a pitch of 4.32 µm (16 rows). The top's
 M8 straps land on them in every row of tiles only if the row pitch is a whole
 number of strap pitches. A 100.44 µm tile (372 rows) and an 11.88 µm channel
 (44 rows, within the 12 µm limit) give a row pitch of 112.32 µm, which is
-26 × 4.32 µm. The core is then 98.28 µm high and 66.744 µm wide, and the tile
-68.904 × 100.44 µm, placed at 57.4%.
+26 × 4.32 µm. The core is then 98.28 µm high and 66.528 µm wide (rounded
+down to the site grid), and the tile 68.688 × 100.44 µm, placed at 58.0%.
 
 ================ ============================================= ==============
 item             derivation                                    size
 ================ ============================================= ==============
-tile             68.904 × 100.44 µm                            6,921 µm²
+tile             68.688 × 100.44 µm                            6,899 µm²
 channel          44 rows of 0.27 µm                            11.88 µm
 row pitch        100.44 + 11.88 = 26 × 4.32 µm                 112.32 µm
-column pitch     68.904 + 11.88                                80.784 µm
-die width        6 × 68.904 + 5 × 11.88 + margins              492.912 µm
+column pitch     68.688 + 11.88                                80.568 µm
+die width        6 × 68.688 + 5 × 11.88 + margins              491.616 µm
 die height       3 × 100.44 + 2 × 11.88 + margins              346.680 µm
-aspect           492.912 / 346.680                             1.42 : 1
-hub              one tile position, 21,643 cells, 3,058 µm²    44% (47% placed)
+aspect           491.616 / 346.680                             1.42 : 1
+hub              one tile position, 21,643 cells, 3,424 µm²    49.6%
 ================ ============================================= ==============
 
 The margins are 10.044 µm west and east and 10.8 µm south and north, so
@@ -502,14 +502,34 @@ of the broadcast, the configuration bus and the result lanes.
 Columns 0, 2 and 4 are mirrored about the y axis. Only that mirroring is
 used, so every row keeps its orientation and rails.
 
+Outline
+~~~~~~~
+
+The outline is fixed at RTL freeze and follows from the tile at the
+specification's starting utilization of 58%:
+
+============================== ============================================== ===============
+item                           derivation                                     value
+============================== ============================================== ===============
+tile cells with scan flops     synthesis and scan swap                        3,790 µm²
+tile core                      3,790 / 0.58 at the height that the grid sets  66.528 × 98.28 µm
+tile outline                   core plus 1.08 µm margins                      68.688 × 100.44 µm
+die width                      6 tiles, 5 channels, 10.044 µm margins         491.616 µm
+die height                     3 tiles, 2 channels, 10.8 µm margins           346.680 µm
+die area                                                                      170,433 µm²
+============================== ============================================== ===============
+
+After the clock tree, hold buffers and repair the routed tile is 63.7% full
+inside the same outline.
+
 PLL keep-out
 ~~~~~~~~~~~~
 
 The keep-out is 50 µm wide and 60 µm high on the south edge, from
-x = 254.502 µm to 304.502 µm and from y = 0 to 60 µm. Its west side is 8 µm
-east of the die's centre line (x = 246.456 µm), snapped to the site grid. It
-lies inside the position of (row 0, column 3), which spans x = 252.396 µm to
-321.300 µm, so the tile array never meets it. Inside it there are no cells and no routing on M1 to M7. The
+x = 253.854 µm to 303.854 µm and from y = 0 to 60 µm. Its west side is 8 µm
+east of the die's centre line (x = 245.808 µm), snapped to the site grid. It
+lies inside the position of (row 0, column 3), which spans x = 251.748 µm to
+320.436 µm, so the tile array never meets it. Inside it there are no cells and no routing on M1 to M7. The
 rows are cut around it. The top's M8 and M9 straps may cross it, but no via
 drops into it.
 
