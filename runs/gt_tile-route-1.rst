@@ -91,10 +91,11 @@ router stopped once with::
 
 on a scan-enable net that the ECO had not touched. The stage took that net's
 wires away and routed again, as it does for this error. The second route
-kept 569 markers to the end (192 on M1, 377 on M2), all of them spacing
-between the root nets of the clock gates' trees, which carry the tree
-builder's double-spacing rule, and the rails. Sign-off's router check reads
-the technology LEF's spacing and found none. The whole stage took about 45
+kept 569 markers to the end (192 on M1, 377 on M2). Every one is a spacing
+marker on a clock gate's output net, the root of a gated tree, which carries
+the tree builder's double-spacing rule: 499 against the rails, the rest
+against the gates' own cells and a few signal nets. Sign-off's router check
+reads the technology LEF's spacing and found none. The whole stage took about 45
 minutes, most of it in detailed routing passes over the whole die.
 
 The stage wrote all of its results and then stopped on a Tcl error in its

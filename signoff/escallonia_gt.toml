@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/escallonia_gt/1_synth.v"
-odb = "build/escallonia_gt/6_final.odb"
-gds = "build/escallonia_gt/6_final.gds"
+odb = "build/escallonia_gt/7_eco.odb"
+gds = "build/escallonia_gt/7_eco.gds"
 
 [[mode]]
 name = "func"

@@ -10,7 +10,8 @@ TOP_RTL    = $(shell flow/scripts/rtl_files.sh rtl escallonia_gt)
 TILE_VIEWS_BUILT := $(TILE)/views
 TILE_VIEWS       ?= $(TILE_VIEWS_BUILT)
 TILE_VIEW_FILES   = $(TILE_VIEWS)/gt_tile.lef $(TILE_VIEWS)/gt_tile_ss.lib $(TILE_VIEWS)/gt_tile_ff.lib
-TILE_VIEW_DB      = $(if $(wildcard $(TILE)/7_eco.odb),$(TILE)/7_eco.odb,$(TILE)/4_place.odb)
+TILE_VIEW_DB     ?= $(if $(wildcard $(TILE)/7_eco.odb),$(TILE)/7_eco.odb,$(TILE)/4_place.odb)
+TILE_VIEW_SPEF    = $(TILE_VIEW_DB:.odb=.spef)
 TOP_VIEWS_DEP     = $(if $(filter $(TILE_VIEWS_BUILT),$(TILE_VIEWS)),tile-views)
 
 # The platform sets its own list, so the top's is given on the command line.
@@ -41,12 +42,12 @@ tile-views:
 	$(RUN_STAGE) -n views -d $(TILE)/views \
 	  -o $(TILE)/views/gt_tile.lef -o $(TILE)/views/gt_tile_ss.lib -o $(TILE)/views/gt_tile_tt.lib \
 	  -o $(TILE)/views/gt_tile_ff.lib -o $(TILE)/views/gt_tile_ss_clock.txt -o $(TILE)/views/gt_tile_ff_clock.txt \
-	  $(addprefix -i ,$(TILE_VIEW_DB) $(TILE)/platform.tcl $(TILE_FLOW)/func.sdc flow/scripts/views.tcl) \
+	  $(addprefix -i ,$(TILE_VIEW_DB) $(wildcard $(TILE_VIEW_SPEF)) $(TILE)/platform.tcl $(TILE_FLOW)/func.sdc flow/scripts/views.tcl) \
 	  -v '$(OPENROAD_VERSION)' \
 	  -- $(MAKE) --no-print-directory do-tile-views
 
 TILE_VIEW_OPENROAD = env VIEW_DB=$(TILE_VIEW_DB) VIEW_FOLDER=$(TILE)/views VIEW_PLATFORM=$(TILE)/platform.tcl \
-  VIEW_NAME=gt_tile VIEW_SDC=$(TILE_FLOW)/func.sdc VIEW_SPEF=$(TILE)/7_eco.spef \
+  VIEW_NAME=gt_tile VIEW_SDC=$(TILE_FLOW)/func.sdc VIEW_SPEF=$(TILE_VIEW_SPEF) \
   $(OPENROAD) -threads $(NUM_CORES) -no_init -no_splash -exit
 
 .PHONY: do-tile-views
@@ -130,17 +131,31 @@ top-final: top-route
 	  -v '$(OPENROAD_VERSION)' \
 	  -- $(TOP_OPENROAD) $(TOP_FLOW)/final.tcl
 
+# ECO
+# The last misses of the routed top are mended on its database.
+TOP_ECO_OPENROAD = env ECO_BUILD=$(TOP) ECO_PLATFORM=$(TOP)/platform.tcl ECO_SDC=$(TOP_FLOW)/func.sdc \
+  ECO_SLOW_LIBS=$(abspath $(TILE_VIEWS))/gt_tile_ss.lib ECO_FAST_LIBS=$(abspath $(TILE_VIEWS))/gt_tile_ff.lib \
+  ECO_DONT_USE='$(TOP_DONT_USE)' ECO_LAYERS=M2-M7 ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=0 \
+  $(OPENROAD) -threads $(NUM_CORES) -no_init -no_splash -exit
+
+.PHONY: top-eco
+top-eco: top-final
+	$(RUN_STAGE) -n 7_eco -d $(TOP) -o $(TOP)/7_eco.odb -o $(TOP)/7_eco.def -o $(TOP)/7_eco.v -o $(TOP)/7_eco.spef \
+	  $(addprefix -i ,$(TOP)/6_final.odb $(TOP)/6_final.spef $(TOP_STAGE_INPUTS) flow/scripts/eco.tcl flow/scripts/port_buffers.tcl) \
+	  -v '$(OPENROAD_VERSION)' \
+	  -- $(TOP_ECO_OPENROAD) flow/scripts/eco.tcl
+
 # The platform's stream-out with the tile's GDS merged in.
-top-gds: top-final tile-gds
-	$(RUN_STAGE) -n 6_gds -d $(TOP) -o $(TOP)/6_final.gds \
-	  $(addprefix -i ,$(TOP)/6_final.def $(TILE)/7_eco.gds) -v '$(shell klayout -v)' \
+top-gds: top-eco tile-gds
+	$(RUN_STAGE) -n 7_gds -d $(TOP) -o $(TOP)/7_eco.gds \
+	  $(addprefix -i ,$(TOP)/7_eco.def $(TILE)/7_eco.gds) -v '$(shell klayout -v)' \
 	  -- $(MAKE) --no-print-directory do-top-gds
 
 .PHONY: do-top-gds
 do-top-gds:
-	cp $(TOP)/6_final.def $(TOP_SYNTH)/6_final.def
+	cp $(TOP)/7_eco.def $(TOP_SYNTH)/6_final.def
 	$(MAKE) $(TOP_ORFS_ARGS) ADDITIONAL_GDS=$(abspath $(TILE))/7_eco.gds do-gds
-	cp $(TOP_SYNTH)/6_final.gds $(TOP)/6_final.gds
+	cp $(TOP_SYNTH)/6_final.gds $(TOP)/7_eco.gds
 
 top-early: top-place
 	signoff run signoff/escallonia_gt.toml --early $(TOP)/4_place.odb --out $(TOP)/so_early
@@ -154,17 +169,17 @@ top-check: top-place
 # HAND-OFF
 # The top's abstract and timing models, each corner in a session of its own,
 # and the files that chip integration takes.
-TOP_VIEW_OPENROAD = env VIEW_DB=$(TOP)/6_final.odb VIEW_FOLDER=$(TOP)/views VIEW_PLATFORM=$(TOP)/platform.tcl \
-  VIEW_NAME=escallonia_gt VIEW_SDC=$(TOP_FLOW)/func.sdc VIEW_SPEF=$(TOP)/6_final.spef \
+TOP_VIEW_OPENROAD = env VIEW_DB=$(TOP)/7_eco.odb VIEW_FOLDER=$(TOP)/views VIEW_PLATFORM=$(TOP)/platform.tcl \
+  VIEW_NAME=escallonia_gt VIEW_SDC=$(TOP_FLOW)/func.sdc VIEW_SPEF=$(TOP)/7_eco.spef \
   VIEW_MACRO_LIBS=$(abspath $(TILE))/views/gt_tile_@CORNER@.lib \
   $(OPENROAD) -threads $(NUM_CORES) -no_init -no_splash -exit
 
 .PHONY: top-views do-top-views handoff
-top-views: top-final
+top-views: top-eco
 	mkdir -p $(TOP)/views
 	$(RUN_STAGE) -n views -d $(TOP)/views \
 	  -o $(TOP)/views/escallonia_gt.lef -o $(TOP)/views/escallonia_gt_ss.lib -o $(TOP)/views/escallonia_gt_ff.lib \
-	  $(addprefix -i ,$(TOP)/6_final.odb $(TOP)/6_final.spef $(TOP)/platform.tcl $(TOP_FLOW)/func.sdc \
+	  $(addprefix -i ,$(TOP)/7_eco.odb $(TOP)/7_eco.spef $(TOP)/platform.tcl $(TOP_FLOW)/func.sdc \
 	    flow/scripts/views.tcl $(TILE_VIEW_FILES)) \
 	  -v '$(OPENROAD_VERSION)' \
 	  -- $(MAKE) --no-print-directory do-top-views
@@ -178,7 +193,7 @@ HANDOFF := build/handoff
 handoff: top-gds top-views tile-views
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/escallonia_gt $(HANDOFF)/gt_tile
-	cp $(TOP)/6_final.gds $(TOP)/6_final.v $(TOP)/6_final.spef $(HANDOFF)/escallonia_gt/
+	cp $(TOP)/7_eco.gds $(TOP)/7_eco.v $(TOP)/7_eco.spef $(HANDOFF)/escallonia_gt/
 	cp $(TOP)/views/escallonia_gt.lef $(TOP)/views/escallonia_gt_ss.lib $(TOP)/views/escallonia_gt_ff.lib $(HANDOFF)/escallonia_gt/
 	cp $(TOP)/6_final.sdc $(HANDOFF)/escallonia_gt/escallonia_gt_func.sdc
 	cp $(TOP_FLOW)/shift.sdc $(HANDOFF)/escallonia_gt/escallonia_gt_shift.sdc

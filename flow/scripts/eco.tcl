@@ -104,7 +104,31 @@ foreach net [$block getNets] {
 }
 puts "ECO: [dict size $moved] cells new, moved or resized, $touched nets to route again"
 global_route -end_incremental
-detailed_route -output_drc $out/reports/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+# The router can stop on a pin of an untouched net that has lost its access
+# point next to a new cell (DRT-1231). That net loses its wires too, and the
+# route starts again.
+for {set attempt 1} {1} {incr attempt} {
+  utl::redirectStringBegin
+  set failed [catch {detailed_route -output_drc $out/reports/7_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
+  set route_log [utl::redirectStringEnd]
+  puts -nonewline $route_log
+  if {!$failed} {
+    break
+  }
+  if {$attempt >= 4 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin]} {
+    error "detailed route: $message"
+  }
+  set iterm [$block findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "detailed route: no net on $pin"
+  }
+  set net [$iterm getNet]
+  puts "ECO: [$net getName] loses its wires for $pin (attempt $attempt)"
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 
 # FILL
 set fill_cells {}

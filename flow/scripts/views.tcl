@@ -13,7 +13,7 @@ if {$view eq "lef"} {
 }
 
 # TIMING MODEL
-# One corner in each session. With several corners loaded the fast model gets
+# One corner a run. With several corners loaded the fast model gets
 # the slow clock to output, which hides hold misses at the top.
 switch $view {
   ss { set libs $LIB_FILES }
