@@ -105,10 +105,10 @@ foreach net [$block getNets] {
 puts "ECO: [dict size $moved] cells new, moved or resized, $touched nets to route again"
 global_route -end_incremental
 
-# The router can stop on a pin of an untouched net that has lost its access
-# point next to a new cell (DRT-1231). That net loses its wires too, and the
-# route starts again.
-for {set attempt 1} {1} {incr attempt} {
+# Nothing is routed when no net was touched. The router can stop on a pin of
+# an untouched net that has lost its access point next to a new cell
+# (DRT-1231). That net loses its wires too, and the route starts again.
+for {set attempt 1} {$touched > 0} {incr attempt} {
   utl::redirectStringBegin
   set failed [catch {detailed_route -output_drc $out/reports/7_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
   set route_log [utl::redirectStringEnd]
