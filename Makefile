@@ -36,7 +36,7 @@ TILE_OPENROAD = env TILE_BUILD=$(TILE) TILE_FLOW=$(TILE_FLOW) TILE_DONT_USE='$(T
   $(OPENROAD) -threads $(NUM_CORES) -no_init -no_splash -exit
 OPENROAD_VERSION = $(shell $(OPENROAD) -version 2>/dev/null | head -1)
 
-.PHONY: tile-synth tile-floorplan tile-pdn tile-place tile-early tile-check tile-check-fail
+.PHONY: tile-synth tile-floorplan tile-pdn tile-place tile-early tile-check tile-check-fail tile-final-check
 
 tile-synth:
 	$(if $(TILE_RTL),,$(error no RTL found for gt_tile))
@@ -145,6 +145,9 @@ TILE_CHECK = env TILE_BUILD=$(TILE) TILE_FLOW=$(TILE_FLOW) \
 tile-check: tile-place
 	env CHECK_DB=$(TILE)/4_place.odb $(TILE_CHECK)
 
+tile-final-check: tile-eco
+	env CHECK_DB=$(TILE)/7_eco.odb $(TILE_CHECK)
+
 tile-check-fail: tile-place
 	env TILE_BUILD=$(TILE) $(OPENROAD) -no_init -no_splash -exit flow/scripts/spoil_tile.tcl
 	if env CHECK_DB=$(TILE)/check_fail/4_place.odb $(TILE_CHECK) > $(TILE)/check_fail/check.log; then \
@@ -233,3 +236,10 @@ four-state-fail:
 	  echo "four_state.sh passed an early core reset release" >&2; exit 1; \
 	fi
 	grep -F "alg_valid unknown" build/four_state_fail.log
+
+# SIGN-OFF
+# Both levels to GDS, signoff run at both levels, hand-off views and every
+# project check on the final results. It takes hours and runs outside CI.
+.PHONY: signoff
+signoff:
+	NUM_CORES=$(NUM_CORES) scripts/signoff.sh

@@ -21,6 +21,46 @@ lef = "build/gt_tile/views/gt_tile.lef"
 gds = "build/gt_tile/7_eco.gds"
 lib = { slow = "build/gt_tile/views/gt_tile_ss.lib", typical = "build/gt_tile/views/gt_tile_tt.lib", fast = "build/gt_tile/views/gt_tile_ff.lib" }
 
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "HTRANS[0] tells a sequential transfer from a non-sequential one; the slave takes every transfer on its own, so only HTRANS[1] is read"
+
+# CLOCK CROSSINGS
+# Every crossing is the four-phase handshake of the register path, or the core
+# reset. Request, acknowledge and the core reset status pass two-flop
+# synchronizers; address, data and read data are held while the strobe that
+# qualifies them is up.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.req"]
+to = ["u_cfg_bridge.u_req_sync.capture"]
+gated_by = ["u_reset_pipe.rst_n"]
+reason = "request of the handshake, held until the acknowledge is seen; the synchronizer is cleared by the core domain's pipelined reset, so that a core reset leaves it at its reset value"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_bridge.ack", "u_reset_pipe.core_in_reset"]
+reason = "acknowledge of the handshake and the core domain's reset status, both into two-flop synchronizers of the fabric domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.req_addr", "u_ahb_slave.req_write", "u_ahb_slave.req_wdata"]
+reason = "address, direction and write data are loaded as the request rises and held until the acknowledge is seen; the core samples them after its request synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_bridge.ack_rdata"]
+to = ["u_ahb_slave.ahb_hrdata"]
+reason = "read data is held from before the acknowledge rises until the request falls; the fabric loads it after its acknowledge synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_reset_sync.sample_first"]
+modes = ["func"]
+reason = "the asynchronous core reset pin is sampled by a two-flop synchronizer, stretched and pipelined to the core registers"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -3,6 +3,7 @@ set flow $::env(TOP_FLOW)
 source $::env(TOP_PLATFORM)
 source flow/scripts/reports.tcl
 source flow/scripts/cell_mix.tcl
+source flow/scripts/unique_names.tcl
 
 # DATABASE AND CORNERS
 define_corners slow fast
@@ -26,6 +27,7 @@ foreach vt {L SL} {
 }
 filler_placement $fill_cells
 global_connect
+rename_nets_like_cells $block
 check_placement -verbose
 
 # The database and DEF are written before extraction, which drops the

@@ -127,7 +127,7 @@ top-route: top-groute
 top-final: top-route
 	$(RUN_STAGE) -n 6_final -d $(TOP) -o $(TOP)/6_final.odb -o $(TOP)/6_final.def -o $(TOP)/6_final.v \
 	  -o $(TOP)/6_final.spef \
-	  $(addprefix -i ,$(TOP)/6_route.odb $(TOP_STAGE_INPUTS) $(TOP_FLOW)/final.tcl) \
+	  $(addprefix -i ,$(TOP)/6_route.odb $(TOP_STAGE_INPUTS) $(TOP_FLOW)/final.tcl flow/scripts/unique_names.tcl) \
 	  -v '$(OPENROAD_VERSION)' \
 	  -- $(TOP_OPENROAD) $(TOP_FLOW)/final.tcl
 
@@ -161,9 +161,13 @@ top-early: top-place
 	signoff run signoff/escallonia_gt.toml --early $(TOP)/4_place.odb --out $(TOP)/so_early
 
 # Floorplan targets of the top (keep-out, mirrored columns, port edges, layers, SLVT share).
-.PHONY: top-check
+.PHONY: top-check top-final-check
 top-check: top-place
 	env CHECK_DB=$(TOP)/4_place.odb TILE_BUILD=$(TILE) TILE_FLOW=$(TILE_FLOW) \
+	  $(OPENROAD) -no_init -no_splash -exit flow/check_floorplan.tcl
+
+top-final-check: top-eco
+	env CHECK_DB=$(TOP)/7_eco.odb TILE_BUILD=$(TILE) TILE_FLOW=$(TILE_FLOW) \
 	  $(OPENROAD) -no_init -no_splash -exit flow/check_floorplan.tcl
 
 # HAND-OFF
