@@ -155,6 +155,8 @@ tile-check-fail: tile-place
 	fi
 	grep -F "FAIL  every pin on its planned side: bc_valid (east, planned west)" $(TILE)/check_fail/check.log
 	grep -F "FAIL  every scan flop on a chain" $(TILE)/check_fail/check.log
+	grep -E "FAIL  SLVT share" $(TILE)/check_fail/check.log
+	grep -E "FAIL  placed utilization" $(TILE)/check_fail/check.log
 
 -include flow/escallonia_gt/top.mk
 

@@ -280,14 +280,28 @@ The bound must keep a held value ahead of the synchronized request or
 acknowledge that qualifies it, and one period of the receiving clock does
 that.
 
-The core clock tree runs from the root, in the free upper part of position
-(row 0, column 3), to the sixteen tile clock pins. The tile clock pins face
-channels 1|2 and 3|4 and the outer margins, which lie at 80.8 µm and
-241 µm on either side of the die's centre line, so a balanced H-tree fits
-the channels. The top's own registers are balanced to the register arrival
-inside the tiles, as the tile's timing views give it. Flat timing with every
-tile's parasitics checks that balance and the running-best loops of all
-sixteen instances.
+The core clock splits at the port into the tiles' tree and the hub's tree.
+
+* The tiles' tree is built by the top's clock stage, not by the tree
+  builder. Its root buffer stands in the free upper part of position
+  (row 0, column 3), above the keep-out, and drives a trunk buffer in
+  channel 2|3 at the height of the middle row. The tile clock pins face
+  channels 1|2 and 3|4 and the outer margins, which lie at about 80.6 µm and
+  241 µm on either side of the die's centre line, so the trunk drives one
+  buffer for each of these four groups at the same height, and each group
+  buffer drives a leaf buffer beside every tile pin of its group. This is an
+  H-tree folded to the channels. Leaves that arrive early are padded with
+  buffers ahead of them until every tile pin arrives within a few ps of the
+  latest.
+* The hub's tree starts at a buffer in the middle of the hub and is built by
+  the tree builder over the hub's registers and clock gates. Its root is then
+  delayed by a chain of buffers until the mean arrival at the hub's
+  registers meets the mean arrival at the tiles' registers, which is the
+  arrival at the tile pin plus the tile's own mean insertion delay as its
+  timing view states it (206 ps at SS for the routed tile).
+
+Flat timing with every tile's parasitics checks that balance and the
+running-best loops of all sixteen instances.
 
 Clock gates
 ~~~~~~~~~~~
