@@ -115,7 +115,8 @@ states; its results are in the run records of the routed levels.
        tag, strobe), which the sorter's output order already gives, with no
        change in latency.
      - top global route, with its congestion map and per-channel table in
-       the run record
+       the run record (worst bus channel 60 nets of 432 tracks on the routed
+       run)
    * - 9
      - An eg-eg condition with leg A barrel and leg B any eta is tried on
        pair (0, 1) only with eg0 as leg A. A pair whose barrel object is eg1
@@ -169,9 +170,8 @@ states; its results are in the run records of the routed levels.
      - The row pitch is a whole number of strap pitches: 112.32 µm, 26
        pitches (100.44 µm tile and 11.88 µm channel). The top's grid script
        puts every M8 strap over a tile strap of its net.
-     - sign-off ``grid`` and ``ir`` of ``escallonia_gt`` (every tile strap
-       connected, drop within 2% at each tile). Not run yet: the top has
-       not been routed.
+     - sign-off ``grid`` and ``ir`` of ``escallonia_gt``: both pass on the
+       routed top, drop 1.88% against its 2% share
 
 Second review
 -------------

@@ -2,30 +2,36 @@ Escallonia-GT integration notes
 ===============================
 
 Escallonia-GT is delivered as one hard block, ``escallonia_gt``, of
-492.912 × 346.680 µm on ASAP7. It holds sixteen instances of the hardened tile
+491.616 × 346.680 µm on ASAP7. It holds sixteen instances of the hardened tile
 ``gt_tile`` and has a hole on its south edge for the PLL. These notes give
 what the chip team needs to place, connect and time it. The port list,
 register map and transfer rules are in *Escallonia-GT interface*, and the
 floorplan, clocking and reset derivations in *Escallonia-GT specification*.
 
 Every figure of the hand-off (area, slack, power, IR drop) comes from the run
-records under ``runs/``. None is recorded yet.
+records under ``runs/``.
 
 Hand-off
 --------
 
 The Makefile builds the hand-off views from a clean checkout.
 
+``make handoff`` collects them in ``build/handoff``.
+
 ===================== ==============================================================
 view                  contents
 ===================== ==============================================================
-top GDS               the routed top, which refers to the tile by its cell name
+top GDS               the routed top with the tile merged in
 top abstract (LEF)    size, pins, obstructions (including the PLL hole) and M9
                       power pins
-tile GDS              the hardened ``gt_tile``, for the chip's own DRC and LVS runs
-netlists              top and tile, after scan insertion and routing
-constraints           one SDC for each mode, ``func`` and ``shift``
-timing models         Liberty of the block at SS (0.63 V, 100 °C) and at FF
+tile GDS and LEF      the hardened ``gt_tile``, for the chip's own DRC and LVS runs
+netlists              top and tile, after scan insertion, routing and the ECO
+constraints           ``func``: the resolved SDC written by the final stage, with
+                      every port delay against a named reference register;
+                      ``shift``: the source SDC, which reads the sign-off's
+                      ``at_mean_arrival`` helper and needs it on the path
+timing models         Liberty of the block at SS (0.63 V, 100 °C) and at FF,
+                      each written with one corner loaded
 parasitics            SPEF of the top and of the tile
 ===================== ==============================================================
 
@@ -109,8 +115,8 @@ the chip grid up to those pins comes on top of it.
 PLL hole
 --------
 
-The hole is 50 µm wide and 60 µm high on the south edge, from x = 254.502 µm
-to 304.502 µm and y = 0 to 60 µm of the block's origin (its south-west corner).
+The hole is 50 µm wide and 60 µm high on the south edge, from x = 253.854 µm
+to 303.854 µm and y = 0 to 60 µm of the block's origin (its south-west corner).
 The block places no cells and routes no signals on M1 to M7 inside it, and
 the PLL is placed there by the chip. The block's M8 and M9 power straps pass
 over it. The PLL's output reaches ``core_clk`` on the south edge a few

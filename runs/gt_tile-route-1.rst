@@ -101,7 +101,9 @@ minutes, most of it in detailed routing passes over the whole die.
 The stage wrote all of its results and then stopped on a Tcl error in its
 last line, because the script had been edited while it ran. The netlist was
 written again from ``7_eco.odb`` and compared equal, and the stage's stamp
-was then written from its unchanged inputs.
+was then written from its unchanged inputs. It was written once more after
+the stage learned to skip routing when no net is touched, a branch that
+this run, with two touched nets, does not take.
 
 ``signoff run signoff/gt_tile.toml --record`` on ``7_eco.odb`` and
 ``7_eco.gds`` gave **SIGNOFF PASS** (26 passed; frozen, macros, antenna,

@@ -88,3 +88,43 @@ tree. Hold, overflow and DRC stay empty until the stage that measures them.
      -
      - 25,595 cells, 9.0% SLVT
      - this table (clean-clone CI run, 8 threads)
+   * - tile, scan and clock tree, hold margin 8 ps
+     - d093b4f
+     - GDS
+     - +20.2 (sign-off)
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0 judged
+     - 28,191 cells, 4,131
+     - gt_tile-route-1.rst
+   * - tile after ECO (output buffer)
+     - 9a4c932
+     - GDS, SIGNOFF PASS
+     - +15.8
+     - 0
+     - +4.9 (FF)
+     - 0
+     - 0 judged
+     - 28,192 cells, 4,131
+     - gt_tile-route-1.rst
+   * - top, first detailed route, 8 threads beside CI
+     - 201be74
+     - detailed route, killed (out of memory)
+     -
+     -
+     -
+     - 0
+     - 9,070 router markers at pass 0
+     -
+     - escallonia_gt-route-1.rst
+   * - top, tile views before the tile's ECO
+     - 2f8497a
+     - GDS after ECO, SIGNOFF FAIL
+     - -18.0
+     - -18.6
+     - -1.5 (FF)
+     - 0
+     - 0 router, 43,192 judged
+     - 31,282 cells, 5,039
+     - escallonia_gt-route-1.rst
