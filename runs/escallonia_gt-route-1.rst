@@ -141,6 +141,14 @@ Project checks on the final netlists
   into the collect registers from tiles 1 and 2), in both modes
   (runs/reports/escallonia_gt-flat-timing.txt).
 
+* Clock report (``make top-clock``, TT, extracted): the hub's registers
+  from 336.4 to 422.8 ps (spread 86.5 ps), the sixteen tile clock pins from
+  244.2 to 390.3 ps (spread 146.1 ps), clock-pin slew 37.9 ps. Both spreads
+  fail the 50 ps limit (runs/reports/escallonia_gt-clock.txt). The leaves
+  had been padded to within 30 ps at SS with placement estimates; the
+  routed branches, about 80 µm to the inner groups and 240 µm to the outer
+  ones, spread them again.
+
 The flat setup figure on the worst lane path (+5.6 ps) is 23.6 ps better
 than sign-off's with the tile's model (-18.0 ps), and the flat hold on the
 worst broadcast path 3.6 ps worse (-5.1 against -1.5 ps).
@@ -151,6 +159,8 @@ Next run
 * A setup repair margin of about 60 ps at global route for the result lanes,
   and a slew margin there.
 * The hub's ungated register tree delayed to the gated branches' mean.
+* Leaf padding of the H-tree against global-route parasitics, or branches
+  of equal length.
 * A hold margin of a few ps in the top's repairs for the tile inputs.
 * ``add_pdn_connect -cut_pitch`` on the M6 to M7 connection of the top grid,
   and the M5 bends traced.

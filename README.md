@@ -55,6 +55,7 @@ commit.
 | PLL keep-out | 50 x 60 um, south edge east of centre, no cells or M1-M7 routing | (253.854, 0) to (303.854, 60), floorplan check pass | `make top-final-check` |
 | channels | at most 12 um | 11.88 um | doc/plan.rst |
 | top SLVT share | at most 35% | 14.4% | runs/escallonia_gt-route-1.rst |
+| top clock trees, TT | spread at most 50 ps, clock-pin slew at most 60 ps | hub registers 336.4 to 422.8 ps (spread 86.5 ps), tile pins 244.2 to 390.3 ps (146.1 ps), slew 37.9 ps (pending) | runs/reports/escallonia_gt-clock.txt |
 | top scan | every chain shifts | 16 core chains of 3,796-3,797 flops through the tiles, fabric chain of 110, PASS | runs/reports/escallonia_gt-scan.txt |
 | flat timing, running-best loops | no negative slack in any of the 16 instances | +312.1 ps in every instance; flat setup +5.6 ps, flat hold -5.1 ps at FF (pending) | `make flat-timing`, runs/reports/escallonia_gt-flat-timing.txt |
 | detailed routing | no marker | tile 0, top 0 | run records |
@@ -79,6 +80,10 @@ cause (runs/escallonia_gt-route-1.rst):
 - Port register skew: 76.7 ps at SS against 50 ps; the hub's ungated
   register tree, which holds the object port registers, arrives before the
   gated branches.
+- Clock trees at TT (`make top-clock`): the sixteen tile clock pins spread
+  over 146.1 ps and the hub's registers over 86.5 ps, against 50 ps. The
+  H-tree's leaves were padded with placement estimates, and the routed
+  branches of unequal length spread them again.
 - DRC: 42,972 V6 spacing markers in the top grid's via arrays over the tile
   straps (the cut pitch of that connection), and 220 M5 bends near the clock
   root in channel 2|3, not yet traced.
