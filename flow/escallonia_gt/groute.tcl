@@ -49,10 +49,13 @@ global_route -congestion_iterations 30 -allow_congestion -verbose \
 estimate_parasitics -global_routing
 report_wns -digits 1
 report_worst_slack -min -digits 1
+# Extraction added up to 38 ps to the long channel nets and 10% to their
+# slew against this stage's estimate, and the tile's fast model reads hold a
+# few ps better than the tile's own netlist, so the repairs work to margins.
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_pin_swap
-repair_timing -hold -hold_margin 8 -max_buffer_percent 20
+repair_design -slew_margin 20 -cap_margin 10
+repair_timing -setup -setup_margin 60 -repair_tns 100 -skip_pin_swap
+repair_timing -hold -hold_margin 15 -max_buffer_percent 20
 join_hub
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/congestion_repair.rpt

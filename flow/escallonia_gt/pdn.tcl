@@ -56,17 +56,21 @@ puts "M8 straps: pitch [um $m8_pitch], VDD centre [um $vdd_centre] + k x [um $m8
 # CORE GRID
 # Rails on M1 and M2 for the top's own cells, M7 straps that also cross the
 # tile straps, and M8 and M9 over the whole die. M9 carries the supply pins.
+# The M7 offset keeps every strap at least 56 nm clear of the rails' ends at
+# the tile halos and the keep-out. A strap over a rail's end gets a narrow via
+# stack whose M5 pieces bend (M5.AUX.3).
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.96 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.96 -pitch 10.8 -offset 5.296
 add_pdn_stripe -grid top -layer M8 -width [um $m8_width] -spacing [um $m8_spacing] -pitch [um $m8_pitch] -offset [um $m8_offset] -starts_with POWER
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 4.0 -pitch 21.6 -offset 4.0
 
 # Cut pitches keep the via arrays to the deck's spacing: 45 nm between V6
-# and between V7 cuts, 57 nm between V8 cuts.
+# and between V7 cuts, 57 nm between V8 cuts. The rail stacks take the same
+# pitch, since pdngen lays their V6 cuts 34 nm apart (V6.S.1-2-3).
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
@@ -83,5 +87,23 @@ set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+# Every V6 array spans a whole M7 strap.
+set narrow 0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] && [$box getBlockVia] ne "NULL"} {
+        set name [[$box getBlockVia] getName]
+        if {[string match via6_7_* $name] && ![string match via6_7_544_* $name]} {
+          incr narrow
+        }
+      }
+    }
+  }
+}
+if {$narrow > 0} {
+  error "$narrow V6 arrays narrower than an M7 strap"
+}
 
 write_db $out/3_pdn.odb

@@ -135,7 +135,7 @@ top-final: top-route
 # The last misses of the routed top are mended on its database.
 TOP_ECO_OPENROAD = env ECO_BUILD=$(TOP) ECO_PLATFORM=$(TOP)/platform.tcl ECO_SDC=$(TOP_FLOW)/func.sdc \
   ECO_SLOW_LIBS=$(abspath $(TILE_VIEWS))/gt_tile_ss.lib ECO_FAST_LIBS=$(abspath $(TILE_VIEWS))/gt_tile_ff.lib \
-  ECO_DONT_USE='$(TOP_DONT_USE)' ECO_LAYERS=M2-M7 ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=0 \
+  ECO_DONT_USE='$(TOP_DONT_USE)' ECO_LAYERS=M2-M7 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 \
   $(OPENROAD) -threads $(NUM_CORES) -no_init -no_splash -exit
 
 .PHONY: top-eco
