@@ -2,6 +2,7 @@ set out $::env(TOP_BUILD)
 set flow $::env(TOP_FLOW)
 source $::env(TOP_PLATFORM)
 source $flow/hub.tcl
+source $flow/clock_balance.tcl
 source flow/scripts/reports.tcl
 source flow/scripts/scan_enable.tcl
 source flow/scripts/cell_mix.tcl
@@ -16,7 +17,7 @@ foreach lib [concat $BC_NLDM_LIB_FILES $TILE_FAST_LIB] {
   read_liberty -corner fast $lib
 }
 source $PLATFORM_DIR/setRC.tcl
-read_sdc $flow/func.sdc
+read_sdc $flow/repair.sdc
 free_scan_enable
 set_routing_layers -signal M2-M7 -clock M4-M7
 foreach pattern {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*} {
@@ -25,8 +26,7 @@ foreach pattern {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*} {
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set hub_group [$block findGroup hub]
-set hub_delay_buffer BUFx4_ASAP7_75t_L
-set leaf_tolerance 5.0
+set balance_tolerance 12.0
 set hub_box [lindex [[$block findRegion hub] getBoundaries] 0]
 
 
@@ -71,19 +71,34 @@ lassign [list [expr {([$hub_box xMin] + [$hub_box xMax]) / 2}] [expr {([$hub_box
 insert_buffer -net core_clk -load_pins [pins_named $hub_sinks] -buffer_cell BUFx16f_ASAP7_75t_L \
   -location [list [expr {$hub_x / double($dbu)}] [expr {$hub_y / double($dbu)}]] \
   -buffer_name clock_hub_root -net_name hub_clk
-join_hub
-foreach inst [$block getInsts] {
-  if {[string match clock_hub_root* [$inst getName]]} {
-    set hub_clock_net [[[$inst findITerm Y] getNet] getName]
+set hub_clock_net [[[[inserted_inst clock_hub_root] findITerm Y] getNet] getName]
+
+# The ungated registers, which hold the object port registers, get a root
+# of their own beside the clock gates, so that their branch can be delayed
+# to the gated branches' arrival.
+set free_sinks {}
+foreach iterm [[$block findNet $hub_clock_net] getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isInputSignal] && ![string match ICG* [[$inst getMaster] getName]]} {
+    lappend free_sinks "[$inst getName]/[[$iterm getMTerm] getName]"
   }
 }
+insert_buffer -net $hub_clock_net -load_pins [pins_named $free_sinks] -buffer_cell BUFx16f_ASAP7_75t_L \
+  -location [list [expr {$hub_x / double($dbu)}] [expr {$hub_y / double($dbu) + 2.0}]] \
+  -buffer_name clock_hub_free -net_name hub_free_clk
+set hub_free_net [[[[inserted_inst clock_hub_free] findITerm Y] getNet] getName]
+puts "Hub clock: [llength $free_sinks] ungated sinks on $hub_free_net"
+join_hub
 
 # TILE CLOCK H-TREE
 # The tile clock pins lie in four vertical groups: the west margin, channels
-# 1|2 and 3|4, and the east margin. A trunk buffer sits in channel 2|3 at the
-# middle row, as far from the two outer groups as from each other, and
-# drives one buffer for each group at the same height, which drives a leaf
-# buffer beside each tile's pin. Leaves that arrive early are padded later.
+# 1|2 and 3|4, and the east margin. The trunk buffer sits in channel 2|3 at
+# the middle row. Every branch is as long as its twin: the trunk drives a
+# side buffer midway between the two western groups and one midway between
+# the two eastern groups, each through a repeater halfway there, and each
+# side buffer drives the buffers of its own two groups at the same height.
+# A group buffer drives a leaf buffer beside each tile's pin. Leaves that
+# arrive early are padded later.
 proc clock_buffer {name master x y input} {
   set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
   $inst setLocation [expr {round($x)}] [expr {round($y)}]
@@ -140,12 +155,18 @@ if {[llength $group_x] != 4} {
 }
 set trunk_x [expr {([lindex $group_x 1] + [lindex $group_x 2]) / 2}]
 set trunk_net [clock_buffer clock_tile_trunk BUFx24_ASAP7_75t_L $trunk_x $middle_y $root_net]
-set leaf_nets {}
+set side_nets {}
+foreach side {west east} first {0 2} {
+  set side_x [expr {([lindex $group_x $first] + [lindex $group_x [expr {$first + 1}]]) / 2}]
+  set repeater_net [clock_buffer clock_tile_${side}_repeater BUFx16f_ASAP7_75t_L [expr {($trunk_x + $side_x) / 2}] $middle_y $trunk_net]
+  set side_net [clock_buffer clock_tile_$side BUFx16f_ASAP7_75t_L $side_x $middle_y $repeater_net]
+  lappend side_nets $side_net $side_net
+}
 set group 0
 foreach key [lsort -integer [dict keys $groups]] {
   set iterms [dict get $groups $key]
   set x [lindex $group_x $group]
-  set column_net [clock_buffer clock_tile_group$group BUFx16f_ASAP7_75t_L $x $middle_y $trunk_net]
+  set column_net [clock_buffer clock_tile_group$group BUFx16f_ASAP7_75t_L $x $middle_y [lindex $side_nets $group]]
   foreach iterm $iterms {
     lassign [pin_centre $iterm] pin_x pin_y
     set tile [[$iterm getInst] getName]
@@ -153,7 +174,6 @@ foreach key [lsort -integer [dict keys $groups]] {
     set leaf_net [clock_buffer clock_tile_leaf$index BUFx12f_ASAP7_75t_L $x $pin_y $column_net]
     $iterm disconnect
     $iterm connect $leaf_net
-    dict set leaf_nets $index $leaf_net
   }
   incr group
 }
@@ -163,7 +183,7 @@ detailed_placement
 # HUB CLOCK TREES
 # Every net that gets a tree is named: the hub's root, the fabric clock and
 # the outputs of the hub's clock gates.
-set tree_nets [list $hub_clock_net fab_clk]
+set tree_nets [list $hub_clock_net $hub_free_net fab_clk]
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
@@ -179,95 +199,30 @@ join_hub
 set_placement_padding -global -left 0 -right 0
 detailed_placement
 
-# LEAF PADDING
-# Buffers are added ahead of an early leaf until its tile pin arrives within
-# a few ps of the latest one. Each drives only the leaf's input, so that a
-# step does not depend on the tile pin's load.
-estimate_parasitics -placement
-set latest 0.0
-foreach pin [pins_named $tile_sinks] {
-  set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
-}
-set padding 0
-dict for {index leaf_net} $leaf_nets {
-  set pin [pins_named "g_tile\\\[$index\\\].u_tile/core_clk"]
-  set leaf [$block findInst clock_tile_leaf$index]
-  lassign [$leaf getLocation] x y
-  while {[get_property $pin arrival_max_rise] < $latest - $leaf_tolerance} {
-    insert_buffer -net [[[$leaf findITerm A] getNet] getName] -load_pins [get_pins clock_tile_leaf$index/A] \
-      -buffer_cell $hub_delay_buffer -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name clock_tile_pad$index -net_name clock_tile_pad$index
-    estimate_parasitics -placement
-    incr padding
-    if {$padding > 64} {
-      error "leaf padding did not converge"
-    }
-  }
-}
-puts "Leaf padding: $padding buffers, latest tile pin at [format %.1f $latest] ps"
-foreach pin [pins_named $tile_sinks] {
-  puts [format "  %s %.1f ps" [get_full_name $pin] [get_property $pin arrival_max_rise]]
-}
-detailed_placement
-write_db $out/5_cts_trees.odb
-
 # BALANCE
 # A tile's registers are clocked at the arrival on its clock pin plus the
-# tile's own mean insertion delay, which its view states at SS. Buffers are
-# added ahead of the hub's root until the hub's mean register arrival meets
-# the tiles'.
-set view_folder [file dirname $TILE_SLOW_LIB]
-set source [open $view_folder/gt_tile_ss_clock.txt]
-if {![regexp {core_clk\s+([-0-9.]+)} [read $source] -> tile_insertion]} {
-  error "no core_clk arrival in $view_folder/gt_tile_ss_clock.txt"
-}
-close $source
-
-proc mean_arrival {pins} {
-  set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {$total / [llength $pins]}]
-}
-
-proc hub_register_pins {} {
-  return [get_pins -of_objects [all_registers -edge_triggered -clock core_clk] -filter "is_clock"]
-}
-
-proc arrivals {} {
-  estimate_parasitics -placement
-  set tile [expr {[mean_arrival [pins_named $::tile_sinks]] + $::tile_insertion}]
-  set hub [mean_arrival [hub_register_pins]]
-  puts [format "Balance: tile registers %.1f ps, hub registers %.1f ps" $tile $hub]
-  return [list $tile $hub]
-}
-
-lassign [arrivals] tile_arrival hub_arrival
-set delay_buffers 0
-while {$hub_arrival < $tile_arrival} {
-  set before $hub_arrival
-  insert_buffer -net $hub_clock_net -buffer_cell $hub_delay_buffer \
-    -location [list [expr {$hub_x / double($dbu)}] [expr {$hub_y / double($dbu) - 2.0}]] \
-    -buffer_name clock_hub_delay_$delay_buffers -net_name hub_clk_$delay_buffers
-  incr delay_buffers
-  lassign [arrivals] tile_arrival hub_arrival
-  set step [expr {$hub_arrival - $before}]
-  if {$hub_arrival > $tile_arrival && $hub_arrival - $tile_arrival > $step / 2} {
-    puts "Balance: last buffer overshoots by [format %.1f [expr {$hub_arrival - $tile_arrival}]] ps"
-  }
-  if {$delay_buffers > 40} {
-    error "hub clock still [format %.1f [expr {$tile_arrival - $hub_arrival}]] ps early after 40 buffers"
-  }
-}
-puts "Balance: $delay_buffers delay buffers ahead of the hub's tree"
+# tile's own mean insertion delay, which its view states at SS. The leaves
+# are padded to the latest tile pin, the hub's branches to the latest
+# branch, and the hub as a whole to the tiles' registers.
+set tile_insertion [tile_insertion_delay [file dirname $TILE_SLOW_LIB]]
+set tile_leaves [tile_clock_leaves]
+set tile_pin_dict [tile_clock_pins $tile_leaves]
+set hub_root [hub_clock_root]
+set branches [hub_clock_branches]
+puts "Hub clock branches: [dict size $branches]"
+estimate_parasitics -placement
+report_clock_balance $tile_pin_dict $branches $tile_insertion "before"
+balance_clocks $tile_leaves $tile_pin_dict $branches $hub_root $tile_insertion $balance_tolerance {estimate_parasitics -placement}
+puts "Clock balance: $clock_pad_count buffers"
 join_hub
 detailed_placement
+hold_clock_nets 1
+write_db $out/5_cts_trees.odb
 
 # TIMING REPAIR
 # The SDC is read again so that the port budgets count from the built trees.
 set ::clock_tree_built 1
-read_sdc $flow/func.sdc
+read_sdc $flow/repair.sdc
 free_scan_enable
 estimate_parasitics -placement
 report_wns -digits 1
@@ -284,7 +239,8 @@ check_placement -verbose
 estimate_parasitics -placement
 report_cell_mix $block
 report_design_area
-arrivals
+estimate_parasitics -placement
+report_clock_balance $tile_pin_dict $branches $tile_insertion "after repair"
 report_clock_skew -setup -digits 1 > $out/reports/5_cts_clock.txt
 report_clock_latency -digits 1 >> $out/reports/5_cts_clock.txt
 report_stage_timing $out/reports/5_cts_timing.txt

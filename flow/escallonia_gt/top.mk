@@ -102,7 +102,8 @@ top-place: top-pdn
 	  -v '$(OPENROAD_VERSION)' \
 	  -- $(TOP_OPENROAD) $(TOP_FLOW)/place.tcl
 
-TOP_STAGE_INPUTS = $(TOP)/platform.tcl $(TOP_FLOW)/func.sdc $(TOP_FLOW)/hub.tcl $(TILE_VIEW_FILES) \
+TOP_STAGE_INPUTS = $(TOP)/platform.tcl $(TOP_FLOW)/func.sdc $(TOP_FLOW)/repair.sdc $(TOP_FLOW)/hub.tcl \
+  $(TOP_FLOW)/clock_balance.tcl $(TILE_VIEW_FILES) \
   flow/scripts/reports.tcl flow/scripts/scan_enable.tcl flow/scripts/cell_mix.tcl
 
 .PHONY: top-cts top-route top-final top-gds
@@ -133,7 +134,7 @@ top-final: top-route
 
 # ECO
 # The last misses of the routed top are mended on its database.
-TOP_ECO_OPENROAD = env ECO_BUILD=$(TOP) ECO_PLATFORM=$(TOP)/platform.tcl ECO_SDC=$(TOP_FLOW)/func.sdc \
+TOP_ECO_OPENROAD = env ECO_BUILD=$(TOP) ECO_PLATFORM=$(TOP)/platform.tcl ECO_SDC=$(TOP_FLOW)/repair.sdc \
   ECO_SLOW_LIBS=$(abspath $(TILE_VIEWS))/gt_tile_ss.lib ECO_FAST_LIBS=$(abspath $(TILE_VIEWS))/gt_tile_ff.lib \
   ECO_DONT_USE='$(TOP_DONT_USE)' ECO_LAYERS=M2-M7 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 \
   $(OPENROAD) -threads $(NUM_CORES) -no_init -no_splash -exit
