@@ -5,6 +5,7 @@ NUM_CORES ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 OPENROAD  ?= openroad
 YOSYS     ?= yosys
+PYTHON_EXE ?= python3
 export NUM_CORES FLOW_HOME
 
 RUN_STAGE := flow/scripts/run_stage.sh
@@ -177,8 +178,11 @@ tile-clock-fail: tile-place
 	  echo "clock_report passed a tile without a clock tree" >&2; exit 1; fi
 	grep -F "FAIL  core_clk has a built tree" $(TILE)/reports/clock_fail.txt
 
+# The plan's budgets for the top: 25 ps over the tile clock pins and 50 ps
+# over the hub's registers, at SS and TT.
 top-clock:
-	env CLOCK_DB=$(TOP)/7_eco.odb CLOCK_SPEF=$(TOP)/7_eco.spef $(CLOCK_REPORT)
+	env CLOCK_DB=$(TOP)/7_eco.odb CLOCK_SPEF=$(TOP)/7_eco.spef CLOCK_CORNER=SS CLOCK_MAX_MACRO_SPREAD=25 $(CLOCK_REPORT)
+	env CLOCK_DB=$(TOP)/7_eco.odb CLOCK_SPEF=$(TOP)/7_eco.spef CLOCK_CORNER=TT CLOCK_MAX_MACRO_SPREAD=25 $(CLOCK_REPORT)
 
 flat-timing:
 	scripts/flat_timing.sh -t build/signoff/escallonia_gt -b build/signoff/gt_tile -o build/flat_timing -j $(FLAT_JOBS)
@@ -238,6 +242,15 @@ four-state-fail:
 	  echo "four_state.sh passed an early core reset release" >&2; exit 1; \
 	fi
 	grep -F "alg_valid unknown" build/four_state_fail.log
+
+# PICTURES
+# The merged layouts drawn small for the run records and the README, the
+# tiles with their own cells and wiring.
+.PHONY: pictures
+pictures:
+	mkdir -p runs/pictures
+	$(PYTHON_EXE) flow/scripts/gds_picture.py $(TOP)/7_eco.gds runs/pictures/escallonia_gt-final.png 800
+	$(PYTHON_EXE) flow/scripts/gds_picture.py $(TILE)/7_eco.gds runs/pictures/gt_tile-final.png 320
 
 # SIGN-OFF
 # Both levels to GDS, signoff run at both levels, hand-off views and every

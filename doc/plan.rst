@@ -286,19 +286,41 @@ The core clock splits at the port into the tiles' tree and the hub's tree.
   builder. Its root buffer stands in the free upper part of position
   (row 0, column 3), above the keep-out, and drives a trunk buffer in
   channel 2|3 at the height of the middle row. The tile clock pins face
-  channels 1|2 and 3|4 and the outer margins, which lie at about 80.6 µm and
-  241 µm on either side of the die's centre line, so the trunk drives one
-  buffer for each of these four groups at the same height, and each group
-  buffer drives a leaf buffer beside every tile pin of its group. This is an
-  H-tree folded to the channels. Leaves that arrive early are padded with
-  buffers ahead of them until every tile pin arrives within a few ps of the
-  latest.
-* The hub's tree starts at a buffer in the middle of the hub and is built by
-  the tree builder over the hub's registers and clock gates. Its root is then
-  delayed by a chain of buffers until the mean arrival at the hub's
-  registers meets the mean arrival at the tiles' registers, which is the
-  arrival at the tile pin plus the tile's own mean insertion delay as its
-  timing view states it (206 ps at SS for the routed tile).
+  channels 1|2 and 3|4 and the outer margins, so they fall in four groups
+  at about 80 µm and 240 µm on either side of the trunk. Every branch is as
+  long as its twin. The trunk drives a side buffer in channel 0|1 and one in
+  channel 4|5, each through a repeater halfway there in channels 1|2 and
+  3|4, and each side buffer drives the buffers of its own two groups, about
+  78 µm away. A group buffer drives a leaf buffer beside each tile pin of
+  its group. The tree's nets are held against repair, which would otherwise
+  buffer its long branches as plain wires (the first layout lost 170 ps
+  between the inner and outer groups that way).
+* The hub's tree starts at a buffer in the middle of the hub. The ungated
+  registers, which hold the object port registers, get a root buffer of
+  their own beside the clock gates. The tree builder then builds the trees
+  below that root, the ungated root and every clock gate.
+* The trees are balanced at the clock stage on placement estimates and
+  again on the global routes. Buffers are added ahead of every early tile
+  leaf until it meets the latest tile pin, ahead of every early clock gate
+  and the ungated root until its registers meet the latest branch, and
+  finally ahead of the hub's root until the mean arrival at the hub's
+  registers meets the mean arrival at the tiles' registers. The latter is
+  the arrival at the tile pin plus the tile's own mean insertion delay as
+  its timing view states it. Each target is fixed before the first buffer,
+  and a branch is padded only while it is early by more than 12 ps, about
+  half a buffer's delay at SS.
+
+The spread budgets follow from the tile's port budgets. The tile counts its
+inputs and outputs from its own mean register arrival and takes no minimum
+delay from the top's wiring. A broadcast bit from the hub therefore holds at
+a tile only while the hub register launches it no earlier than the tile's
+registers are clocked, less the hub register's clock to output and the
+shortest channel route (about 35 ps together at FF), and the result lanes
+and algorithm bits into the hub see the same margin the other way. The
+setup side leaves 50 ps of the top's 650 ps for skew. The budgets are 25 ps
+over the sixteen tile clock pins and 50 ps over all of the hub's registers,
+at SS and at TT, with the mean of the hub's registers within 15 ps of the
+mean of the tiles' registers. Hold repair at the top covers what remains.
 
 Flat timing with every tile's parasitics checks that balance and the
 running-best loops of all sixteen instances.

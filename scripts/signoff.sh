@@ -35,6 +35,7 @@ step tile-gds make tile-gds
 step tile-signoff signoff_level gt_tile
 step top-gds make top-gds
 step handoff make handoff
+step pictures make pictures
 step top-signoff signoff_level escallonia_gt
 
 # PROJECT CHECKS

@@ -198,11 +198,15 @@ HANDOFF := build/handoff
 handoff: top-gds top-views tile-views
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/escallonia_gt $(HANDOFF)/gt_tile
-	cp $(TOP)/7_eco.gds $(TOP)/7_eco.v $(TOP)/7_eco.spef $(HANDOFF)/escallonia_gt/
+	cp $(TOP)/7_eco.gds $(HANDOFF)/escallonia_gt/escallonia_gt.gds
+	cp $(TOP)/7_eco.v $(HANDOFF)/escallonia_gt/escallonia_gt.v
+	cp $(TOP)/7_eco.spef $(HANDOFF)/escallonia_gt/escallonia_gt.spef
 	cp $(TOP)/views/escallonia_gt.lef $(TOP)/views/escallonia_gt_ss.lib $(TOP)/views/escallonia_gt_ff.lib $(HANDOFF)/escallonia_gt/
 	cp $(TOP)/6_final.sdc $(HANDOFF)/escallonia_gt/escallonia_gt_func.sdc
 	cp $(TOP_FLOW)/shift.sdc $(HANDOFF)/escallonia_gt/escallonia_gt_shift.sdc
-	cp $(TILE)/7_eco.gds $(TILE)/7_eco.v $(TILE)/7_eco.spef $(HANDOFF)/gt_tile/
+	cp $(TILE)/7_eco.gds $(HANDOFF)/gt_tile/gt_tile.gds
+	cp $(TILE)/7_eco.v $(HANDOFF)/gt_tile/gt_tile.v
+	cp $(TILE)/7_eco.spef $(HANDOFF)/gt_tile/gt_tile.spef
 	cp $(TILE)/views/gt_tile.lef $(TILE)/views/gt_tile_ss.lib $(TILE)/views/gt_tile_ff.lib $(HANDOFF)/gt_tile/
 	cp $(TILE)/6_final.sdc $(HANDOFF)/gt_tile/gt_tile_func.sdc
 	cp $(TILE_FLOW)/shift.sdc $(HANDOFF)/gt_tile/gt_tile_shift.sdc

@@ -165,6 +165,7 @@ set_propagated_clock [all_clocks]
 # it is held, like insertion delay, only to a limit that is given.
 set max_slew [setting CLOCK_MAX_SLEW [expr {$corner eq "TT" ? 60.0 : ""}]]
 set max_spread [setting CLOCK_MAX_SPREAD 50.0]
+set max_macro_spread [setting CLOCK_MAX_MACRO_SPREAD $max_spread]
 set max_skew [setting CLOCK_MAX_SKEW]
 set max_insertion [setting CLOCK_MAX_INSERTION]
 
@@ -174,7 +175,7 @@ proc limit_text {limit} {
 
 puts "Clock report of $design, $database"
 puts "Corner $corner, constraints $sdc, wires $wires"
-puts "Limits (ps): slew [limit_text $max_slew], arrival spread $max_spread,\
+puts "Limits (ps): slew [limit_text $max_slew], arrival spread $max_spread, at macro clock pins $max_macro_spread,\
   path skew [limit_text $max_skew], insertion [limit_text $max_insertion]"
 
 # CLOCK PINS BY CLOCK
@@ -276,8 +277,8 @@ foreach clock [all_clocks] {
     puts [format "  macro clock pins %d, arrival min %.1f mean %.1f max %.1f ps, slew max %.1f ps" \
       [llength $macro_pins] $macro_min $macro_mean $macro_max \
       [tcl::mathfunc::max {*}[lmap item $macro_pins {lindex $item 1}]]]
-    check {$macro_max - $macro_min <= $max_spread} \
-      [format "%s arrival spread at macro clock pins %.1f ps at most %s ps" $name [expr {$macro_max - $macro_min}] $max_spread]
+    check {$macro_max - $macro_min <= $max_macro_spread} \
+      [format "%s arrival spread at macro clock pins %.1f ps at most %s ps" $name [expr {$macro_max - $macro_min}] $max_macro_spread]
   }
   lassign [lindex [lsort -real -decreasing -index 0 [dict get $slews $name]] 0] slew slew_pin
   puts [format "  clock-pin slew max %.1f ps at %s" $slew $slew_pin]
