@@ -105,19 +105,24 @@ proc balance_clocks {tile_leaves tile_pins branches hub_root tile_insertion tole
         incr added
       }
     }
+    # A delay buffer ahead of the hub's root adds about 25 ps at SS, so a
+    # round adds as many as the gap holds whole.
     if {$added == 0} {
       set tile_registers [expr {[arrival_of [dict values $tile_pins]] + $tile_insertion}]
-      if {[arrival_of $hub_pins] < $tile_registers - $tolerance} {
-        clock_pad [get_pins [$hub_root getName]/A] [inst_location $hub_root] clock_hub_delay
-        incr added
-        set hub_delayed 1
+      set gap [expr {$tile_registers - [arrival_of $hub_pins]}]
+      if {$gap > $tolerance} {
+        set hub_delayed [expr {max(1, int($gap / 25.0))}]
+        for {set step 0} {$step < $hub_delayed} {incr step} {
+          clock_pad [get_pins [$hub_root getName]/A] [inst_location $hub_root] clock_hub_delay
+        }
+        incr added $hub_delayed
       }
     }
     if {$added == 0} {
       break
     }
     eval $refresh
-    report_clock_balance $tile_pins $branches $tile_insertion "round $round, $added pads[expr {$hub_delayed ? ", hub delayed" : ""}]"
+    report_clock_balance $tile_pins $branches $tile_insertion "round $round, $added pads[expr {$hub_delayed ? ", $hub_delayed ahead of the hub" : ""}]"
   }
   if {$round == 16} {
     error "clock balance did not converge in 16 rounds"

@@ -7,7 +7,7 @@ source flow/scripts/unique_names.tcl
 
 # DATABASE AND CORNERS
 define_corners slow fast
-read_db $out/6_route.odb
+read_db $out/6_clock.odb
 foreach lib [concat $LIB_FILES $TILE_SLOW_LIB] {
   read_liberty -corner slow $lib
 }

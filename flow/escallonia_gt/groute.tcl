@@ -46,26 +46,17 @@ global_route -congestion_iterations 30 -allow_congestion -verbose \
   -congestion_report_file $out/reports/congestion.rpt
 
 # CLOCK BALANCE ON GLOBAL ROUTES
-# The tree stage balanced the clocks on placement estimates. The leaves and
-# the hub's branches are padded again on the global routes.
+# The clock arrivals are only reported here. Against extraction on the first
+# layout, this stage's estimate put the tile clock pins 29 to 96 ps late and
+# the placement estimate 118 ps early to 40 ps late, so the trees are
+# balanced again on extracted parasitics after routing.
 source $flow/clock_balance.tcl
 set tile_leaves [tile_clock_leaves]
 set tile_pin_dict [tile_clock_pins $tile_leaves]
-set hub_root [hub_clock_root]
 set branches [hub_clock_branches]
 set tile_insertion [tile_insertion_delay [file dirname $TILE_SLOW_LIB]]
-hold_clock_nets 0
-proc refresh_global_routes {} {
-  global_route -start_incremental
-  join_hub
-  detailed_placement
-  global_route -end_incremental
-  estimate_parasitics -global_routing
-}
 estimate_parasitics -global_routing
 report_clock_balance $tile_pin_dict $branches $tile_insertion "global routes"
-balance_clocks $tile_leaves $tile_pin_dict $branches $hub_root $tile_insertion 12.0 refresh_global_routes
-puts "Clock balance on global routes: $clock_pad_count buffers"
 hold_clock_nets 1
 
 # REPAIR AT GLOBAL ROUTE

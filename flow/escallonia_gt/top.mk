@@ -106,7 +106,7 @@ TOP_STAGE_INPUTS = $(TOP)/platform.tcl $(TOP_FLOW)/func.sdc $(TOP_FLOW)/repair.s
   $(TOP_FLOW)/clock_balance.tcl $(TILE_VIEW_FILES) \
   flow/scripts/reports.tcl flow/scripts/scan_enable.tcl flow/scripts/cell_mix.tcl
 
-.PHONY: top-cts top-route top-final top-gds
+.PHONY: top-cts top-route top-clock-balance top-final top-gds
 top-cts: top-place
 	$(RUN_STAGE) -n 5_cts -d $(TOP) -o $(TOP)/5_cts.odb \
 	  $(addprefix -i ,$(TOP)/4_place.odb $(TOP_STAGE_INPUTS) $(TOP_FLOW)/cts.tcl $(TILE_VIEWS)/gt_tile_ss_clock.txt) \
@@ -125,10 +125,18 @@ top-route: top-groute
 	  -v '$(OPENROAD_VERSION)' \
 	  -- $(TOP_OPENROAD) $(TOP_FLOW)/route.tcl
 
-top-final: top-route
+# The clock trees are balanced once more on the routed top's extracted
+# parasitics, and the nets that this touches are routed again.
+top-clock-balance: top-route
+	$(RUN_STAGE) -n 6_clock -d $(TOP) -o $(TOP)/6_clock.odb \
+	  $(addprefix -i ,$(TOP)/6_route.odb $(TOP_STAGE_INPUTS) $(TOP_FLOW)/clock_eco.tcl) \
+	  -v '$(OPENROAD_VERSION)' \
+	  -- $(TOP_OPENROAD) $(TOP_FLOW)/clock_eco.tcl
+
+top-final: top-clock-balance
 	$(RUN_STAGE) -n 6_final -d $(TOP) -o $(TOP)/6_final.odb -o $(TOP)/6_final.def -o $(TOP)/6_final.v \
 	  -o $(TOP)/6_final.spef \
-	  $(addprefix -i ,$(TOP)/6_route.odb $(TOP_STAGE_INPUTS) $(TOP_FLOW)/final.tcl flow/scripts/unique_names.tcl) \
+	  $(addprefix -i ,$(TOP)/6_clock.odb $(TOP_STAGE_INPUTS) $(TOP_FLOW)/final.tcl flow/scripts/unique_names.tcl) \
 	  -v '$(OPENROAD_VERSION)' \
 	  -- $(TOP_OPENROAD) $(TOP_FLOW)/final.tcl
 
@@ -211,3 +219,4 @@ handoff: top-gds top-views tile-views
 	cp $(TILE)/6_final.sdc $(HANDOFF)/gt_tile/gt_tile_func.sdc
 	cp $(TILE_FLOW)/shift.sdc $(HANDOFF)/gt_tile/gt_tile_shift.sdc
 	ls -l $(HANDOFF)/*
+
