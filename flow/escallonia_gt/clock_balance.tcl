@@ -5,6 +5,13 @@
 set clock_pad_cell BUFx4_ASAP7_75t_L
 set clock_pad_count 0
 
+# A pad adds about 25 ps at SS. A lag is mended by the whole pads that it
+# holds, rounded to the nearest.
+set clock_pad_delay 25.0
+proc pads_for {lag} {
+  return [expr {int(floor(($lag + $::clock_pad_delay / 2) / $::clock_pad_delay))}]
+}
+
 proc clock_pad {load_pin location name} {
   set net_name [get_full_name [get_nets -of_objects $load_pin]]
   insert_buffer -net $net_name -load_pins $load_pin -buffer_cell $::clock_pad_cell \

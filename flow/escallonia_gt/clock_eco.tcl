@@ -27,14 +27,11 @@ set tile_insertion [tile_insertion_delay [file dirname $TILE_SLOW_LIB]]
 report_clock_balance $tile_pin_dict $branches $tile_insertion "extracted"
 
 # PADS
-# Each branch gets as many pads as its lag behind the latest holds whole,
-# counting 25 ps a pad at SS, and the hub's root is then delayed or hastened
+# Each branch gets as many pads as its lag behind the latest holds, and the
+# hub's root is then delayed or hastened
 # by whole pads to meet the tiles' registers. The pads' own nets are short,
 # so the count is reckoned once on the extracted arrivals.
-set pad_delay 25.0
-proc pads_for {lag} {
-  return [expr {int(floor(($lag + $::pad_delay / 2) / $::pad_delay))}]
-}
+set pad_delay $clock_pad_delay
 
 set leaf_arrival [dict create]
 dict for {index pin} $tile_pin_dict {

@@ -46,10 +46,10 @@ global_route -congestion_iterations 30 -allow_congestion -verbose \
   -congestion_report_file $out/reports/congestion.rpt
 
 # CLOCK BALANCE ON GLOBAL ROUTES
-# The clock arrivals are only reported here. Against extraction on the first
-# layout, this stage's estimate put the tile clock pins 29 to 96 ps late and
-# the placement estimate 118 ps early to 40 ps late, so the trees are
-# balanced again on extracted parasitics after routing.
+# Against extraction on the first layout, this stage's estimate put the tile
+# clock pins 29 to 96 ps late and the placement estimate 118 ps early to
+# 40 ps late, so the branches are balanced again on extracted parasitics
+# after routing.
 source $flow/clock_balance.tcl
 set tile_leaves [tile_clock_leaves]
 set tile_pin_dict [tile_clock_pins $tile_leaves]
@@ -57,6 +57,27 @@ set branches [hub_clock_branches]
 set tile_insertion [tile_insertion_delay [file dirname $TILE_SLOW_LIB]]
 estimate_parasitics -global_routing
 report_clock_balance $tile_pin_dict $branches $tile_insertion "global routes"
+
+# On the first layout this estimate put the hub 14 ps earlier against the
+# tiles than extraction did, so the hub as a whole is delayed here to meet
+# the tiles, and the repairs below see the boundary paths nearly as they
+# will be.
+set hub_root [hub_clock_root]
+set hub_gap [expr {[arrival_of [dict values $tile_pin_dict]] + $tile_insertion - [arrival_of [concat {*}[dict values $branches]]]}]
+set hub_pads [pads_for $hub_gap]
+if {$hub_pads > 0} {
+  hold_clock_nets 0
+  detailed_placement
+  global_route -start_incremental
+  for {set pad 0} {$pad < $hub_pads} {incr pad} {
+    clock_pad [get_pins [$hub_root getName]/A] [inst_location $hub_root] clock_hub_delay
+  }
+  join_hub
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  report_clock_balance $tile_pin_dict $branches $tile_insertion "global routes, $hub_pads ahead of the hub"
+}
 hold_clock_nets 1
 
 # REPAIR AT GLOBAL ROUTE
@@ -64,12 +85,13 @@ estimate_parasitics -global_routing
 report_wns -digits 1
 report_worst_slack -min -digits 1
 # Extraction added up to 38 ps to the long channel nets and 10% to their
-# slew against this stage's estimate, and the tile's fast model reads hold a
-# few ps better than the tile's own netlist, so the repairs work to margins.
+# slew against this stage's estimate, so the repairs work to margins. Hold is
+# left to the ECO on the routed top, after the clock trees are balanced on
+# extracted parasitics: this stage's estimate of the tile clock pins is too
+# far off to mend hold against.
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 60 -repair_tns 100 -skip_pin_swap
-repair_timing -hold -hold_margin 15 -max_buffer_percent 20
 join_hub
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/congestion_repair.rpt
