@@ -1332,13 +1332,28 @@ module escallonia_gt_tb;
       fail($sformatf("bench: %0d crossings checked", sb_crossings_checked));
   endtask
 
+  `include "gt_tb_edges.svh"
+  `include "gt_tb_timing.svh"
+
+  // EQUIVALENT MUTANTS
+  // Mutants that no input sequence can show at the ports, with the reason.
+  //
+  // rtl/gt_carry_save.sv:50, level[3491] stuck at 0 in 'b & c' of the mass
+  // product tree (drawn in tile 14). The bit is level[2][11][7], weight 7 of
+  // the carry row that g_level[1].g_group[5] makes. That row is built from
+  // product rows 21 to 26 of gt_pair_math only, and row k is the pT product
+  // shifted left by k, so each of its bits below weight 22 is zero for every
+  // input. A bit that is always zero cannot show a stuck-at-0 fault.
+
   // RUN SELECTION
   string test_name;
   int    stride = 1;                            // offset step of the sweeps
 
   initial begin
-    for (int r = 0; r < RING; r++)
+    for (int r = 0; r < RING; r++) begin
       exp_k[r] = -1;
+      done_k[r] = -1;
+    end
     shadow_clear();
     fab_was_reset = 1;
     ahb_debug = $test$plusargs("debug");
@@ -1357,14 +1372,24 @@ module escallonia_gt_tb;
     case (test_name)
       "workload":     run_case("workload", 1);
       "absent",
-      "extremes",
       "uneven",
       "random":       run_case(test_name, 0);
+      "extremes": begin
+        run_case(test_name, 0);
+        test_edges_variant(0);
+        test_edges_variant(1);
+        test_window_timing();
+        test_sample_timing();
+        test_reset_values();
+      end
       "core_reset":   test_core_reset();
       "fabric_reset": test_fabric_reset();
       "reset_write":  test_reset_sweep(1);
       "reset_read":   test_reset_sweep(0);
-      "errors":       test_errors();
+      "errors": begin
+        test_errors();
+        test_read_slots();
+      end
       "early":        test_early();
       "write_all":    test_write_all();
       default:        fail({"unknown test ", test_name});

@@ -122,6 +122,8 @@ task automatic ahb_present(int i, int c);
       cfg_pend_tile = addr_tile(op_addr[i]);
       cfg_pend_addr = addr_word(op_addr[i]);
       cfg_pend_data = op_wdata[i];
+      if (sb_aligned)
+        sb_widen();
     end
     if (op_addr[i] == 16'h0100)
       align_clear_pend = 1;

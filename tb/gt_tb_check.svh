@@ -131,12 +131,20 @@ logic [63:0] first_ro_word;
 int          sb_alternatives = 0;
 int          model_notes = 0;
 
-logic [ALG_BITS-1:0] exp_alg [RING][2];
-logic [63:0]         exp_ro [RING][2][17];
-logic [1:0]          exp_alive [RING];
+// Expected results: the old registers (0), the pending write for the whole
+// scan (1), and a pending window write seen from pair s on (s + 1).
+localparam int ALTS = 17;
+
+logic [ALG_BITS-1:0] exp_alg [RING][ALTS];
+logic [63:0]         exp_ro [RING][ALTS][17];
+logic [ALTS-1:0]     exp_alive [RING];
+logic [35:0]         exp_objs [RING][4][4];
 int                  exp_k [RING];
 bit                  exp_file [RING];
 bit                  exp_reported [RING];
+logic [ALTS-1:0]     done_alive [RING];       // alternatives left after the last readout word
+int                  done_k [RING];
+logic [ALG_BITS-1:0] got_alg [RING];
 
 // Vector case expectations
 int           vec_n = 0;
@@ -162,13 +170,65 @@ function automatic bit core_ready_at(int c);
   return c >= sb_last_low + 1 + 24;
 endfunction
 
-task automatic sb_expect(int k);
-  logic [35:0]          sorted [4][4];
-  logic [35:0]          slots [12];
-  logic [35:0]          top [4];
+function automatic bit pend_is_window();
+  return cfg_pend_valid && cfg_pend_addr >= 'h40 && cfg_pend_addr < 'h40 + 8 * CONDITIONS
+         && (cfg_pend_addr - 'h40) % 8 >= 4;
+endfunction
+
+task automatic sb_compute(int r, bit keep_old = 0);
   logic [CONDITIONS-1:0] talg;
   logic [47:0]          rec;
-  logic [15:0]          hit [2];
+  int                   k;
+  int                   alts;
+  int                   tile;
+  k = exp_k[r];
+  for (int t = 0; t < TILES && !keep_old; t++) begin
+    tile_eval(t, 0, exp_objs[r], talg, rec);
+    exp_alg[r][0][t * CONDITIONS +: CONDITIONS] = talg;
+    exp_ro[r][0][t + 1] = {4'(t), 12'(k), rec};
+    exp_ro[r][0][0][32 + t] = rec[47];
+  end
+  exp_ro[r][0][0][63:48] = {4'd0, 12'(k)};
+  exp_ro[r][0][0][31:0] = 32'd0;
+
+  // Only the tile of the pending write differs between the alternatives
+  alts = !cfg_pend_valid ? 1 : pend_is_window() ? ALTS : 2;
+  tile = cfg_pend_tile;
+  for (int a = 1; a < alts; a++) begin
+    exp_alg[r][a] = exp_alg[r][0];
+    exp_ro[r][a] = exp_ro[r][0];
+    tile_eval(tile, 1, exp_objs[r], talg, rec, a - 1);
+    exp_alg[r][a][tile * CONDITIONS +: CONDITIONS] = talg;
+    exp_ro[r][a][tile + 1] = {4'(tile), 12'(k), rec};
+    exp_ro[r][a][0][32 + tile] = rec[47];
+  end
+  exp_alive[r] = ALTS'((64'd1 << alts) - 1);
+endtask
+
+function automatic bit objects_absent(int r);
+  for (int t = 0; t < 4; t++)
+    for (int o = 0; o < 4; o++)
+      if (exp_objs[r][t][o][11:0] != 0)
+        return 0;
+  return 1;
+endfunction
+
+// A tile write presented while a crossing is still scanning may land in its
+// scan, so that crossing's expectation is widened. Its old result stays, as
+// it was taken before any later write ended. A crossing that already has
+// alternatives for an earlier write is left as it is.
+task automatic sb_widen();
+  for (int r = 0; r < RING; r++)
+    if (exp_k[r] >= 0 && !exp_file[r] && core_cyc < sb_n0 + 25 * exp_k[r] + 47 && exp_alive[r] == ALTS'(1)
+        && !objects_absent(r)) begin
+      sb_compute(r, 1);
+      sb_alternatives++;
+    end
+endtask
+
+task automatic sb_expect(int k);
+  logic [35:0]          slots [12];
+  logic [35:0]          top [4];
   int                   r;
   r = k % RING;
   for (int t = 0; t < 4; t++) begin
@@ -176,23 +236,13 @@ task automatic sb_expect(int k);
       slots[s] = cap[t][s];
     sort_top4(slots, top);
     for (int o = 0; o < 4; o++)
-      sorted[t][o] = top[o];
+      exp_objs[r][t][o] = top[o];
   end
 
-  for (int a = 0; a < 2; a++) begin
-    hit[a] = 16'd0;
-    for (int t = 0; t < TILES; t++) begin
-      tile_eval(t, a == 1, sorted, talg, rec);
-      exp_alg[r][a][t * CONDITIONS +: CONDITIONS] = talg;
-      exp_ro[r][a][t + 1] = {4'(t), 12'(k), rec};
-      hit[a][t] = rec[47];
-    end
-    exp_ro[r][a][0] = {4'd0, 12'(k), hit[a], 4'd0, 28'd0};
-  end
-  exp_alive[r] = cfg_pend_valid ? 2'b11 : 2'b01;
+  exp_k[r] = k;
+  sb_compute(r);
   if (cfg_pend_valid)
     sb_alternatives++;
-  exp_k[r] = k;
   exp_file[r] = 0;
   exp_reported[r] = 0;
 
@@ -211,7 +261,7 @@ task automatic sb_expect(int k);
     exp_alg[r][0] = vec_alg[k];
     for (int w = 0; w < 17; w++)
       exp_ro[r][0][w] = vec_ro[k * 17 + w];
-    exp_alive[r] = 2'b01;
+    exp_alive[r] = ALTS'(1);
     exp_file[r] = 1;
   end
 endtask
@@ -223,7 +273,8 @@ task automatic sb_check_alg(int c, int k, logic [ALG_BITS-1:0] bits);
     fail($sformatf("bench: no expectation for crossing %0d", k));
     return;
   end
-  for (int a = 0; a < 2; a++)
+  got_alg[r] = bits;
+  for (int a = 0; a < ALTS; a++)
     if (bits !== exp_alg[r][a])
       exp_alive[r][a] = 0;
   if (k >= count_from && k <= count_to)
@@ -232,7 +283,7 @@ task automatic sb_check_alg(int c, int k, logic [ALG_BITS-1:0] bits);
         bit_ones[b]++;
       else
         bit_zeros[b]++;
-  if (exp_alive[r] == 2'b00 && !exp_reported[r]) begin
+  if (exp_alive[r] == '0 && !exp_reported[r]) begin
     exp_reported[r] = 1;
     fail($sformatf("alg_bits of crossing %0d in cycle %0d: got %h expected %h", k, c, bits, exp_alg[r][0]));
   end
@@ -264,10 +315,14 @@ task automatic sb_check_ro(int c, int k, int w, logic [63:0] data);
                      k, c, data[31:28], sb_align));
     end
   end
-  for (int a = 0; a < 2; a++)
+  for (int a = 0; a < ALTS; a++)
     if ((data & mask) !== (exp_ro[r][a][w] & mask))
       exp_alive[r][a] = 0;
-  if (exp_alive[r] == 2'b00 && !exp_reported[r]) begin
+  if (w == 16) begin
+    done_alive[r] = exp_alive[r];
+    done_k[r] = k;
+  end
+  if (exp_alive[r] == '0 && !exp_reported[r]) begin
     exp_reported[r] = 1;
     fail($sformatf("ro_data word %0d of crossing %0d in cycle %0d: got %h expected %h",
                    w, k, c, data, exp_ro[r][0][w]));
@@ -322,8 +377,10 @@ always @(posedge core_clk) begin : scoreboard
     cfg_pend_valid = 0;
     first_alg_cycle = -1;
     first_ro_cycle = -1;
-    for (int r = 0; r < RING; r++)
+    for (int r = 0; r < RING; r++) begin
       exp_k[r] = -1;
+      done_k[r] = -1;
+    end
   end else if (sb_in_reset && core_ready_at(c)) begin
     if (reset_debug)
       $display("core domain out of reset in cycle %0d (core_rst_n high from %0d)", c, sb_last_low + 1);

@@ -123,8 +123,11 @@ function automatic void sort_top4(input logic [35:0] slots [12], output logic [3
 endfunction
 
 // TILE
+// With a split, a pending write to a window register is seen by the pairs
+// from that scan position on, and the sampled registers keep their old values.
 function automatic void tile_eval(input int t, input bit use_pend, input logic [35:0] objs [4][4],
-                                  output logic [CONDITIONS-1:0] alg, output logic [47:0] rec);
+                                  output logic [CONDITIONS-1:0] alg, output logic [47:0] rec,
+                                  input int split = 0);
   int              type_a;
   int              type_b;
   logic [31:0]     enable;
@@ -142,11 +145,14 @@ function automatic void tile_eval(input int t, input bit use_pend, input logic [
   logic [18:0]     dr2;
   logic [23:0]     mass;
   bit              legs;
+  bit              sampled_pend;
+  bit              window_pend;
   int              base;
   int              win;
-  type_a = cfg_value(t, 0, use_pend) & 3;
-  type_b = (cfg_value(t, 0, use_pend) >> 2) & 3;
-  enable = cfg_value(t, 1, use_pend);
+  sampled_pend = use_pend && split == 0;
+  type_a = cfg_value(t, 0, sampled_pend) & 3;
+  type_b = (cfg_value(t, 0, sampled_pend) >> 2) & 3;
+  enable = cfg_value(t, 1, sampled_pend);
 
   for (int c = 0; c < CONDITIONS; c++) begin
     base = 'h40 + 8 * c;
@@ -155,8 +161,8 @@ function automatic void tile_eval(input int t, input bit use_pend, input logic [
     best_i[c] = 0;
     best_j[c] = 0;
     for (int o = 0; o < 4; o++) begin
-      pass_a[c][o] = leg_pass(objs[type_a][o], cfg_value(t, base + 0, use_pend), cfg_value(t, base + 1, use_pend));
-      pass_b[c][o] = leg_pass(objs[type_b][o], cfg_value(t, base + 2, use_pend), cfg_value(t, base + 3, use_pend));
+      pass_a[c][o] = leg_pass(objs[type_a][o], cfg_value(t, base + 0, sampled_pend), cfg_value(t, base + 1, sampled_pend));
+      pass_b[c][o] = leg_pass(objs[type_b][o], cfg_value(t, base + 2, sampled_pend), cfg_value(t, base + 3, sampled_pend));
     end
   end
 
@@ -181,6 +187,7 @@ function automatic void tile_eval(input int t, input bit use_pend, input logic [
     obj_i = objs[type_a][pair_i[p]];
     obj_j = objs[type_b][pair_j[p]];
     pair_math(obj_i, obj_j, dr2, mass);
+    window_pend = use_pend && p >= split;
     for (int c = 0; c < CONDITIONS; c++) begin
       base = 'h40 + 8 * c;
       if (type_a != type_b)
@@ -188,8 +195,8 @@ function automatic void tile_eval(input int t, input bit use_pend, input logic [
       else
         legs = (pass_a[c][pair_i[p]] && pass_b[c][pair_j[p]]) || (pass_a[c][pair_j[p]] && pass_b[c][pair_i[p]]);
       if (enable[c] && legs
-          && dr2 >= cfg_value(t, base + 4, use_pend) && dr2 <= cfg_value(t, base + 5, use_pend)
-          && mass >= cfg_value(t, base + 6, use_pend) && mass <= cfg_value(t, base + 7, use_pend)) begin
+          && dr2 >= cfg_value(t, base + 4, window_pend) && dr2 <= cfg_value(t, base + 5, window_pend)
+          && mass >= cfg_value(t, base + 6, window_pend) && mass <= cfg_value(t, base + 7, window_pend)) begin
         if (!has[c] || mass > best_mass[c]) begin
           best_mass[c] = mass;
           best_i[c] = pair_i[p];
