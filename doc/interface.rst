@@ -341,6 +341,22 @@ Transfers
   unmapped ones included. A core-domain access crosses to ``core_clk`` and
   back. The slave holds ``ahb_hreadyout`` low until it ends: 4 or 5 wait
   states for a write or a core register read, and 6 to 9 for a tile read.
+* The request of a core-domain access rises at the ``fab_clk`` edge that ends
+  the first cycle of its data phase, or one edge later when its address phase
+  overlapped the last cycle of another core-domain access. The core domain
+  sees the request in cycle *n*, which begins at the second ``core_clk`` edge
+  after the request rises, and acknowledges a write or a core register read
+  at edge *n* + 1. ``ahb_hreadyout`` rises at the third ``fab_clk`` edge
+  after the acknowledge. Where edges of the two clocks nearly meet, each of
+  these steps can take one edge more.
+* A tile read seen in cycle *n* is issued to its tile in cycle *m*, the first
+  cycle from *n* + 2 on whose phase is not 23, 24, 0 or 1, and is
+  acknowledged at edge *m* + 5. A read seen in phases 0 to 20 is therefore
+  issued in cycle *n* + 2, and one seen in phase 21, 22, 23 or 24 waits 4, 3,
+  2 or 1 more cycles. No read is held before alignment, so *m* = *n* + 2 when
+  the first ``soc`` after a core reset is on the pins in cycle *n* or later.
+* These rules count edges, so they also hold with ``fab_clk`` slower than
+  250 MHz, where the wait states above change.
 * A read of ``STATUS`` that starts in the first or the second cycle after
   ``ahb_hresetn`` rises returns 1, because its synchronizer resets to "in
   reset". A core-domain access that starts in either cycle is not refused.

@@ -101,6 +101,7 @@ module escallonia_gt_tb;
   // the crossings would never see the other. Fabric edges are kept 20 ps
   // away from core edges, where the order would be the simulator's choice.
   bit fab_jitter = 0;
+  real fab_slow = 0.0;                          // added to every fabric period without jitter
 
   function automatic real fab_stretch();
     real stretch;
@@ -120,7 +121,7 @@ module escallonia_gt_tb;
       fab_clk = 1;
       #(FAB_HALF);
       fab_clk = 0;
-      #(FAB_HALF + (fab_jitter ? fab_stretch() : 0.0));
+      #(FAB_HALF + (fab_jitter ? fab_stretch() : fab_slow));
     end
   end
 
@@ -1007,6 +1008,7 @@ module escallonia_gt_tb;
     int          t;
     logic [31:0] value;
     int          phase;
+    int          seen;
     int          offsets [$];
 
     // Tile registers before any soc, and a read that spans the first soc
@@ -1024,7 +1026,8 @@ module escallonia_gt_tb;
     // phase and the read ends at most 36 cycles after it, so the first soc
     // is placed in every cycle up to 40 (before the request, at the slot
     // decision, in each beat and after the acknowledge). Two later ones
-    // check that nothing is left over.
+    // check that nothing is left over. Each read must end after exactly the
+    // wait states of the issue rule, which holds no read before alignment.
     for (int off = 0; off <= 40; off += stride)
       offsets.push_back(off);
     offsets.push_back(60);
@@ -1038,12 +1041,8 @@ module escallonia_gt_tb;
       value = $urandom & 32'h00ff_ffff;
       ahb_write(cond_addr(off % TILES, 2, 6), value);
       drv_start = -1;
-      id = ahb_push(0, cond_addr(off % TILES, 2, 6), 32'd0);
-      op_soc_off[id % OPS] = off;
-      ahb_wait(id);
-      if (op_err[id % OPS] !== 1'b0 || op_rdata[id % OPS] !== value)
-        fail($sformatf("read spanning the first soc at offset %0d: resp %b data %08h, expected %08h",
-                       off, op_err[id % OPS], op_rdata[id % OPS], value));
+      timed_read(cond_addr(off % TILES, 2, 6), value, $sformatf("spanning the first soc at offset %0d", off),
+                 seen, off);
       while (!sb_aligned)
         @(posedge core_clk);
     end

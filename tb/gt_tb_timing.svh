@@ -1,43 +1,148 @@
 // TILE READ SLOTS
-// A tile read is started in every phase of a crossing and must return its
-// register. The core holds a read only while its beats would meet the record
-// beats, at most four core cycles (issue phases 23, 24, 0 and 1). With the
-// fabric clock at exactly four core cycles that is one fabric cycle, so the
-// wait states of the 25 reads may differ by one at most.
-task automatic test_read_slots();
-  int          id;
+// A tile read is started so that its request reaches the core domain in
+// every phase of a crossing, and it must end after exactly the wait states
+// that the issue rule gives. With fab_clk at four core cycles, a read that
+// is not held raises its request and has its acknowledge taken on fabric
+// edges 12 ns apart, so one or two more cycles of hold would not show. The
+// sweep is therefore repeated with fab_clk at 4.5 ns, where the acknowledge
+// of such a read comes less than a core cycle before the edge that takes it.
+// Only the ports are watched, since the bench may not reach inside the
+// block.
+int read_lead = 9;                              // core cycles from a push to the request being seen
+
+// Follows a read from its push to its end and returns the wait states that
+// the issue rule gives, or -1. The bus must be idle when the read is pushed.
+// A core edge within 20 ps of the fabric edge that it is counted from fails
+// the run, because the order of such edges is the simulator's choice.
+task automatic predict_read_waits(input int id, output int expected, output int seen_cycle);
+  int  first;
+  int  issue;
+  real edge_time;
+
+  expected = -1;
+  seen_cycle = -1;
+  wait (op_next > id);
+  @(posedge fab_clk);
+  #0.01;
+  first = fab_cyc;
+  if (ahb_hreadyout !== 1'b0) begin
+    fail($sformatf("bench: read of %04h did not start its data phase", op_addr[id % OPS]));
+    return;
+  end
+
+  // Request rises, core domain sees it two core edges later
+  @(posedge fab_clk);
+  edge_time = $realtime;
+  @(posedge core_clk);
+  if ($realtime - edge_time < 0.02) begin
+    fail("bench: core edge within 20 ps of the fabric edge that raises the request");
+    return;
+  end
+  @(posedge core_clk);
+  #0.01;
+  seen_cycle = core_cyc;
+
+  // Issue and acknowledge
+  issue = seen_cycle + 2;
+  if (sb_aligned)
+    while ((issue - sb_n0) % 25 >= 23 || (issue - sb_n0) % 25 <= 1)
+      issue++;
+  repeat (issue + 5 - seen_cycle)
+    @(posedge core_clk);
+  edge_time = $realtime;
+
+  // Acknowledge taken at the next fabric edge, hreadyout two edges later
+  @(posedge fab_clk);
+  if ($realtime - edge_time < 0.02) begin
+    fail("bench: fabric edge within 20 ps of the acknowledge edge");
+    return;
+  end
+  repeat (2)
+    @(posedge fab_clk);
+  #0.01;
+  expected = fab_cyc - first;
+endtask
+
+// Pushes a read, checks its data and its wait states, and returns the cycle
+// in which its request reached the core domain.
+task automatic timed_read(input logic [15:0] addr, input logic [31:0] value, input string what,
+                          output int seen_cycle, input int soc_off = -1);
+  int id;
+  int expected;
+  int phase;
+
+  id = ahb_push(0, addr, 32'd0);
+  op_soc_off[id % OPS] = soc_off;
+  predict_read_waits(id, expected, seen_cycle);
+  ahb_wait(id);
+  phase = sb_aligned && seen_cycle >= sb_n0 ? (seen_cycle - sb_n0) % 25 : -1;
+  if (op_err[id % OPS] !== 1'b0 || op_rdata[id % OPS] !== value)
+    fail($sformatf("tile read %s: resp %b data %08h, expected %08h",
+                   what, op_err[id % OPS], op_rdata[id % OPS], value));
+  if (expected >= 0 && op_waits[id % OPS] != expected)
+    fail($sformatf("tile read %s, seen in cycle %0d (phase %0d): %0d wait states, expected %0d",
+                   what, seen_cycle, phase, op_waits[id % OPS], expected));
+endtask
+
+task automatic read_slot_sweep(output int fewest, output int most, output int reads);
   int          t;
+  int          pushed;
+  int          seen;
   int          phase;
-  int          fewest;
-  int          most;
+  int          tries;
+  logic [24:0] reached;
+  int          id;
   logic [31:0] value;
+
+  fewest = 1000;
+  most = -1;
+  reads = 0;
+  reached = '0;
+  for (int target = 0; target < 25; target++) begin
+    t = target % TILES;
+    value = shadow[t]['h40 + 8 * 4 + 2];
+    tries = 0;
+    while (!reached[target] && tries < 6) begin
+      phase = -1;
+      while (phase != target) begin
+        @(posedge fab_clk);
+        pushed = core_cyc;
+        phase = (pushed + read_lead - sb_n0) % 25;
+      end
+      id = op_pushed;
+      timed_read(cond_addr(t, 4, 2), value, $sformatf("with fab_clk at %0.1f ns", 2.0 * FAB_HALF + fab_slow), seen);
+      read_lead = seen - pushed;
+      reached[(seen - sb_n0) % 25] = 1;
+      if (op_waits[id % OPS] < fewest)
+        fewest = op_waits[id % OPS];
+      if (op_waits[id % OPS] > most)
+        most = op_waits[id % OPS];
+      tries++;
+      reads++;
+    end
+  end
+  if (reached != '1)
+    fail($sformatf("bench: tile read requests reached the core in phases %b only", reached));
+endtask
+
+task automatic test_read_slots();
+  int fewest;
+  int most;
+  int reads;
 
   for (int t2 = 0; t2 < TILES; t2++)
     ahb_write(cond_addr(t2, 4, 2), 32'(t2 * 'h0101_0101) & tile_reg_mask('h40 + 8 * 4 + 2));
-  fewest = 1000;
-  most = -1;
-  for (int target = 0; target < 25; target++) begin
-    t = target % TILES;
-    phase = -1;
-    while (phase != target) begin
-      @(posedge fab_clk);
-      phase = (core_cyc - sb_n0) % 25;
-    end
-    id = ahb_push(0, cond_addr(t, 4, 2), 32'd0);
-    ahb_wait(id);
-    value = shadow[t]['h40 + 8 * 4 + 2];
-    if (op_err[id % OPS] !== 1'b0 || op_rdata[id % OPS] !== value)
-      fail($sformatf("tile read at phase %0d: resp %b data %08h, expected %08h",
-                     target, op_err[id % OPS], op_rdata[id % OPS], value));
-    if (op_waits[id % OPS] < fewest)
-      fewest = op_waits[id % OPS];
-    if (op_waits[id % OPS] > most)
-      most = op_waits[id % OPS];
-  end
-  $display("tile reads at every phase: %0d to %0d wait states", fewest, most);
+  read_slot_sweep(fewest, most, reads);
+  $display("tile reads at every phase: %0d reads, %0d to %0d wait states", reads, fewest, most);
   if (most - fewest > 1)
     fail($sformatf("tile reads took %0d to %0d wait states over the phases of a crossing, one more than the fewest at most",
                    fewest, most));
+
+  fab_slow = 0.5;
+  read_slot_sweep(fewest, most, reads);
+  $display("tile reads at every phase, fab_clk 4.5 ns: %0d reads, %0d to %0d wait states", reads, fewest, most);
+  fab_slow = 0.0;
+  wait_fab(2);
 endtask
 
 // WINDOW WRITE TIMING
