@@ -15,9 +15,12 @@ source $PLATFORM_DIR/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $flow/func.sdc
 set_propagated_clock [all_clocks]
+# Extraction alone annotates no timing: the parasitics go through a SPEF.
 extract_parasitics -ext_model_file $PLATFORM_DIR/rcx_patterns.rules
+write_spef $out/6_clock_before.spef
+read_spef $out/6_clock_before.spef
 set block [ord::get_db_block]
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7
 
 set tile_leaves [tile_clock_leaves]
 set tile_pin_dict [tile_clock_pins $tile_leaves]
