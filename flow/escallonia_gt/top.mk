@@ -220,3 +220,41 @@ handoff: top-gds top-views tile-views
 	cp $(TILE_FLOW)/shift.sdc $(HANDOFF)/gt_tile/gt_tile_shift.sdc
 	ls -l $(HANDOFF)/*
 
+# MODEL CHECK
+# The tile's Liberty views against flat timing of the top with every tile's
+# netlist and parasitics, worst paths into and out of the tiles, and the
+# top's views against the routed top at its ports. The flat path lists are
+# kept between runs while the sign-off layouts stay as they are.
+MODEL_CHECK       := build/model_check
+MODEL_CHECK_TOP   ?= build/signoff/escallonia_gt
+MODEL_CHECK_TILE  ?= build/signoff/gt_tile
+MODEL_CHECK_VIEWS ?= $(TILE)/views
+
+.PHONY: model-check model-check-fail
+# Every check runs, and the target fails at the end if any of them failed.
+model-check:
+	status=0; \
+	scripts/model_check.sh -k -t $(MODEL_CHECK_TOP) -b $(MODEL_CHECK_TILE) -c SS \
+	  -l $(MODEL_CHECK_VIEWS)/gt_tile_ss.lib -o $(MODEL_CHECK) || status=1; \
+	scripts/model_check.sh -k -t $(MODEL_CHECK_TOP) -b $(MODEL_CHECK_TILE) -c FF \
+	  -l $(MODEL_CHECK_VIEWS)/gt_tile_ff.lib -o $(MODEL_CHECK) || status=1; \
+	scripts/model_check.sh -B $(TOP)/7_eco.odb -x $(MODEL_CHECK_VIEWS)/gt_tile_ss.lib -c SS \
+	  -l $(TOP)/views/escallonia_gt_ss.lib -o $(MODEL_CHECK)/top || status=1; \
+	scripts/model_check.sh -B $(TOP)/7_eco.odb -x $(MODEL_CHECK_VIEWS)/gt_tile_ff.lib -c FF \
+	  -l $(TOP)/views/escallonia_gt_ff.lib -o $(MODEL_CHECK)/top || status=1; \
+	exit $$status
+
+# The fast view with its early output arcs taken out, which times hold on
+# the tile outputs from the latest path, must fail.
+model-check-fail:
+	mkdir -p $(MODEL_CHECK)/fail
+	perl -0pe 's/^( *)timing\(\) \{\n\1  related_pin : "[^"]+";\n\1  timing_type : rising_edge;\n\1  when : "![^"]+";\n.*?^\1\}\n//gms' \
+	  $(MODEL_CHECK_VIEWS)/gt_tile_ff.lib > $(MODEL_CHECK)/fail/gt_tile_ff_late.lib
+	if grep -q 'when : "!' $(MODEL_CHECK)/fail/gt_tile_ff_late.lib; then echo "early arcs left in the bad view" >&2; exit 1; fi
+	cp -p $(MODEL_CHECK)/paths_FF.tsv $(MODEL_CHECK)/fail/ 2>/dev/null || true
+	if scripts/model_check.sh -k -t $(MODEL_CHECK_TOP) -b $(MODEL_CHECK_TILE) -c FF \
+	    -l $(MODEL_CHECK)/fail/gt_tile_ff_late.lib -o $(MODEL_CHECK)/fail; then \
+	  echo "model_check passed a view without early arcs" >&2; exit 1; \
+	fi
+	grep -q "paths out of bounds" $(MODEL_CHECK)/fail/table_FF.txt
+	echo "model-check-fail: the view without early arcs fails as it must"

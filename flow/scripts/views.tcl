@@ -34,13 +34,18 @@ foreach lib $libs {
 # The block's own constraints without set_driving_cell, because the model
 # would count the driver of the clock port into every arc, and without the
 # functional mode's case analysis, so that one model serves the level above
-# in both modes with its scan_en and scan_in arcs.
+# in both modes with its scan_en and scan_in arcs. The port loads go too,
+# because once set from the SDC no smaller set_load takes effect. Path
+# exceptions from a port (an asynchronous reset's max_delay) go as well: a
+# model holds only checks against its clock pins, which are measured at the
+# registers, and the level above constrains the port as it needs.
 set source [open $::env(VIEW_SDC)]
 set constraints [read $source]
 close $source
 set kept {}
 foreach line [split $constraints "\n"] {
-  if {![regexp {^\s*(set_driving_cell|set_case_analysis)\M} $line]} {
+  if {![regexp {^\s*(set_driving_cell|set_case_analysis|set_load)\M} $line]
+      && ![regexp {^\s*set_(max_delay|min_delay|false_path|multicycle_path)\M.*-from \[get_ports } $line]} {
     lappend kept $line
   }
 }
@@ -86,36 +91,23 @@ foreach clock [all_clocks] {
 }
 close $arrival
 
-# CLOCK TO OUTPUT
-# write_timing_model gives each output one table over its load, at the slew
-# that this session sets on the clock port. It is written at several clock
-# slews and the tables are joined into tables over clock slew and load,
-# because at the fast corner 10 ps more slew at the clock pin moves every
-# arc by about 2 ps. The arcs keep the tool's values, which follow the
-# latest path to each output. The fast view is therefore optimistic for
-# hold on outputs, by about 20 ps against flat timing.
+# SKELETON
+# write_timing_model gives the pins, the checks and which clock launches each
+# output. Its clock-to-output tables are not used: they follow the latest
+# path only, and their values depend on what the session timed before.
 set clock_slews {5 10 20 40}
 set data_ports [all_inputs -no_clocks]
 set clock_ports [lmap port [all_inputs] {
   if {$port in $data_ports} { continue }
   set port
 }]
-set texts {}
-foreach slew $clock_slews {
-  set_input_transition $slew $clock_ports
-  set part $views/${name}_${view}_clock$slew.lib
-  write_timing_model -library_name ${name}_${view} -cell_name $name $part
-  set source [open $part]
-  lappend texts [split [read $source] "\n"]
-  close $source
-  file delete $part
-}
-set lines [lindex $texts 0]
-foreach text $texts {
-  if {[llength $text] != [llength $lines]} {
-    error "models written at different clock slews differ in shape"
-  }
-}
+set_input_transition [lindex $clock_slews 0] $clock_ports
+set part $views/${name}_${view}_skeleton.lib
+write_timing_model -library_name ${name}_${view} -cell_name $name $part
+set source [open $part]
+set lines [split [read $source] "\n"]
+close $source
+file delete $part
 
 # SETUP AND HOLD
 # The model's checks are scalars at the slews of this session, and they leave
@@ -149,6 +141,7 @@ for {set index 0} {$index < [llength $lines]} {incr index} {
 
 set_clock_uncertainty 0 [all_clocks]
 set clock_of [dict create]
+set pins_of [dict create]
 foreach check $checks {
   lassign $check index pin related
   set clocks [lmap clock [all_clocks] {
@@ -158,35 +151,72 @@ foreach check $checks {
   if {[llength $clocks] != 1} {
     error "[llength $clocks] clocks have their source at $related"
   }
-  if {[dict exists $clock_of $pin] && [dict get $clock_of $pin] ne [lindex $clocks 0]} {
-    error "$pin has checks against two clocks"
+  set clock [get_name [lindex $clocks 0]]
+  dict set clock_of $index $clock
+  if {![dict exists $pins_of $clock] || $pin ni [dict get $pins_of $clock]} {
+    dict lappend pins_of $clock $pin
   }
-  dict set clock_of $pin [lindex $clocks 0]
-}
-dict for {pin clock} $clock_of {
-  set_input_delay 0 -clock $clock [get_ports $pin]
 }
 
-set ports [dict create]
-foreach pin [dict keys $clock_of] {
-  dict set ports $pin [get_ports $pin]
+# A pin with checks against two clocks (scan_en of a top) is timed against
+# one clock at a time, and its margin is taken from paths to that clock's
+# registers only.
+set shared {}
+set seen {}
+dict for {clock pins} $pins_of {
+  foreach pin $pins {
+    if {$pin in $seen} {
+      lappend shared $pin
+    }
+    lappend seen $pin
+  }
 }
 
-proc margin {port clock type edge} {
-  if {$type eq "hold_rising"} {
-    return [expr {-[get_property $port slack_min_$edge]}]
+proc use_clock {clock} {
+  global pins_of shared
+  dict for {other pins} $pins_of {
+    if {$other ne $clock} {
+      foreach pin $pins {
+        if {$pin in $shared} {
+          unset_input_delay -clock [get_clocks $other] [get_ports $pin]
+        }
+      }
+    }
   }
-  return [expr {[get_property $clock period] - [get_property $port slack_max_$edge]}]
+  set_input_delay 0 -clock [get_clocks $clock] [get_ports [dict get $pins_of $clock]]
+}
+
+proc margin {pin clock type edge} {
+  global shared
+  set port [get_ports $pin]
+  set side [expr {$type eq "hold_rising" ? "min" : "max"}]
+  if {$pin in $shared} {
+    set path_end [find_timing_paths -path_delay $side -${edge}_from $port -to [get_clocks $clock]]
+    if {![llength $path_end]} {
+      error "no $side path from a $edge at $pin to $clock"
+    }
+    set slack [get_property $path_end slack]
+  } else {
+    set slack [get_property $port slack_${side}_$edge]
+  }
+  if {$side eq "min"} {
+    return [expr {-$slack}]
+  }
+  return [expr {[get_property [get_clocks $clock] period] - $slack}]
 }
 
 set tables [dict create]
-foreach data_slew $data_slews {
-  set_input_transition $data_slew $data_ports
-  foreach clock_slew $clock_slews {
-    set_input_transition $clock_slew $clock_ports
-    foreach check $checks {
-      lassign $check index pin related type edge
-      dict lappend tables $index [format %.5f [margin [dict get $ports $pin] [dict get $clock_of $pin] $type $edge]]
+dict for {clock pins} $pins_of {
+  use_clock $clock
+  foreach data_slew $data_slews {
+    set_input_transition $data_slew $data_ports
+    foreach clock_slew $clock_slews {
+      set_input_transition $clock_slew $clock_ports
+      foreach check $checks {
+        lassign $check index pin related type edge
+        if {[dict get $clock_of $index] ne $clock} { continue }
+        dict lappend tables $index [format %.5f [margin $pin $clock $type $edge]]
+      }
     }
   }
 }
@@ -197,19 +227,122 @@ foreach derate {cell_delay net_delay} {
   set_timing_derate -early 1.0 -$derate
   set_timing_derate -late 1.0 -$derate
 }
-foreach check $checks {
-  lassign $check index pin related type edge value
-  set measured [margin [dict get $ports $pin] [dict get $clock_of $pin] $type $edge]
-  if {abs($measured - $value) > 0.05} {
-    error [format "%s %s %s measures %.2f ps, write_timing_model wrote %.2f ps" $pin $type $edge $measured $value]
+dict for {clock pins} $pins_of {
+  use_clock $clock
+  foreach check $checks {
+    lassign $check index pin related type edge value
+    if {[dict get $clock_of $index] ne $clock} { continue }
+    set measured [margin $pin $clock $type $edge]
+    if {abs($measured - $value) > 0.05} {
+      error [format "%s %s %s against %s measures %.2f ps, write_timing_model wrote %.2f ps" $pin $type $edge $clock $measured $value]
+    }
   }
 }
 
-# LIBERTY
-set columns [llength $clock_slews]
-set written {}
+# CLOCK TO OUTPUT
+# Each output gets a late arc from its latest path and an early arc from its
+# earliest path, over clock slew and load. Both are timed without derates,
+# so that the level above, which derates the model's arcs by its own 0.95
+# and 1.05, arrives at the block's own derated arrivals.
+set loads {}
+set arcs [dict create]
+set pin ""
+set depth 0
 for {set index 0} {$index < [llength $lines]} {incr index} {
   set line [lindex $lines $index]
+  if {[regexp {^\s*lu_table_template\(template_1\)} $line]} {
+    regexp {index_1\("([^"]+)"\)} [lindex $lines $index+2] -> values
+    set loads [lmap load [split $values ,] {string trim $load}]
+  } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+  } elseif {[regexp {^\s*timing_type : (\w+);} $line -> type]} {
+    if {$type in {setup_rising hold_rising min_clock_tree_path max_clock_tree_path}} { continue }
+    set clock_pin [lindex [regexp -inline {"([^"]+)"} [lindex $lines $index-1]] 1]
+    if {$type ne "rising_edge" || $clock_pin ni [lmap port $clock_ports {get_full_name $port}]} {
+      error "$pin has a $type arc from $clock_pin, which is not measured"
+    }
+    if {[dict exists $arcs $pin]} {
+      error "$pin has arcs from two clocks"
+    }
+    dict set arcs $pin $clock_pin
+  }
+}
+if {![llength $loads]} {
+  error "the skeleton has no load index"
+}
+
+proc arrival {port side edge} {
+  set path_end [find_timing_paths -path_delay $side -${edge}_to $port]
+  if {![llength $path_end]} {
+    error "no $side path to a $edge at [get_full_name $port]"
+  }
+  return [get_property [lindex [get_property $path_end points] end] arrival]
+}
+
+# A set_load after the first timing update drops the SPEF of the port's own
+# net, so the SPEF is read again at every load.
+set outputs [dict keys $arcs]
+set delays [dict create]
+foreach load $loads {
+  set_load $load [all_outputs]
+  if {$routed} {
+    read_spef $::env(VIEW_SPEF)
+  } else {
+    estimate_parasitics -placement
+  }
+  foreach clock_slew $clock_slews {
+    set_input_transition $clock_slew $clock_ports
+    foreach pin $outputs {
+      set port [get_ports $pin]
+      foreach side {max min} {
+        foreach edge {rise fall} {
+          dict set delays $pin $side $edge $clock_slew $load [format %.5f [arrival $port $side $edge]]
+          dict set delays $pin $side ${edge}_slew $clock_slew $load [format %.5f [get_property $port slew_${side}_$edge]]
+        }
+      }
+    }
+  }
+}
+
+proc table {indent group values} {
+  global clock_slews loads
+  set rows [lmap clock_slew $clock_slews {
+    set row [lmap load $loads {dict get $values $clock_slew $load}]
+    string cat "\"" [join $row ", "] "\""
+  }]
+  return [list "$indent$group\(delay_template) \{" \
+    "$indent  index_1(\"[join $clock_slews {, }]\");" \
+    "$indent  index_2(\"[join $loads {, }]\");" \
+    "$indent  values([join $rows ", \\\n$indent         "]);" \
+    "$indent\}"]
+}
+
+# INPUT CAPACITANCE
+# write_timing_model gives an input one capacitance, the largest. Each input
+# pin gets the range of its net in the block instead, so that the level
+# above sees the smallest on its early paths, as flat timing does.
+proc net_capacitance {port} {
+  sta::redirect_string_begin
+  report_net -digits 5 [get_full_name $port]
+  set report [sta::redirect_string_end]
+  if {![regexp {Total capacitance: ([0-9.e+-]+?)(?:-([0-9.e+-]+))?\n} $report -> smallest largest]} {
+    error "no capacitance reported for [get_full_name $port]"
+  }
+  if {$largest eq ""} {
+    set largest $smallest
+  }
+  return [list $smallest $largest]
+}
+
+# LIBERTY
+# The late and the early arc of an output carry the clock pin's two states
+# as conditions. A reader without case analysis on that pin keeps both, so
+# the latest arrival is the late arc and the earliest the early one.
+set columns [llength $clock_slews]
+set written {}
+set pin ""
+for {set index 0} {$index < [llength $lines]} {incr index} {
+  set line [lindex $lines $index]
+  regexp {^\s*pin\("([^"]+)"\)} $line -> pin
   if {[dict exists $tables $index]} {
     regexp {^(\s*)(\w+)\(} $line -> indent group
     set rows {}
@@ -235,19 +368,48 @@ for {set index 0} {$index < [llength $lines]} {incr index} {
     lappend written "$indent  variable_1 : input_net_transition;"
     lappend written "$indent  variable_2 : total_output_net_capacitance;"
     lappend written "$indent  index_1(\"[join $clock_slews {, }]\");"
-    lappend written [string map {index_1 index_2} [lindex $lines $index+2]]
+    lappend written "$indent  index_2(\"[join $loads {, }]\");"
     lappend written "$indent\}"
-  } elseif {[regexp {^(\s*)(cell_rise|cell_fall|rise_transition|fall_transition)\(template_1\)} $line -> indent group]} {
-    set rows [lmap text $texts {
-      regexp {values\("([^"]+)"\)} [lindex $text $index+2] -> row
-      set row
-    }]
-    lappend written "$indent$group\(delay_template) \{"
-    lappend written "$indent  index_1(\"[join $clock_slews {, }]\");"
-    lappend written [string map {index_1 index_2} [lindex $lines $index+1]]
-    lappend written "$indent  values(\"[join $rows "\", \\\n$indent         \""]\");"
-    incr index 2
+    incr index 3
     continue
+  }
+  if {[regexp {^(\s*)timing\(\)} $line -> indent] && [dict exists $arcs $pin]
+      && [regexp {timing_type : rising_edge} [lindex $lines $index+2]]} {
+    set clock_pin [dict get $arcs $pin]
+    foreach side {max min} condition [list $clock_pin !$clock_pin] {
+      set values [dict get $delays $pin $side]
+      lappend written "${indent}timing() \{"
+      lappend written "$indent  related_pin : \"$clock_pin\";"
+      lappend written "$indent  timing_type : rising_edge;"
+      lappend written "$indent  when : \"$condition\";"
+      lappend written {*}[table "$indent  " cell_rise [dict get $values rise]]
+      lappend written {*}[table "$indent  " rise_transition [dict get $values rise_slew]]
+      lappend written {*}[table "$indent  " cell_fall [dict get $values fall]]
+      lappend written {*}[table "$indent  " fall_transition [dict get $values fall_slew]]
+      lappend written "$indent\}"
+    }
+    set depth 0
+    while {1} {
+      set text [lindex $lines $index]
+      incr depth [expr {[regexp -all {\{} $text] - [regexp -all {\}} $text]}]
+      if {$depth == 0} { break }
+      incr index
+    }
+    continue
+  }
+  # An output's own net in the block is already in its arcs, so the pin
+  # adds no load at the level above. write_timing_model gives it the net's
+  # capacitance, which was counted twice (12.8 fF on scan_out[1] of the tile).
+  if {[regexp {^(\s*)capacitance : } $line -> indent] && [regexp {direction : output} [lindex $lines $index-1]]} {
+    lappend written "${indent}capacitance : 0;"
+    continue
+  }
+  if {[regexp {^(\s*)capacitance : } $line -> indent] && [regexp {direction : input} [lindex $lines $index-1][lindex $lines $index-2]]} {
+    lassign [net_capacitance [get_ports $pin]] smallest largest
+    foreach edge {rise fall} {
+      lappend written [format "%s%s_capacitance : %.5f;" $indent $edge $largest]
+      lappend written [format "%s%s_capacitance_range (%.5f, %.5f);" $indent $edge $smallest $largest]
+    }
   }
   lappend written $line
 }
