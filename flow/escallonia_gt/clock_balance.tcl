@@ -12,10 +12,12 @@ proc pads_for {lag} {
   return [expr {int(floor(($lag + $::clock_pad_delay / 2) / $::clock_pad_delay))}]
 }
 
+# A pad's net is named apart from the pad, since a SPEF reader takes a net
+# node named like an instance for that instance's pin (STA-1652).
 proc clock_pad {load_pin location name} {
   set net_name [get_full_name [get_nets -of_objects $load_pin]]
   insert_buffer -net $net_name -load_pins $load_pin -buffer_cell $::clock_pad_cell \
-    -location $location -buffer_name ${name}_$::clock_pad_count -net_name ${name}_$::clock_pad_count
+    -location $location -buffer_name ${name}_$::clock_pad_count -net_name ${name}_net_$::clock_pad_count
   incr ::clock_pad_count
 }
 
