@@ -15,9 +15,16 @@ source $PLATFORM_DIR/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $flow/func.sdc
 set_propagated_clock [all_clocks]
-# Extraction alone annotates no timing: the parasitics go through a SPEF.
-extract_parasitics -ext_model_file $PLATFORM_DIR/rcx_patterns.rules
-write_spef $out/6_clock_before.spef
+# Extraction drops the router's patches from the wires it reads, and the
+# route that followed it here found 1.1 million markers (DRT-0206), so the
+# routed top is extracted in a session of its own. Extraction alone
+# annotates no timing: the parasitics come back through a SPEF.
+set extract [open $out/6_clock_extract.tcl w]
+puts $extract "read_db $out/6_route.odb"
+puts $extract "extract_parasitics -ext_model_file $PLATFORM_DIR/rcx_patterns.rules"
+puts $extract "write_spef $out/6_clock_before.spef"
+close $extract
+exec openroad -no_init -no_splash -exit $out/6_clock_extract.tcl >@ stdout 2>@ stderr
 read_spef $out/6_clock_before.spef
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M7
@@ -136,6 +143,7 @@ foreach inst [$block getInsts] {
   }
 }
 hold_clock_nets 1
+global_connect
 
 # REROUTE
 # A net whose pins changed, or that reaches a new or moved cell, loses its
