@@ -142,7 +142,7 @@ top-final: top-clock-balance
 
 # ECO
 # The last misses of the routed top are mended on its database.
-TOP_ECO_OPENROAD = env ECO_BUILD=$(TOP) ECO_PLATFORM=$(TOP)/platform.tcl ECO_SDC=$(TOP_FLOW)/repair.sdc \
+TOP_ECO_OPENROAD = env ECO_BUILD=$(TOP) TOP_FLOW=$(TOP_FLOW) ECO_PLATFORM=$(TOP)/platform.tcl ECO_SDC=$(TOP_FLOW)/repair.sdc \
   ECO_SLOW_LIBS=$(abspath $(TILE_VIEWS))/gt_tile_ss.lib ECO_FAST_LIBS=$(abspath $(TILE_VIEWS))/gt_tile_ff.lib \
   ECO_DONT_USE='$(TOP_DONT_USE)' ECO_LAYERS=M2-M7 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 \
   $(OPENROAD) -threads $(NUM_CORES) -no_init -no_splash -exit
@@ -150,9 +150,10 @@ TOP_ECO_OPENROAD = env ECO_BUILD=$(TOP) ECO_PLATFORM=$(TOP)/platform.tcl ECO_SDC
 .PHONY: top-eco
 top-eco: top-final
 	$(RUN_STAGE) -n 7_eco -d $(TOP) -o $(TOP)/7_eco.odb -o $(TOP)/7_eco.def -o $(TOP)/7_eco.v -o $(TOP)/7_eco.spef \
-	  $(addprefix -i ,$(TOP)/6_final.odb $(TOP)/6_final.spef $(TOP_STAGE_INPUTS) flow/scripts/eco.tcl flow/scripts/port_buffers.tcl) \
+	  $(addprefix -i ,$(TOP)/6_final.odb $(TOP)/6_final.spef $(TOP_STAGE_INPUTS) $(TOP_FLOW)/eco.tcl flow/scripts/eco.tcl \
+	    flow/scripts/port_buffers.tcl) \
 	  -v '$(OPENROAD_VERSION)' \
-	  -- $(TOP_ECO_OPENROAD) flow/scripts/eco.tcl
+	  -- $(TOP_ECO_OPENROAD) $(TOP_FLOW)/eco.tcl
 
 # The platform's stream-out with the tile's GDS merged in.
 top-gds: top-eco tile-gds
