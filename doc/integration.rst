@@ -8,46 +8,119 @@ what the chip team needs to place, connect and time it. The port list,
 register map and transfer rules are in *Escallonia-GT interface*, and the
 floorplan, clocking and reset derivations in *Escallonia-GT specification*.
 
-Every figure of the hand-off (area, slack, power, IR drop) comes from the run
-records under ``runs/``.
+Every figure here names the run that gave it. The block is not signed off; the open items are listed in the README and in ``signoff/pending``.
 
 Hand-off
 --------
 
-The Makefile builds the hand-off views from a clean checkout.
+``make handoff`` collects the files below in ``build/handoff`` from the final
+databases of both levels.
 
-``make handoff`` collects them in ``build/handoff``.
+========================================= ======================================================
+file                                      contents
+========================================= ======================================================
+``escallonia_gt.gds``                     the routed top with every tile merged
+``escallonia_gt.lef``                     abstract: size, pins on their edges, obstructions over
+                                          M1 to M7 (the PLL hole included) and the VDD and VSS
+                                          pins on M9
+``escallonia_gt.v``                       netlist after scan, routing and the ECO
+``escallonia_gt.spef``                    parasitics of the top, tiles by their pins
+``escallonia_gt_func.sdc``                functional constraints as the final stage resolved them
+``escallonia_gt_shift.sdc``               scan shift constraints
+``escallonia_gt_ss.lib``, ``_ff.lib``     timing models at SS (0.63 V, 100 °C) and FF
+``gt_tile.gds``, ``.lef``, ``.v``,        the hardened tile, for the chip's own DRC, LVS and
+``.spef``, ``_ss.lib``, ``_ff.lib``,      timing of the tile inside the block
+``_func.sdc``, ``_shift.sdc``
+========================================= ======================================================
 
-===================== ==============================================================
-view                  contents
-===================== ==============================================================
-top GDS               the routed top with the tile merged in
-top abstract (LEF)    size, pins, obstructions (including the PLL hole) and M9
-                      power pins
-tile GDS and LEF      the hardened ``gt_tile``, for the chip's own DRC and LVS runs
-netlists              top and tile, after scan insertion, routing and the ECO
-constraints           ``func``: the resolved SDC written by the final stage, with
-                      every port delay against a named reference register;
-                      ``shift``: the source SDC, which reads the sign-off's
-                      ``at_mean_arrival`` helper and needs it on the path
-timing models         Liberty of the block at SS (0.63 V, 100 °C) and at FF,
-                      each written with one corner loaded
-parasitics            SPEF of the top and of the tile
-===================== ==============================================================
+The file sizes of the last hand-off are in the run record of the top's second build (runs/escallonia_gt-route-2.rst), whose views were written by the committed views script from that build's final databases.
 
-The timing models are written from the routed block with its own clock tree,
-so the chip times the block's ports against the models and needs no tree
-into the block beyond the clock pins.
+Timing models
+~~~~~~~~~~~~~
 
-Clocks and resets
------------------
+Each model is written from the routed block with its own clock tree and
+extracted parasitics, in a session that loads one corner, from the block's
+SDC without ``set_driving_cell`` (which would add the driver of the clock
+port into every arc) and without case analysis, so that one model serves
+both modes.
+
+* Setup and hold checks at the data pins are measured with the block's 5%
+  derates, over data-pin and clock-pin slew. The level above applies no
+  derate to a check.
+* Every output has a late arc (the latest path, with ``when`` on the clock
+  pin high) and an early arc (the earliest path, clock pin low), measured
+  without derates over clock slew and load, so that the level above derates
+  them as it does its own cells. OpenSTA keeps the two arcs apart by their
+  conditions; a reader that merges them would take one for both checks.
+* Input pins carry the range of their net's capacitance inside the block,
+  and output pins none, since the level above counts the net itself.
+* Port exceptions (the core reset's bound) are not in the models. The chip
+  gives ``core_rst_n`` its own exception, as the block's SDC does.
+
+Against the routed top at its ports (object port setup, algorithm and
+readout clock-to-output, AHB paths, scan), the top's SS and FF views of the
+same script agreed within 0.05 ps on all 487 timed ports, and the tile's
+within 0.05 ps on its 221 ports. That check (``make model-check``) ran on the
+top's first layout; on the second build's views it was not run. Against flat
+timing the tile's views read hold on the tile outputs at FF up to 1.1 ps
+optimistic and setup on the tile inputs at SS up to 1.4 ps optimistic,
+because the views give the tile's clock pin one lumped capacitance.
+
+Pins
+----
+
+The table is written from the final database by ``flow/scripts/pin_table.tcl``.
+
+.. include:: pins.rst
+
+Supply and IR drop
+------------------
+
+The block's supplies are VDD and VSS, on M9 straps across the whole die (1.6 µm
+wide, 21.6 µm pitch), and the chip grid lands on them. The specification
+allows 3% of static drop per rail. We share it out as 2% for the top from
+its M9 pins and 1% for each tile from its M6 straps, so the drop of the
+chip's own grid up to the block's M9 pins comes on top of the block's 3%.
+The top's static drop at TT was 1.47% of the supply (sign-off of the top's
+second build) and the tile's 0.21% (the tile's sign-off), both with the
+supplies ideal at the pins.
+
+Clocks
+------
 
 ``core_clk`` (1.0 GHz) comes from the on-die PLL. It enters on the south edge
-at the foot of channel 2|3, just west of the PLL hole, and the block's tree
-starts there. ``fab_clk`` (250 MHz) enters on the north edge in the middle of
-the AHB pins. The two clocks are asynchronous and the block synchronizes
-everything that crosses between them. In the ``shift`` mode both run at
-100 MHz.
+at x = 250.812 µm, just west of the PLL hole, and the block's tree starts at
+the pin. ``fab_clk`` (250 MHz) enters on the north edge at x = 212.172 µm in
+the middle of the AHB pins. The two clocks are asynchronous and the block
+synchronizes everything that crosses between them. In the ``shift`` mode both
+run at 100 MHz. The chip's clock plan sees each clock pin as the root of the
+block's own tree, and must assume these insertion delays from the pin to the
+registers:
+
+==================================== ============ ============ ============
+from the clock pin to (ps)           SS           TT           FF
+==================================== ============ ============ ============
+``core_clk``, hub registers, mean    697.5        524.3        423.1
+``core_clk``, hub registers, range   684 to 719   515 to 545   415 to 443
+``core_clk``, tile clock pins        488 to 518   393 to 431   335 to 379
+``core_clk``, tile registers, mean   704          535          486
+``fab_clk``, registers, mean         206.5        161.8        136.8
+==================================== ============ ============ ============
+
+The figures are the project's clock report on the final database with
+extracted parasitics (``make top-clock``, runs/reports/escallonia_gt-clock.txt,
+build at commit 2e62d72). A tile's registers follow its clock pin by the
+tile's own mean insertion delay, 206.4 ps at SS and 129.5 ps at FF by the
+tile's views, and about 127 ps at TT. The trees are balanced at SS, so the
+tiles' registers lead or trail the hub's by a few ps at SS and by up to
+60 ps at FF.
+
+The port budgets below count from the mean clock arrival at the block's
+registers, so the chip times the block's ports against that arrival, which
+the timing models carry.
+
+Resets
+------
 
 ========================== ================================================
 reset                      what the chip must provide
@@ -58,12 +131,13 @@ reset                      what the chip must provide
                            ``fab_clk``, at least 1 ``fab_clk`` cycle low
 ========================== ================================================
 
-Either reset can be asserted alone. After ``core_rst_n`` rises in cycle
-*R*, the first ``soc`` that the block takes is the one in cycle *R* + 24.
-A core reset clears every tile register, so every condition is disabled and
-software programs the block again. A fabric reset leaves the programming in
-place. The slave takes a transfer in the first cycle in which
-``ahb_hresetn`` is high.
+Either reset can be asserted alone, in any order. After ``core_rst_n`` rises
+in cycle *R*, the first ``soc`` that the block takes is the one in cycle
+*R* + 24. A core reset clears every tile register, so every condition is
+disabled and software programs the block again. A fabric reset leaves the
+programming in place. The slave takes a transfer in the first cycle in which
+``ahb_hresetn`` is high. While the core domain is in reset, as ``STATUS``
+shows, a core-domain access ends with an ERROR response.
 
 AHB window
 ----------
@@ -72,8 +146,8 @@ The slave decodes all 16 bits of ``ahb_haddr``, so the chip's interconnect
 selects it with ``ahb_hsel`` over one 64 KB window. The block's registers sit
 at offsets 0x0000 to 0x0108 and the tiles at 0x4000 + 0x400 × *t*. Every
 other address reads zero and ignores writes with an OKAY response. Only word
-transfers are accepted. A core-domain access takes many fabric cycles with
-``ahb_hreadyout`` low, so the interconnect must allow wait states.
+transfers are accepted. A core-domain access takes several fabric cycles
+with ``ahb_hreadyout`` low, so the interconnect must allow wait states.
 
 Object ports
 ------------
@@ -83,9 +157,40 @@ ports in the same cycle, with ``soc`` high, and the remaining slots in the
 cycles after it, one crossing every 25 core cycles. This alignment is a rule
 of the block. A port that is late by even one cycle sets its bit in
 ``ALIGN_ERROR`` and loses objects, and the block does not realign after the
-first ``soc`` until the next core reset. There is no backpressure. At most twelve objects a port are
-taken in a crossing, and words after slot 11 are dropped and counted in
-``DROP_COUNT``.
+first ``soc`` until the next core reset. There is no backpressure. At most
+twelve objects a port are taken in a crossing, and words after slot 11 are
+dropped and counted in ``DROP_COUNT``.
+
+Port budgets
+------------
+
+The block's SDC assumes the budgets below at the pins. Each counts from the
+mean clock arrival at the block's registers, and the chip must meet it with
+its own wiring. Inputs are modelled as driven by ``BUFx4_ASAP7_75t_L`` and
+outputs as loaded with 10 fF. Hold is checked at FF with no minimum delay
+credited outside the block.
+
+======================== ======== ============ ======================================
+ports                    mode     clock        budget outside the block
+======================== ======== ============ ======================================
+``obj_*``                func     ``core_clk`` input delay 400 ps of 1,000 ps
+``alg_*``                func     ``core_clk`` output delay 450 ps
+``ro_*``                 func     ``core_clk`` output delay 500 ps
+``ahb_*``                func     ``fab_clk``  input and output delay 2.0 ns of 4.0 ns
+``scan_in``, ``scan_out`` func     both         input and output delay 400 ps
+``core_rst_n``           both     none         asynchronous, sampled by two flip-flops
+every input and output   shift    both         the shift mode's 10 ns period
+======================== ======== ============ ======================================
+
+PLL hole
+--------
+
+The hole is 50 µm wide and 60 µm high on the south edge, from x = 253.854 µm
+to 303.854 µm and y = 0 to 60 µm of the block's origin (its south-west
+corner). The block places no cells and routes no signals on M1 to M7 inside
+it, and the PLL is placed there by the chip. Only the block's M8 and M9 power
+straps cross it, and the chip may route its own signals to the PLL on M1 to
+M7 inside the hole. The block's clock root stands above the hole, outside it.
 
 Scan
 ----
@@ -101,44 +206,22 @@ port                use
 ``scan_out[16]``
 =================== ===================================================
 
+Each core chain runs from its ``scan_in`` pin through the hub's flops of its
+share and then through the four chains of one tile, 3,796 or 3,797 flops in
+all. The fabric chain holds 110 flops. The scan shift simulation of the final
+netlists passes on every chain (``make top-scan``,
+runs/reports/escallonia_gt-scan.txt).
+
 Scan inputs are on the south edge west of the PLL hole, and scan outputs
-east of it.
+east of it. Every chain shifts on the rising edge. The scan flops have only
+an inverted output, so each flop inverts the shifted data, and a chain of odd
+length returns its input inverted.
 
-Power
------
+Cells and threshold voltages
+----------------------------
 
-The block's supplies are VDD and VSS on M9 straps across the whole die. The
-chip grid lands on them. Inside the block the static IR drop is held to 3% of
-the supply from the M9 pins (2% in the top, 1% in each tile), so the drop of
-the chip grid up to those pins comes on top of it.
-
-PLL hole
---------
-
-The hole is 50 µm wide and 60 µm high on the south edge, from x = 253.854 µm
-to 303.854 µm and y = 0 to 60 µm of the block's origin (its south-west corner).
-The block places no cells and routes no signals on M1 to M7 inside it, and
-the PLL is placed there by the chip. The block's M8 and M9 power straps pass
-over it. The PLL's output reaches ``core_clk`` on the south edge a few
-micrometres west of the hole.
-
-Port budgets
-------------
-
-The block's SDC assumes the budgets below at the pins. Each counts from the
-mean clock arrival at the block's port registers, and the chip must meet it
-with its own wiring. Inputs are modelled as driven by ``BUFx4_ASAP7_75t_L``
-and outputs as loaded with 10 fF.
-
-======================== ============ ======================================
-ports                    clock        budget outside the block
-======================== ============ ======================================
-``obj_*``                ``core_clk`` input delay 400 ps of 1,000 ps
-``alg_*``                ``core_clk`` output delay 450 ps
-``ro_*``                 ``core_clk`` output delay 500 ps
-``ahb_*``                ``fab_clk``  input and output delay 2.0 ns of 4.0 ns
-``core_rst_n``           none         asynchronous, sampled by two flip-flops
-``scan_*``               both         ``shift`` mode only, at 100 MHz
-======================== ============ ======================================
-
-Hold is checked at FF with no minimum delay credited outside the block.
+Only LVT and SLVT cells are used. SLVT cells are 13.3% of the top's own
+cells (``make top-final-check``) and 10.4% of the tile's (the tile's
+sign-off), against the specification's 35% at each level. The top has 31,358
+cells of its own and each tile 28,192, so the block holds 482,430 cells
+(the netlist latency run's count).

@@ -128,3 +128,13 @@ tree. Hold, overflow and DRC stay empty until the stage that measures them.
      - 0 router, 43,192 judged
      - 31,282 cells, 5,039
      - escallonia_gt-route-1.rst
+   * - top, clock trees rebuilt, balanced after routing
+     - 2e62d72
+     - GDS after ECO, SIGNOFF FAIL
+     - +25.4
+     - 0
+     - -3.3 (FF)
+     - 0
+     - 0 router, 0 judged
+     - 31,358 cells, 5,061
+     - escallonia_gt-route-2.rst
