@@ -1,8 +1,9 @@
 source flow/escallonia_gt/func.sdc
 
 # TILE OUTPUTS
-# The tile's timing model gives each output the clock to output of its latest
-# path, so at the fast corner it reads about 20 ps later than the tile's
-# earliest path. The repairs derate the tiles early to that path, so that
-# hold into the hub is mended against it. Sign-off does not read this file.
+# The repairs time the tiles' outputs 15% early at every corner. The views
+# carry early clock-to-output arcs, and the derate is kept on them as the
+# repairs' hold margin on the paths into the hub, because hold through a
+# tile reads 4 to 6 ps worse in flat timing than through its views.
+# Sign-off does not read this file.
 set_timing_derate -early 0.85 -cell_delay [get_cells -filter "ref_name == gt_tile"]
