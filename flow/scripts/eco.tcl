@@ -62,7 +62,10 @@ proc repair_extracted_slews {margin} {
   for {set round 0} {$round < 4} {incr round} {
     set drivers [dict create]
     foreach name [slew_violators $margin] {
-      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+      }
       if {$pin eq ""} {
         error "ECO: no pin $name"
       }
