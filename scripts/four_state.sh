@@ -39,7 +39,7 @@ if ! rtl=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"
   exit 1
 fi
 mapfile -t files <<< "$rtl"
-if ! iverilog -g2012 -o "$out/four_state.vvp" -s gt_four_state_tb \
+if ! iverilog -g2012 -I tb -o "$out/four_state.vvp" -s gt_four_state_tb \
     tb/gt_icg_model.sv "${files[@]}" tb/gt_four_state_tb.sv > "$out/compile.log" 2>&1; then
   grep -v "sorry: constant selects" "$out/compile.log" | tail -n 20
   echo "FAIL: iverilog could not build the bench (log $out/compile.log)"

@@ -99,12 +99,12 @@ perl -0777 -ne '
       $count{$files[0]}, $count{$files[1]}, $count{$files[0]} + 16 * $count{$files[1]};
   }
 ' "$out/top.v" "$out/tile.v" > "$out/cells.list"
-CELL_PLATFORM=$platform CELL_LIST=$out/cells.list CELL_MODELS=$out/cells.v \
-  yosys -q -l "$out/cell_models.log" -c tb/netlist/cell_models.tcl > /dev/null || fail "cell models, see $out/cell_models.log"
+yosys -q -l "$out/cell_models.log" -c tb/cell_models.tcl -- \
+  "$out/cells.v" "$out/cells.list" "$platform" tb/gt_icg_model.sv > /dev/null || fail "cell models, see $out/cell_models.log"
 grep 'cell models:' "$out/cell_models.log"
 
 # BUILD
-sources=(tb/netlist/clock_gate_cell.v "$out/cells.v" "$out/tile.v")
+sources=(tb/gt_icg_model.sv "$out/cells.v" "$out/tile.v")
 [ "$broken" -eq 1 ] && sources+=("$out/tile_broken.v")
 sources+=("$out/top.v" tb/escallonia_gt_tb.sv tb/netlist/latency_monitor.sv)
 

@@ -182,7 +182,7 @@ fi
 
 # CELL MODELS
 # The clock gate is modelled by hand, every other cell from its Liberty entry.
-hand_models=tb/scan/clock_gate_cells.v
+hand_models=tb/gt_icg_model.sv
 netlists=("$netlist")
 if [ "$level" = top ]; then
   netlists+=("$tile_netlist")
@@ -196,17 +196,9 @@ awk '
   }
   END { for (cell in cells) print cell, cells[cell] }
 ' "${netlists[@]}" | sort > "$out/cells_used.txt"
-sed -nE 's/^module[[:space:]]+([A-Za-z0-9_]+).*/\1/p' "$hand_models" > "$out/cells_by_hand.txt"
-grep -vwFf "$out/cells_by_hand.txt" "$out/cells_used.txt" > "$out/cells_liberty.txt" || true
 
-libraries=$(sed -nE 's/^set LIB_FILES \{(.*)\}[[:space:]]*$/\1/p' "$platform")
-[ -n "$libraries" ] || fail "no LIB_FILES in $platform"
-for library in $libraries; do
-  [ -s "$library" ] || fail "missing Liberty file $library"
-done
-# shellcheck disable=SC2086
-timeout "$time_limit" yosys -q -l "$out/cell_models.log" -c tb/scan/cell_models.tcl -- \
-  "$out/cell_models.v" "$out/cells_liberty.txt" $libraries > /dev/null 2> "$out/cell_models.err" || {
+timeout "$time_limit" yosys -q -l "$out/cell_models.log" -c tb/cell_models.tcl -- \
+  "$out/cell_models.v" "$out/cells_used.txt" "$platform" "$hand_models" > /dev/null 2> "$out/cell_models.err" || {
   grep -v '^Ignoring cell' "$out/cell_models.err" >&2 || true
   fail "cell models could not be generated"
 }

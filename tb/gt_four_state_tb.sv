@@ -4,75 +4,13 @@ module gt_four_state_tb;
 
   // PARAMETERS
   localparam int  CONDITIONS = 9;
-  localparam real FAB_PHASE = 0.37;             // fab_clk edges never meet core_clk edges
+  localparam int  ALG_BITS = 16 * CONDITIONS;
   localparam int  CORE_CHECK_FROM = 12;         // core outputs at their reset values 12 cycles after core_rst_n falls
   localparam int  FIRST_SOC = 780;              // core cycle of the first soc
   localparam int  LAST_CYCLE = FIRST_SOC + 25 + 56 + 17 + 40;
   localparam logic [31:0] ID_VALUE = {16'h4754, 8'(CONDITIONS), 8'd16};
 
-  // DUT PORTS
-  logic              core_clk = 1'b0;
-  logic              core_rst_n = 1'b0;
-  logic              fab_clk = 1'b0;
-  logic              ahb_hresetn = 1'b0;
-  logic              scan_en = 1'b0;
-  logic [16:0]       scan_in = '0;
-  wire  [16:0]       scan_out;
-  logic [3:0][35:0]  obj_data = '0;
-  logic [3:0]        obj_valid = '0;
-  logic [3:0]        obj_soc = '0;
-  wire  [143:0]      alg_bits;
-  wire               alg_valid;
-  wire               ro_valid;
-  wire               ro_first;
-  wire  [63:0]       ro_data;
-  logic              ahb_hsel = 1'b0;
-  logic [15:0]       ahb_haddr = '0;
-  logic [1:0]        ahb_htrans = '0;
-  logic              ahb_hwrite = 1'b0;
-  logic [2:0]        ahb_hsize = 3'd2;
-  logic [31:0]       ahb_hwdata = '0;
-  logic              ahb_hready = 1'b1;
-  wire               ahb_hreadyout;
-  wire               ahb_hresp;
-  wire  [31:0]       ahb_hrdata;
-
-  escallonia_gt dut (
-    .core_clk      (core_clk),
-    .core_rst_n    (core_rst_n),
-    .fab_clk       (fab_clk),
-    .ahb_hresetn   (ahb_hresetn),
-    .scan_en       (scan_en),
-    .scan_in       (scan_in),
-    .scan_out      (scan_out),
-    .obj_mu_data   (obj_data[0]),
-    .obj_mu_valid  (obj_valid[0]),
-    .obj_mu_soc    (obj_soc[0]),
-    .obj_eg_data   (obj_data[1]),
-    .obj_eg_valid  (obj_valid[1]),
-    .obj_eg_soc    (obj_soc[1]),
-    .obj_tau_data  (obj_data[2]),
-    .obj_tau_valid (obj_valid[2]),
-    .obj_tau_soc   (obj_soc[2]),
-    .obj_jet_data  (obj_data[3]),
-    .obj_jet_valid (obj_valid[3]),
-    .obj_jet_soc   (obj_soc[3]),
-    .alg_bits      (alg_bits),
-    .alg_valid     (alg_valid),
-    .ro_valid      (ro_valid),
-    .ro_first      (ro_first),
-    .ro_data       (ro_data),
-    .ahb_hsel      (ahb_hsel),
-    .ahb_haddr     (ahb_haddr),
-    .ahb_htrans    (ahb_htrans),
-    .ahb_hwrite    (ahb_hwrite),
-    .ahb_hsize     (ahb_hsize),
-    .ahb_hwdata    (ahb_hwdata),
-    .ahb_hready    (ahb_hready),
-    .ahb_hreadyout (ahb_hreadyout),
-    .ahb_hresp     (ahb_hresp),
-    .ahb_hrdata    (ahb_hrdata)
-  );
+  `include "gt_tb_harness.svh"
 
   // RESULT
   int errors = 0;
@@ -95,28 +33,6 @@ module gt_four_state_tb;
       $display("FOUR-STATE FAIL");
     $finish;
   endtask
-
-  // CLOCKS
-  int core_cyc = 0;
-  int fab_cyc = 0;
-
-  always #0.5 core_clk = ~core_clk;
-
-  initial begin
-    #(FAB_PHASE);
-    forever begin
-      fab_clk = 1'b1;
-      #2.0;
-      fab_clk = 1'b0;
-      #2.0;
-    end
-  end
-
-  always @(posedge core_clk)
-    core_cyc <= core_cyc + 1;
-
-  always @(posedge fab_clk)
-    fab_cyc <= fab_cyc + 1;
 
   // RESETS
   // Each at its minimum: core_rst_n low at two core edges, ahb_hresetn at one
@@ -217,6 +133,8 @@ module gt_four_state_tb;
 
   // AHB MASTER
   // One transfer at a time, driven at the falling edge of fab_clk.
+  assign ahb_hready = 1'b1;                     // no other slave on the bus
+
   task automatic ahb_transfer(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
                               output logic resp, output logic [31:0] rdata);
     @(negedge fab_clk);
@@ -292,23 +210,23 @@ module gt_four_state_tb;
     int rel;
     int k;
     int slot;
-    obj_data <= '0;
-    obj_valid <= '0;
-    obj_soc <= '0;
+    bit soc;
+    bit muon;
+    bit jet;
     rel = core_cyc - FIRST_SOC;
-    if (rel >= 0 && rel < 50 && rel % 25 < 12) begin
-      k = rel / 25;
-      slot = rel % 25;
-      obj_soc <= {4{slot == 0}};
-      if (slot < (k == 0 ? 3 : 1)) begin
-        obj_valid[0] <= 1'b1;
-        obj_data[0] <= object_word(120 + 70 * slot + k, 30 * slot - 40, 60 * slot + 7 * k, slot);
-      end
-      if (slot < (k == 0 ? 4 : 2)) begin
-        obj_valid[3] <= 1'b1;
-        obj_data[3] <= object_word(400 - 50 * slot, 100 - 45 * slot, 200 + 20 * slot, slot + 3);
-      end
-    end
+    k = rel / 25;
+    slot = rel % 25;
+    soc = rel >= 0 && rel < 50 && slot == 0;
+    muon = rel >= 0 && rel < 50 && slot < (k == 0 ? 3 : 1);
+    jet = rel >= 0 && rel < 50 && slot < (k == 0 ? 4 : 2);
+    obj_mu_soc <= soc;
+    obj_eg_soc <= soc;
+    obj_tau_soc <= soc;
+    obj_jet_soc <= soc;
+    obj_mu_valid <= muon;
+    obj_mu_data <= muon ? object_word(120 + 70 * slot + k, 30 * slot - 40, 60 * slot + 7 * k, slot) : '0;
+    obj_jet_valid <= jet;
+    obj_jet_data <= jet ? object_word(400 - 50 * slot, 100 - 45 * slot, 200 + 20 * slot, slot + 3) : '0;
   end
 
   // END OF RUN

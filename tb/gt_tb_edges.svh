@@ -9,6 +9,7 @@
 // allow it, so a bit stuck at either value changes some limit.
 localparam int EDGE_FIELDS = 12;
 localparam int EDGE_PROBES = 72;
+localparam int EDGE_SHAPES = 512 * 129;          // delta-eta by delta-phi
 
 // pt_a min and max, eta_a min and max, pt_b, eta_b, dr2 and mass limits
 int edge_limit [2][EDGE_FIELDS] = '{
@@ -38,89 +39,100 @@ function automatic int random_in(int low, int high);
 endfunction
 
 // Live pair of probe field f, on the edge or one step outside it. The
-// returned flag is low if no pair was found.
+// returned flag is low only if no such pair exists. Every delta-eta and
+// delta-phi is tried from a random start, and the pT pair is solved for
+// each, because random draws of the whole pair seldom hit an exact mass
+// limit and missed it on some seeds.
 function automatic bit edge_pair(int v, int f, bit outside, output logic [35:0] a, output logic [35:0] b);
   int          lim [EDGE_FIELDS];
+  int          low [6];                       // pt_a, eta_a, pt_b, eta_b, dr2 and mass windows
+  int          high [6];
+  int          found [6];
+  int          start;
+  int          shape;
+  int          deta;
+  int          dphi;
+  int          sign;
+  int          eta_low;
+  int          eta_high;
+  int          pt_span;
+  int          pt_offset;
+  int          pt_a_low;
+  int          pt_a_high;
   int          pt_a;
   int          pt_b;
   int          eta_a;
-  int          eta_b;
   int          phi_a;
-  int          phi_b;
-  int          target;
-  int          deta;
-  int          dphi;
   longint      factor;
+  longint      product_low;
+  longint      product_high;
   logic [18:0] dr2;
   logic [23:0] mass;
   bit          ok;
-  int          squares [$];                   // delta-eta of each way to write the dr2 target
   lim = edge_limit[v];
-  if (f == 8 || f == 9) begin
-    target = f == 8 ? lim[8] - outside : lim[9] + outside;
-    for (int d = 0; d * d <= target && d < 512; d++) begin
-      dphi = $rtoi($sqrt(real'(target - d * d)) + 0.5);
-      if (dphi <= 128 && d * d + dphi * dphi == target)
-        squares.push_back(d);
-    end
-    if (squares.size() == 0)
-      return 0;
-  end
-  for (int attempt = 0; attempt < 400000; attempt++) begin
-    pt_a = random_in(lim[0], lim[1]);
-    eta_a = random_in(lim[2], lim[3]);
-    pt_b = random_in(lim[4], lim[5]);
-    eta_b = random_in(lim[6], lim[7]);
-    phi_a = random_in(0, 255);
-    phi_b = random_in(0, 255);
-    case (f)
-      0: pt_a = lim[0] - outside;
-      1: pt_a = lim[1] + outside;
-      2: eta_a = lim[2] - outside;
-      3: eta_a = lim[3] + outside;
-      4: pt_b = lim[4] - outside;
-      5: pt_b = lim[5] + outside;
-      6: eta_b = lim[6] - outside;
-      7: eta_b = lim[7] + outside;
-      8, 9: begin
-        deta = squares[random_in(0, squares.size() - 1)];
-        dphi = $rtoi($sqrt(real'(target - deta * deta)) + 0.5);
-        eta_b = eta_a + (random_in(0, 1) ? deta : -deta);
-        phi_b = (phi_a + (random_in(0, 1) ? dphi : 256 - dphi)) % 256;
-      end
-      10, 11: begin
-        target = f == 10 ? lim[10] - outside : lim[11] + outside;
-        deta = eta_a > eta_b ? eta_a - eta_b : eta_b - eta_a;
-        dphi = (phi_a - phi_b) & 255;
-        dphi = dphi <= 128 ? dphi : 256 - dphi;
-        factor = longint'(cosh_table[deta]) - longint'(cos_table[dphi]);
-        if (factor == 0)
-          continue;
-        pt_a = int'((longint'(target) * 1024 + longint'(pt_b) * factor - 1) / (longint'(pt_b) * factor));
-        if (pt_a < lim[0] || pt_a > lim[1])
-          continue;
-      end
-      default: ;
-    endcase
-    if (eta_b < -256 || eta_b > 255)
-      continue;
-    a = make_object(pt_a, eta_a, phi_a);
-    b = make_object(pt_b, eta_b, phi_b);
-    pair_math(a, b, dr2, mass);
 
-    // The probed value decides, and every other value is inside its window
-    ok = (pt_a >= lim[0] && pt_a <= lim[1]) || f == 0 || f == 1;
-    ok &= (eta_a >= lim[2] && eta_a <= lim[3]) || f == 2 || f == 3;
-    ok &= (pt_b >= lim[4] && pt_b <= lim[5]) || f == 4 || f == 5;
-    ok &= (eta_b >= lim[6] && eta_b <= lim[7]) || f == 6 || f == 7;
-    ok &= (dr2 >= lim[8] && dr2 <= lim[9]) || f == 8 || f == 9;
-    ok &= (mass >= lim[10] && mass <= lim[11]) || f == 10 || f == 11;
-    if (f == 8 || f == 9)
-      ok &= int'(dr2) == target;
-    if (f == 10 || f == 11)
-      ok &= int'(mass) == target && mass != 24'hff_ffff;
-    if (ok)
-      return 1;
+  // Windows, the probed one pinned to its edge
+  for (int w = 0; w < 6; w++) begin
+    low[w] = lim[2 * w];
+    high[w] = lim[2 * w + 1];
+  end
+  low[f / 2] = f % 2 ? lim[f] + outside : lim[f] - outside;
+  high[f / 2] = low[f / 2];
+
+  start = int'($urandom % EDGE_SHAPES);
+  for (int step = 0; step < EDGE_SHAPES; step++) begin
+    shape = (start + step) % EDGE_SHAPES;
+    deta = shape / 129;
+    dphi = shape % 129;
+    if (deta * deta + dphi * dphi < low[4] || deta * deta + dphi * dphi > high[4])
+      continue;
+    factor = longint'(cosh_table[deta]) - longint'(cos_table[dphi]);
+    if (factor <= 0)
+      continue;
+
+    // Eta of a for which eta of b lands in its window
+    sign = random_in(0, 1) ? 1 : -1;
+    eta_low = low[1] > low[3] - sign * deta ? low[1] : low[3] - sign * deta;
+    eta_high = high[1] < high[3] - sign * deta ? high[1] : high[3] - sign * deta;
+    if (eta_low > eta_high) begin
+      sign = -sign;
+      eta_low = low[1] > low[3] - sign * deta ? low[1] : low[3] - sign * deta;
+      eta_high = high[1] < high[3] - sign * deta ? high[1] : high[3] - sign * deta;
+      if (eta_low > eta_high)
+        continue;
+    end
+
+    // pT products whose mass falls in the mass window
+    product_low = (longint'(low[5]) * 1024 + factor - 1) / factor;
+    product_high = (longint'(high[5]) * 1024 + 1023) / factor;
+    if (longint'(high[0]) * high[2] < product_low || longint'(low[0]) * low[2] > product_high)
+      continue;
+
+    pt_span = high[2] - low[2] + 1;
+    pt_offset = random_in(0, pt_span - 1);
+    for (int i = 0; i < pt_span; i++) begin
+      pt_b = low[2] + (pt_offset + i) % pt_span;
+      pt_a_low = int'((product_low + pt_b - 1) / pt_b);
+      pt_a_high = int'(product_high / pt_b);
+      pt_a_low = pt_a_low > low[0] ? pt_a_low : low[0];
+      pt_a_high = pt_a_high < high[0] ? pt_a_high : high[0];
+      if (pt_a_low > pt_a_high)
+        continue;
+      pt_a = random_in(pt_a_low, pt_a_high);
+      eta_a = random_in(eta_low, eta_high);
+      phi_a = random_in(0, 255);
+      a = make_object(pt_a, eta_a, phi_a);
+      b = make_object(pt_b, eta_a + sign * deta, (phi_a + (random_in(0, 1) ? dphi : 256 - dphi)) % 256);
+      pair_math(a, b, dr2, mass);
+
+      // The probed value sits on its edge, and every other value is inside its window
+      found = '{int'(a[11:0]), int'($signed(a[20:12])), int'(b[11:0]), int'($signed(b[20:12])), int'(dr2), int'(mass)};
+      ok = mass != 24'hff_ffff;
+      for (int w = 0; w < 6; w++)
+        ok &= found[w] >= low[w] && found[w] <= high[w];
+      if (ok)
+        return 1;
+    end
   end
   return 0;
 endfunction

@@ -1,9 +1,9 @@
-# CELL LIST
-# One line a cell type: its name, then "pins" if any instance connects a pin,
-# or "empty" if none does.
-set cell_list $::env(CELL_LIST)
-set models $::env(CELL_MODELS)
-source $::env(CELL_PLATFORM)
+# The arguments follow "--" on the Yosys command line: the model file to
+# write, the cell list, the platform settings with LIB_FILES, and the file of
+# hand-written cell models. The cell list has one line a cell, its name and
+# then "pins", or "empty" where no instance connects a pin.
+lassign $argv models cell_list platform hand_models
+source $platform
 
 set source [open $cell_list]
 set wanted [dict create]
@@ -14,19 +14,27 @@ foreach line [split [read $source] "\n"] {
 }
 close $source
 
+# HAND MODELS
+# The clock gate's function is a state table, which the Liberty reader skips,
+# so it is modelled by hand and not asked for below.
+set source [open $hand_models]
+set hand {}
+foreach {match cell} [regexp -all -inline -line {^module\s+(\w+)} [read $source]] {
+  lappend hand $cell
+}
+close $source
+
 # LIBERTY MODELS
 # The Liberty files of every corner hold the same functions, so the slow
-# corner's list serves. Cells that the reader cannot build (the clock gate,
-# whose function is a state table) are left out here.
+# corner's list serves.
 foreach library $LIB_FILES {
   yosys read_liberty -ignore_miss_func $library
 }
 set known [yosys tee -q -s result.string select -list-mod *]
 
-# HAND MODELS AND PHYSICAL CELLS
-# The clock gate has a model of its own. Tap, filler and decap cells have no
-# Liberty entry and get empty modules, but only where no pin is connected.
-set hand {ICGx1_ASAP7_75t_L}
+# PHYSICAL CELLS
+# Tap, filler and decap cells have no Liberty entry. They are given empty
+# modules, but only where no pin of theirs is connected.
 set kept {}
 set empty {}
 set missing {}
@@ -42,11 +50,11 @@ dict for {cell use} $wanted {
   }
 }
 if {[llength $missing]} {
-  puts stderr "cell_models: no model for [join $missing { }]"
+  puts stderr "cell models: no model for [join $missing { }]"
   exit 1
 }
 if {![llength $kept]} {
-  puts stderr "cell_models: no cell of the netlists has a Liberty model"
+  puts stderr "cell models: no cell of the list has a Liberty model"
   exit 1
 }
 
