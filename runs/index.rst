@@ -138,3 +138,13 @@ tree. Hold, overflow and DRC stay empty until the stage that measures them.
      - 0 router, 0 judged
      - 31,358 cells, 5,061
      - escallonia_gt-route-2.rst
+   * - top, new tile views, ECO in two rounds
+     - 557d721
+     - final stage, ECO not finished
+     - +44.1 (before ECO)
+     - 0
+     - -38.3 (FF, before ECO)
+     - not judged
+     - 0 router
+     - not counted
+     - escallonia_gt-route-3.rst

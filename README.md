@@ -27,8 +27,11 @@ tile's Liberty views (an abstract); flat timing with every tile's netlist
 and parasitics is the measured figure across the hierarchy.
 
 The views script was improved after that build (early and late output arcs,
-commit 5c3e5b7), so `make` now writes new tile views and builds the top again.
-The figures below come from the build at 2e62d72 and were not remade.
+commit 5c3e5b7). A third build on the new views (runs/escallonia_gt-route-3.rst,
+557d721) reached the top's final stage with setup +44.1 ps at SS before the
+ECO, but its ECO, GDS and sign-off were not run to the end. The figures below
+come from the build at 2e62d72 and were not remade. Release 1.0 has not been
+made.
 
 RTL freeze: the RTL is frozen at commit cc4f195. From there on an RTL
 change needs a reason from a report, a review or a failing test, named in its
@@ -80,10 +83,10 @@ cause (runs/escallonia_gt-route-2.rst):
   on a broadcast bit into tile 2 (both modes).
 - Slew: 4 pins over the 320 ps limit at SS (worst 345.8 ps), on long channel
   nets.
-- Gate-level runs of the top bench stop in the bench's own window-edge probe
-  from random start seed 3 (`test=extremes`); the RTL runs pass. The bench is
-  at fault and the miss stays listed until the probe no longer depends on the
-  start state.
+- Gate-level runs of the top bench stopped in the bench's own window-edge
+  probe from random seed 3 (`test=extremes`). The probe's pair search is
+  fixed in the bench (30 of 30 seeds pass at RTL); the rows stay until a
+  sign-off run shows the gate-level runs passing.
 - Clock report: the sixteen tile clock pins spread 30.3 ps at SS and 38.0 ps
   at TT against the plan's 25 ps, after the post-route balance took them from
   122 ps.
@@ -92,9 +95,9 @@ cause (runs/escallonia_gt-route-2.rst):
 
 Not run or not met for other reasons:
 
-- `make signoff` from a clean checkout has not been run; the top's stages
-  were run by `make top-gds` at 2e62d72, with the tile's databases of the
-  previous session.
+- `make signoff` from a clean checkout has not been run, and release 1.0
+  has not been made. The third build's ECO (slew sizing on extracted
+  parasitics, hold in two rounds) has not run to the end.
 - `make handoff` was not run end to end: its views were written by the
   committed views script from the build's final databases, with the same
   settings as the target (runs/escallonia_gt-route-2.rst). A clean run of the
