@@ -143,12 +143,15 @@ top-final: top-clock-balance
 # ECO
 # The last misses of the routed top are mended on its database in two
 # rounds. New cells are timed on wire-load estimates until they are routed,
-# and the first round's hold repair to 10 ps came out at -3.0 ps once routed,
-# so it works to 20 ps. The second round starts from the first one's
-# extraction and runs only where a hold or slew miss is left.
+# and a hold repair to 10 ps came out at -3.0 ps once routed, so the first
+# round works to 15 ps. The second round starts from the first one's
+# extraction and runs only where a hold or slew miss is left. The scan inputs
+# into the nearest tiles need up to about 60 ps of delay each, and a repair to
+# 20 ps stopped at 2,391 buffers (5% of the cells, RSZ-0060) with -9.9 ps
+# left, so the rounds may add 10%.
 TOP_ECO_ENV = env ECO_BUILD=$(TOP) TOP_FLOW=$(TOP_FLOW) ECO_PLATFORM=$(TOP)/platform.tcl ECO_SDC=$(TOP_FLOW)/repair.sdc \
   ECO_SLOW_LIBS=$(abspath $(TILE_VIEWS))/gt_tile_ss.lib ECO_FAST_LIBS=$(abspath $(TILE_VIEWS))/gt_tile_ff.lib \
-  ECO_DONT_USE='$(TOP_DONT_USE)' ECO_LAYERS=M2-M7 ECO_SETUP_MARGIN=10 ECO_SLEW_MARGIN=10
+  ECO_DONT_USE='$(TOP_DONT_USE)' ECO_LAYERS=M2-M7 ECO_SETUP_MARGIN=10 ECO_SLEW_MARGIN=10 ECO_MAX_BUFFER_PERCENT=10
 TOP_ECO_RUN = $(OPENROAD) -threads $(NUM_CORES) -no_init -no_splash -exit $(TOP_FLOW)/eco.tcl
 
 .PHONY: top-eco top-eco-first
@@ -157,7 +160,7 @@ top-eco-first: top-final
 	  $(addprefix -i ,$(TOP)/6_final.odb $(TOP)/6_final.spef $(TOP_STAGE_INPUTS) $(TOP_FLOW)/eco.tcl flow/scripts/eco.tcl \
 	    flow/scripts/port_buffers.tcl) \
 	  -v '$(OPENROAD_VERSION)' \
-	  -- $(TOP_ECO_ENV) ECO_FROM=6_final ECO_TO=7_eco_1 ECO_HOLD_MARGIN=20 $(TOP_ECO_RUN)
+	  -- $(TOP_ECO_ENV) ECO_FROM=6_final ECO_TO=7_eco_1 ECO_HOLD_MARGIN=15 $(TOP_ECO_RUN)
 
 top-eco: top-eco-first
 	$(RUN_STAGE) -n 7_eco -d $(TOP) -o $(TOP)/7_eco.odb -o $(TOP)/7_eco.def -o $(TOP)/7_eco.v -o $(TOP)/7_eco.spef \

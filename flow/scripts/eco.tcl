@@ -151,7 +151,8 @@ buffer_unbuffered_outputs $block BUFx4_ASAP7_75t_L *
 repair_design
 repair_extracted_slews $slew_margin
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5
+set buffer_percent [expr {[info exists ::env(ECO_MAX_BUFFER_PERCENT)] ? $::env(ECO_MAX_BUFFER_PERCENT) : 5}]
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $buffer_percent
 
 foreach inst $locked {
   if {[dict get $places [$inst getName]] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
