@@ -6,10 +6,12 @@ The second build (escallonia_gt-route-2.rst) ended with hold -3.3 ps at FF,
 script had been improved after that build (early and late output arcs,
 derate-free arcs), so this build starts from new tile views and carries the
 fixes that the second build's reports supported. It was run by
-``make tile-gds top-gds NUM_CORES=12`` in a clean clone at 557d721, the ECO
-stage again at 108a826. It reached the top's final stage (``6_final``) but
-not GDS: the first ECO round stopped on a pin lookup, and its rerun was
-ended together with a tile ECO that shared its process group. Sign-off was not run on this build.
+``make tile-gds top-gds NUM_CORES=12`` in a clean clone at 557d721, and the
+ECO stage again at 108a826 and c3ea5d8 with ``make top-eco NUM_CORES=8``.
+It reached the top's final stage (``6_final``) but not GDS in this session. The first ECO round stopped on a pin lookup, its
+rerun was ended together with a tile ECO that shared its process group, the
+third attempt stopped at the hold repair's buffer cap, and the fourth was
+still routing at the end. Sign-off was not run on this build.
 
 Fixes carried into the build
 ----------------------------
@@ -20,8 +22,9 @@ Fixes carried into the build
   now sizes up the driver of every pin that is over 288 ps (10% under the
   kit's 320 ps) at SS, within its Vt, by the kit's cell names, and checks
   again. On this build it sized 18 wire repeaters (for example BUFx6f to
-  BUFx8); 4 pins were left over the 10% margin, none judged against the
-  limit itself yet.
+  BUFx8); 4 pins were left over the 10% margin (the drivers at their
+  largest size or a tile's input pin), none judged against the limit
+  itself yet.
 * **Hold after rerouting.** The second build's ECO repaired hold to 10 ps
   and read -3.0 ps on the same endpoints once the new buffers were routed:
   new cells are timed on wire-load estimates until they are routed. The top's
@@ -70,9 +73,18 @@ What failed and what is open
 * The first ECO round stopped after 82 s: an escaped pattern found no bus
   pin of a tile (``g_tile[0].u_tile/bc_data[72]``). Pins are now looked up
   by their plain names first (108a826).
+* The first round's repair to 20 ps stopped at 2,391 buffers, the cap of
+  5% of the cells, with the scan input into tile 0 still at -9.9 ps
+  (RSZ-0060). The nearest tiles' scan inputs need up to about 60 ps of
+  delay each (-38.3, -31.1 and -27.9 ps into tiles 0, 1 and 2 before the
+  ECO), and 3,351 endpoints were under 15 ps. The rounds now may add 10% and
+  the first works to 15 ps (c3ea5d8). That run placed 3,641 new, moved or
+  resized cells (3,499 of them joined the hub's fence), read 14.5 ps of
+  worst hold before routing, and was detailed-routing 6,989 nets when this
+  record was written.
 * The rerun was ended with the tile's ECO. The tile's ECO had been started
   at 4 threads by mistake, in the same process group as the top's, and was
   ended to run again at 12, the thread count of its run earlier that day.
-* Not run on this build: the ECO rounds, GDS, ``signoff run``, flat timing,
+* Not finished or not run on this build: the ECO rounds, GDS, ``signoff run``, flat timing,
   the clock report, the model check and the hand-off. The figures of the
   second build stay the project's record until then.
