@@ -38,18 +38,17 @@ Fixes carried into the build
 Figures of the build
 --------------------
 
-===================================== ==================== =====================
-figure                                second build (2e62d72) this build (557d721)
-===================================== ==================== =====================
-global route, setup at SS (estimate)  not kept             -142.8 ps, scan_in[4] to tile 4
-tile clock pins, extracted, before    122 ps spread        459.8 to 501.9 ps (42.1)
-  the post-route balance
-tile clock pins, predicted after pads 30.3 ps (measured)   491.4 to 510.7 ps (19.3)
-pads (tile leaves, hub branches, hub) not kept             13, 20, 0
-setup at SS after ``6_final``         +25.1 ps             +44.1 ps
-hold at FF after ``6_final``          -28.7 ps             -38.3 ps, scan_in[0] to tile 0
-endpoints under the ECO's hold margin 759 under 10 ps      5,365 under 20 ps
-===================================== ==================== =====================
+========================================== ====================== ===================================
+figure                                     second build (2e62d72) this build (557d721)
+========================================== ====================== ===================================
+global route, setup at SS (estimate)       not kept               -142.8 ps, scan_in[4] to tile 4
+tile clock pins, extracted, before balance 122 ps spread          459.8 to 501.9 ps (42.1)
+tile clock pins after the pads             30.3 ps (measured)     491.4 to 510.7 ps (19.3, predicted)
+pads (tile leaves, hub branches, hub)      not kept               13, 20, 0
+setup at SS after ``6_final``              +25.1 ps               +44.1 ps
+hold at FF after ``6_final``               -28.7 ps               -38.3 ps, scan_in[0] to tile 0
+endpoints under the ECO's hold margin      759 under 10 ps        5,365 under 20 ps
+========================================== ====================== ===================================
 
 The global-route setup miss is an estimate: the same kind of path
 (``scan_in`` through four wire repeaters to a far tile) read +62.3 ps on the
@@ -85,6 +84,7 @@ What failed and what is open
 * The rerun was ended with the tile's ECO. The tile's ECO had been started
   at 4 threads by mistake, in the same process group as the top's, and was
   ended to run again at 12, the thread count of its run earlier that day.
-* Not finished or not run on this build: the ECO rounds, GDS, ``signoff run``, flat timing,
-  the clock report, the model check and the hand-off. The figures of the
+* Not finished or not run on this build: the ECO rounds, GDS,
+  ``signoff run``, flat timing, the clock report, the model check and the
+  hand-off. The figures of the
   second build stay the project's record until then.
