@@ -79,8 +79,10 @@ What failed and what is open
   ECO), and 3,351 endpoints were under 15 ps. The rounds now may add 10% and
   the first works to 15 ps (c3ea5d8). That run placed 3,641 new, moved or
   resized cells (3,499 of them joined the hub's fence), read 14.5 ps of
-  worst hold before routing, and was detailed-routing 6,989 nets when this
-  record was written.
+  worst hold before routing, and routed 6,989 nets for about 40 minutes
+  until the router stopped on a pin without an access point (DRT-1231,
+  ``u_readout.beat0_data[194]``). The stage's retry took that net's wires
+  away and was routing again at the end of the session.
 * The rerun was ended with the tile's ECO. The tile's ECO had been started
   at 4 threads by mistake, in the same process group as the top's, and was
   ended to run again at 12, the thread count of its run earlier that day.
