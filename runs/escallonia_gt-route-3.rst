@@ -10,8 +10,8 @@ fixes that the second build's reports supported. It was run by
 ECO stage again at 108a826 and c3ea5d8 with ``make top-eco NUM_CORES=8``.
 It reached the top's final stage (``6_final``) but not GDS in this session. The first ECO round stopped on a pin lookup, its
 rerun was ended together with a tile ECO that shared its process group, the
-third attempt stopped at the hold repair's buffer cap, and the fourth was
-still routing at the end. Sign-off was not run on this build.
+third attempt stopped at the hold repair's buffer cap, and the fourth
+finished the first round; the second round had not run at the end. Sign-off was not run on this build.
 
 Fixes carried into the build
 ----------------------------
@@ -82,7 +82,13 @@ What failed and what is open
   worst hold before routing, and routed 6,989 nets for about 40 minutes
   until the router stopped on a pin without an access point (DRT-1231,
   ``u_readout.beat0_data[194]``). The stage's retry took that net's wires
-  away and was routing again at the end of the session.
+  away and routed again, and the round ended after 5,422 s. Its own report
+  on the extracted result (``reports/7_eco_1_after.txt``, with the repairs'
+  early derate on the tiles) reads setup +41.4 ps, hold -3.9 ps on
+  ``scan_in[0]`` into tile 0 and -1.4 ps into tile 1, and 2 slew pins over
+  320 ps at SS (``wire2214/A`` 360.1 ps, ``wire3861/A`` 329.1 ps), which is
+  what the second round is for. The second round had not run at the end of
+  the session.
 * The rerun was ended with the tile's ECO. The tile's ECO had been started
   at 4 threads by mistake, in the same process group as the top's, and was
   ended to run again at 12, the thread count of its run earlier that day.
