@@ -145,14 +145,15 @@ top-final: top-clock-balance
 # rounds. New cells are timed on wire-load estimates until they are routed,
 # and a hold repair to 10 ps came out at -3.0 ps once routed, so the first
 # round works to 15 ps. The second round starts from the first one's
-# extraction and runs only where a hold or slew miss is left. The scan inputs
+# extraction and runs only where a hold or slew miss is left; it also splits
+# the wires that sizing left over the slew margin (eco_last.tcl). The scan inputs
 # into the nearest tiles need up to about 60 ps of delay each, and a repair to
 # 20 ps stopped at 2,391 buffers (5% of the cells, RSZ-0060) with -9.9 ps
 # left, so the rounds may add 10%.
 TOP_ECO_ENV = env ECO_BUILD=$(TOP) TOP_FLOW=$(TOP_FLOW) ECO_PLATFORM=$(TOP)/platform.tcl ECO_SDC=$(TOP_FLOW)/repair.sdc \
   ECO_SLOW_LIBS=$(abspath $(TILE_VIEWS))/gt_tile_ss.lib ECO_FAST_LIBS=$(abspath $(TILE_VIEWS))/gt_tile_ff.lib \
   ECO_DONT_USE='$(TOP_DONT_USE)' ECO_LAYERS=M2-M7 ECO_SETUP_MARGIN=10 ECO_SLEW_MARGIN=10 ECO_MAX_BUFFER_PERCENT=10
-TOP_ECO_RUN = $(OPENROAD) -threads $(NUM_CORES) -no_init -no_splash -exit $(TOP_FLOW)/eco.tcl
+TOP_ECO_RUN = $(OPENROAD) -threads $(NUM_CORES) -no_init -no_splash -exit
 
 .PHONY: top-eco top-eco-first
 top-eco-first: top-final
@@ -160,14 +161,14 @@ top-eco-first: top-final
 	  $(addprefix -i ,$(TOP)/6_final.odb $(TOP)/6_final.spef $(TOP_STAGE_INPUTS) $(TOP_FLOW)/eco.tcl flow/scripts/eco.tcl \
 	    flow/scripts/port_buffers.tcl) \
 	  -v '$(OPENROAD_VERSION)' \
-	  -- $(TOP_ECO_ENV) ECO_FROM=6_final ECO_TO=7_eco_1 ECO_HOLD_MARGIN=15 $(TOP_ECO_RUN)
+	  -- $(TOP_ECO_ENV) ECO_FROM=6_final ECO_TO=7_eco_1 ECO_HOLD_MARGIN=15 $(TOP_ECO_RUN) $(TOP_FLOW)/eco.tcl
 
 top-eco: top-eco-first
 	$(RUN_STAGE) -n 7_eco -d $(TOP) -o $(TOP)/7_eco.odb -o $(TOP)/7_eco.def -o $(TOP)/7_eco.v -o $(TOP)/7_eco.spef \
 	  $(addprefix -i ,$(TOP)/7_eco_1.odb $(TOP)/7_eco_1.spef $(TOP)/7_eco_1.v $(TOP_STAGE_INPUTS) $(TOP_FLOW)/eco.tcl flow/scripts/eco.tcl \
-	    flow/scripts/port_buffers.tcl) \
+	    flow/scripts/port_buffers.tcl $(TOP_FLOW)/eco_last.tcl flow/scripts/slew_split.tcl) \
 	  -v '$(OPENROAD_VERSION)' \
-	  -- $(TOP_ECO_ENV) ECO_FROM=7_eco_1 ECO_TO=7_eco ECO_HOLD_MARGIN=10 ECO_WHEN_FAILING=1 $(TOP_ECO_RUN)
+	  -- $(TOP_ECO_ENV) ECO_FROM=7_eco_1 ECO_TO=7_eco ECO_HOLD_MARGIN=10 ECO_WHEN_FAILING=1 $(TOP_ECO_RUN) $(TOP_FLOW)/eco_last.tcl
 
 # The platform's stream-out with the tile's GDS merged in.
 top-gds: top-eco tile-gds
