@@ -426,6 +426,7 @@ if {$role eq "flat"} {
   set sink [open $paths_file.[pid] w]
   foreach {direction through crossed} [list in $tile_inputs $inward out $tile_outputs $outward] {
     set pairs [dict create]
+    set same_side 0
     foreach path_end [find_timing_paths -path_delay $side -through $through -sort_by_slack \
                         -group_path_count [expr {8 * $count}] -endpoint_path_count 1] {
       set slack [get_property $path_end slack]
@@ -434,9 +435,17 @@ if {$role eq "flat"} {
       if {[llength [get_ports -quiet $start]] || [llength [get_ports -quiet $end]]} {
         continue
       }
+      # OpenSTA also matches a tile pin with a path that stays on one side
+      # of it (a scan path inside tile 11 at FF, on whose points no load on
+      # the far side of a tile pin was found). Such a path crosses no tile
+      # boundary and is counted apart.
       set tile_pin [crossing $path_end $crossed]
       if {$tile_pin eq ""} {
-        stop "no tile pin found on the path $start -> $end"
+        incr same_side
+        if {$same_side <= 5} {
+          puts "model_check: no tile boundary crossed on $start -> $end, left out"
+        }
+        continue
       }
       set top_pin [expr {$direction eq "in" ? $start : $end}]
       set key [list $top_pin $tile_pin]
@@ -444,6 +453,7 @@ if {$role eq "flat"} {
         dict set pairs $key [list $slack $start $end]
       }
     }
+    puts "model_check: $same_side $direction paths crossed no tile boundary"
     if {[dict size $pairs] < $count} {
       stop "only [dict size $pairs] $direction pairs found, $count wanted"
     }
