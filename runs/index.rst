@@ -138,13 +138,13 @@ tree. Hold, overflow and DRC stay empty until the stage that measures them.
      - 0 router, 0 judged
      - 31,358 cells, 5,061
      - escallonia_gt-route-2.rst
-   * - top, new tile views, ECO in two rounds
-     - 557d721
-     - final stage, ECO not finished
-     - +44.1 (before ECO)
+   * - top, new tile views, ECO in two rounds with wire splits
+     - 557d721 to dc2a622; sign-off at 5fdeaf4
+     - GDS after ECO, SIGNOFF PASS
+     - +39.6
      - 0
-     - -38.3 (FF, before ECO)
-     - not judged
-     - 0 router
-     - not counted
+     - +9.7 (FF)
+     - 0
+     - 0 router, deck passed
+     - 34,049 cells, 5,260
      - escallonia_gt-route-3.rst

@@ -16,22 +16,31 @@ sixteen instances of one hardened tile (`gt_tile`), with no memory macros.
 
 ![escallonia_gt after its ECO, drawn from the merged GDS on M1 and M3: sixteen tiles with their cells and wiring, the hub in row 1 and the lower middle, and the PLL keep-out on the south edge](runs/pictures/escallonia_gt-final.png)
 
-The tile is **signed off**: `signoff run` on the routed tile gave SIGNOFF
-PASS again at commit c94f7aa with the outline in the limits
-(runs/reports/gt_tile-signoff.txt). The block as a whole is **not signed
-off**. The top's second build (runs/escallonia_gt-route-2.rst, built at
-commit 2e62d72 with the tile views of that commit's `flow/scripts/views.tcl`)
-ended its full `signoff run` with SIGNOFF FAIL: 24 checks passing and gatesim, drc, slack, clocks and electrical failing, where drc and clocks fail only on pending rows that nothing fails under any more. Every miss stands in
-`signoff/pending` with its figure and cause. Its timing is read through the
-tile's Liberty views (an abstract); flat timing with every tile's netlist
-and parasitics is the measured figure across the hierarchy.
+Release 1.0 is commit 5fdeaf4. `make signoff` ran once from a clean clone
+of that commit (the stages that were current in the build cache were taken
+as they were, by the content of their inputs), and then
+`signoff run --release` at both levels.
 
-The views script was improved after that build (early and late output arcs,
-commit 5c3e5b7). A third build on the new views (runs/escallonia_gt-route-3.rst,
-557d721) reached the top's final stage with setup +44.1 ps at SS before the
-ECO, but its ECO, GDS and sign-off were not run to the end. The figures below
-come from the build at 2e62d72 and were not remade. Release 1.0 has not been
-made.
+| level | `signoff run` in `make signoff` | `signoff run --release` |
+|---|---|---|
+| `gt_tile` | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 28 passed |
+| `escallonia_gt` | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed |
+
+Both levels are **signed off** by the project's sign-off command
+(runs/reports/gt_tile-signoff.txt, runs/reports/escallonia_gt-signoff.txt).
+The top is timed there through the tile's Liberty views; flat timing with
+every tile's netlist and parasitics, also run by `make signoff`, has no
+negative slack in either mode at SS or FF. Three of the project's own checks
+in `make signoff` fail, and stay open in `signoff/pending` and below: the
+plan's 25 ps budget for the tile clock pins at SS (29.3 ps), and the model
+check of the tile's views against flat timing (about 1 ps optimistic, where
+the check allows 0.5 ps), with its failing case. `make signoff` ended with
+20 passed and 3 failed (`top-clock`, `model-check`, `model-check-fail`).
+
+The layout comes from the top's third build (runs/escallonia_gt-route-3.rst:
+stages at 557d721, ECO rounds at c3ea5d8 and dc2a622) and the tile's build of
+runs/gt_tile-route-1.rst, whose ECO ran again for the ECO script of c3ea5d8
+and gave the same database byte for byte.
 
 RTL freeze: the RTL is frozen at commit cc4f195. From there on an RTL
 change needs a reason from a report, a review or a failing test, named in its
@@ -39,72 +48,74 @@ commit.
 
 ## Targets and results
 
+Figures are from `make signoff` at 5fdeaf4 unless the run column says
+otherwise.
+
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput | 1 crossing / 25 cycles | 25 cycles | top bench `+test=workload` in the top's sign-off run |
-| latency, RTL | at most 60 cycles, same for every crossing | 50 cycles, spread 0 | top bench `+test=workload` |
-| latency, final netlists | same for every crossing, within 60 | 50 cycles for all 100 crossings, 100 of 100 words match | `make netlist-latency` at 2e62d72, runs/reports/escallonia_gt-netlist-latency.txt |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed | runs/reports/gt_tile-signoff.txt (c94f7aa) |
+| latency, RTL | at most 60 cycles, same for every crossing | 50 cycles, spread 0 | top bench `+test=workload`, top sign-off run |
+| latency, final netlists | same for every crossing, within 60 | 50 cycles for all 100 crossings, 100 of 100 words match (485,121 cells) | `make netlist-latency`, runs/reports/escallonia_gt-netlist-latency.txt |
+| clocks and modes | `core_clk` 1.0 GHz, `fab_clk` 250 MHz; `func` and `shift` at SS, TT and FF | both clocks at their periods in both modes, every corner timed | both sign-off runs |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed | runs/reports/gt_tile-signoff.txt |
 | tile setup, SS 0.63 V 100 C, 5% OCV | slack >= 0 | +15.8 ps | runs/reports/gt_tile-signoff.txt |
 | tile hold, FF | slack >= 0 | +4.9 ps | runs/reports/gt_tile-signoff.txt |
-| tile IR drop | at most 1% (its share of 3%) | 0.21% | runs/gt_tile-route-1.rst |
-| tile SLVT share | at most 35% | 10.4% | runs/reports/gt_tile-signoff.txt |
-| tile utilization | 58% at the start | 58.0% placed, 63.7% routed | runs/gt_tile-route-1.rst |
-| tile outline | at most 6,950 um2 | 68.904 x 100.44 um, 6,899 um2 (die) | runs/reports/gt_tile-signoff.txt |
-| tile clock tree, TT | clock-pin slew at most 60 ps | 26.1 ps; insertion 152.6 to 190.7 ps, spread 38.1 ps | runs/reports/gt_tile-clock.txt |
-| tile scan | every chain shifts | 4 chains, 872/873/872/873, PASS | runs/reports/gt_tile-scan.txt |
-| coverage, lines and branches | 90% at each level | tile 100%/100%, top 100%/100% | sign-off runs |
-| mutants | tile 26 of 30, control 14 of 20; top likewise | tile 30/30, 20/20; top 29/30, 20/20 (13 equivalent, shown in the bench notes) | sign-off runs |
+| tile IR drop | at most 1% (its share of 3%) | 0.21% VDD, 0.17% VSS | tile sign-off run |
+| tile SLVT share | at most 35% | 10.4% | `make tile-final-check` |
+| tile utilization | 58% at the start | 58.0% placed, 63.7% routed | `make tile-final-check`, runs/gt_tile-route-1.rst |
+| tile outline | at most 6,950 um2 | 68.688 x 100.44 um, 6,899 um2 (die) | tile sign-off run (goals) |
+| tile routing layers | M1 to M6 | no net above M6 | tile sign-off run (routing) |
+| tile clock tree, TT | clock-pin slew at most 60 ps | 26.1 ps; insertion 152.6 to 190.7 ps, spread 38.1 ps | `make tile-clock`, runs/reports/gt_tile-clock.txt |
+| tile scan | every chain shifts | 4 chains, 872/873/872/873, PASS | `make tile-scan`, runs/reports/gt_tile-scan.txt |
+| coverage, lines and branches | 90% at each level | tile 100%/100%, top 100%/100% | both sign-off runs |
+| mutants | all at least 85%, control at least 70% | tile 30/30, 20/20; top 29/30, 20/20 (survivor 13 is shown equivalent in the bench notes) | both sign-off runs |
 | four-state run | no control output unknown after reset | PASS, 907 core and 230 fabric cycles | `make four-state` |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 24 checks passing and gatesim, drc, slack, clocks and electrical failing, where drc and clocks fail only on pending rows that nothing fails under any more | runs/escallonia_gt-route-2.rst |
-| top setup, SS 0.63 V 100 C, 5% OCV | slack >= 0 | +25.4 ps (tile views) | runs/escallonia_gt-route-2.rst |
-| top hold, FF | slack >= 0 | -3.3 ps, 2 endpoints (pending) (tile views) | runs/escallonia_gt-route-2.rst |
-| top slew | Liberty and SDC limits | 4 pins over at SS, worst 345.8 ps against 320 ps (pending); none at TT and FF | runs/escallonia_gt-route-2.rst |
-| top port register skew | at most 50 ps | within 50 ps at SS, TT and FF | runs/escallonia_gt-route-2.rst |
-| top IR drop | at most 2% (its share of 3%) | 1.47% | runs/escallonia_gt-route-2.rst |
-| top outline | about 1.4:1, long side west-east, at most 171,500 um2 | 491.616 x 346.680 um, 1.42:1, 170,433 um2 | runs/escallonia_gt-route-2.rst |
-| PLL keep-out | 50 x 60 um, south edge east of centre, no cells or M1-M7 routing | (253.854, 0) to (303.854, 60), floorplan check pass | `make top-final-check` at 2e62d72 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | runs/reports/escallonia_gt-signoff.txt |
+| top setup, SS 0.63 V 100 C, 5% OCV | slack >= 0 | +39.6 ps (`alg_bits[67]`), +49.6 ps into a tile (tile views) | top sign-off run |
+| top hold, FF | slack >= 0 | +9.7 ps, broadcast bit 134 into tile 7 (tile views) | top sign-off run |
+| top slew | Liberty and SDC limits (320 ps) | 0 pins over at SS, TT and FF; worst 289.1 ps at SS | top sign-off run |
+| port budgets | object inputs 400 ps, `alg_*` 450 ps, `ro_*` 500 ps, AHB 2.0 ns, scan 400 ps (SDC) | met: worst output setup +39.6 ps at SS (`alg_bits[67]`), worst input hold +25.4 ps at SS and TT (`obj_mu_data[9]`) and above the block's +9.7 ps at FF; the top's views match the routed top within 0.05 ps at all 487 ports | top sign-off run; `make model-check` |
+| top port register skew | at most 50 ps | 19.1 ps SS, 18.3 ps TT, 17.7 ps FF | top sign-off run (clocks) |
+| top IR drop | at most 2% (its share of 3%) | 1.57% VDD, 1.60% VSS | top sign-off run |
+| top outline | about 1.4:1, long side west-east, at most 171,500 um2 | 491.616 x 346.680 um, 1.42:1, 170,433 um2 | `make top-final-check`; top sign-off run (goals) |
+| PLL keep-out | 50 x 60 um, south edge east of centre, no cells or M1-M7 routing | (253.854, 0) to (303.854, 60), no cell, obstruction on M1 to M7 | `make top-final-check` |
 | channels | at most 12 um | 11.88 um | doc/plan.rst |
-| routing layers | tile M1-M6, top to M7, M8 and M9 for power | as specified, floorplan check pass | `make top-final-check` |
-| top SLVT share | at most 35% | 13.3% | `make top-final-check` at 2e62d72 |
-| top clock trees, SS and TT | tile clock pins within 25 ps, hub registers within 50 ps (plan) | tile pins 30.3 ps at SS, 38.0 ps at TT (pending); hub registers 35.2 ps at SS, 30.1 ps at TT; clock-pin slew 38.4 ps at TT | runs/reports/escallonia_gt-clock.txt |
-| top scan | every chain shifts | 16 core chains of 3,796-3,797 flops through the tiles, fabric chain of 110, PASS | runs/reports/escallonia_gt-scan.txt |
-| flat timing, running-best loops | no negative slack in any of the 16 instances | +312.1 ps in every instance; flat setup +34.5 ps at SS, flat hold -1.9 ps at FF on one broadcast bit into tile 2 (pending) | `make flat-timing`, runs/reports/escallonia_gt-flat-timing.txt |
-| detailed routing | no marker | tile 0, top 0 | run records |
-| DRC | no class of error beyond a stock block's | tile clean; top clean in the 350 windows judged (V6 spacing and M5 bends gone) | runs/escallonia_gt-route-2.rst |
-| top power, workload at TT | | 86.7 mW | runs/escallonia_gt-route-2.rst |
+| routing layers | tile M1-M6, top to M7, M8 and M9 for power | no signal net above M7, supply on M9 | top sign-off run (routing); `make top-final-check` |
+| top SLVT share | at most 35% | 12.2% (34,049 cells of its own beside the 16 tiles) | `make top-final-check` |
+| top clock trees | tile clock pins within 25 ps, hub registers within 50 ps (plan) | tile pins 29.3 ps at SS (pending), 22.7 ps at TT, 18.1 ps at FF; hub registers 35.1 / 30.5 / 28.3 ps; clock-pin slew 44.6 ps at TT | `make top-clock`, runs/reports/escallonia_gt-clock.txt |
+| top scan | every chain shifts | 16 core chains of 3,796-3,797 flops through the tiles, fabric chain of 110, PASS | `make top-scan`, runs/reports/escallonia_gt-scan.txt |
+| flat timing | no negative slack in either mode at SS or FF, running-best loops in all 16 instances | setup +48.4 ps at SS, hold +4.9 ps at FF (+10.6 ps across the boundaries), both modes; every running-best loop +312.1 ps | `make flat-timing`, runs/reports/escallonia_gt-flat-timing.txt |
+| detailed routing | no marker | tile 0, top 0 | run records; both sign-off runs (routing) |
+| DRC | the kit's deck | both levels pass (the top on 350 of its 1,750 windows, as the deck samples them) | both sign-off runs |
+| top power, workload at TT | | 86.7 mW (each tile 5.25 mW) | top sign-off run |
 
 ## Open items
 
-Each sign-off miss of the top stands in `signoff/pending` with its figure and
-cause (runs/escallonia_gt-route-2.rst):
+Each stands in `signoff/pending` with its figure and cause:
 
-- Hold at FF: -3.3 ps on the scan input `scan_in[0]` into tile 0 and -2.7 ps
-  on a broadcast bit into tile 2 (both modes).
-- Slew: 4 pins over the 320 ps limit at SS (worst 345.8 ps), on long channel
-  nets.
-- Gate-level runs of the top bench stopped in the bench's own window-edge
-  probe from random seed 3 (`test=extremes`). The probe's pair search is
-  fixed in the bench (30 of 30 seeds pass at RTL); the rows stay until a
-  sign-off run shows the gate-level runs passing.
-- Clock report: the sixteen tile clock pins spread 30.3 ps at SS and 38.0 ps
-  at TT against the plan's 25 ps, after the post-route balance took them from
-  122 ps.
-- Flat timing: hold -1.9 ps at FF on `u_broadcast.bc_data[79]` into tile 2
-  (both modes), the path that sign-off reads at -2.7 ps.
-
-Not run or not met for other reasons:
-
-- `make signoff` from a clean checkout has not been run, and release 1.0
-  has not been made. The third build's ECO (slew sizing on extracted
-  parasitics, hold in two rounds) has not run to the end.
-- `make handoff` was not run end to end: its views were written by the
-  committed views script from the build's final databases, with the same
-  settings as the target (runs/escallonia_gt-route-2.rst). A clean run of the
-  target rebuilds the top on the new views.
-- The ECO rounds take 30 to 45 minutes, most of it in whole-die routing
-  passes, and each stopped once on `DRT-1231` and routed on the second
-  attempt.
+- Tile clock pins spread 29.3 ps at SS against the plan's 25 ps (22.7 ps at
+  TT, 18.1 ps at FF). Three attempts were made: twin H-tree branches,
+  tree-stage padding on placement estimates, and post-route padding on
+  extracted parasitics, which predicted 19.3 ps. Padding works in whole pads
+  of about 25 ps, and the final extraction reads 10 ps more than the
+  balance's own. Sign-off's clock checks, hold and flat timing all pass
+  with it.
+- Model check of the tile's views against flat timing (the top's own views
+  match the routed top within 0.05 ps at every port, at SS and FF). At SS
+  the tile's view reads setup into the tiles 1.1 to 1.4 ps optimistic
+  (20 of the 40 worst boundary paths over the check's 0.5 ps bound), because
+  it gives the tile's clock pin one lumped capacitance. In `make signoff` the
+  FF half stopped on a scan path inside tile 11 that the path search
+  returned although it crosses no tile pin, and `model-check-fail` failed
+  with it. With the search fixed (commit fcc42a7, such paths are
+  counted and left out), the FF view reads hold out of the tiles 0.7 to
+  0.9 ps optimistic and into the tiles about 1 ps pessimistic, and
+  `model-check-fail` passes again. The views are
+  not corrected in this release: the top is timed and repaired against
+  them, so a new view means a new build of the top. Flat timing, which does
+  not use the views, has no negative slack.
+- `make top-clock` stops at the first corner that fails, so TT and FF were
+  run by hand with the same script on the same database.
 
 ## Tools
 
