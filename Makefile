@@ -179,10 +179,15 @@ tile-clock-fail: tile-place
 	grep -F "FAIL  core_clk has a built tree" $(TILE)/reports/clock_fail.txt
 
 # The plan's budgets for the top: 25 ps over the tile clock pins and 50 ps
-# over the hub's registers, at SS and TT.
+# over the hub's registers, at SS and TT, with FF reported beside them. Every
+# corner runs, and the target fails at the end if any of them failed.
 top-clock:
-	env CLOCK_DB=$(TOP)/7_eco.odb CLOCK_SPEF=$(TOP)/7_eco.spef CLOCK_CORNER=SS CLOCK_MAX_MACRO_SPREAD=25 $(CLOCK_REPORT)
-	env CLOCK_DB=$(TOP)/7_eco.odb CLOCK_SPEF=$(TOP)/7_eco.spef CLOCK_CORNER=TT CLOCK_MAX_MACRO_SPREAD=25 $(CLOCK_REPORT)
+	status=0; \
+	for corner in SS TT FF; do \
+	  env CLOCK_DB=$(TOP)/7_eco.odb CLOCK_SPEF=$(TOP)/7_eco.spef CLOCK_CORNER=$$corner CLOCK_MAX_MACRO_SPREAD=25 \
+	    $(CLOCK_REPORT) || status=1; \
+	done; \
+	exit $$status
 
 flat-timing:
 	scripts/flat_timing.sh -t build/signoff/escallonia_gt -b build/signoff/gt_tile -o build/flat_timing -j $(FLAT_JOBS)

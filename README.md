@@ -114,8 +114,11 @@ Each stands in `signoff/pending` with its figure and cause:
   not corrected in this release: the top is timed and repaired against
   them, so a new view means a new build of the top. Flat timing, which does
   not use the views, has no negative slack.
-- `make top-clock` stops at the first corner that fails, so TT and FF were
-  run by hand with the same script on the same database.
+- In `make signoff`, `make top-clock` stopped at the first corner that
+  failed, so TT and FF were run by hand with the same script on the same
+  database. The target now runs SS, TT and FF and fails at the end (the
+  commit after the release records); run so, it gives the same three
+  reports.
 
 ## Tools
 
