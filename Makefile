@@ -36,6 +36,7 @@ TILE_ORFS_ARGS = -f $(FLOW_HOME)/Makefile --no-print-directory \
 TILE_OPENROAD = env TILE_BUILD=$(TILE) TILE_FLOW=$(TILE_FLOW) TILE_DONT_USE='$(TILE_DONT_USE)' \
   $(OPENROAD) -threads $(NUM_CORES) -no_init -no_splash -exit
 OPENROAD_VERSION = $(shell $(OPENROAD) -version 2>/dev/null | head -1)
+STA_VERSION = $(shell sta -version 2>/dev/null | head -1)
 
 .PHONY: tile-synth tile-floorplan tile-pdn tile-place tile-early tile-check tile-check-fail tile-final-check
 

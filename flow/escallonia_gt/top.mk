@@ -43,7 +43,7 @@ tile-views:
 	  -o $(TILE)/views/gt_tile.lef -o $(TILE)/views/gt_tile_ss.lib -o $(TILE)/views/gt_tile_tt.lib \
 	  -o $(TILE)/views/gt_tile_ff.lib -o $(TILE)/views/gt_tile_ss_clock.txt -o $(TILE)/views/gt_tile_ff_clock.txt \
 	  $(addprefix -i ,$(TILE_VIEW_DB) $(wildcard $(TILE_VIEW_SPEF)) $(TILE)/platform.tcl $(TILE_FLOW)/func.sdc flow/scripts/views.tcl) \
-	  -v '$(OPENROAD_VERSION)' \
+	  -v '$(OPENROAD_VERSION)' -v 'sta $(STA_VERSION)' \
 	  -- $(MAKE) --no-print-directory do-tile-views
 
 TILE_VIEW_OPENROAD = env VIEW_DB=$(TILE_VIEW_DB) VIEW_FOLDER=$(TILE)/views VIEW_PLATFORM=$(TILE)/platform.tcl \

@@ -109,6 +109,241 @@ set lines [split [read $source] "\n"]
 close $source
 file delete $part
 
+# CLOCK PIN BOUNDARY
+# The clock port's net in the block has about 1 kOhm of wire. From an ideal
+# ramp at the port, OpenSTA adds the net's whole Elmore slew to the ramp, and
+# the driver above sees the net as one lumped capacitance without shielding.
+# With both, the level above clocked the tiles about 1.2 ps late against flat
+# timing. The port nets are therefore timed apart as flat timing joins them,
+# driven by the top's clock leaf cell, and the same cell is timed into the
+# pin's lumped capacitance beside them. At each clock slew of the tables the
+# net delay to a load becomes the flat arrival there less the lumped driver's
+# delay, and the load's slew exceeds the pin's by as much as in flat timing.
+# Pin slews beyond the cell's reach keep the nearest values.
+set reference_cell BUFx12f_ASAP7_75t_L
+set reference_slews {5 10 20 40 80 160 320 640}
+
+# write_timing_model gives an input one capacitance, the largest. Each input
+# pin gets the range of its net in the block instead, so that the level
+# above sees the smallest on its early paths, as flat timing does.
+proc net_capacitance {port} {
+  sta::redirect_string_begin
+  report_net -digits 5 [get_full_name $port]
+  set report [sta::redirect_string_end]
+  if {![regexp {Total capacitance: ([0-9.e+-]+?)(?:-([0-9.e+-]+))?\n} $report -> smallest largest]} {
+    error "no capacitance reported for [get_full_name $port]"
+  }
+  if {$largest eq ""} {
+    set largest $smallest
+  }
+  return [list $smallest $largest]
+}
+
+proc port_loads {port} {
+  set loads [get_pins -quiet -of_objects [get_nets -quiet [get_full_name $port]] -filter "direction==input"]
+  if {![llength $loads]} {
+    error "no load found on the net of [get_full_name $port]"
+  }
+  return [lsort [lmap load $loads {get_full_name $load}]]
+}
+
+proc flat_port_nets {} {
+  global views view name libs clock_ports reference_cell reference_slews
+  set folder [file join $views boundary_$view]
+  file delete -force $folder
+  file mkdir $folder
+  write_verilog $folder/block.v
+
+  set terminals {}
+  set instances {}
+  set connections {}
+  set nets {}
+  set commands {}
+  set index 0
+  foreach port $clock_ports {
+    set pin [get_full_name $port]
+    if {![regexp {^\w+$} $pin]} {
+      error "clock port $pin is not a plain identifier"
+    }
+    lassign [net_capacitance $port] smallest largest
+    set loads [lmap load [port_loads $port] {string cat block/ $load}]
+    lappend terminals source_$index lumped_$index
+    lappend instances "  input source_$index;" "  output lumped_$index;" "  wire clock_$index;" \
+      "  $reference_cell driver_$index (.A(source_$index), .Y(clock_$index));" \
+      "  $reference_cell reference_$index (.A(source_$index), .Y(lumped_$index));"
+    lappend connections ".$pin\(clock_$index\)"
+    # The wrapper's part of the net is a short, so that the driver sees the
+    # block's parasitics alone.
+    lappend nets "*D_NET clock_$index 0" "*CONN" "*I driver_$index:Y O" "*I block:$pin I" \
+      "*CAP" "1 driver_$index:Y 0" "*RES" "1 driver_$index:Y block:$pin 0.1" "*END" ""
+    lappend commands "create_clock -name clock_$index -period 10000 \[get_ports source_$index\]" \
+      "set_load -min $smallest \[get_ports lumped_$index\]" \
+      "set_load -max $largest \[get_ports lumped_$index\]" \
+      "set_propagated_clock \[get_clocks clock_$index\]" \
+      "set timed($index) {$loads}"
+    incr index
+  }
+
+  set netlist [open $folder/wrapper.v w]
+  puts $netlist "module wrapper ([join $terminals {, }]);"
+  puts $netlist [join $instances "\n"]
+  puts $netlist "  $name block ([join $connections {, }]);"
+  puts $netlist "endmodule"
+  close $netlist
+
+  set spef [open $folder/wrapper.spef w]
+  puts $spef [join {
+    {*SPEF "IEEE 1481-1998"} {*DESIGN "wrapper"} {*DATE ""} {*VENDOR ""} {*PROGRAM ""} {*VERSION ""}
+    {*DESIGN_FLOW ""} {*DIVIDER /} {*DELIMITER :} {*BUS_DELIMITER [ ]}
+    {*T_UNIT 1 NS} {*C_UNIT 1 PF} {*R_UNIT 1 OHM} {*L_UNIT 1 HENRY} {}
+  } "\n"]
+  puts $spef [join $nets "\n"]
+  close $spef
+
+  set script [open $folder/wrapper.tcl w]
+  foreach lib $libs {
+    puts $script "read_liberty $lib"
+  }
+  puts $script "read_verilog $folder/block.v"
+  puts $script "read_verilog $folder/wrapper.v"
+  puts $script "link_design wrapper"
+  puts $script "read_spef $folder/wrapper.spef"
+  puts $script "read_spef -path block [file normalize $::env(VIEW_SPEF)]"
+  puts $script [join $commands "\n"]
+  # An arrival read before the first timing update ends this sta with a
+  # segmentation fault, so a report comes first.
+  puts $script "sta::redirect_string_begin\nreport_checks -unconstrained\nsta::redirect_string_end"
+  puts $script [string map [list @SLEWS@ $reference_slews] {
+foreach {index loads} [array get timed] {
+  foreach slew {@SLEWS@} {
+    set_input_transition $slew [get_ports source_$index]
+    foreach side {min max} {
+      foreach edge {rise fall} {
+        set pin [get_pins reference_$index/Y]
+        puts "lumped $index $slew $side $edge [get_property $pin arrival_${side}_$edge] [get_property $pin slew_${side}_$edge]"
+        foreach load $loads {
+          set pin [get_pins $load]
+          puts "load $index $slew $side $edge $load [get_property $pin arrival_${side}_$edge] [get_property $pin slew_${side}_$edge]"
+        }
+      }
+    }
+  }
+}}]
+  close $script
+
+  set sta [expr {[info exists ::env(STA)] ? $::env(STA) : "sta"}]
+  if {[catch {exec $sta -no_init -no_splash -exit $folder/wrapper.tcl 2>@1} output]} {
+    error "the flat timing of the clock port nets failed:\n[join [lrange [split $output "\n"] end-20 end] "\n"]"
+  }
+  set results [lsearch -all -inline -regexp [split $output "\n"] {^(lumped|load) }]
+  file delete -force $folder
+  return $results
+}
+
+# Per clock port, side, edge and load a list of points of pin slew, net delay
+# and slew degradation along the reference cell's input slews.
+proc boundary_points {results} {
+  global clock_ports reference_slews
+  set lumped [dict create]
+  set arrivals [dict create]
+  foreach line $results {
+    if {[lindex $line 0] eq "lumped"} {
+      lassign $line - index slew side edge arrival pin_slew
+      dict set lumped $index $slew $side $edge [list $arrival $pin_slew]
+    } else {
+      lassign $line - index slew side edge load arrival load_slew
+      dict set arrivals $index $slew $side $edge [regsub {^block/} $load {}] [list $arrival $load_slew]
+    }
+  }
+  set points [dict create]
+  set index 0
+  foreach port $clock_ports {
+    set pin [get_full_name $port]
+    foreach side {min max} {
+      foreach edge {rise fall} {
+        foreach load [port_loads $port] {
+          set curve {}
+          foreach slew $reference_slews {
+            if {![dict exists $lumped $index $slew $side $edge] || ![dict exists $arrivals $index $slew $side $edge $load]} {
+              error "no flat timing of $pin to $load at a $slew ps $edge ($side)"
+            }
+            lassign [dict get $lumped $index $slew $side $edge] driver_delay pin_slew
+            lassign [dict get $arrivals $index $slew $side $edge $load] arrival load_slew
+            foreach value [list $driver_delay $pin_slew $arrival $load_slew] {
+              if {![string is double -strict $value] || abs($value) > 1e6} {
+                error "no flat timing of $pin to $load at a $slew ps $edge ($side)"
+              }
+            }
+            lappend curve [list $pin_slew [expr {$arrival - $driver_delay}] [expr {$load_slew - $pin_slew}]]
+          }
+          set curve [lsort -real -index 0 $curve]
+          puts [format "%s %s %s to %s: %s" $pin $side $edge $load \
+            [join [lmap point $curve {format "%.2f ps %+.3f/%+.3f" {*}$point}] ", "]]
+          dict set points $pin $side $edge $load $curve
+        }
+      }
+    }
+    incr index
+  }
+  return $points
+}
+
+proc along {curve slew} {
+  if {$slew <= [lindex $curve 0 0]} {
+    return [lrange [lindex $curve 0] 1 2]
+  }
+  for {set index 1} {$index < [llength $curve]} {incr index} {
+    lassign [lindex $curve $index-1] x0 delay0 degradation0
+    lassign [lindex $curve $index] x1 delay1 degradation1
+    if {$slew <= $x1} {
+      set fraction [expr {$x1 > $x0 ? ($slew - $x0) / ($x1 - $x0) : 0.0}]
+      return [list [expr {$delay0 + $fraction * ($delay1 - $delay0)}] \
+                [expr {$degradation0 + $fraction * ($degradation1 - $degradation0)}]]
+    }
+  }
+  return [lrange [lindex $curve end] 1 2]
+}
+
+# Sets the clock ports to one slew and their nets to the flat timing at that
+# slew.
+proc clock_ports_at {slew} {
+  global clock_ports boundaries assigned
+  set_input_transition $slew $clock_ports
+  set assigned {}
+  dict for {pin sides} $boundaries {
+    dict for {side edges} $sides {
+      dict for {edge loads} $edges {
+        dict for {load curve} $loads {
+          lassign [along $curve $slew] delay degradation
+          set load_slew [expr {$slew + $degradation}]
+          set_assigned_delay -net -$side -$edge -from [get_ports $pin] -to [get_pins $load] $delay
+          set_assigned_transition -$side -$edge $load_slew [get_pins $load]
+          lappend assigned [list $load $side $edge $load_slew]
+        }
+      }
+    }
+  }
+}
+
+# An assignment that did not take leaves the ramp's slews at the loads. The
+# slews are read back only after the measurements, because a pin's slew read
+# first after read_spef leaves the later timing of the outputs stale.
+proc check_clock_ports {} {
+  global assigned
+  foreach entry $assigned {
+    lassign $entry load side edge load_slew
+    set timed [get_property [get_pins $load] slew_${side}_$edge]
+    if {abs($timed - $load_slew) > 0.01} {
+      error [format "%s has a %s %s slew of %.3f ps, %.3f ps assigned" $load $side $edge $timed $load_slew]
+    }
+  }
+}
+
+set boundaries [dict create]
+if {$routed && $clock_tree_built} {
+  set boundaries [boundary_points [flat_port_nets]]
+}
+
 # SETUP AND HOLD
 # The model's checks are scalars at the slews of this session, and they leave
 # out the derates, which the level above never applies to a check. Each is
@@ -211,16 +446,19 @@ dict for {clock pins} $pins_of {
   foreach data_slew $data_slews {
     set_input_transition $data_slew $data_ports
     foreach clock_slew $clock_slews {
-      set_input_transition $clock_slew $clock_ports
+      clock_ports_at $clock_slew
       foreach check $checks {
         lassign $check index pin related type edge
         if {[dict get $clock_of $index] ne $clock} { continue }
         dict lappend tables $index [format %.5f [margin $pin $clock $type $edge]]
       }
+      check_clock_ports
     }
   }
 }
 
+# The comparison with write_timing_model takes the ramp at the clock ports.
+sta::remove_delay_slew_annotations
 set_input_transition 0 $data_ports
 set_input_transition [lindex $clock_slews 0] $clock_ports
 foreach derate {cell_delay net_delay} {
@@ -290,7 +528,7 @@ foreach load $loads {
     estimate_parasitics -placement
   }
   foreach clock_slew $clock_slews {
-    set_input_transition $clock_slew $clock_ports
+    clock_ports_at $clock_slew
     foreach pin $outputs {
       set port [get_ports $pin]
       foreach side {max min} {
@@ -300,6 +538,7 @@ foreach load $loads {
         }
       }
     }
+    check_clock_ports
   }
 }
 
@@ -314,23 +553,6 @@ proc table {indent group values} {
     "$indent  index_2(\"[join $loads {, }]\");" \
     "$indent  values([join $rows ", \\\n$indent         "]);" \
     "$indent\}"]
-}
-
-# INPUT CAPACITANCE
-# write_timing_model gives an input one capacitance, the largest. Each input
-# pin gets the range of its net in the block instead, so that the level
-# above sees the smallest on its early paths, as flat timing does.
-proc net_capacitance {port} {
-  sta::redirect_string_begin
-  report_net -digits 5 [get_full_name $port]
-  set report [sta::redirect_string_end]
-  if {![regexp {Total capacitance: ([0-9.e+-]+?)(?:-([0-9.e+-]+))?\n} $report -> smallest largest]} {
-    error "no capacitance reported for [get_full_name $port]"
-  }
-  if {$largest eq ""} {
-    set largest $smallest
-  }
-  return [list $smallest $largest]
 }
 
 # LIBERTY
