@@ -10,6 +10,8 @@ TOP_RTL    = $(shell flow/scripts/rtl_files.sh rtl escallonia_gt)
 TILE_VIEWS_BUILT := $(TILE)/views
 TILE_VIEWS       ?= $(TILE_VIEWS_BUILT)
 TILE_VIEW_FILES   = $(TILE_VIEWS)/gt_tile.lef $(TILE_VIEWS)/gt_tile_ss.lib $(TILE_VIEWS)/gt_tile_ff.lib
+# The cell of the top's H-tree that drives each tile clock pin (cts.tcl).
+TILE_CLOCK_LEAF  := BUFx12f_ASAP7_75t_L
 TILE_VIEW_DB     ?= $(if $(wildcard $(TILE)/7_eco.odb),$(TILE)/7_eco.odb,$(TILE)/4_place.odb)
 TILE_VIEW_SPEF    = $(TILE_VIEW_DB:.odb=.spef)
 TOP_VIEWS_DEP     = $(if $(filter $(TILE_VIEWS_BUILT),$(TILE_VIEWS)),tile-views)
@@ -43,11 +45,11 @@ tile-views:
 	  -o $(TILE)/views/gt_tile.lef -o $(TILE)/views/gt_tile_ss.lib -o $(TILE)/views/gt_tile_tt.lib \
 	  -o $(TILE)/views/gt_tile_ff.lib -o $(TILE)/views/gt_tile_ss_clock.txt -o $(TILE)/views/gt_tile_ff_clock.txt \
 	  $(addprefix -i ,$(TILE_VIEW_DB) $(wildcard $(TILE_VIEW_SPEF)) $(TILE)/platform.tcl $(TILE_FLOW)/func.sdc flow/scripts/views.tcl) \
-	  -v '$(OPENROAD_VERSION)' -v 'sta $(STA_VERSION)' \
+	  -v '$(OPENROAD_VERSION)' -v 'sta $(STA_VERSION)' -v 'clock driver $(TILE_CLOCK_LEAF)' \
 	  -- $(MAKE) --no-print-directory do-tile-views
 
 TILE_VIEW_OPENROAD = env VIEW_DB=$(TILE_VIEW_DB) VIEW_FOLDER=$(TILE)/views VIEW_PLATFORM=$(TILE)/platform.tcl \
-  VIEW_NAME=gt_tile VIEW_SDC=$(TILE_FLOW)/func.sdc VIEW_SPEF=$(TILE_VIEW_SPEF) \
+  VIEW_NAME=gt_tile VIEW_SDC=$(TILE_FLOW)/func.sdc VIEW_SPEF=$(TILE_VIEW_SPEF) VIEW_CLOCK_DRIVER=$(TILE_CLOCK_LEAF) \
   $(OPENROAD) -threads $(NUM_CORES) -no_init -no_splash -exit
 
 .PHONY: do-tile-views

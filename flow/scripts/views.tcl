@@ -114,13 +114,15 @@ file delete $part
 # ramp at the port, OpenSTA adds the net's whole Elmore slew to the ramp, and
 # the driver above sees the net as one lumped capacitance without shielding.
 # With both, the level above clocked the tiles about 1.2 ps late against flat
-# timing. The port nets are therefore timed apart as flat timing joins them,
-# driven by the top's clock leaf cell, and the same cell is timed into the
+# timing. Where the cell that drives the pin above is known (VIEW_CLOCK_DRIVER,
+# the top's tile clock leaf), the port nets are therefore timed apart as flat
+# timing joins them, driven by that cell, and the same cell is timed into the
 # pin's lumped capacitance beside them. At each clock slew of the tables the
 # net delay to a load becomes the flat arrival there less the lumped driver's
 # delay, and the load's slew exceeds the pin's by as much as in flat timing.
-# Pin slews beyond the cell's reach keep the nearest values.
-set reference_cell BUFx12f_ASAP7_75t_L
+# Pin slews beyond the cell's reach keep the nearest values. Without a known
+# driver (the top's own views) the pin keeps the ideal ramp.
+set reference_cell [expr {[info exists ::env(VIEW_CLOCK_DRIVER)] ? $::env(VIEW_CLOCK_DRIVER) : ""}]
 set reference_slews {5 10 20 40 80 160 320 640}
 
 # write_timing_model gives an input one capacitance, the largest. Each input
@@ -340,7 +342,7 @@ proc check_clock_ports {} {
 }
 
 set boundaries [dict create]
-if {$routed && $clock_tree_built} {
+if {$routed && $clock_tree_built && $reference_cell ne ""} {
   set boundaries [boundary_points [flat_port_nets]]
 }
 
