@@ -371,7 +371,36 @@ global_route -end_incremental
 
 # The router can stop on a pin of an untouched net that has lost its access
 # point next to a new cell (DRT-1231). That net loses its wires too, and the
-# route starts again.
+# route starts again. On a tile pin the fourth build stopped four times in a
+# row, each time on the next bit of the same bus on the same tile edge
+# (bc_data[12] to [15] of tile 6), and each pin passed once its own net had
+# lost its wires; so at a tile pin every net on that tile's pins within
+# 15 um of it loses its wires at once.
+proc strip_pin_neighbours {iterm radius} {
+  set inst [$iterm getInst]
+  if {![[$inst getMaster] isBlock]} {
+    return {}
+  }
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set limit [expr {round($radius * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set nets {}
+  foreach other [$inst getITerms] {
+    set net [$other getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set obox [$other getBBox]
+    set ox [expr {([$obox xMin] + [$obox xMax]) / 2}]
+    set oy [expr {([$obox yMin] + [$obox yMax]) / 2}]
+    if {abs($ox - $x) <= $limit && abs($oy - $y) <= $limit} {
+      lappend nets $net
+    }
+  }
+  return [lsort -unique $nets]
+}
+
 for {set attempt 1} {$touched > 0} {incr attempt} {
   utl::redirectStringBegin
   set failed [catch {detailed_route -output_drc $out/reports/6_clock_drc.rpt -droute_end_iter 64 -verbose 1} message]
@@ -380,7 +409,7 @@ for {set attempt 1} {$touched > 0} {incr attempt} {
   if {!$failed} {
     break
   }
-  if {$attempt >= 4 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin]} {
+  if {$attempt >= 6 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin]} {
     error "detailed route: $message"
   }
   set iterm [$block findITerm $pin]
@@ -388,9 +417,12 @@ for {set attempt 1} {$touched > 0} {incr attempt} {
     error "detailed route: no net on $pin"
   }
   set net [$iterm getNet]
-  puts "Clock pads: [$net getName] loses its wires for $pin (attempt $attempt)"
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  set stripped [lsort -unique [concat [list $net] [strip_pin_neighbours $iterm 15.0]]]
+  puts "Clock pads: [$net getName] and [expr {[llength $stripped] - 1}] nets beside it lose their wires for $pin (attempt $attempt)"
+  foreach other $stripped {
+    if {[$other getWire] ne "NULL"} {
+      odb::dbWire_destroy [$other getWire]
+    }
   }
 }
 
