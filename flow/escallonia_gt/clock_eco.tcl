@@ -401,29 +401,81 @@ proc strip_pin_neighbours {iterm radius} {
   return [lsort -unique $nets]
 }
 
-for {set attempt 1} {$touched > 0} {incr attempt} {
-  utl::redirectStringBegin
-  set failed [catch {detailed_route -output_drc $out/reports/6_clock_drc.rpt -droute_end_iter 64 -verbose 1} message]
-  set route_log [utl::redirectStringEnd]
-  puts -nonewline $route_log
-  if {!$failed} {
-    break
-  }
-  if {$attempt >= 6 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin]} {
-    error "detailed route: $message"
-  }
-  set iterm [$block findITerm $pin]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    error "detailed route: no net on $pin"
-  }
-  set net [$iterm getNet]
-  set stripped [lsort -unique [concat [list $net] [strip_pin_neighbours $iterm 15.0]]]
-  puts "Clock pads: [$net getName] and [expr {[llength $stripped] - 1}] nets beside it lose their wires for $pin (attempt $attempt)"
-  foreach other $stripped {
-    if {[$other getWire] ne "NULL"} {
-      odb::dbWire_destroy [$other getWire]
+proc route_with_retries {} {
+  global out block
+  for {set attempt 1} {1} {incr attempt} {
+    file delete -force $out/reports/6_clock_drc.rpt
+    utl::redirectStringBegin
+    set failed [catch {detailed_route -output_drc $out/reports/6_clock_drc.rpt -droute_end_iter 64 -verbose 1} message]
+    set route_log [utl::redirectStringEnd]
+    puts -nonewline $route_log
+    if {!$failed} {
+      break
+    }
+    if {$attempt >= 6 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin]} {
+      error "detailed route: $message"
+    }
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "detailed route: no net on $pin"
+    }
+    set net [$iterm getNet]
+    set stripped [lsort -unique [concat [list $net] [strip_pin_neighbours $iterm 15.0]]]
+    puts "Clock pads: [$net getName] and [expr {[llength $stripped] - 1}] nets beside it lose their wires for $pin (attempt $attempt)"
+    foreach other $stripped {
+      if {[$other getWire] ne "NULL"} {
+        odb::dbWire_destroy [$other getWire]
+      }
     }
   }
+}
+
+# The signal nets named in the router's markers, and the number of markers.
+proc marker_nets {report} {
+  set nets {}
+  set markers 0
+  set f [open $report]
+  while {[gets $f line] >= 0} {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr markers
+    }
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source [split [string trim $sources]] {
+        if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS}} {
+          lappend nets $name
+        }
+      }
+    }
+  }
+  close $f
+  return [list $markers [lsort -unique $nets]]
+}
+
+# The fourth build's reroute ended with 287 markers that 64 passes did not
+# move, most of them shorts and spacings between a rerouted clock net and an
+# untouched one or a rail (clock_tile_group3_out on clock_tile_east_out's M5
+# track). The nets named in markers that are left lose their wires and are
+# routed again, twice at most; markers left after that stop the stage.
+if {$touched > 0} {
+  route_with_retries
+  for {set round 1} {1} {incr round} {
+    lassign [marker_nets $out/reports/6_clock_drc.rpt] markers names
+    if {$markers == 0} {
+      break
+    }
+    if {$round > 2 || [llength $names] == 0} {
+      error "detailed route: $markers markers left after the reroute"
+    }
+    puts "Clock pads: $markers markers left on [llength $names] nets, which lose their wires (round $round)"
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    route_with_retries
+  }
+  puts "Clock pads: reroute ended with no marker"
 }
 
 # TRIM
