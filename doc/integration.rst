@@ -58,6 +58,17 @@ both modes.
   conditions; a reader that merges them would take one for both checks.
 * Input pins carry the range of their net's capacitance inside the block,
   and output pins none, since the level above counts the net itself.
+* The tile's clock pin feeds about 1 kOhm of wire inside the tile. Timed
+  from an ideal ramp at the pin, with its capacitance lumped, that net
+  clocked the tiles about 1.2 ps late against flat timing. The tile's views
+  are therefore measured with the net timed as flat timing joins it, driven
+  by the top's tile clock leaf (``BUFx12f_ASAP7_75t_L``): at each clock slew
+  of the tables, the delay and slew at the net's loads are those of flat
+  timing less the leaf's delay into the lumped pin. A different driver
+  shifts the result by a few tenths of a ps (at one tile pin the correction
+  was 1.49 ps for ``BUFx8``, 1.39 ps for ``BUFx12f`` and 1.13 ps for
+  ``BUFx24``). The top's own views keep the ideal ramp at their clock pins,
+  whose driver the chip chooses.
 * Port exceptions (the core reset's bound) are not in the models. The chip
   gives ``core_rst_n`` its own exception, as the block's SDC does.
 
@@ -118,19 +129,27 @@ and ``top_table_FF.txt``:
      - ``scan_out[16]``
      - within 0.05 ps
 
-The tile's views were checked against flat timing of the top with every
+The tile's views are checked against flat timing of the top with every
 tile's netlist and parasitics, on the worst 20 paths into and out of the
-tiles. At SS the view reads setup into the tiles 1.1 to 1.4 ps optimistic
-(20 of the 40 paths over the check's 0.5 ps bound, for example
-``bc_data[109]`` into tile 3: 48.4 ps flat, 49.6 ps by the view), because the
-view gives the tile's clock pin one lumped capacitance; out of the tiles it
-is 1.1 to 2.9 ps pessimistic. At FF (run again with the path search of
-fcc42a7, after the check in ``make signoff`` had stopped on a path inside
-tile 11 that crosses no tile pin) the view reads hold out of the tiles 0.7
-to 0.9 ps optimistic and into the tiles 0.9 to 1.1 ps pessimistic. Both
-misses are open: a chip that times the tile by its own views should allow
-1.5 ps of setup margin into the tiles and 1 ps of hold margin out of them
-until the views are corrected.
+tiles (``make model-check``; a view may read at most 0.5 ps optimistic and
+5 ps pessimistic). The views of release 1.0 (5fdeaf4) timed the tile's
+clock pin from an ideal ramp with its capacitance lumped: at SS they read
+setup into the tiles 1.1 to 1.4 ps optimistic (20 of the 40 paths over the
+bound), and at FF hold out of the tiles 0.7 to 0.9 ps optimistic. The views
+written since 0e46991 time the clock pin's net as described above. Their
+model half, run against the third build's flat path lists and sign-off
+layouts (the layout of release 1.0, SS and FF, ``scripts/model_check.sh
+-k``), reads at SS setup into the tiles 0.0 to 0.2 ps pessimistic and out of
+them 0.1 to 0.3 ps optimistic (one path, ``res_data[10]``, 1.4 ps
+pessimistic), and at FF hold into the tiles 0.0 to 0.3 ps optimistic and
+out of them 0.0 to 0.3 ps pessimistic: all 40 paths within bounds at both
+corners. About 0.3 ps of what is left is the top's wire from the clock leaf
+to the tile pin (100 to 233 Ohm), which the view cannot know. The TT view
+was not model-checked. The ``gt_tile_*_clock.txt`` insertion figures and
+the views' clock tree path scalars are still measured from the ideal ramp
+and read about 1.4 ps late. A top built on these views (the fourth build)
+had not reached its sign-off layouts when this was written, so the full
+``make model-check`` on it has not run.
 Flat timing of the whole block, with every tile's netlist and parasitics,
 has no negative slack in either mode (``make flat-timing``, see below).
 

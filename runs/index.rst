@@ -148,3 +148,23 @@ tree. Hold, overflow and DRC stay empty until the stage that measures them.
      - 0 router, deck passed
      - 34,049 cells, 5,260
      - escallonia_gt-route-3.rst
+   * - tile, built again from an empty cache
+     - 04e0783
+     - GDS, SIGNOFF PASS
+     - +15.8
+     - 0
+     - +4.9 (FF)
+     - 0
+     - 0 judged
+     - same figures as release 1.0
+     - escallonia_gt-route-4.rst
+   * - top, fourth build: corrected tile views, trimmed clock balance
+     - 04e0783 to a3ae77a
+     - clock balance; stopped before the ECO
+     - -123.6 (global route estimate)
+     -
+     -
+     - 0
+     - 287 router markers after the clock balance's reroute
+     -
+     - escallonia_gt-route-4.rst

@@ -1,0 +1,137 @@
+Fourth build: corrected tile views and a trimmed clock balance
+==============================================================
+
+Release 1.0 (escallonia_gt-route-3.rst) left three of the project's checks
+failing: the tile clock pins spread 29.3 ps at SS against the plan's 25 ps,
+and the tile's views read about 1 ps optimistic against flat timing. Two
+changes answer them, and each changes every stage of the top:
+
+* **Tile views** (0e46991, 04e0783). The tile's clock pin net is timed as
+  flat timing joins it, driven by the top's tile clock leaf
+  (``BUFx12f_ASAP7_75t_L``), instead of from an ideal ramp into a lumped pin
+  capacitance (doc/integration.rst, Timing models).
+* **Clock balance** (c60105c). The post-route pads are planned on estimated
+  wires with each pad's own delay and load, a quarter-pad lag gets a pad,
+  and each pad takes the size and Vt that lands its tile pin nearest the
+  target; after the reroute a trim in a session of its own, on the new
+  extraction, swaps pads and leaves between their LVT and SLVT twins, which
+  share their layout. On the third build's frozen routed balance the trim
+  alone took the spread from 28.6 to 15.4 ps at SS.
+
+The build cache was empty at the start of this build (a new machine), so
+both levels were built from the committed files: ``make tile-gds
+NUM_CORES=12`` and then ``make top-gds NUM_CORES=12`` in a clean clone at
+04e0783, and from the clock balance on at aeb9f35. The two levels are made
+in two ``make`` runs because the tile's view step names its database when
+``make`` starts. The build did not reach the ECO: the clock balance's
+reroute stopped once and left markers once, and each was fixed in the
+script (aeb9f35, a3ae77a); its third run was still going when this record
+was written.
+
+The tile, built again
+---------------------
+
+The tile's stages ran again from synthesis and gave the layout of release
+1.0: the router's passes gave the same markers as gt_tile-route-1.rst
+(7,908, 1,248, 867, 27, 5, 5 and 0), and ``signoff run
+signoff/gt_tile.toml --record`` on it gave SIGNOFF PASS, 27 passed, with the
+same figures as release 1.0::
+
+    figures: synth_cells=26658 die_area_um2=6899 core_area_um2=6538.4 cell_area_um2=4130.7
+      wire_length_um=1.7419e+05 power_mw=5.253 period_ns=1 setup_slack_ns=0.015768
+      hold_slack_ns=0.004915 timed_endpoints=14248 exceptions=2 excepted_endpoints=0
+
+``make tile-final-check``, ``tile-scan``, ``tile-scan-fail``, ``tile-clock``
+(spread 38.1 ps, clock-pin slew 26.1 ps at TT) and ``tile-clock-fail``
+passed on it. Stage times at 12 threads: detailed route 32 minutes, ECO
+36 minutes (one ``DRT-1231`` retry), views 432 s (four sessions).
+
+The top up to detailed route
+----------------------------
+
+=================================== ===================== =====================
+figure                              third build (557d721) this build (04e0783)
+=================================== ===================== =====================
+global route, setup at SS, estimate -142.8 ps             -123.6 ps
+global route overflow               0                     0
+detailed route                      2,587 s, 0 markers    2,712 s, 0 markers
+=================================== ===================== =====================
+
+Stage times at 12 threads: synthesis 70 s, power grid 108 s, placement
+52 s, clock tree 310 s, global route 320 s.
+
+Clock balance
+-------------
+
+The balance read, on the routed top's extraction at SS, and planned::
+
+    Clock balance, extracted: tile pins 427.7 to 494.0 ps, hub branches 668.4 to 690.7 ps,
+      hub registers 680.5 ps, tile registers 664.2 ps
+    Clock pads: 25 at tile leaves, 22 at hub branches, 0 ahead of the hub's root
+    Clock balance, predicted: tile pins 488.3 to 494.6 ps, hub registers 689.0 ps,
+      tile registers 699.5 ps
+    Clock pads: 47 cells new or moved, 75 nets to route again
+
+The first run of the stage (at 04e0783) stopped: the reroute ended four
+times in a row on a tile pin without an access point (``DRT-1231``), each
+time on the next bit of one bus on the west edge of tile 6 (``bc_data[12]``,
+``[13]``, ``[14]``, ``[15]``), whose wire repeaters sit beside the H-tree's
+west node (``clock_tile_west`` at (87.1, 173.1) um). Each pin passed once its
+own net had lost its wires, and the stage gave up at its fourth attempt.
+At aeb9f35 a tile pin without an access point strips every net on that
+tile's pins within 15 um of it (45 nets for ``bc_data[12]``), and the stage
+may try six times. Run again (at aeb9f35), the stage passed the same pin
+at its second attempt and balanced the trees (the stage's own lines, on its
+own extraction at SS)::
+
+    Clock pads: net1122 and 44 nets beside it lose their wires for g_tile\[6\].u_tile/bc_data[12] (attempt 1)
+    Clock balance, routed: tile pins 487.7 to 504.1 ps, hub branches 678.6 to 705.5 ps,
+      hub registers 690.0 ps, tile registers 702.4 ps
+    Clock trim: clock_tile_pad15_238211 becomes BUFx6f_ASAP7_75t_SL
+    Clock trim: clock_tile_pad4_218209 becomes BUFx3_ASAP7_75t_SL
+    Clock trim: clock_tile_pad12_178205 becomes BUFx5_ASAP7_75t_SL
+    Clock balance, trimmed, 3 swaps: tile pins 487.7 to 499.1 ps, hub branches 678.6 to 705.5 ps,
+      hub registers 690.0 ps, tile registers 701.4 ps
+
+The tile clock pins spread 66.3 ps before the balance, 16.4 ps after the
+reroute and 11.4 ps after the trim, against the plan's 25 ps; the third
+build's balance had read 19.3 ps by its own prediction and 29.3 ps on the
+final extraction. These are the stage's own figures at SS on a layout that
+was not clean, and ``make top-clock`` has not run on this build.
+
+But the reroute ended with 287 router markers, unchanged over its last 60
+passes, and the stage went on without a word; ``6_final`` and the first ECO
+round started from it, and the round was ended once the markers were read.
+The markers (``reports/6_clock_drc.rpt``): 235 metal spacing, 22 shorts, 18
+cut spacing, 7 rechecks, 3 end-of-line and 2 cut shorts, on 138 signal
+nets. 200 of them name VDD or VSS, most of them against a clock net on M1 or
+M2 beside the hub's BUFx24 clock buffers (for example
+``clknet_0_g_type[1].u_regfile.g_word[9].u_gate.gated_clk``, a net with a
+non-default rule), and 32 lie on ``clock_tile_group3_out``, which feeds
+three new tile pads along the east edge and was routed onto the M5 track of
+``clock_tile_east_out`` (13 shorts at x = 483.8 um, one every 4 um from
+y = 175.5 to 223.4 um). The routed top's detailed route had ended with no
+marker on the same nets, so the reroute, not the layout, left them.
+
+At a3ae77a the nets named in markers that are left lose their wires and are
+routed again, twice at most, and markers left after that stop the stage.
+That run started at 06:06 on the same inputs.
+
+What failed and what is open
+----------------------------
+
+* The first clock balance run stopped on ``DRT-1231`` at its fourth
+  attempt (above).
+* The second left 287 markers, which no check caught; ``6_final`` and the
+  first ECO round started from it. The round was ended after about
+  8 minutes, before it had written anything.
+* The third run of the clock balance, the ECO rounds, GDS and both
+  ``signoff run``\ s of the top, ``make top-clock``, ``make model-check``
+  and flat timing on this build have not run. The top's figures in the
+  README are still those of release 1.0.
+* ``flow/scripts/eco.tcl``, which the top's ECO rounds share with the tile,
+  still strips one net per ``DRT-1231`` and tries four times; changing it
+  reruns the tile's ECO. The top's rounds may stop as the clock balance did.
+* The tile's sign-off of this build matched release 1.0, but its
+  ``--record`` row went with the clone it ran in; the verdict lines above
+  are from its log.

@@ -42,6 +42,11 @@ stages at 557d721, ECO rounds at c3ea5d8 and dc2a622) and the tile's build of
 runs/gt_tile-route-1.rst, whose ECO ran again for the ECO script of c3ea5d8
 and gave the same database byte for byte.
 
+A fourth build of the top, on corrected tile views and a trimmed clock
+balance, is under way and has not reached its ECO
+(runs/escallonia_gt-route-4.rst); until it is signed off, every figure below
+is release 1.0's.
+
 RTL freeze: the RTL is frozen at commit cc4f195. From there on an RTL
 change needs a reason from a report, a review or a failing test, named in its
 commit.
@@ -100,6 +105,12 @@ Each stands in `signoff/pending` with its figure and cause:
   of about 25 ps, and the final extraction reads 10 ps more than the
   balance's own. Sign-off's clock checks, hold and flat timing all pass
   with it.
+- The fourth build (runs/escallonia_gt-route-4.rst) stopped in its clock
+  balance: first on a tile pin without an access point, then with 287 router
+  markers left by the reroute. Both are now handled in the script, and the
+  balance's own figures on that build were 11.4 ps over the tile clock pins
+  at SS after the trim, on a layout that was not clean. The ECO, sign-off,
+  `make top-clock` and `make model-check` have not run on it.
 - Model check of the tile's views against flat timing (the top's own views
   match the routed top within 0.05 ps at every port, at SS and FF). At SS
   the tile's view reads setup into the tiles 1.1 to 1.4 ps optimistic
@@ -113,7 +124,11 @@ Each stands in `signoff/pending` with its figure and cause:
   `model-check-fail` passes again. The views are
   not corrected in this release: the top is timed and repaired against
   them, so a new view means a new build of the top. Flat timing, which does
-  not use the views, has no negative slack.
+  not use the views, has no negative slack. The views written since 0e46991
+  time the clock pin's net as flat timing joins it; their model half against
+  the third build's flat path lists has all 40 paths within bounds at SS and
+  FF (doc/integration.rst, Timing models), and the full check waits for the
+  fourth build.
 - In `make signoff`, `make top-clock` stopped at the first corner that
   failed, so TT and FF were run by hand with the same script on the same
   database. The target now runs SS, TT and FF and fails at the end (the
