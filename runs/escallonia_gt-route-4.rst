@@ -113,6 +113,14 @@ three new tile pads along the east edge and was routed onto the M5 track of
 y = 175.5 to 223.4 um). The routed top's detailed route had ended with no
 marker on the same nets, so the reroute, not the layout, left them.
 
+.. figure:: pictures/escallonia_gt-clock-markers.png
+
+   The 287 markers of the second clock balance run over the tile outlines
+   (``flow/scripts/marker_picture.tcl`` on that run's ``6_clock.odb``, 0.6 um
+   per pixel): most in the hub's gated clock branches in the middle of row 1,
+   a column on the east edge where ``clock_tile_group3_out`` lies on
+   ``clock_tile_east_out``.
+
 At a3ae77a the nets named in markers that are left lose their wires and are
 routed again, twice at most, and markers left after that stop the stage.
 That run started at 06:06 on the same inputs.
