@@ -2,6 +2,9 @@
 # one category drawn over its cells: where a reroute left its markers.
 #   QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash flow/scripts/marker_picture.tcl
 #   (PICTURE_DB, PICTURE_PNG, PICTURE_RESOLUTION in um per pixel, PICTURE_MARKERS: the category, DRC by default)
+# With no marker in the category it writes no picture and says so. openroad
+# -gui returns 0 even then (seen on the fourth build's 6_route.odb), so a
+# caller checks that the picture exists.
 if {![gui::enabled]} {
   puts stderr "marker_picture: needs openroad -gui (QT_QPA_PLATFORM=offscreen)"
   exit 1
