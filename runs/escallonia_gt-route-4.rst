@@ -123,7 +123,30 @@ marker on the same nets, so the reroute, not the layout, left them.
 
 At a3ae77a the nets named in markers that are left lose their wires and are
 routed again, twice at most, and markers left after that stop the stage.
-That run started at 06:06 on the same inputs.
+That run (06:06 on the same inputs) passed ``bc_data[12]`` at its second
+attempt as before and ended its route with the same 287 markers; with the
+138 nets stripped and routed again from scratch, the router's passes went
+806, 323, 306, 290 and then held at 287 again::
+
+    Clock pads: 287 markers left on 138 nets, which lose their wires (round 1)
+    [INFO DRT-0199]   Number of violations = 806.
+    [INFO DRT-0199]   Number of violations = 323.
+    [INFO DRT-0199]   Number of violations = 306.
+    [INFO DRT-0199]   Number of violations = 290.
+    [INFO DRT-0199]   Number of violations = 287.
+    Clock pads: 287 markers left on 138 nets, which lose their wires (round 2)
+
+It was ended in its second round, which would have stopped the stage.
+Since fresh wires give the same markers, the wires are not what holds them.
+What the reroute does differently from the routed top's route is its global
+route: the incremental global route that gives the rerouted nets their
+guides ran with signal layers alone and the kit's full M2 and M3 capacity,
+where the routed top's global route (``groute.tcl``) keeps clock nets on M4
+to M7 and takes capacity off M2 and M3. The markers lie mostly on M1 to M3
+(in the first round: 235 metal spacing on M2, 78 on M3, 73 on M1), around
+rerouted clock nets with a non-default rule. The clock balance now sets the
+same layers and adjustments before its incremental global route (CLOCKFIX).
+That is the likely cause, not a shown one: the stage has not run with it.
 
 What failed and what is open
 ----------------------------

@@ -166,7 +166,17 @@ close $extract
 exec openroad -threads [thread_count] -no_init -no_splash -exit $out/6_clock_extract.tcl >@ stdout 2>@ stderr
 read_spef $out/6_clock_before.spef
 set block [ord::get_db_block]
-set_routing_layers -signal M2-M7
+# The incremental global route gives the rerouted nets their guides under
+# the routed top's own rules (groute.tcl): clock nets on M4 to M7 and less
+# capacity on M2 and M3. With signal layers alone, the fourth build's reroute
+# left 287 markers, most on M1 to M3 between rerouted clock nets (which carry
+# a non-default rule) and the rails, and the same 287 came back after their
+# nets had been routed again from scratch, twice: the guides, not the wires,
+# hold them. This setting has not yet run.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.40
+set_global_routing_layer_adjustment M4-M7 0.15
 
 set tile_leaves [tile_clock_leaves]
 set tile_pin_dict [tile_clock_pins $tile_leaves]
