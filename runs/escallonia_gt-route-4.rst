@@ -145,7 +145,7 @@ where the routed top's global route (``groute.tcl``) keeps clock nets on M4
 to M7 and takes capacity off M2 and M3. The markers lie mostly on M1 to M3
 (in the first round: 235 metal spacing on M2, 78 on M3, 73 on M1), around
 rerouted clock nets with a non-default rule. The clock balance now sets the
-same layers and adjustments before its incremental global route (CLOCKFIX).
+same layers and adjustments before its incremental global route (c5be897).
 That is the likely cause, not a shown one: the stage has not run with it.
 
 What failed and what is open
