@@ -142,9 +142,9 @@ What the reroute does differently from the routed top's route is its global
 route: the incremental global route that gives the rerouted nets their
 guides ran with signal layers alone and the kit's full M2 and M3 capacity,
 where the routed top's global route (``groute.tcl``) keeps clock nets on M4
-to M7 and takes capacity off M2 and M3. The markers lie mostly on M1 to M3
-(in the first round: 235 metal spacing on M2, 78 on M3, 73 on M1), around
-rerouted clock nets with a non-default rule. The clock balance now sets the
+to M7 and takes capacity off M2 and M3. Of the 287 markers left by the second run, 233
+lie on M1 and M2 (73 and 160), 22 on M5 and 11 on M4, around rerouted
+clock nets with a non-default rule. The clock balance now sets the
 same layers and adjustments before its incremental global route (c5be897).
 That is the likely cause, not a shown one: the stage has not run with it.
 

@@ -169,7 +169,7 @@ set block [ord::get_db_block]
 # The incremental global route gives the rerouted nets their guides under
 # the routed top's own rules (groute.tcl): clock nets on M4 to M7 and less
 # capacity on M2 and M3. With signal layers alone, the fourth build's reroute
-# left 287 markers, most on M1 to M3 between rerouted clock nets (which carry
+# left 287 markers, most on M1 and M2 between rerouted clock nets (which carry
 # a non-default rule) and the rails, and the same 287 came back after their
 # nets had been routed again from scratch, twice: the guides, not the wires,
 # hold them. This setting has not yet run.
