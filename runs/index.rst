@@ -159,7 +159,7 @@ tree. Hold, overflow and DRC stay empty until the stage that measures them.
      - same figures as release 1.0
      - escallonia_gt-route-4.rst
    * - top, fourth build: corrected tile views, trimmed clock balance
-     - 04e0783 to a3ae77a
+     - 04e0783 to 9b7b54d
      - clock balance; stopped before the ECO
      - -123.6 (global route estimate)
      -

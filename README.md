@@ -106,11 +106,13 @@ Each stands in `signoff/pending` with its figure and cause:
   balance's own. Sign-off's clock checks, hold and flat timing all pass
   with it.
 - The fourth build (runs/escallonia_gt-route-4.rst) stopped in its clock
-  balance: first on a tile pin without an access point, then with 287 router
-  markers left by the reroute. Both are now handled in the script, and the
-  balance's own figures on that build were 11.4 ps over the tile clock pins
-  at SS after the trim, on a layout that was not clean. The ECO, sign-off,
-  `make top-clock` and `make model-check` have not run on it.
+  balance: first on a tile pin without an access point (now handled in the
+  script), then with 287 router markers left by the reroute, which came back
+  unchanged after their nets were routed again from scratch. The reroute's
+  global route now takes the routed top's layer rules (c5be897), which has
+  not run yet. The balance's own figures on that build were 11.4 ps over the
+  tile clock pins at SS after the trim, on a layout that was not clean. The
+  ECO, sign-off, `make top-clock` and `make model-check` have not run on it.
 - Model check of the tile's views against flat timing (the top's own views
   match the routed top within 0.05 ps at every port, at SS and FF). At SS
   the tile's view reads setup into the tiles 1.1 to 1.4 ps optimistic
