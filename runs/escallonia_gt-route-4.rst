@@ -156,10 +156,15 @@ What failed and what is open
 * The second left 287 markers, which no check caught; ``6_final`` and the
   first ECO round started from it. The round was ended after about
   8 minutes, before it had written anything.
-* The third run of the clock balance, the ECO rounds, GDS and both
-  ``signoff run``\ s of the top, ``make top-clock``, ``make model-check``
-  and flat timing on this build have not run. The top's figures in the
-  README are still those of release 1.0.
+* The third left the same 287 markers after a round of stripping and was
+  ended in its second round. The layer settings that may answer them
+  (c5be897) have not run.
+* The ECO rounds, GDS and both ``signoff run``\ s of the top, ``make
+  top-clock``, ``make model-check`` and flat timing have not run on this
+  build. The top's figures in the README are still those of release 1.0.
+* The first ``DRT-1231`` attempt costs about 15 minutes of every run of the
+  stage, since the failing pin is known only once the router has stopped on
+  it.
 * ``flow/scripts/eco.tcl``, which the top's ECO rounds share with the tile,
   still strips one net per ``DRT-1231`` and tries four times; changing it
   reruns the tile's ECO. The top's rounds may stop as the clock balance did.
