@@ -21,12 +21,13 @@ changes answer them, and each changes every stage of the top:
 The build cache was empty at the start of this build (a new machine), so
 both levels were built from the committed files: ``make tile-gds
 NUM_CORES=12`` and then ``make top-gds NUM_CORES=12`` in a clean clone at
-04e0783, and from the clock balance on at aeb9f35. The two levels are made
+04e0783, and the clock balance again at aeb9f35 and at a3ae77a. The two levels are made
 in two ``make`` runs because the tile's view step names its database when
 ``make`` starts. The build did not reach the ECO: the clock balance's
-reroute stopped once and left markers once, and each was fixed in the
-script (aeb9f35, a3ae77a); its third run was still going when this record
-was written.
+reroute first stopped on a tile pin, which the script now handles
+(aeb9f35), and then left 287 router markers, which stripping their nets
+did not move (a3ae77a); a change that may answer them (c5be897) has not
+run.
 
 The tile, built again
 ---------------------
@@ -76,8 +77,9 @@ The first run of the stage (at 04e0783) stopped: the reroute ended four
 times in a row on a tile pin without an access point (``DRT-1231``), each
 time on the next bit of one bus on the west edge of tile 6 (``bc_data[12]``,
 ``[13]``, ``[14]``, ``[15]``), whose wire repeaters sit beside the H-tree's
-west node (``clock_tile_west`` at (87.1, 173.1) um). Each pin passed once its
-own net had lost its wires, and the stage gave up at its fourth attempt.
+west node (``clock_tile_west`` at (87.1, 173.1) um). Each attempt passed the pin
+whose net the one before had stripped, and the stage gave up at its fourth
+attempt.
 At aeb9f35 a tile pin without an access point strips every net on that
 tile's pins within 15 um of it (45 nets for ``bc_data[12]``), and the stage
 may try six times. Run again (at aeb9f35), the stage passed the same pin

@@ -383,9 +383,9 @@ global_route -end_incremental
 # point next to a new cell (DRT-1231). That net loses its wires too, and the
 # route starts again. On a tile pin the fourth build stopped four times in a
 # row, each time on the next bit of the same bus on the same tile edge
-# (bc_data[12] to [15] of tile 6), and each pin passed once its own net had
-# lost its wires; so at a tile pin every net on that tile's pins within
-# 15 um of it loses its wires at once.
+# (bc_data[12] to [15] of tile 6), and each attempt passed the pin whose
+# net the one before had stripped; so at a tile pin every net on that
+# tile's pins within 15 um of it loses its wires at once.
 proc strip_pin_neighbours {iterm radius} {
   set inst [$iterm getInst]
   if {![[$inst getMaster] isBlock]} {
