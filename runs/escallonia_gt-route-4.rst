@@ -118,7 +118,7 @@ marker on the same nets, so the reroute, not the layout, left them.
 .. figure:: pictures/escallonia_gt-clock-markers.png
 
    The 287 markers of the second clock balance run over the tile outlines
-   (``flow/scripts/marker_picture.tcl`` on that run's ``6_clock.odb``, 0.6 um
+   (``flow/scripts/picture.tcl`` with ``PICTURE_MARKERS=DRC`` on that run's ``6_clock.odb``, 0.6 um
    per pixel): most in the hub's gated clock branches in the middle of row 1,
    a column on the east edge where ``clock_tile_group3_out`` lies on
    ``clock_tile_east_out``.
