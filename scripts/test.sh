@@ -60,6 +60,9 @@ start cases python3 model/gen_cases.py --check
 # FOUR-STATE RUN AND ITS FAILING CASE
 start four_state bash -c "make -s four-state && make -s four-state-fail"
 
+# THE ECO ROUTE'S RETRIES AND MARKER ROUNDS
+start reroute make -s reroute-test
+
 # FUNCTION, BOTH LEVELS
 start tile_function signoff_verdict "$OUT/tile_function.signoff" signoff/gt_tile.toml \
   --only lock,design,bench,coverage,mutants --out build/test/so_tile_function
@@ -93,7 +96,7 @@ start flow flow
 
 passed=0
 failed=0
-for name in tables cases four_state tile_function top_function flow; do
+for name in tables cases reroute four_state tile_function top_function flow; do
   finish "$name"
   if [ "${results[$name]}" = pass ]; then
     passed=$((passed + 1))

@@ -7,4 +7,11 @@ proc detailed_placement {args} {
   join_hub
   detailed_placement_plain {*}$args
 }
+
+# The top's detailed route retries on DRT-1231 by every net beside a tile
+# pin, and mends or stops on markers that it leaves (reroute.tcl), where
+# flow/scripts/eco.tcl alone strips one net an attempt and leaves markers to
+# sign-off.
+source $::env(TOP_FLOW)/reroute.tcl
+wrap_detailed_route ECO
 source flow/scripts/eco.tcl

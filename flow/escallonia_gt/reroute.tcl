@@ -1,0 +1,175 @@
+# DETAILED ROUTE OF AN ECO ON THE ROUTED TOP
+# route_clean routes the nets that have lost their wires and ends only with
+# no router marker, or with an error.
+#
+# The router can stop on a pin of an untouched net that has lost its access
+# point next to a new cell (DRT-1231). That net loses its wires, and the
+# route starts again, six times at most. At a tile pin every net on that
+# tile's pins within 15 um loses its wires at once: the fourth build's clock
+# balance stopped four times in a row on consecutive bits of one bus on one
+# tile edge (bc_data[12] to [15] of tile 6), each attempt passing the pin
+# whose net the one before had stripped.
+#
+# Markers that the route leaves are not signed off later: the nets that they
+# name lose their wires and are routed again, twice at most, and markers
+# left after that stop the stage. A clock net named in a marker also loses
+# its non-default rule (the tree builder's double spacing), which an ECO
+# route cannot keep next to the pins of the clock buffers. The tile's ECO of
+# release 1.0 ended with 569 markers, every one of them on a clock net with
+# that rule (499 against the rails on M1 and M2); the fourth build's clock
+# balance left 287 of the same kind and a short between two H-tree nets, and
+# they stayed after their nets were routed again from scratch with the rule
+# kept. The net keeps the kit's own spacing, and the extraction that
+# follows times it as it is.
+
+# The nets on the same block's pins within radius um of a block pin.
+proc strip_pin_neighbours {iterm radius} {
+  set inst [$iterm getInst]
+  if {![[$inst getMaster] isBlock]} {
+    return {}
+  }
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set limit [expr {round($radius * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set nets {}
+  foreach other [$inst getITerms] {
+    set net [$other getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set obox [$other getBBox]
+    set ox [expr {([$obox xMin] + [$obox xMax]) / 2}]
+    set oy [expr {([$obox yMin] + [$obox yMax]) / 2}]
+    if {abs($ox - $x) <= $limit && abs($oy - $y) <= $limit} {
+      lappend nets $net
+    }
+  }
+  return [lsort -unique $nets]
+}
+
+proc strip_wires {nets} {
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
+# The router's command; a caller that wraps detailed_route names its own.
+if {![info exists ::router]} {
+  set ::router detailed_route
+}
+
+# One detailed route with its retries on DRT-1231. The caller must not hold
+# a log capture (utl::redirectStringBegin), since captures do not nest.
+proc route_with_retries {report label args} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    file delete -force $report
+    utl::redirectStringBegin
+    set failed [catch {$::router -output_drc $report {*}$args} message]
+    set route_log [utl::redirectStringEnd]
+    puts -nonewline $route_log
+    if {!$failed} {
+      return
+    }
+    if {$attempt >= 6 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin]} {
+      error "detailed route: $message"
+    }
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "detailed route: no net on $pin"
+    }
+    set net [$iterm getNet]
+    set stripped [lsort -unique [concat [list $net] [strip_pin_neighbours $iterm 15.0]]]
+    puts "$label: [$net getName] and [expr {[llength $stripped] - 1}] nets beside it lose their wires for $pin (attempt $attempt)"
+    strip_wires $stripped
+  }
+}
+
+# The number of markers in a router's report, and the signal nets named in
+# them. A report that is missing, or a marker without its sources, is an
+# error.
+proc marker_nets {report} {
+  if {![file exists $report]} {
+    error "detailed route: no marker report $report"
+  }
+  set nets {}
+  set markers 0
+  set sourced 0
+  set f [open $report]
+  while {[gets $f line] >= 0} {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr markers
+    }
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      incr sourced
+      foreach source [split [string trim $sources]] {
+        if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS}} {
+          lappend nets $name
+        }
+      }
+    }
+  }
+  close $f
+  if {$sourced != $markers} {
+    error "detailed route: $markers markers but $sourced source lines in $report"
+  }
+  return [list $markers [lsort -unique $nets]]
+}
+
+proc route_clean {report label args} {
+  set block [ord::get_db_block]
+  route_with_retries $report $label {*}$args
+  for {set round 1} {1} {incr round} {
+    lassign [marker_nets $report] markers names
+    if {$markers == 0} {
+      break
+    }
+    if {$round > 2 || [llength $names] == 0} {
+      error "detailed route: $markers markers left after the reroute"
+    }
+    puts "$label: $markers markers left on [llength $names] nets, which lose their wires (round $round)"
+    set nets {}
+    set ruled 0
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "detailed route: marker net $name not found"
+      }
+      if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr ruled
+      }
+      lappend nets $net
+    }
+    puts "$label: $ruled of them lose the non-default rule"
+    strip_wires $nets
+    route_with_retries $report $label {*}$args
+  }
+  puts "$label: detailed route ended with no marker"
+}
+
+# Makes detailed_route itself a route_clean, for a script that calls the
+# router inside a log capture of its own (flow/scripts/eco.tcl). Captures do
+# not nest, so the caller's capture is closed, the retries run, and a new
+# capture is opened for the caller to close.
+proc wrap_detailed_route {label} {
+  rename ::detailed_route ::detailed_route_plain
+  set ::router ::detailed_route_plain
+  proc ::detailed_route {args} [string map [list @LABEL@ [list $label]] {
+    set at [lsearch -exact $args -output_drc]
+    if {$at < 0} {
+      error "detailed route without -output_drc"
+    }
+    set report [lindex $args [expr {$at + 1}]]
+    set rest [lreplace $args $at [expr {$at + 1}]]
+    puts -nonewline [utl::redirectStringEnd]
+    set failed [catch {route_clean $report @LABEL@ {*}$rest} message]
+    utl::redirectStringBegin
+    if {$failed} {
+      error $message
+    }
+  }]
+}

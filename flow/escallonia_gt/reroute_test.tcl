@@ -1,0 +1,119 @@
+# Test of reroute.tcl's control flow on a block of one buffer, with a router
+# that plays a given list of outcomes in place of detailed_route. Each case
+# states whether route_clean must pass or stop; a case that does otherwise
+# fails the test. Run: make reroute-test
+set lef $::env(FLOW_HOME)/platforms/asap7/lef
+read_lef $lef/asap7_tech_1x_201209.lef
+read_lef $lef/asap7sc7p5t_28_L_1x_220121a.lef
+set db [ord::get_db]
+set chip [odb::dbChip_create $db [ord::get_db_tech]]
+set block [odb::dbBlock_create $chip reroute_test]
+set inst [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] u1]
+set net_a [odb::dbNet_create $block n_a]
+set net_y [odb::dbNet_create $block n_y]
+[$inst findITerm A] connect $net_a
+[$inst findITerm Y] connect $net_y
+set rule [odb::dbTechNonDefaultRule_create $block test_ndr]
+
+set ::router fake_router
+source $::env(TOP_FLOW)/reroute.tcl
+
+set report [file join [pwd] build/reroute_test/drc.rpt]
+file mkdir [file dirname $report]
+
+# Outcomes: clean (an empty report), markers (one spacing marker on n_y
+# against VSS), unsourced (a marker without its sources), noreport (no
+# report written), pin (DRT-1231 on u1/Y), other (another router error).
+proc fake_router {args} {
+  set outcome [lindex $::outcomes 0]
+  set ::outcomes [lrange $::outcomes 1 end]
+  incr ::calls
+  set report [lindex $args [expr {[lsearch -exact $args -output_drc] + 1}]]
+  switch $outcome {
+    clean {
+      close [open $report w]
+    }
+    markers {
+      set f [open $report w]
+      puts $f "violation type: Metal Spacing"
+      puts $f "\tsrcs: net:n_y net:VSS"
+      puts $f "\tbbox = (1.0000, 1.0000) - (1.0360, 1.0180) on Layer M1"
+      close $f
+    }
+    unsourced {
+      set f [open $report w]
+      puts $f "violation type: Metal Spacing"
+      puts $f "\tbbox = (1.0000, 1.0000) - (1.0360, 1.0180) on Layer M1"
+      close $f
+    }
+    noreport {
+    }
+    pin {
+      utl::error DRT 1231 "Pin u1/Y does not have access point"
+    }
+    other {
+      utl::error DRT 9999 "router failure of another kind"
+    }
+    default {
+      error "the router was called more often than the case allows"
+    }
+  }
+}
+
+set failures 0
+proc check_case {name expect outcomes expected_calls} {
+  set ::outcomes $outcomes
+  set ::calls 0
+  $::net_y setNonDefaultRule $::rule
+  set failed [catch {route_clean $::report "test" -droute_end_iter 64} message]
+  set result [expr {$failed ? "stop" : "pass"}]
+  set ok [expr {$result eq $expect && $::calls == $expected_calls}]
+  if {$ok && $name eq "marker round"} {
+    set ok [expr {[$::net_y getNonDefaultRule] eq "NULL"}]
+  }
+  puts [format "%s: %-14s expected %s, got %s after %d router calls%s" \
+    [expr {$ok ? "ok" : "FAIL"}] $name $expect $result $::calls \
+    [expr {$failed ? " ($message)" : ""}]]
+  if {!$ok} {
+    incr ::failures
+  }
+}
+
+check_case "clean"         pass {clean} 1
+check_case "pin retry"     pass {pin clean} 2
+check_case "marker round"  pass {markers clean} 2
+check_case "two rounds"    pass {markers markers clean} 3
+check_case "markers left"  stop {markers markers markers} 3
+check_case "pin six times" stop {pin pin pin pin pin pin} 6
+check_case "other error"   stop {other} 1
+check_case "no report"     stop {noreport} 1
+check_case "unsourced"     stop {unsourced} 1
+
+# The wrapped router inside a log capture, as flow/scripts/eco.tcl calls it.
+proc detailed_route {args} {
+  fake_router {*}$args
+}
+wrap_detailed_route "wrapped"
+proc check_wrapped {name expect outcomes expected_calls} {
+  set ::outcomes $outcomes
+  set ::calls 0
+  utl::redirectStringBegin
+  set failed [catch {detailed_route -output_drc $::report -verbose 1} message]
+  set captured [utl::redirectStringEnd]
+  set result [expr {$failed ? "stop" : "pass"}]
+  set ok [expr {$result eq $expect && $::calls == $expected_calls}]
+  puts [format "%s: %-14s expected %s, got %s after %d router calls%s" \
+    [expr {$ok ? "ok" : "FAIL"}] $name $expect $result $::calls \
+    [expr {$failed ? " ($message)" : ""}]]
+  if {!$ok} {
+    incr ::failures
+  }
+}
+check_wrapped "wrapped pin"     pass {pin markers clean} 3
+check_wrapped "wrapped markers" stop {markers markers markers} 3
+
+if {$failures > 0} {
+  puts "reroute test: $failures cases failed"
+  exit 1
+}
+puts "reroute test: all cases as expected"
