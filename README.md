@@ -90,7 +90,7 @@ otherwise.
 | top clock trees | tile clock pins within 25 ps, hub registers within 50 ps (plan) | tile pins 29.3 ps at SS (pending), 22.7 ps at TT, 18.1 ps at FF; hub registers 35.1 / 30.5 / 28.3 ps; clock-pin slew 44.6 ps at TT | `make top-clock`, runs/reports/escallonia_gt-clock.txt |
 | top scan | every chain shifts | 16 core chains of 3,796-3,797 flops through the tiles, fabric chain of 110, PASS | `make top-scan`, runs/reports/escallonia_gt-scan.txt |
 | flat timing | no negative slack in either mode at SS or FF, running-best loops in all 16 instances | setup +48.4 ps at SS, hold +4.9 ps at FF (+10.6 ps across the boundaries), both modes; every running-best loop +312.1 ps | `make flat-timing`, runs/reports/escallonia_gt-flat-timing.txt |
-| detailed routing | no marker | tile 0, top 0 | run records; both sign-off runs (routing) |
+| detailed routing | no marker | tile 0 after its route, top 0; the tile's ECO route kept 569 spacing markers on clock nets under the tree builder's double-spacing rule, none against the technology LEF's rules | run records (runs/gt_tile-route-1.rst); both sign-off runs (routing) |
 | DRC | the kit's deck | both levels pass (the top on 350 of its 1,750 windows, as the deck samples them) | both sign-off runs |
 | top power, workload at TT | | 86.7 mW (each tile 5.25 mW) | top sign-off run |
 
