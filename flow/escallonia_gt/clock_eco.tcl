@@ -3,6 +3,7 @@ set flow $::env(TOP_FLOW)
 source $::env(TOP_PLATFORM)
 source $flow/hub.tcl
 source $flow/clock_balance.tcl
+source $flow/reroute.tcl
 
 proc leaf_arrivals {tile_pins} {
   set arrivals [dict create]
@@ -168,11 +169,8 @@ read_spef $out/6_clock_before.spef
 set block [ord::get_db_block]
 # The incremental global route gives the rerouted nets their guides under
 # the routed top's own rules (groute.tcl): clock nets on M4 to M7 and less
-# capacity on M2 and M3. With signal layers alone, the fourth build's reroute
-# left 287 markers, most on M1 and M2 between rerouted clock nets (which carry
-# a non-default rule) and the rails, and the same 287 came back after their
-# nets had been routed again from scratch, twice: the guides, not the wires,
-# hold them. This setting has not yet run.
+# capacity on M2 and M3. With them the fourth build's reroute left the same
+# 287 markers as with signal layers alone, so they are not what held them.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.40
@@ -349,7 +347,6 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
-hold_clock_nets 1
 global_connect
 
 # REROUTE
@@ -379,114 +376,20 @@ foreach net [$block getNets] {
 puts "Clock pads: [dict size $moved] cells new or moved, $touched nets to route again"
 global_route -end_incremental
 
-# The router can stop on a pin of an untouched net that has lost its access
-# point next to a new cell (DRT-1231). That net loses its wires too, and the
-# route starts again. On a tile pin the fourth build stopped four times in a
-# row, each time on the next bit of the same bus on the same tile edge
-# (bc_data[12] to [15] of tile 6), and each attempt passed the pin whose
-# net the one before had stripped; so at a tile pin every net on that
-# tile's pins within 15 um of it loses its wires at once.
-proc strip_pin_neighbours {iterm radius} {
-  set inst [$iterm getInst]
-  if {![[$inst getMaster] isBlock]} {
-    return {}
-  }
-  set box [$iterm getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set limit [expr {round($radius * [[ord::get_db_block] getDbUnitsPerMicron])}]
-  set nets {}
-  foreach other [$inst getITerms] {
-    set net [$other getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
-      continue
-    }
-    set obox [$other getBBox]
-    set ox [expr {([$obox xMin] + [$obox xMax]) / 2}]
-    set oy [expr {([$obox yMin] + [$obox yMax]) / 2}]
-    if {abs($ox - $x) <= $limit && abs($oy - $y) <= $limit} {
-      lappend nets $net
-    }
-  }
-  return [lsort -unique $nets]
-}
-
-proc route_with_retries {} {
-  global out block
-  for {set attempt 1} {1} {incr attempt} {
-    file delete -force $out/reports/6_clock_drc.rpt
-    utl::redirectStringBegin
-    set failed [catch {detailed_route -output_drc $out/reports/6_clock_drc.rpt -droute_end_iter 64 -verbose 1} message]
-    set route_log [utl::redirectStringEnd]
-    puts -nonewline $route_log
-    if {!$failed} {
-      break
-    }
-    if {$attempt >= 6 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin]} {
-      error "detailed route: $message"
-    }
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "detailed route: no net on $pin"
-    }
-    set net [$iterm getNet]
-    set stripped [lsort -unique [concat [list $net] [strip_pin_neighbours $iterm 15.0]]]
-    puts "Clock pads: [$net getName] and [expr {[llength $stripped] - 1}] nets beside it lose their wires for $pin (attempt $attempt)"
-    foreach other $stripped {
-      if {[$other getWire] ne "NULL"} {
-        odb::dbWire_destroy [$other getWire]
-      }
-    }
-  }
-}
-
-# The signal nets named in the router's markers, and the number of markers.
-proc marker_nets {report} {
-  set nets {}
-  set markers 0
-  set f [open $report]
-  while {[gets $f line] >= 0} {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr markers
-    }
-    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-      foreach source [split [string trim $sources]] {
-        if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS}} {
-          lappend nets $name
-        }
-      }
-    }
-  }
-  close $f
-  return [list $markers [lsort -unique $nets]]
-}
-
-# The fourth build's reroute ended with 287 markers that 64 passes did not
-# move, most of them shorts and spacings between a rerouted clock net and an
-# untouched one or a rail (clock_tile_group3_out on clock_tile_east_out's M5
-# track). The nets named in markers that are left lose their wires and are
-# routed again, twice at most; markers left after that stop the stage.
+# The nets that lost their wires are routed again with the retries and
+# marker rounds of reroute.tcl. The fourth build's reroute stopped four
+# times in a row on consecutive bits of one tile bus (DRT-1231), and then
+# left 287 markers, most of them clock nets under the tree builder's
+# double-spacing rule against the rails, which came back after their nets
+# had been routed again from scratch with the rule kept.
+# The hand-built trees' nets are held against repair only once they are
+# routed: the hold is not the router's, and the fourth build's reroute left
+# 13 shorts between two held nets (clock_tile_group3_out on
+# clock_tile_east_out's M5 track) that 60 passes did not move.
 if {$touched > 0} {
-  route_with_retries
-  for {set round 1} {1} {incr round} {
-    lassign [marker_nets $out/reports/6_clock_drc.rpt] markers names
-    if {$markers == 0} {
-      break
-    }
-    if {$round > 2 || [llength $names] == 0} {
-      error "detailed route: $markers markers left after the reroute"
-    }
-    puts "Clock pads: $markers markers left on [llength $names] nets, which lose their wires (round $round)"
-    foreach name $names {
-      set net [$block findNet $name]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    route_with_retries
-  }
-  puts "Clock pads: reroute ended with no marker"
+  route_clean $out/reports/6_clock_drc.rpt "Clock pads" -droute_end_iter 64 -verbose 1
 }
+hold_clock_nets 1
 
 # TRIM
 # The reroute still moves each tile pin by a few ps. The routed top is
