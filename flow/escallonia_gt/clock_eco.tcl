@@ -217,7 +217,6 @@ set predicted_hub [expr {$weighted / $registers}]
 
 # EDITS
 # Every cell that exists now is locked, so that only the pads move.
-global_route -start_incremental
 hold_clock_nets 0
 set places [dict create]
 foreach inst [$block getInsts] {
@@ -225,12 +224,6 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
-}
-set nets_before [dict create]
-foreach net [$block getNets] {
-  dict set nets_before [$net getName] [lsort [lmap iterm [$net getITerms] {
-    list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
-  }]]
 }
 detailed_placement
 
@@ -350,45 +343,37 @@ foreach inst [$block getInsts] {
 global_connect
 
 # REROUTE
-# A net whose pins changed, or that reaches a new or moved cell, loses its
-# wires and is routed again.
-set touched 0
+# The top is routed again as a whole, from a new global route under
+# groute.tcl's rules and with route.tcl's antenna repair. The fourth build
+# first rerouted only the 75 nets whose pins had changed or whose cells had
+# moved, with guides from an incremental global route. That reroute stopped
+# on a tile pin without an access point in every run (DRT-1231 on
+# bc_data[12] of tile 6, about 15 minutes each time), and ended with 287
+# markers that three rounds of routing their 138 nets again did not move:
+# 22 shorts where the new guides put clock_tile_group3_out in the one gcell
+# column of the east channel (x = 483.4 to 483.9 um) in which
+# clock_tile_east_out keeps its M5 wire (the routed top had it 0.7 um
+# further east), and 200 spacing markers of clock nets against the rails
+# beside the hub's clock buffers, which kept them with the tree builder's
+# double-spacing rule and without it. The routed top's own route ended with
+# no marker.
+set nets_routed 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
-  set pins [lsort [lmap iterm [$net getITerms] {
-    list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
-  }]]
-  set changed [expr {![dict exists $nets_before [$net getName]] || [dict get $nets_before [$net getName]] ne $pins}]
-  foreach pin $pins {
-    if {[dict exists $moved [lindex $pin 0]]} {
-      set changed 1
-    }
-  }
-  if {$changed} {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr touched
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr nets_routed
   }
 }
-puts "Clock pads: [dict size $moved] cells new or moved, $touched nets to route again"
-global_route -end_incremental
-
-# The nets that lost their wires are routed again with the retries and
-# marker rounds of reroute.tcl. The fourth build's reroute stopped four
-# times in a row on consecutive bits of one tile bus (DRT-1231), and then
-# left 287 markers, most of them clock nets under the tree builder's
-# double-spacing rule against the rails, which came back after their nets
-# had been routed again from scratch with the rule kept.
-# The hand-built trees' nets are held against repair only once they are
-# routed: the hold is not the router's, and the fourth build's reroute left
-# 13 shorts between two held nets (clock_tile_group3_out on
-# clock_tile_east_out's M5 track) that 60 passes did not move.
-if {$touched > 0} {
-  route_clean $out/reports/6_clock_drc.rpt "Clock pads" -droute_end_iter 64 -verbose 1
-}
+puts "Clock pads: [dict size $moved] cells new or moved; $nets_routed nets lose their wires and the top is routed again"
+global_route -congestion_iterations 30 -allow_congestion -verbose \
+  -congestion_report_file $out/reports/6_clock_congestion.rpt
+repair_antennas -jumper_only -iterations 3
+check_antennas
+route_clean $out/reports/6_clock_drc.rpt "Clock pads" -droute_end_iter 64 -verbose 1
+check_antennas -report_file $out/reports/6_clock_antenna.rpt
 hold_clock_nets 1
 
 # TRIM

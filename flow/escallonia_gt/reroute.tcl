@@ -1,6 +1,6 @@
 # DETAILED ROUTE OF AN ECO ON THE ROUTED TOP
-# route_clean routes the nets that have lost their wires and ends only with
-# no router marker, or with an error.
+# route_clean routes the nets that have lost their wires, mends the markers
+# that it can, and stops on a short.
 #
 # The router can stop on a pin of an untouched net that has lost its access
 # point next to a new cell (DRT-1231). That net loses its wires, and the
@@ -10,17 +10,7 @@
 # tile edge (bc_data[12] to [15] of tile 6), each attempt passing the pin
 # whose net the one before had stripped.
 #
-# Markers that the route leaves are not signed off later: the nets that they
-# name lose their wires and are routed again, twice at most, and markers
-# left after that stop the stage. A clock net named in a marker also loses
-# its non-default rule (the tree builder's double spacing), which an ECO
-# route cannot keep next to the pins of the clock buffers. The tile's ECO of
-# release 1.0 ended with 569 markers, every one of them on a clock net with
-# that rule (499 against the rails on M1 and M2); the fourth build's clock
-# balance left 287 of the same kind and a short between two H-tree nets, and
-# they stayed after their nets were routed again from scratch with the rule
-# kept. The net keeps the kit's own spacing, and the extraction that
-# follows times it as it is.
+# Markers that the route leaves: see route_clean.
 
 # The nets on the same block's pins within radius um of a block pin.
 proc strip_pin_neighbours {iterm radius} {
@@ -88,9 +78,9 @@ proc route_with_retries {report label args} {
   }
 }
 
-# The number of markers in a router's report, and the signal nets named in
-# them. A report that is missing, or a marker without its sources, is an
-# error.
+# The markers in a router's report: their count, the signal nets that they
+# name, and the number of shorts among them. A report that is missing, or a
+# marker without its sources, is an error.
 proc marker_nets {report} {
   if {![file exists $report]} {
     error "detailed route: no marker report $report"
@@ -98,10 +88,17 @@ proc marker_nets {report} {
   set nets {}
   set markers 0
   set sourced 0
+  set shorts 0
+  set kinds [dict create]
+  set kind ""
   set f [open $report]
   while {[gets $f line] >= 0} {
-    if {[string match "violation type:*" [string trim $line]]} {
+    if {[regexp {^\s*violation type:\s*(.*\S)\s*$} $line -> type]} {
       incr markers
+      set kind $type
+      if {$type in {Short {Cut Short}}} {
+        incr shorts
+      }
     }
     if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
       incr sourced
@@ -111,44 +108,59 @@ proc marker_nets {report} {
         }
       }
     }
+    if {[regexp {on Layer (\S+)} $line -> layer]} {
+      dict incr kinds "$kind on $layer"
+    }
   }
   close $f
   if {$sourced != $markers} {
     error "detailed route: $markers markers but $sourced source lines in $report"
   }
-  return [list $markers [lsort -unique $nets]]
+  return [list $markers [lsort -unique $nets] $shorts $kinds]
 }
 
+# The nets named in markers lose their wires and are routed again, twice at
+# most, and a round that leaves as many markers as before ends the rounds.
+# A short that is left stops the stage. Other markers that are left are
+# counted by kind and layer and left to sign-off's routing and DRC checks:
+# the tile's ECO route of release 1.0 kept 569 spacing markers on clock nets
+# with the tree builder's double-spacing rule, with which the tile's
+# sign-off passed, and the fourth build's clock balance kept 200 of that
+# kind beside the hub's clock buffers through three rounds, the last with
+# the rule taken off their nets.
 proc route_clean {report label args} {
   set block [ord::get_db_block]
   route_with_retries $report $label {*}$args
-  for {set round 1} {1} {incr round} {
-    lassign [marker_nets $report] markers names
-    if {$markers == 0} {
-      break
-    }
-    if {$round > 2 || [llength $names] == 0} {
-      error "detailed route: $markers markers left after the reroute"
-    }
+  lassign [marker_nets $report] markers names shorts kinds
+  for {set round 1} {$markers > 0 && $round <= 2 && [llength $names] > 0} {incr round} {
     puts "$label: $markers markers left on [llength $names] nets, which lose their wires (round $round)"
     set nets {}
-    set ruled 0
     foreach name $names {
       set net [$block findNet $name]
       if {$net eq "NULL"} {
         error "detailed route: marker net $name not found"
       }
-      if {[$net getNonDefaultRule] ne "NULL"} {
-        $net setNonDefaultRule NULL
-        incr ruled
-      }
       lappend nets $net
     }
-    puts "$label: $ruled of them lose the non-default rule"
     strip_wires $nets
     route_with_retries $report $label {*}$args
+    set before $markers
+    lassign [marker_nets $report] markers names shorts kinds
+    if {$markers >= $before} {
+      break
+    }
   }
-  puts "$label: detailed route ended with no marker"
+  if {$markers == 0} {
+    puts "$label: detailed route ended with no marker"
+    return
+  }
+  dict for {kind count} $kinds {
+    puts "$label: marker left: $count $kind"
+  }
+  if {$shorts > 0} {
+    error "detailed route: $markers markers left after the reroute, $shorts of them shorts"
+  }
+  puts "$label: $markers markers left, none a short; sign-off's routing and DRC checks judge them"
 }
 
 # Makes detailed_route itself a route_clean, for a script that calls the

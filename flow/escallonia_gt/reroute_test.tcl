@@ -13,7 +13,6 @@ set net_a [odb::dbNet_create $block n_a]
 set net_y [odb::dbNet_create $block n_y]
 [$inst findITerm A] connect $net_a
 [$inst findITerm Y] connect $net_y
-set rule [odb::dbTechNonDefaultRule_create $block test_ndr]
 
 set ::router fake_router
 source $::env(TOP_FLOW)/reroute.tcl
@@ -22,7 +21,7 @@ set report [file join [pwd] build/reroute_test/drc.rpt]
 file mkdir [file dirname $report]
 
 # Outcomes: clean (an empty report), markers (one spacing marker on n_y
-# against VSS), unsourced (a marker without its sources), noreport (no
+# against VSS), markers2 (two of them), short (a short between n_y and n_a), unsourced (a marker without its sources), noreport (no
 # report written), pin (DRT-1231 on u1/Y), other (another router error).
 proc fake_router {args} {
   set outcome [lindex $::outcomes 0]
@@ -38,6 +37,22 @@ proc fake_router {args} {
       puts $f "violation type: Metal Spacing"
       puts $f "\tsrcs: net:n_y net:VSS"
       puts $f "\tbbox = (1.0000, 1.0000) - (1.0360, 1.0180) on Layer M1"
+      close $f
+    }
+    markers2 {
+      set f [open $report w]
+      foreach y {1.0000 2.0000} {
+        puts $f "violation type: Metal Spacing"
+        puts $f "\tsrcs: net:n_y net:VSS"
+        puts $f "\tbbox = (1.0000, $y) - (1.0360, $y) on Layer M2"
+      }
+      close $f
+    }
+    short {
+      set f [open $report w]
+      puts $f "violation type: Short"
+      puts $f "\tsrcs: net:n_y net:n_a"
+      puts $f "\tbbox = (1.0000, 1.0000) - (1.0240, 1.1000) on Layer M5"
       close $f
     }
     unsourced {
@@ -64,13 +79,9 @@ set failures 0
 proc check_case {name expect outcomes expected_calls} {
   set ::outcomes $outcomes
   set ::calls 0
-  $::net_y setNonDefaultRule $::rule
   set failed [catch {route_clean $::report "test" -droute_end_iter 64} message]
   set result [expr {$failed ? "stop" : "pass"}]
   set ok [expr {$result eq $expect && $::calls == $expected_calls}]
-  if {$ok && $name eq "marker round"} {
-    set ok [expr {[$::net_y getNonDefaultRule] eq "NULL"}]
-  }
   puts [format "%s: %-14s expected %s, got %s after %d router calls%s" \
     [expr {$ok ? "ok" : "FAIL"}] $name $expect $result $::calls \
     [expr {$failed ? " ($message)" : ""}]]
@@ -79,15 +90,18 @@ proc check_case {name expect outcomes expected_calls} {
   }
 }
 
-check_case "clean"         pass {clean} 1
-check_case "pin retry"     pass {pin clean} 2
-check_case "marker round"  pass {markers clean} 2
-check_case "two rounds"    pass {markers markers clean} 3
-check_case "markers left"  stop {markers markers markers} 3
-check_case "pin six times" stop {pin pin pin pin pin pin} 6
-check_case "other error"   stop {other} 1
-check_case "no report"     stop {noreport} 1
-check_case "unsourced"     stop {unsourced} 1
+check_case "clean"          pass {clean} 1
+check_case "pin retry"      pass {pin clean} 2
+check_case "marker round"   pass {markers clean} 2
+check_case "two rounds"     pass {markers2 markers clean} 3
+check_case "spacing left"   pass {markers2 markers markers} 3
+check_case "no progress"    pass {markers markers} 2
+check_case "short left"     stop {short short} 2
+check_case "short late"     stop {markers2 short short} 3
+check_case "pin six times"  stop {pin pin pin pin pin pin} 6
+check_case "other error"    stop {other} 1
+check_case "no report"      stop {noreport} 1
+check_case "unsourced"      stop {unsourced} 1
 
 # The wrapped router inside a log capture, as flow/scripts/eco.tcl calls it.
 proc detailed_route {args} {
@@ -110,7 +124,7 @@ proc check_wrapped {name expect outcomes expected_calls} {
   }
 }
 check_wrapped "wrapped pin"     pass {pin markers clean} 3
-check_wrapped "wrapped markers" stop {markers markers markers} 3
+check_wrapped "wrapped short"   stop {short short} 2
 
 if {$failures > 0} {
   puts "reroute test: $failures cases failed"
