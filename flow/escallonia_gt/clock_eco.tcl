@@ -13,7 +13,9 @@ proc leaf_arrivals {tile_pins} {
   return $arrivals
 }
 
-# The pads and the leaf that carry one tile's clock, from the column wire on.
+# The pads and the leaf that carry one tile's clock, from the column wire on
+# to the tile pin: the tree stage's pads ahead of the leaf, the leaf, and
+# the balance's pads behind it.
 proc leaf_chain {leaf} {
   set chain [list $leaf]
   set inst $leaf
@@ -29,6 +31,20 @@ proc leaf_chain {leaf} {
     }
     set inst $driver
     set chain [linsert $chain 0 $inst]
+  }
+  set inst $leaf
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set loads {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength $loads] != 1 || ![string match clock_tile_pad* [[lindex $loads 0] getName]]} {
+      break
+    }
+    set inst [lindex $loads 0]
+    lappend chain $inst
   }
   return $chain
 }
@@ -217,6 +233,7 @@ set predicted_hub [expr {$weighted / $registers}]
 
 # EDITS
 # Every cell that exists now is locked, so that only the pads move.
+global_route -start_incremental
 hold_clock_nets 0
 set places [dict create]
 foreach inst [$block getInsts] {
@@ -225,15 +242,28 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
+set nets_before [dict create]
+foreach net [$block getNets] {
+  dict set nets_before [$net getName] [lsort [lmap iterm [$net getITerms] {
+    list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+  }]]
+}
 detailed_placement
 
 # TILE PADS
-# A pad adds 23 to 30 ps at SS, not the nominal 25, because its delay
-# depends on the slew of the column wire ahead of it and on its load, and it
-# takes the leaf's load off that wire. The leaves are therefore planned on
-# estimated wires: the change that the estimate shows at a tile pin is added
-# to its extracted arrival. The estimate replaces the extracted parasitics,
-# so the hub's arrivals were read above.
+# A tile's pads go behind its leaf, between the leaf and the tile pin, so
+# that the H-tree's nets keep their wires. With the pads ahead of the leaf
+# the reroute took up the group nets, up to 224 um long, and the fourth
+# build's incremental global route put clock_tile_group3_out into the gcell
+# column where clock_tile_east_out keeps its M5 wire (13 shorts that no
+# round of routing moved); routing the whole top again instead made the
+# H-tree's wires 7 to 25 ps slower a segment and undid the balance. The pad
+# next to the tile pin is a BUFx12f like the leaf, the cell that the tile's
+# timing views take as the pin's driver (VIEW_CLOCK_DRIVER).
+# A pad's delay depends on the slew ahead of it and on its load, so the
+# leaves are planned on estimated wires: the change that the estimate shows
+# at a tile pin is added to its extracted arrival. The estimate replaces the
+# extracted parasitics, so the hub's arrivals were read above.
 estimate_parasitics -placement
 set leaf_estimate [leaf_arrivals $tile_pin_dict]
 proc predicted_leaf {index} {
@@ -245,10 +275,12 @@ proc leaf_error {index} {
   return [expr {abs([predicted_leaf $index] - $::leaf_target)}]
 }
 
+set hub_pad_cell $clock_pad_cell
+set clock_pad_cell BUFx12f_ASAP7_75t_L
 dict for {index count} $leaf_pads {
   set leaf [dict get $tile_leaves $index]
   for {set pad 0} {$pad < $count} {incr pad} {
-    clock_pad [get_pins [$leaf getName]/A] [inst_location $leaf] clock_tile_pad$index
+    clock_pad [dict get $tile_pin_dict $index] [inst_location $leaf] clock_tile_pad$index
   }
 }
 
@@ -259,7 +291,7 @@ for {set round 0} {$round < 4} {incr round} {
   set added 0
   dict for {index leaf} $tile_leaves {
     if {[predicted_leaf $index] < $leaf_target - $pad_delay / 4} {
-      clock_pad [get_pins [$leaf getName]/A] [inst_location $leaf] clock_tile_pad$index
+      clock_pad [dict get $tile_pin_dict $index] [inst_location $leaf] clock_tile_pad$index
       dict incr leaf_pads $index
       incr added
     }
@@ -271,20 +303,25 @@ for {set round 0} {$round < 4} {incr round} {
 
 # PAD CELLS
 # Each new pad then takes the buffer that brings its tile pin closest to
-# the target, in steps of 2 to 5 ps. The leaf and any older pad keep their
-# place and may only change threshold voltage. BUFx4 (LVT) is the slowest
-# buffer of the list.
+# the target, in steps of 2 to 5 ps; the one that drives the tile pin stays
+# a BUFx12f of either threshold voltage. The leaf and any older pad keep
+# their place and may only change threshold voltage. BUFx4 (LVT) is the
+# slowest buffer of the list.
 set pad_cells {}
-foreach size {BUFx4 BUFx2 BUFx5 BUFx8 BUFx3 BUFx4f BUFx6f} {
+foreach size {BUFx4 BUFx2 BUFx5 BUFx8 BUFx3 BUFx4f BUFx6f BUFx12f} {
   foreach vt {L SL} {
     lappend pad_cells ${size}_ASAP7_75t_$vt
   }
 }
+set pin_cells {BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_SL}
 for {set sweep 0} {$sweep < 2} {incr sweep} {
   dict for {index leaf} $tile_leaves {
-    foreach inst [leaf_chain $leaf] {
+    set chain [leaf_chain $leaf]
+    foreach inst $chain {
       if {[dict exists $places [$inst getName]]} {
         set masters [vt_twins [[$inst getMaster] getName]]
+      } elseif {$inst eq [lindex $chain end]} {
+        set masters $pin_cells
       } else {
         set masters $pad_cells
       }
@@ -309,6 +346,7 @@ if {$hub_pads < 0 && -$hub_pads > [llength $delay_buffers]} {
   error "the hub is [format %.1f [expr {-$hub_gap}]] ps late and has [llength $delay_buffers] delay buffers to remove"
 }
 
+set clock_pad_cell $hub_pad_cell
 dict for {root count} $branch_pads {
   set inst [sta::sta_to_db_inst [get_cells -of_objects $root]]
   for {set pad 0} {$pad < $count} {incr pad} {
@@ -343,37 +381,42 @@ foreach inst [$block getInsts] {
 global_connect
 
 # REROUTE
-# The top is routed again as a whole, from a new global route under
-# groute.tcl's rules and with route.tcl's antenna repair. The fourth build
-# first rerouted only the 75 nets whose pins had changed or whose cells had
-# moved, with guides from an incremental global route. That reroute stopped
-# on a tile pin without an access point in every run (DRT-1231 on
-# bc_data[12] of tile 6, about 15 minutes each time), and ended with 287
-# markers that three rounds of routing their 138 nets again did not move:
-# 22 shorts where the new guides put clock_tile_group3_out in the one gcell
-# column of the east channel (x = 483.4 to 483.9 um) in which
-# clock_tile_east_out keeps its M5 wire (the routed top had it 0.7 um
-# further east), and 200 spacing markers of clock nets against the rails
-# beside the hub's clock buffers, which kept them with the tree builder's
-# double-spacing rule and without it. The routed top's own route ended with
-# no marker.
-set nets_routed 0
+# A net whose pins changed, or that reaches a new or moved cell, loses its
+# wires and is routed again.
+set touched 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr nets_routed
+  set pins [lsort [lmap iterm [$net getITerms] {
+    list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+  }]]
+  set changed [expr {![dict exists $nets_before [$net getName]] || [dict get $nets_before [$net getName]] ne $pins}]
+  foreach pin $pins {
+    if {[dict exists $moved [lindex $pin 0]]} {
+      set changed 1
+    }
+  }
+  if {$changed} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr touched
   }
 }
-puts "Clock pads: [dict size $moved] cells new or moved; $nets_routed nets lose their wires and the top is routed again"
-global_route -congestion_iterations 30 -allow_congestion -verbose \
-  -congestion_report_file $out/reports/6_clock_congestion.rpt
-repair_antennas -jumper_only -iterations 3
-check_antennas
-route_clean $out/reports/6_clock_drc.rpt "Clock pads" -droute_end_iter 64 -verbose 1
-check_antennas -report_file $out/reports/6_clock_antenna.rpt
+puts "Clock pads: [dict size $moved] cells new or moved, $touched nets to route again"
+global_route -end_incremental
+
+# The nets that lost their wires are routed again with the retries and
+# marker rounds of reroute.tcl (route_clean): a short that is left stops the
+# stage, and spacing markers that are left go to sign-off's checks. The
+# fourth build's reroute of the trees with their pads ahead of the leaves
+# left 200 spacing markers of clock nets against the rails beside the hub's
+# clock buffers that three rounds did not move. The hand-built trees' nets
+# are held against repair only once they are routed.
+if {$touched > 0} {
+  route_clean $out/reports/6_clock_drc.rpt "Clock pads" -droute_end_iter 64 -verbose 1
+}
 hold_clock_nets 1
 
 # TRIM
