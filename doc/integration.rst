@@ -62,7 +62,9 @@ both modes.
   from an ideal ramp at the pin, with its capacitance lumped, that net
   clocked the tiles about 1.2 ps late against flat timing. The tile's views
   are therefore measured with the net timed as flat timing joins it, driven
-  by the top's tile clock leaf (``BUFx12f_ASAP7_75t_L``): at each clock slew
+  by the cell that drives each tile clock pin at the top, a
+  ``BUFx12f_ASAP7_75t_L`` (the leaf, or the clock balance's last pad behind
+  it, either of which may be trimmed to its SLVT twin): at each clock slew
   of the tables, the delay and slew at the net's loads are those of flat
   timing less the leaf's delay into the lumped pin. A different driver
   shifts the result by a few tenths of a ps (at one tile pin the correction

@@ -309,6 +309,16 @@ The core clock splits at the port into the tiles' tree and the hub's tree.
   its timing view states it. Each target is fixed before the first buffer,
   and a branch is padded only while it is early by more than 12 ps, about
   half a buffer's delay at SS.
+* The routed top is balanced once more on its extracted parasitics
+  (flow/escallonia_gt/clock_eco.tcl). A tile's pads then go behind its
+  leaf, between the leaf and the tile pin, so that the H-tree's nets keep
+  their wires, and the pad that drives the tile pin is a ``BUFx12f`` like
+  the leaf, the driver that the tile's timing views assume. Only the nets
+  that the pads touch are routed again: routing the whole top again made
+  the H-tree's wires 7 to 25 ps slower a segment on the fourth build
+  (runs/escallonia_gt-route-4.rst), since the trees' long nets take their
+  layers from the global route. A trim then swaps pads and leaves between
+  their LVT and SLVT twins on the new extraction.
 
 The spread budgets follow from the tile's port budgets. The tile counts its
 inputs and outputs from its own mean register arrival and takes no minimum

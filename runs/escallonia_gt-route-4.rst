@@ -150,6 +150,125 @@ clock nets with a non-default rule. The clock balance now sets the
 same layers and adjustments before its incremental global route (c5be897).
 That is the likely cause, not a shown one: the stage has not run with it.
 
+The fourth run of the stage (at 545428c, 07:51, with the layers and
+adjustments of c5be897) stopped on ``bc_data[12]`` of tile 6 at its first
+attempt as before, passed at its second, and ended its route with the same
+287 markers, held over its last passes::
+
+    Clock pads: net1122 and 44 nets beside it lose their wires for g_tile\[6\].u_tile/bc_data[12] (attempt 1)
+    [INFO DRT-0199]   Number of violations = 287.
+    Clock pads: 287 markers left on 138 nets, which lose their wires (round 1)
+
+So the guides' layers are not what holds them. It was ended in its first
+round, which had given 287 again in the third run. Two things the reroute
+did that the routed top's route did not:
+
+* The hand-built trees' nets were held (``setDoNotTouch``) before the
+  reroute, so that repair leaves them alone. Two held nets share the one
+  gcell column of the east channel at x = 483.4 to 483.9 um that their
+  guides give them: ``clock_tile_east_out`` keeps its old M5 wire on the
+  track at x = 483.804 um from y = 173.8 to 223.4 um, and the rerouted
+  ``clock_tile_group3_out`` steps between the tracks at 483.612 and
+  483.708 um with an M4 jog every 8 um and shorts the old wire every 4 um
+  (the 13 shorts). That the router does not rip up a held net is likely,
+  not shown.
+* The clock nets with the tree builder's double-spacing rule keep it when
+  they are routed again, and the markers against the rails beside the
+  hub's BUFx24 clock buffers are those of the tile's ECO route
+  (gt_tile-route-1.rst: 569 markers, all on such nets), with which the
+  tile's sign-off run passed its routing check.
+
+At 3f79584 the clock balance took ``route_clean`` from ``reroute.tcl``,
+which the top's ECO rounds share, with the trees' nets held only after the
+route, and a clock net named in a marker losing that rule with its wires.
+That run (08:32) stopped on ``bc_data[12]`` and passed at its second attempt
+as before, and the route ended with the same 287 markers; the first round
+took the rule off 100 of the 138 nets and routed them again, and gave 287
+once more::
+
+    Clock pads: 287 markers left on 138 nets, which lose their wires (round 1)
+    Clock pads: 100 of them lose the non-default rule
+    [INFO DRT-0199]   Number of violations = 287.
+    Clock pads: 287 markers left on 138 nets, which lose their wires (round 2)
+
+It was ended in its second round. So neither the hold nor the rule holds
+the markers. The 13 shorts have a cause that the wires show: the routed
+top (``6_route.odb``) had ``clock_tile_group3_out`` straight on M5 at
+x = 484.524 um, one gcell column east of the column whose M5 track at
+x = 483.804 um ``clock_tile_east_out`` takes from y = 173.8 to 223.4 um. The
+incremental global route of the reroute gave the rerouted
+``clock_tile_group3_out`` guides in ``clock_tile_east_out``'s column, where
+the detailed router does not find it room. The 200 spacing markers beside
+the hub's BUFx24 clock buffers have no cause shown.
+
+At 046fea6 the clock balance routes the whole top again after its pads,
+from a new global route under ``groute.tcl``'s rules and with
+``route.tcl``'s antenna repair, as the routed top was routed with no
+marker. ``route_clean`` no longer takes the rule off; a round that leaves
+as many markers as before ends the rounds, a short that is left stops the
+stage, and other markers that are left are counted by kind and layer and
+left to sign-off's routing and DRC checks.
+
+The fifth run (at 046fea6, 09:41) routed the whole top again after the
+pads: 31,067 nets lost their wires, the global route took 58 s with no
+overflow, and the antenna check found nothing. The detailed route went
+9,247, 2,109, 1,720, 121, 21, 10, 10, 5 and 0 markers in about 37 minutes,
+clean, as the routed top's own route had been. But the clock moved::
+
+    Clock pads: 47 cells new or moved; 31067 nets lose their wires and the top is routed again
+    Clock pads: detailed route ended with no marker
+    Clock balance, routed: tile pins 500.5 to 557.4 ps, hub branches 651.1 to 679.2 ps,
+      hub registers 662.8 ps, tile registers 732.5 ps
+    Clock balance, trimmed, 8 swaps: tile pins 500.5 to 544.4 ps, hub branches 651.1 to 679.2 ps,
+      hub registers 662.8 ps, tile registers 730.2 ps
+
+The plan had been 488.3 to 494.6 ps. The H-tree's own wires came out
+slower: with the arrivals at SS read on both extractions (the routed top
+with ``6_clock_before.spef``, this run's ``6_clock.odb`` with
+``6_clock_routed.spef``), the wire delay from each H-tree buffer's output to
+the next one's input was
+
+=============================================== ======== ======== =======
+wire                                            routed   rerouted change
+=============================================== ======== ======== =======
+``clock_tile_trunk`` to ``east_repeater``       52.1 ps  59.1 ps  +7.0
+``clock_tile_east_repeater`` to ``east``        50.6 ps  74.3 ps  +23.7
+``clock_tile_west_repeater`` to ``west``        54.3 ps  51.4 ps  -2.9
+``clock_tile_west`` to ``group0``               62.5 ps  82.5 ps  +20.0
+``clock_tile_west`` to ``group1``               48.4 ps  73.5 ps  +25.1
+``clock_tile_east`` to ``group2``               57.4 ps  68.0 ps  +10.6
+``clock_tile_east`` to ``group3``               42.0 ps  63.2 ps  +21.2
+=============================================== ======== ======== =======
+
+so a balance planned on one route does not hold on another: the trees'
+long nets take their layers from the global route, which sees a different
+set of nets at each run. The stage's ``6_final`` read setup +21.4 ps and
+hold -75.4 ps with the tile registers 67 ps after the hub's. The first ECO
+round started on it and was ended, since the layout misses the plan's
+25 ps by far.
+
+A sixth run, outside the flow in a scratch folder, balanced once more on
+that clean layout (its ``6_clock.odb`` as the routed top) with the partial
+reroute of 3f79584. Its plan needed 16 tile pads, 40 hub branch pads and
+3 delay pads ahead of the hub's root, and put the hub's registers at
+754.3 ps, 91 ps later than on the routed top, which the output ports'
+budgets would pay for. It was ended during its first route.
+
+At 82efca9 a tile's pads go behind its leaf, between the leaf and the tile
+pin, so that the H-tree's nets, the group nets among them, keep their
+wires, and the reroute is again of the touched nets only. The pad that
+drives the tile pin is a ``BUFx12f`` like the leaf, the pin driver that the
+tile's views assume (``VIEW_CLOCK_DRIVER``); the pads between may take any
+buffer of the list. A trial of the stage's planning on the routed top,
+outside the flow, gave::
+
+    Clock pads: 34 at tile leaves, 22 at hub branches, 0 ahead of the hub's root
+    Clock balance, predicted: tile pins 492.7 to 494.2 ps, hub registers 689.0 ps,
+      tile registers 700.2 ps
+
+with every tile pin driven by a ``BUFx12f_ASAP7_75t_L``. The stage's run
+at 82efca9 started at 11:13.
+
 What failed and what is open
 ----------------------------
 

@@ -105,14 +105,27 @@ Each stands in `signoff/pending` with its figure and cause:
   of about 25 ps, and the final extraction reads 10 ps more than the
   balance's own. Sign-off's clock checks, hold and flat timing all pass
   with it.
-- The fourth build (runs/escallonia_gt-route-4.rst) stopped in its clock
-  balance: first on a tile pin without an access point (now handled in the
-  script), then with 287 router markers left by the reroute, which came back
-  unchanged after their nets were routed again from scratch. The reroute's
-  global route now takes the routed top's layer rules (c5be897), which has
-  not run yet. The balance's own figures on that build were 11.4 ps over the
-  tile clock pins at SS after the trim, on a layout that was not clean. The
-  ECO, sign-off, `make top-clock` and `make model-check` have not run on it.
+- The fourth build (runs/escallonia_gt-route-4.rst) has no clock balance
+  that both routes clean and meets the plan. Routing only the nets that the
+  pads touch kept the balance (11.4 ps over the tile clock pins at SS after
+  the trim, by the stage's own extraction) but left 287 router markers
+  through every remedy tried (the routed top's layer rules, the trees' nets
+  unheld during the route, the clock nets' double-spacing rule taken off):
+  22 shorts where the incremental global route put one H-tree net into the
+  gcell column that another keeps, and 200 spacing markers of clock nets
+  against the rails beside the hub's clock buffers. Routing the whole top
+  again after the pads (046fea6) was clean, but the H-tree's own wires came
+  out 7 to 25 ps slower a segment, and the balance read 43.9 ps after the
+  trim, with the tile registers 67 ps after the hub's (hold -75.4 ps before
+  the ECO). The ECO, sign-off, `make top-clock` and `make model-check` have
+  not run on this build.
+- The top's ECO rounds and the clock balance route through `route_clean`
+  (flow/escallonia_gt/reroute.tcl): a short left after its rounds stops the
+  stage, but other markers left are counted by kind and layer and left to
+  sign-off's routing and DRC checks, as the tile's ECO route's 569 clock
+  spacing markers were. The tile's ECO (flow/scripts/eco.tcl) does not use
+  it yet, since changing that script reruns the tile's ECO and, through its
+  views, every stage of the top.
 - Model check of the tile's views against flat timing (the top's own views
   match the routed top within 0.05 ps at every port, at SS and FF). At SS
   the tile's view reads setup into the tiles 1.1 to 1.4 ps optimistic
