@@ -21,13 +21,13 @@ changes answer them, and each changes every stage of the top:
 The build cache was empty at the start of this build (a new machine), so
 both levels were built from the committed files: ``make tile-gds
 NUM_CORES=12`` and then ``make top-gds NUM_CORES=12`` in a clean clone at
-04e0783, and the clock balance again at aeb9f35 and at a3ae77a. The two levels are made
-in two ``make`` runs because the tile's view step names its database when
-``make`` starts. The build did not reach the ECO: the clock balance's
-reroute first stopped on a tile pin, which the script now handles
-(aeb9f35), and then left 287 router markers, which stripping their nets
-did not move (a3ae77a); a change that may answer them (c5be897) has not
-run.
+04e0783, and the clock balance again at aeb9f35, a3ae77a, 545428c,
+3f79584, 046fea6 and 82efca9. The two levels are made in two ``make`` runs because the tile's view step names its database when
+``make`` starts. The build did not reach the ECO. The clock balance's reroute first stopped
+on a tile pin, which the script now handles (aeb9f35), and then left router
+markers in every form tried (c5be897, 3f79584, 82efca9), or,
+when the whole top was routed again (046fea6), a clean layout whose clock
+no longer met the plan.
 
 The tile, built again
 ---------------------
@@ -148,7 +148,8 @@ to M7 and takes capacity off M2 and M3. Of the 287 markers left by the second ru
 lie on M1 and M2 (73 and 160), 22 on M5 and 11 on M4, around rerouted
 clock nets with a non-default rule. The clock balance now sets the
 same layers and adjustments before its incremental global route (c5be897).
-That is the likely cause, not a shown one: the stage has not run with it.
+That was the likely cause, not a shown one; the fourth run below shows
+that it was not.
 
 The fourth run of the stage (at 545428c, 07:51, with the layers and
 adjustments of c5be897) stopped on ``bc_data[12]`` of tile 6 at its first
@@ -267,28 +268,71 @@ outside the flow, gave::
       tile registers 700.2 ps
 
 with every tile pin driven by a ``BUFx12f_ASAP7_75t_L``. The stage's run
-at 82efca9 started at 11:13.
+at 82efca9 (11:13) planned the same, stopped on ``bc_data[12]`` of tile 6
+at its first attempt as every run had, and ended its second with 255
+markers, 32 fewer than before: none is on ``clock_tile_group3_out`` or
+``clock_tile_east_out`` any more. A round of routing the 136 named nets
+again gave 255 once more, and the stage stopped on the shorts among them::
+
+    Clock pads: 56 cells new or moved, 89 nets to route again
+    Clock pads: net1122 and 44 nets beside it lose their wires for g_tile\[6\].u_tile/bc_data[12] (attempt 1)
+    Clock pads: 255 markers left on 136 nets, which lose their wires (round 1)
+    Clock pads: marker left: 157 Metal Spacing on M2
+    Clock pads: marker left: 73 Metal Spacing on M1
+    Clock pads: marker left: 1 Metal Spacing on M4
+    Clock pads: marker left: 4 Metal Spacing on M5
+    Clock pads: marker left: 3 Short on M5
+    Clock pads: marker left: 5 Short on M4
+    Clock pads: marker left: 1 Short on M3
+    Clock pads: marker left: 3 Lef58EolKeepOut on M2
+    Clock pads: marker left: 5 Lef58CutSpacingTable on V4
+    Clock pads: marker left: 3 Lef58CutSpacingTable on V3
+    Error: clock_eco.tcl, 419 detailed route: 255 markers left after the reroute, 9 of them shorts
+
+Seven of the nine shorts lie in the hub between one of its tree's leaf
+nets or a new hub pad's net and a signal net on M4 or M5 (for example
+``clknet_3_3__leaf_hub_clk5247`` against ``_17512_`` at x = 210.4 um,
+y = 159.5 and 163.5 um); two are ``clock_tile_leaf7_out`` against VSS on M3
+and M4 at (327.2, 173.3) um, beside tile 7's leaf. The spacing markers are
+again clock nets against the rails beside the hub's clock buffers.
+
+Across the runs the markers that a round of stripping leaves came back in
+the same number: 287 after the third run's round with the rule kept, 287
+after the fifth's with the rule taken off 100 nets, 255 after the
+seventh's. That the round's second ``detailed_route`` in the same session
+does not see the wires that were destroyed before it, or does not rip up
+the clock nets that it read from the database, would explain it; neither
+is shown. Routing the round in a session of its own, from a written
+database, is the next test.
 
 What failed and what is open
 ----------------------------
 
-* The first clock balance run stopped on ``DRT-1231`` at its fourth
-  attempt (above).
-* The second left 287 markers, which no check caught; ``6_final`` and the
-  first ECO round started from it. The round was ended after about
-  8 minutes, before it had written anything.
-* The third left the same 287 markers after a round of stripping and was
-  ended in its second round. The layer settings that may answer them
-  (c5be897) have not run.
+* Every run of the clock balance stopped once on ``DRT-1231`` at
+  ``bc_data[12]`` of tile 6, however the pads were placed, and passed at
+  its second attempt; the first attempt costs about 15 minutes a run.
+* The reroute of the touched nets left markers in every run: 287 with the
+  pads ahead of the leaves (22 shorts where the incremental guides put
+  ``clock_tile_group3_out`` into ``clock_tile_east_out``'s gcell column),
+  255 with them behind (9 shorts between hub clock nets and signal nets, and
+  ``clock_tile_leaf7_out`` against VSS). Neither the routed top's layer
+  rules, nor unheld trees, nor the clock nets' double-spacing rule taken
+  off changed their number. The stage now stops on a short (046fea6) and
+  did so at 82efca9.
+* Routing the whole top again after the pads (046fea6) was clean but made
+  the H-tree's wires 7 to 25 ps slower a segment: 43.9 ps over the tile
+  pins after the trim and the tile registers 67 ps after the hub's. That
+  layout's first ECO round was ended.
 * The ECO rounds, GDS and both ``signoff run``\ s of the top, ``make
   top-clock``, ``make model-check`` and flat timing have not run on this
   build. The top's figures in the README are still those of release 1.0.
-* The first ``DRT-1231`` attempt costs about 15 minutes of every run of the
-  stage, since the failing pin is known only once the router has stopped on
-  it.
-* ``flow/scripts/eco.tcl``, which the top's ECO rounds share with the tile,
-  still strips one net per ``DRT-1231`` and tries four times; changing it
-  reruns the tile's ECO. The top's rounds may stop as the clock balance did.
+* The top's ECO rounds now route through ``route_clean``; the tile's ECO
+  (``flow/scripts/eco.tcl``) does not, since changing it reruns the tile's
+  ECO and, through its views, every stage of the top.
+* The second and the fifth run's marker reports went with the runs that
+  followed them (each round deletes the report before it routes); their
+  figures above are from the logs and from the copy of the second run's
+  report kept with its database outside the build folder.
 * The tile's sign-off of this build matched release 1.0, but its
   ``--record`` row went with the clone it ran in; the verdict lines above
   are from its log.

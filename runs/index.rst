@@ -159,12 +159,12 @@ tree. Hold, overflow and DRC stay empty until the stage that measures them.
      - same figures as release 1.0
      - escallonia_gt-route-4.rst
    * - top, fourth build: corrected tile views, trimmed clock balance
-     - 04e0783 to 9b7b54d
+     - 04e0783 to 82efca9
      - clock balance; stopped before the ECO
-     - -123.6 (global route estimate)
+     - -123.6 (global route estimate); +21.4 worst slack after the whole-top reroute
      -
-     -
+     - -75.4 after the whole-top reroute (6_final, before the ECO)
      - 0
-     - 287 router markers after the clock balance's reroute
+     - touched-net reroute: 287 markers (pads ahead of the leaves), 255 with 9 shorts (pads behind); whole-top reroute: 0 markers but 43.9 ps over the tile pins
      -
      - escallonia_gt-route-4.rst

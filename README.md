@@ -43,9 +43,9 @@ runs/gt_tile-route-1.rst, whose ECO ran again for the ECO script of c3ea5d8
 and gave the same database byte for byte.
 
 A fourth build of the top, on corrected tile views and a trimmed clock
-balance, is under way and has not reached its ECO
-(runs/escallonia_gt-route-4.rst); until it is signed off, every figure below
-is release 1.0's.
+balance, has reached the clock balance after detailed routing and stops
+there (runs/escallonia_gt-route-4.rst, and Open items below); until it is
+signed off, every figure below is release 1.0's.
 
 RTL freeze: the RTL is frozen at commit cc4f195. From there on an RTL
 change needs a reason from a report, a review or a failing test, named in its
@@ -107,18 +107,20 @@ Each stands in `signoff/pending` with its figure and cause:
   with it.
 - The fourth build (runs/escallonia_gt-route-4.rst) has no clock balance
   that both routes clean and meets the plan. Routing only the nets that the
-  pads touch kept the balance (11.4 ps over the tile clock pins at SS after
-  the trim, by the stage's own extraction) but left 287 router markers
-  through every remedy tried (the routed top's layer rules, the trees' nets
-  unheld during the route, the clock nets' double-spacing rule taken off):
-  22 shorts where the incremental global route put one H-tree net into the
-  gcell column that another keeps, and 200 spacing markers of clock nets
-  against the rails beside the hub's clock buffers. Routing the whole top
-  again after the pads (046fea6) was clean, but the H-tree's own wires came
-  out 7 to 25 ps slower a segment, and the balance read 43.9 ps after the
-  trim, with the tile registers 67 ps after the hub's (hold -75.4 ps before
-  the ECO). The ECO, sign-off, `make top-clock` and `make model-check` have
-  not run on this build.
+  pads touch keeps the balance (11.4 ps over the tile clock pins at SS after
+  the trim, by the stage's own extraction, with the pads ahead of the
+  leaves) but leaves router markers that no round of routing the named nets
+  again has moved: 287 with the pads ahead of the leaves, 22 of them shorts
+  where the incremental global route put one H-tree net into the gcell
+  column that another keeps; 255 with the pads behind the leaves (82efca9),
+  which keeps the H-tree's wires, 9 of them shorts between hub clock nets
+  and signal nets and one tile leaf's net against VSS. Most of the rest are
+  spacing markers of clock nets against the rails beside the hub's clock
+  buffers. Routing the whole top again after the pads (046fea6) was clean,
+  but the H-tree's own wires came out 7 to 25 ps slower a segment, and the
+  balance read 43.9 ps after the trim, with the tile registers 67 ps after
+  the hub's. The ECO, sign-off, `make top-clock` and `make model-check`
+  have not run on this build.
 - The top's ECO rounds and the clock balance route through `route_clean`
   (flow/escallonia_gt/reroute.tcl): a short left after its rounds stops the
   stage, but other markers left are counted by kind and layer and left to
@@ -165,7 +167,9 @@ make test
 ```
 
 It runs, side by side: the generated tables and vector files against their
-generators, the four-state Icarus run and its failing case,
+generators, the ECO route's retries and marker rounds against a scripted
+router with the cases that must stop it (`make reroute-test`), the
+four-state Icarus run and its failing case,
 `signoff run --only lock,design,bench,coverage,mutants` at both levels, the
 tile's flow through placement with scan stitching (which fails on an
 unconstrained endpoint, an SDC line that matches nothing or an unconnected
