@@ -76,13 +76,14 @@ proc fake_router {args} {
 }
 
 set failures 0
-proc check_case {name expect outcomes expected_calls} {
+# Runs one case: the outcomes to play, and the command that routes.
+proc check_case {name expect outcomes expected_calls {command {route_clean $::report "test" -droute_end_iter 64}}} {
   set ::outcomes $outcomes
   set ::calls 0
-  set failed [catch {route_clean $::report "test" -droute_end_iter 64} message]
+  set failed [catch {uplevel #0 $command} message]
   set result [expr {$failed ? "stop" : "pass"}]
   set ok [expr {$result eq $expect && $::calls == $expected_calls}]
-  puts [format "%s: %-14s expected %s, got %s after %d router calls%s" \
+  puts [format "%s: %-15s expected %s, got %s after %d router calls%s" \
     [expr {$ok ? "ok" : "FAIL"}] $name $expect $result $::calls \
     [expr {$failed ? " ($message)" : ""}]]
   if {!$ok} {
@@ -108,23 +109,16 @@ proc detailed_route {args} {
   fake_router {*}$args
 }
 wrap_detailed_route "wrapped"
-proc check_wrapped {name expect outcomes expected_calls} {
-  set ::outcomes $outcomes
-  set ::calls 0
+proc route_captured {} {
   utl::redirectStringBegin
   set failed [catch {detailed_route -output_drc $::report -verbose 1} message]
-  set captured [utl::redirectStringEnd]
-  set result [expr {$failed ? "stop" : "pass"}]
-  set ok [expr {$result eq $expect && $::calls == $expected_calls}]
-  puts [format "%s: %-14s expected %s, got %s after %d router calls%s" \
-    [expr {$ok ? "ok" : "FAIL"}] $name $expect $result $::calls \
-    [expr {$failed ? " ($message)" : ""}]]
-  if {!$ok} {
-    incr ::failures
+  utl::redirectStringEnd
+  if {$failed} {
+    error $message
   }
 }
-check_wrapped "wrapped pin"     pass {pin markers clean} 3
-check_wrapped "wrapped short"   stop {short short} 2
+check_case "wrapped pin"    pass {pin markers clean} 3 route_captured
+check_case "wrapped short"  stop {short short} 2 route_captured
 
 if {$failures > 0} {
   puts "reroute test: $failures cases failed"
