@@ -303,7 +303,21 @@ seventh's. That the round's second ``detailed_route`` in the same session
 does not see the wires that were destroyed before it, or does not rip up
 the clock nets that it read from the database, would explain it; neither
 is shown. Routing the round in a session of its own, from a written
-database, is the next test.
+database, was the next test: outside the flow, the second run's
+``6_clock.odb`` (287 markers, 24 of them shorts) was read in a new session,
+the 138 nets named in its markers lost their wires, and the router went
+519, 36, 19, 2, 2 and 0 markers in about 20 minutes::
+
+    before: 287 markers, 24 shorts, 138 nets
+    nets with guides: 138 of 138
+    Fresh session: detailed route ended with no marker
+
+So a round routed in the session that routed before it does not mend what
+a round in a session of its own mends. From the commit after 8441ad6 the
+clock balance writes the routed top after its route and gives the markers
+that are left rounds of their own sessions on that database
+(``route_rounds_apart`` and ``reroute_round.tcl``). The stage has not run
+with it.
 
 What failed and what is open
 ----------------------------
@@ -333,6 +347,11 @@ What failed and what is open
   followed them (each round deletes the report before it routes); their
   figures above are from the logs and from the copy of the second run's
   report kept with its database outside the build folder.
+* The clock balance's marker rounds in sessions of their own have not run
+  in the stage; a trial of ``route_rounds_apart`` on the second run's
+  database is below the closing lines of this record if it ended in time.
+  The top's ECO rounds still route their rounds in the ECO's own session,
+  which the trial above found to mend nothing.
 * The tile's sign-off of this build matched release 1.0, but its
   ``--record`` row went with the clone it ran in; the verdict lines above
   are from its log.

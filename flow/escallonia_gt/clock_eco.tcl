@@ -407,23 +407,28 @@ foreach net [$block getNets] {
 puts "Clock pads: [dict size $moved] cells new or moved, $touched nets to route again"
 global_route -end_incremental
 
-# The nets that lost their wires are routed again with the retries and
-# marker rounds of reroute.tcl (route_clean): a short that is left stops the
-# stage, and spacing markers that are left go to sign-off's checks. The
-# fourth build's reroute of the trees with their pads ahead of the leaves
-# left 200 spacing markers of clock nets against the rails beside the hub's
-# clock buffers that three rounds did not move. The hand-built trees' nets
+# The nets that lost their wires are routed again with the retries of
+# reroute.tcl, and the routed top is written. Markers that are left get
+# rounds of their own sessions on that database (route_rounds_apart): in
+# the same session as the route, a round of routing the named nets again
+# gave the fourth build's markers back in the same number three times,
+# while in a session of its own the second run's 287 markers, 24 of them
+# shorts, went to none. A short that is left stops the stage, and spacing
+# markers that are left go to sign-off's checks. The hand-built trees' nets
 # are held against repair only once they are routed.
 if {$touched > 0} {
-  route_clean $out/reports/6_clock_drc.rpt "Clock pads" -droute_end_iter 64 -verbose 1
+  route_with_retries $out/reports/6_clock_drc.rpt "Clock pads" -droute_end_iter 64 -verbose 1
 }
 hold_clock_nets 1
+write_db $out/6_clock_routed.odb
+if {$touched > 0} {
+  route_rounds_apart $out/6_clock_routed.odb $out/reports/6_clock_drc.rpt "Clock pads" -droute_end_iter 64 -verbose 1
+}
 
 # TRIM
 # The reroute still moves each tile pin by a few ps. The routed top is
 # extracted again and trimmed in a session of its own, which sees the
 # extracted wires only.
-write_db $out/6_clock_routed.odb
 set extract [open $out/6_clock_extract.tcl w]
 puts $extract "read_db $out/6_clock_routed.odb"
 puts $extract "extract_parasitics -ext_model_file $PLATFORM_DIR/rcx_patterns.rules"

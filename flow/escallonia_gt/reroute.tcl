@@ -10,7 +10,9 @@
 # tile edge (bc_data[12] to [15] of tile 6), each attempt passing the pin
 # whose net the one before had stripped.
 #
-# Markers that the route leaves: see route_clean.
+# Markers that the route leaves: see route_clean and route_rounds_apart.
+
+set ::reroute_dir [file dirname [file normalize [info script]]]
 
 # The nets on the same block's pins within radius um of a block pin.
 proc strip_pin_neighbours {iterm radius} {
@@ -150,6 +152,10 @@ proc route_clean {report label args} {
       break
     }
   }
+  end_markers $report $label $markers $shorts $kinds
+}
+
+proc end_markers {report label markers shorts kinds} {
   if {$markers == 0} {
     puts "$label: detailed route ended with no marker"
     return
@@ -184,4 +190,30 @@ proc wrap_detailed_route {label} {
       error $message
     }
   }]
+}
+
+# Marker rounds, each in an openroad session of its own, on a written
+# database that each round reads and writes again. On the fourth build's
+# clock balance a round in the same session as the route gave the same
+# markers back three times (287, 287, 255), while the 138 nets named in the
+# second run's 287 markers, stripped and routed in a session of their own,
+# ended with none (519, 36, 19, 2, 2, 0). The end is route_clean's: a short
+# left stops the stage, other markers left go to sign-off's checks.
+proc route_rounds_apart {db report label args} {
+  set round_script [file join $::reroute_dir reroute_round.tcl]
+  lassign [marker_nets $report] markers names shorts kinds
+  for {set round 1} {$markers > 0 && $round <= 2 && [llength $names] > 0} {incr round} {
+    puts "$label: $markers markers left on [llength $names] nets, which lose their wires in a session of their own (round $round)"
+    set list [open $db.nets w]
+    puts $list [join $names "\n"]
+    close $list
+    exec env ROUND_DB=$db ROUND_NETS=$db.nets ROUND_REPORT=$report ROUND_LABEL=$label ROUND_ARGS=$args \
+      openroad -threads [thread_count] -no_init -no_splash -exit $round_script >@ stdout 2>@ stderr
+    set before $markers
+    lassign [marker_nets $report] markers names shorts kinds
+    if {$markers >= $before} {
+      break
+    }
+  }
+  end_markers $report $label $markers $shorts $kinds
 }

@@ -8,6 +8,14 @@ read_lef $lef/asap7sc7p5t_28_L_1x_220121a.lef
 set db [ord::get_db]
 set chip [odb::dbChip_create $db [ord::get_db_tech]]
 set block [odb::dbBlock_create $chip reroute_test]
+$block setDieArea [odb::new_Rect 0 0 10000 10000]
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "ROUTING"} {
+    set grid [odb::dbTrackGrid_create $block $layer]
+    $grid addGridPatternX 0 100 100
+    $grid addGridPatternY 0 100 100
+  }
+}
 set inst [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] u1]
 set net_a [odb::dbNet_create $block n_a]
 set net_y [odb::dbNet_create $block n_y]
@@ -119,6 +127,48 @@ proc route_captured {} {
 }
 check_case "wrapped pin"    pass {pin markers clean} 3 route_captured
 check_case "wrapped short"  stop {short short} 2 route_captured
+
+# Rounds in sessions of their own: the block is written, and each round's
+# session reads it with a router that writes the outcome named in a file.
+set round_db [file join [pwd] build/reroute_test/round.odb]
+set outcome_file [file join [pwd] build/reroute_test/outcome]
+set router_script [file join [pwd] build/reroute_test/router.tcl]
+write_db $round_db
+set f [open $router_script w]
+puts $f "set ::router round_router"
+puts $f "proc round_router {args} {"
+puts $f "  set report \[lindex \$args \[expr {\[lsearch -exact \$args -output_drc\] + 1}\]\]"
+puts $f "  set f \[open $outcome_file\]; set outcome \[string trim \[read \$f\]\]; close \$f"
+puts $f "  set r \[open \$report w\]"
+puts $f "  if {\$outcome eq {short}} {"
+puts $f "    puts \$r {violation type: Short}"
+puts $f "    puts \$r {\tsrcs: net:n_y net:n_a}"
+puts $f "    puts \$r {\tbbox = (1.0000, 1.0000) - (1.0240, 1.1000) on Layer M5}"
+puts $f "  }"
+puts $f "  close \$r"
+puts $f "}"
+close $f
+set ::env(ROUND_ROUTER_SCRIPT) $router_script
+proc check_apart {name expect outcome} {
+  set f [open $::outcome_file w]
+  puts $f $outcome
+  close $f
+  set r [open $::report w]
+  puts $r "violation type: Short"
+  puts $r "\tsrcs: net:n_y net:n_a"
+  puts $r "\tbbox = (1.0000, 1.0000) - (1.0240, 1.1000) on Layer M5"
+  close $r
+  set failed [catch {route_rounds_apart $::round_db $::report "apart" -droute_end_iter 64} message]
+  set result [expr {$failed ? "stop" : "pass"}]
+  set ok [expr {$result eq $expect}]
+  puts [format "%s: %-15s expected %s, got %s%s" [expr {$ok ? "ok" : "FAIL"}] $name $expect $result \
+    [expr {$failed ? " ($message)" : ""}]]
+  if {!$ok} {
+    incr ::failures
+  }
+}
+check_apart "apart clean"  pass clean
+check_apart "apart short"  stop short
 
 if {$failures > 0} {
   puts "reroute test: $failures cases failed"

@@ -131,7 +131,7 @@ top-route: top-groute
 # parasitics, and the nets that this touches are routed again.
 top-clock-balance: top-route
 	$(RUN_STAGE) -n 6_clock -d $(TOP) -o $(TOP)/6_clock.odb \
-	  $(addprefix -i ,$(TOP)/6_route.odb $(TOP_STAGE_INPUTS) $(TOP_FLOW)/clock_eco.tcl $(TOP_FLOW)/reroute.tcl) \
+	  $(addprefix -i ,$(TOP)/6_route.odb $(TOP_STAGE_INPUTS) $(TOP_FLOW)/clock_eco.tcl $(TOP_FLOW)/reroute.tcl $(TOP_FLOW)/reroute_round.tcl) \
 	  -v '$(OPENROAD_VERSION)' \
 	  -- $(TOP_OPENROAD) $(TOP_FLOW)/clock_eco.tcl
 

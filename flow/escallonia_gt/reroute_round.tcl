@@ -1,0 +1,25 @@
+# One marker round of route_rounds_apart (reroute.tcl) in a session of its
+# own: the named nets lose their wires, are routed again, and the database
+# is written back.
+source [file join [file dirname [info script]] reroute.tcl]
+# reroute_test.tcl gives a scripted router here.
+if {[info exists ::env(ROUND_ROUTER_SCRIPT)]} {
+  source $::env(ROUND_ROUTER_SCRIPT)
+}
+read_db $::env(ROUND_DB)
+set block [ord::get_db_block]
+set list [open $::env(ROUND_NETS)]
+set names [split [string trim [read $list]] "\n"]
+close $list
+set nets {}
+foreach name $names {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "marker round: net $name not found"
+  }
+  lappend nets $net
+}
+strip_wires $nets
+set_routing_layers -signal M2-M7
+route_with_retries $::env(ROUND_REPORT) $::env(ROUND_LABEL) {*}$::env(ROUND_ARGS)
+write_db $::env(ROUND_DB)

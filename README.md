@@ -119,13 +119,18 @@ Each stands in `signoff/pending` with its figure and cause:
   buffers. Routing the whole top again after the pads (046fea6) was clean,
   but the H-tree's own wires came out 7 to 25 ps slower a segment, and the
   balance read 43.9 ps after the trim, with the tile registers 67 ps after
-  the hub's. The ECO, sign-off, `make top-clock` and `make model-check`
-  have not run on this build.
-- The top's ECO rounds and the clock balance route through `route_clean`
-  (flow/escallonia_gt/reroute.tcl): a short left after its rounds stops the
+  the hub's. The rounds had run in the session that routed before them: in
+  a session of its own, routing the nets named in 287 of these markers
+  again ended with none. The clock balance now gives its marker rounds
+  sessions of their own, which has not run in the stage. The ECO,
+  sign-off, `make top-clock` and `make model-check` have not run on this
+  build.
+- The top's ECO rounds and the clock balance route through
+  flow/escallonia_gt/reroute.tcl: a short left after its rounds stops the
   stage, but other markers left are counted by kind and layer and left to
   sign-off's routing and DRC checks, as the tile's ECO route's 569 clock
-  spacing markers were. The tile's ECO (flow/scripts/eco.tcl) does not use
+  spacing markers were. The ECO's rounds still run in the ECO's own
+  session, where they have not mended markers. The tile's ECO (flow/scripts/eco.tcl) does not use
   it yet, since changing that script reruns the tile's ECO and, through its
   views, every stage of the top.
 - Model check of the tile's views against flat timing (the top's own views
