@@ -313,7 +313,7 @@ the 138 nets named in its markers lost their wires, and the router went
     Fresh session: detailed route ended with no marker
 
 So a round routed in the session that routed before it does not mend what
-a round in a session of its own mends. From the commit after 8441ad6 the
+a round in a session of its own mends. At ab415db the
 clock balance writes the routed top after its route and gives the markers
 that are left rounds of their own sessions on that database
 (``route_rounds_apart`` and ``reroute_round.tcl``). The stage has not run
@@ -348,10 +348,17 @@ What failed and what is open
   figures above are from the logs and from the copy of the second run's
   report kept with its database outside the build folder.
 * The clock balance's marker rounds in sessions of their own have not run
-  in the stage; a trial of ``route_rounds_apart`` on the second run's
-  database is below the closing lines of this record if it ended in time.
-  The top's ECO rounds still route their rounds in the ECO's own session,
-  which the trial above found to mend nothing.
+  in the stage. A trial of ``route_rounds_apart`` outside the flow, on the
+  second run's database and report, started its round's session, which
+  routed the 138 nets to no marker with the same passes as above (519 to
+  0); the session then stopped on a line of ``reroute_round.tcl`` that was
+  edited while it ran, so writing the database back and reading the report
+  again were not tried on the real database. ``make reroute-test`` plays
+  them through a child session with a scripted router.
+* The top's ECO rounds still route their marker rounds in the ECO's own
+  session, which the trial above found to mend nothing; the ECO's session
+  goes on after its route, so the split needs the ECO script to end after
+  its route and a new session to fill and extract.
 * The tile's sign-off of this build matched release 1.0, but its
   ``--record`` row went with the clone it ran in; the verdict lines above
   are from its log.
