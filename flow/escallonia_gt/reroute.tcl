@@ -40,6 +40,19 @@ proc strip_pin_neighbours {iterm radius} {
   return [lsort -unique $nets]
 }
 
+# The nets of the given names; a name without a net is an error.
+proc named_nets {names} {
+  set nets {}
+  foreach name $names {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+      error "detailed route: marker net $name not found"
+    }
+    lappend nets $net
+  }
+  return $nets
+}
+
 proc strip_wires {nets} {
   foreach net $nets {
     if {[$net getWire] ne "NULL"} {
@@ -131,20 +144,11 @@ proc marker_nets {report} {
 # kind beside the hub's clock buffers through three rounds, the last with
 # the rule taken off their nets.
 proc route_clean {report label args} {
-  set block [ord::get_db_block]
   route_with_retries $report $label {*}$args
   lassign [marker_nets $report] markers names shorts kinds
   for {set round 1} {$markers > 0 && $round <= 2 && [llength $names] > 0} {incr round} {
     puts "$label: $markers markers left on [llength $names] nets, which lose their wires (round $round)"
-    set nets {}
-    foreach name $names {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        error "detailed route: marker net $name not found"
-      }
-      lappend nets $net
-    }
-    strip_wires $nets
+    strip_wires [named_nets $names]
     route_with_retries $report $label {*}$args
     set before $markers
     lassign [marker_nets $report] markers names shorts kinds

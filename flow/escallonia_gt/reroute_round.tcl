@@ -7,19 +7,10 @@ if {[info exists ::env(ROUND_ROUTER_SCRIPT)]} {
   source $::env(ROUND_ROUTER_SCRIPT)
 }
 read_db $::env(ROUND_DB)
-set block [ord::get_db_block]
 set list [open $::env(ROUND_NETS)]
 set names [split [string trim [read $list]] "\n"]
 close $list
-set nets {}
-foreach name $names {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    error "marker round: net $name not found"
-  }
-  lappend nets $net
-}
-strip_wires $nets
+strip_wires [named_nets $names]
 set_routing_layers -signal M2-M7
 route_with_retries $::env(ROUND_REPORT) $::env(ROUND_LABEL) {*}$::env(ROUND_ARGS)
 write_db $::env(ROUND_DB)
