@@ -161,14 +161,15 @@ TOP_ECO_RUN = $(OPENROAD) -threads $(NUM_CORES) -no_init -no_splash -exit
 top-eco-first: top-final
 	$(RUN_STAGE) -n 7_eco_1 -d $(TOP) -o $(TOP)/7_eco_1.odb -o $(TOP)/7_eco_1.def -o $(TOP)/7_eco_1.v -o $(TOP)/7_eco_1.spef \
 	  $(addprefix -i ,$(TOP)/6_final.odb $(TOP)/6_final.spef $(TOP_STAGE_INPUTS) $(TOP_FLOW)/eco.tcl flow/scripts/eco.tcl \
-	    flow/scripts/port_buffers.tcl $(TOP_FLOW)/reroute.tcl) \
+	    flow/scripts/port_buffers.tcl $(TOP_FLOW)/reroute.tcl $(TOP_FLOW)/reroute_round.tcl) \
 	  -v '$(OPENROAD_VERSION)' \
 	  -- $(TOP_ECO_ENV) ECO_FROM=6_final ECO_TO=7_eco_1 ECO_HOLD_MARGIN=15 $(TOP_ECO_RUN) $(TOP_FLOW)/eco.tcl
 
 top-eco: top-eco-first
 	$(RUN_STAGE) -n 7_eco -d $(TOP) -o $(TOP)/7_eco.odb -o $(TOP)/7_eco.def -o $(TOP)/7_eco.v -o $(TOP)/7_eco.spef \
 	  $(addprefix -i ,$(TOP)/7_eco_1.odb $(TOP)/7_eco_1.spef $(TOP)/7_eco_1.v $(TOP_STAGE_INPUTS) $(TOP_FLOW)/eco.tcl flow/scripts/eco.tcl \
-	    flow/scripts/port_buffers.tcl $(TOP_FLOW)/eco_last.tcl flow/scripts/slew_split.tcl $(TOP_FLOW)/reroute.tcl) \
+	    flow/scripts/port_buffers.tcl $(TOP_FLOW)/eco_last.tcl flow/scripts/slew_split.tcl $(TOP_FLOW)/reroute.tcl \
+	    $(TOP_FLOW)/reroute_round.tcl) \
 	  -v '$(OPENROAD_VERSION)' \
 	  -- $(TOP_ECO_ENV) ECO_FROM=7_eco_1 ECO_TO=7_eco ECO_HOLD_MARGIN=10 ECO_WHEN_FAILING=1 $(TOP_ECO_RUN) $(TOP_FLOW)/eco_last.tcl
 
