@@ -316,8 +316,70 @@ So a round routed in the session that routed before it does not mend what
 a round in a session of its own mends. At ab415db the
 clock balance writes the routed top after its route and gives the markers
 that are left rounds of their own sessions on that database
-(``route_rounds_apart`` and ``reroute_round.tcl``). The stage has not run
-with it.
+(``route_rounds_apart`` and ``reroute_round.tcl``).
+
+Clock balance with its marker rounds apart (471e28d)
+----------------------------------------------------
+
+``make top-final NUM_CORES=12`` in a clean clone at 471e28d ran the clock
+balance (3,841 s) and the final stage (82 s); every earlier stage of both
+levels was taken from the build cache by content. From the stage's log
+(``build/escallonia_gt/logs/6_clock.log``), all figures at SS::
+
+    Clock balance, extracted: tile pins 427.7 to 494.0 ps, hub branches 668.4 to 690.7 ps, hub registers 680.5 ps, tile registers 664.2 ps
+    Clock pads: 34 at tile leaves, 22 at hub branches, 0 ahead of the hub's root
+    Clock balance, predicted: tile pins 492.7 to 494.2 ps, hub registers 689.0 ps, tile registers 700.2 ps
+    Clock pads: 56 cells new or moved, 89 nets to route again
+    Clock pads: net1122 and 44 nets beside it lose their wires for g_tile\[6\].u_tile/bc_data[12] (attempt 1)
+    Clock pads: 255 markers left on 136 nets, which lose their wires in a session of their own (round 1)
+    [INFO DRT-0199]   Number of violations = 518.   (then 37, 19, 2, 2)
+    [INFO DRT-0199]   Number of violations = 0.
+    Clock pads: detailed route ended with no marker
+    Clock balance, routed: tile pins 492.5 to 494.9 ps, hub branches 678.0 to 705.6 ps, hub registers 689.8 ps, tile registers 700.3 ps
+    Clock balance, trimmed, 0 swaps: tile pins 492.5 to 494.9 ps, hub branches 678.0 to 705.6 ps, hub registers 689.8 ps, tile registers 700.3 ps
+
+The route in the stage's own session left the same 255 markers as the
+seventh run (9 shorts); the one round in a session of its own took them
+to none, so the routed top is clean with only the touched nets and the
+nets named in markers routed again. The sixteen tile pins spread 2.4 ps on
+the stage's extraction, against 66.3 ps before the pads and the plan's
+25 ps; the trim found nothing to swap. The tile registers' mean arrival is
+10.5 ps after the hub registers'. Memory peaked at about 36 GB while the
+round's session ran beside the stage's session, which holds its database.
+The final stage (``6_final_timing.txt``) then read worst setup slack
++48.0 ps and worst hold slack -34.8 ps (the ECO's to mend), with two pins
+over the slew limit (``wire3859/A`` 328.7 ps, ``wire2054/A`` 327.5 ps).
+
+ECO rounds with their marker rounds apart (e8552a2)
+---------------------------------------------------
+
+``make signoff NUM_CORES=12`` in a clean clone at e8552a2 took both levels'
+stages through the final stage from the cache, signed off the tile
+(SIGNOFF PASS, 27 passed, the figures of release 1.0) and ran the top's ECO
+rounds. The first round (5,465 s; ``build/escallonia_gt/logs/7_eco_1.log``)::
+
+    ECO: 9 pins over the slew margin of 10% after sizing
+    [INFO RSZ-0098] No setup violations found
+    [INFO RSZ-0046] Found 3300 endpoints with hold violations.
+        0 |       0 |       0 |            0 |    +0.0% | -34.835 | -820.862 | g_tile[0].u_tile/scan_in[0]
+    final |       0 |      23 |            0 |    +0.2% |  14.702 |   0.000 | g_tile[2].u_tile/bc_data[94]
+    ECO: 3550 cells new, moved or resized, 6851 nets to route again
+    [INFO DRT-0199]   Number of violations = 5022.    (then 656)
+    ECO: net4974 and 0 nets beside it lose their wires for u_readout.beat0_data\[194\]$_DFF_P_/SE (attempt 1)
+    [INFO DRT-0199]   Number of violations = 5683.    (then 1317, 1258, 682, 659, 657, and 656 to the last pass)
+    ECO: 656 markers left on 644 nets, which lose their wires in a session of their own (round 1)
+    [INFO DRT-0199]   Number of violations = 1907.    (then 250, 178, 14, 2, 1, 1, 1, 1)
+    [INFO DRT-0199]   Number of violations = 0.
+    ECO: detailed route ended with no marker
+
+In the ECO's own session the route held 656 markers through its last
+passes, 345 of them shorts on M2 and M3 and 217 spacing markers on M1 and
+M2; the round in a session of its own took them to none, as in the clock
+balance. The round's timing on the new extraction
+(``7_eco_1_after.txt``): worst setup slack +42.1 ps, worst hold slack
+-6.5 ps (``scan_in[0]`` of tiles 1 and 0, and ``bc_data[77]`` of tile 2 at
+-2.5 ps), no pin over the slew limit. Memory peaked at about 40 GB while
+the round's session ran beside the ECO's.
 
 What failed and what is open
 ----------------------------
