@@ -9,8 +9,10 @@ register map and transfer rules are in *Escallonia-GT interface*, and the
 floorplan, clocking and reset derivations in *Escallonia-GT specification*.
 
 Every figure here names the run that gave it. Release 1.0 (commit 5fdeaf4)
-passes the project's sign-off at both levels; the open items are listed in
-the README and in ``signoff/pending``.
+passes the project's sign-off at both levels. The fourth build of the top
+(runs/escallonia_gt-route-4.rst) passes it too, and all of the project's
+checks, in ``make signoff`` at e8552a2; the open items are listed in the
+README.
 
 Hand-off
 --------
@@ -37,7 +39,8 @@ file                                      contents
 
 ``make handoff`` ran from a clean clone at 5fdeaf4 inside ``make signoff``; the
 files and their sizes are listed in the run record of the top's third build
-(runs/escallonia_gt-route-3.rst).
+(runs/escallonia_gt-route-3.rst). It ran again, on the fourth build, in
+``make signoff`` at e8552a2.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -149,9 +152,13 @@ corners. About 0.3 ps of what is left is the top's wire from the clock leaf
 to the tile pin (100 to 233 Ohm), which the view cannot know. The TT view
 was not model-checked. The ``gt_tile_*_clock.txt`` insertion figures and
 the views' clock tree path scalars are still measured from the ideal ramp
-and read about 1.4 ps late. A top built on these views (the fourth build)
-had not reached its sign-off layouts when this was written, so the full
-``make model-check`` on it has not run.
+and read about 1.4 ps late. On the top built on these views (the fourth build), ``make model-check``
+in ``make signoff`` at e8552a2 read the tile's views at SS setup into the
+tiles 0.0 to 0.3 ps optimistic and out of them up to 0.3 ps optimistic and
+1.6 ps pessimistic, and at FF hold into the tiles 0.1 to 0.3 ps optimistic
+and out of them 0.0 to 0.4 ps pessimistic: all 40 paths within bounds at
+both corners; the top's own views match the routed top within 0.05 ps at
+all 487 ports at SS and FF.
 Flat timing of the whole block, with every tile's netlist and parasitics,
 has no negative slack in either mode (``make flat-timing``, see below).
 

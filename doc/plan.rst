@@ -317,8 +317,14 @@ The core clock splits at the port into the tiles' tree and the hub's tree.
   that the pads touch are routed again: routing the whole top again made
   the H-tree's wires 7 to 25 ps slower a segment on the fourth build
   (runs/escallonia_gt-route-4.rst), since the trees' long nets take their
-  layers from the global route. A trim then swaps pads and leaves between
-  their LVT and SLVT twins on the new extraction.
+  layers from the global route. The router's markers that the reroute
+  leaves are routed again in an openroad session of its own on the written
+  database (flow/escallonia_gt/reroute.tcl, ``route_rounds_apart``): in the
+  routing session's own rounds they did not move. A trim then swaps pads
+  and leaves between their LVT and SLVT twins on the new extraction. On the
+  fourth build the sixteen tile clock pins came to 3.3 ps at SS, 14.3 ps at
+  TT and 22.6 ps at FF after the ECO (``make top-clock`` in ``make
+  signoff`` at e8552a2).
 
 The spread budgets follow from the tile's port budgets. The tile counts its
 inputs and outputs from its own mean register arrival and takes no minimum

@@ -23,11 +23,13 @@ both levels were built from the committed files: ``make tile-gds
 NUM_CORES=12`` and then ``make top-gds NUM_CORES=12`` in a clean clone at
 04e0783, and the clock balance again at aeb9f35, a3ae77a, 545428c,
 3f79584, 046fea6 and 82efca9. The two levels are made in two ``make`` runs because the tile's view step names its database when
-``make`` starts. The build did not reach the ECO. The clock balance's reroute first stopped
+``make`` starts. The clock balance's reroute first stopped
 on a tile pin, which the script now handles (aeb9f35), and then left router
 markers in every form tried (c5be897, 3f79584, 82efca9), or,
 when the whole top was routed again (046fea6), a clean layout whose clock
-no longer met the plan.
+no longer met the plan. At 471e28d the clock balance routed clean with its marker rounds in
+sessions of their own, and ``make signoff`` at e8552a2 took the build
+through its ECO rounds to sign-off (the last three sections).
 
 The tile, built again
 ---------------------
@@ -381,46 +383,79 @@ balance. The round's timing on the new extraction
 -2.5 ps), no pin over the slew limit. Memory peaked at about 40 GB while
 the round's session ran beside the ECO's.
 
+The second round (1,776 s; ``7_eco.log``) sized four drivers and split five
+nets for their extracted slew, repaired hold to 10 ps, and routed its 54
+touched nets to no marker in its own session (207, 2, 2, 0), so it ran no
+round apart. On its extraction (``7_eco_after.txt``): worst setup slack
++40.1 ps, worst hold slack +0.2 ps (``bc_data[107]`` into tile 2), no pin
+over the slew limit. The GDS took 39 s.
+
+Sign-off of the fourth build (make signoff at e8552a2)
+------------------------------------------------------
+
+The same ``make signoff`` then wrote the views, drew the pictures, signed off
+the top and ran the project's checks. From its logs
+(``build/logs/signoff-*``; excerpts in ``runs/reports/``)::
+
+    SIGNOFF PASS gt_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS escallonia_gt: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    setup/func/SS | 0.040145 ns (at least 0), u_broadcast.bc_data[86]$_DFF_P_/QN to g_tile[15].u_tile/bc_data[86]
+    hold/func/FF  | 0.000188 ns (at least 0), u_broadcast.bc_data[107]$_DFF_P_/QN to g_tile[2].u_tile/bc_data[107]
+    slew/func/SS  | 0 pins over; worst wire1985/A 0.2957 ns (at most 0.32)
+    pass  core_clk arrival spread at macro clock pins 3.3 ps at most 25 ps      (SS; TT 14.3 ps, FF 22.6 ps)
+    pass  core_clk arrival spread 34.6 ps at most 50.0 ps                       (SS; TT 29.5 ps, FF 26.3 ps)
+    setup WNS 37.7 ps, TNS 0.0 ps                                               (flat, func, SS)
+    hold WNS 0.0 ps, TNS 0.0 ps                                                 (flat, func and shift, FF)
+    model_check: all 40 paths within bounds                                     (tile views, SS and FF)
+    model_check: all 487 timed ports within bounds                              (top views, SS and FF)
+    netlist latency: PASS (50 cycles for all 100 crossings)
+
+Before and after, against release 1.0 (third build):
+
+==========================================  =====================  =====================
+figure                                      release 1.0 (5fdeaf4)  fourth build (e8552a2)
+==========================================  =====================  =====================
+tile clock pins, SS / TT / FF               29.3 / 22.7 / 18.1 ps  3.3 / 14.3 / 22.6 ps
+hub registers' spread, SS / TT / FF         35.1 / 30.5 / 28.3 ps  34.6 / 29.5 / 26.3 ps
+top setup (sign-off, SS)                    +39.6 ps               +40.1 ps
+top hold (sign-off, FF)                     +9.7 ps                +0.2 ps
+worst slew (SS)                             289.1 ps               295.7 ps
+flat setup SS / hold FF                     +48.4 / +4.9 ps        +37.7 / +0.0 ps
+tile views against flat timing, SS setup    1.1 to 1.4 ps optim.   at most 0.3 ps optim.
+tile views against flat timing, FF hold     0.7 to 0.9 ps optim.   at most 0.3 ps optim.
+top IR drop VDD / VSS                       1.57 / 1.60%           1.75 / 1.49%
+project checks in make signoff              20 passed, 3 failed    23 passed, 0 failed 
+==========================================  =====================  =====================
+
+The balance that meets the plan's 25 ps at SS runs 22.6 ps at FF, since the
+pads are chosen at SS; the plan budgets SS and TT. Hold at FF is where the
+fourth build has lost margin: the tile registers arrive later against the
+hub's broadcast registers than in release 1.0, and the ECO's hold repair
+(to 15 ps, then 10 ps) ends at +0.2 ps once routed.
+
 What failed and what is open
 ----------------------------
 
-* Every run of the clock balance stopped once on ``DRT-1231`` at
-  ``bc_data[12]`` of tile 6, however the pads were placed, and passed at
-  its second attempt; the first attempt costs about 15 minutes a run.
-* The reroute of the touched nets left markers in every run: 287 with the
-  pads ahead of the leaves (22 shorts where the incremental guides put
-  ``clock_tile_group3_out`` into ``clock_tile_east_out``'s gcell column),
-  255 with them behind (9 shorts between hub clock nets and signal nets, and
-  ``clock_tile_leaf7_out`` against VSS). Neither the routed top's layer
-  rules, nor unheld trees, nor the clock nets' double-spacing rule taken
-  off changed their number. The stage now stops on a short (046fea6) and
-  did so at 82efca9.
-* Routing the whole top again after the pads (046fea6) was clean but made
-  the H-tree's wires 7 to 25 ps slower a segment: 43.9 ps over the tile
-  pins after the trim and the tile registers 67 ps after the hub's. That
-  layout's first ECO round was ended.
-* The ECO rounds, GDS and both ``signoff run``\ s of the top, ``make
-  top-clock``, ``make model-check`` and flat timing have not run on this
-  build. The top's figures in the README are still those of release 1.0.
-* The top's ECO rounds now route through ``route_clean``; the tile's ECO
-  (``flow/scripts/eco.tcl``) does not, since changing it reruns the tile's
-  ECO and, through its views, every stage of the top.
+* Every clock balance, and the first ECO round of this build, stopped once
+  on ``DRT-1231`` and passed at the second attempt; each stop costs a whole
+  detailed route (about 15 minutes).
+* In the routing session's own rounds the router's markers did not move
+  (255 in the clock balance, 656 in the first ECO round); in a session of
+  their own they went to none. Why is not known. The two sessions side by
+  side took about 40 GB.
+* Hold at FF: +0.2 ps in sign-off and +0.0 ps in flat timing, with no
+  stated margin left at the end of the ECO.
+* The tile's ECO (``flow/scripts/eco.tcl``) does not use reroute.tcl; its
+  569 clock spacing markers stand, as the tile's sign-off passed them.
+* The whole-top reroute (046fea6) and the pads ahead of the leaves were
+  given up for the pads behind the leaves with rounds apart; their runs are
+  recorded above.
+* ``signoff run --release`` has not run on this build.
 * The second and the fifth run's marker reports went with the runs that
   followed them (each round deletes the report before it routes); their
   figures above are from the logs and from the copy of the second run's
   report kept with its database outside the build folder.
-* The clock balance's marker rounds in sessions of their own have not run
-  in the stage. A trial of ``route_rounds_apart`` outside the flow, on the
-  second run's database and report, started its round's session, which
-  routed the 138 nets to no marker with the same passes as above (519 to
-  0); the session then stopped on a line of ``reroute_round.tcl`` that was
-  edited while it ran, so writing the database back and reading the report
-  again were not tried on the real database. ``make reroute-test`` plays
-  them through a child session with a scripted router.
-* The top's ECO rounds still route their marker rounds in the ECO's own
-  session, which the trial above found to mend nothing; the ECO's session
-  goes on after its route, so the split needs the ECO script to end after
-  its route and a new session to fill and extract.
-* The tile's sign-off of this build matched release 1.0, but its
-  ``--record`` row went with the clone it ran in; the verdict lines above
-  are from its log.
+* The tile's first sign-off of this build matched release 1.0, but its
+  ``--record`` row went with the clone it ran in; the verdict lines of that
+  run are from its log; the sign-off in ``make signoff`` at e8552a2 wrote
+  its row to ``runs/signoff.csv``.

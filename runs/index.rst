@@ -168,3 +168,13 @@ tree. Hold, overflow and DRC stay empty until the stage that measures them.
      - touched-net reroute: 287 markers (pads ahead of the leaves), 255 with 9 shorts (pads behind); whole-top reroute: 0 markers but 43.9 ps over the tile pins
      -
      - escallonia_gt-route-4.rst
+   * - top, fourth build: clock balance with marker rounds apart, ECO, sign-off
+     - 471e28d, e8552a2
+     - clock balance, ECO rounds, make signoff
+     - +40.1 (sign-off); +37.7 flat
+     - 0
+     - +0.2 (sign-off, FF); +0.0 flat
+     - 0
+     - 0 markers after the clock balance and both ECO rounds; deck passes on 350 of 1,750 windows
+     - 170,433 (die)
+     - escallonia_gt-route-4.rst

@@ -16,36 +16,30 @@ sixteen instances of one hardened tile (`gt_tile`), with no memory macros.
 
 ![escallonia_gt after its ECO, drawn from the merged GDS on M1 and M3: sixteen tiles with their cells and wiring, the hub in row 1 and the lower middle, and the PLL keep-out on the south edge](runs/pictures/escallonia_gt-final.png)
 
-Release 1.0 is commit 5fdeaf4. `make signoff` ran once from a clean clone
-of that commit (the stages that were current in the build cache were taken
-as they were, by the content of their inputs), and then
-`signoff run --release` at both levels.
+The current layout is the top's fourth build (runs/escallonia_gt-route-4.rst)
+on the tile of release 1.0. `make signoff NUM_CORES=12` ran once from a
+clean clone of commit e8552a2 (the stages that were current in the build
+cache were taken as they were, by the content of their inputs; the top's
+ECO rounds, GDS and views were made in that run, after its clock balance
+and final stage at 471e28d).
 
-| level | `signoff run` in `make signoff` | `signoff run --release` |
+| level | `signoff run` in `make signoff` at e8552a2 | `signoff run --release` |
 |---|---|---|
-| `gt_tile` | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 28 passed |
-| `escallonia_gt` | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed |
+| `gt_tile` | SIGNOFF PASS, 27 passed | not run on this build (release 1.0: SIGNOFF PASS, 28 passed) |
+| `escallonia_gt` | SIGNOFF PASS, 29 passed | not run on this build (release 1.0: SIGNOFF PASS, 30 passed) |
 
 Both levels are **signed off** by the project's sign-off command
 (runs/reports/gt_tile-signoff.txt, runs/reports/escallonia_gt-signoff.txt).
 The top is timed there through the tile's Liberty views; flat timing with
 every tile's netlist and parasitics, also run by `make signoff`, has no
-negative slack in either mode at SS or FF. Three of the project's own checks
-in `make signoff` fail, and stay open in `signoff/pending` and below: the
-plan's 25 ps budget for the tile clock pins at SS (29.3 ps), and the model
-check of the tile's views against flat timing (about 1 ps optimistic, where
-the check allows 0.5 ps), with its failing case. `make signoff` ended with
-20 passed and 3 failed (`top-clock`, `model-check`, `model-check-fail`).
+negative slack in either mode at SS or FF, the clock report meets the
+plan's budgets at SS, TT and FF, and the model check finds the tile's and
+the top's views within its bounds. `make signoff` ended with 23 passed and 0 failed, in 3 h 40 min (runs/escallonia_gt-route-4.rst).
 
-The layout comes from the top's third build (runs/escallonia_gt-route-3.rst:
-stages at 557d721, ECO rounds at c3ea5d8 and dc2a622) and the tile's build of
-runs/gt_tile-route-1.rst, whose ECO ran again for the ECO script of c3ea5d8
-and gave the same database byte for byte.
-
-A fourth build of the top, on corrected tile views and a trimmed clock
-balance, has reached the clock balance after detailed routing and stops
-there (runs/escallonia_gt-route-4.rst, and Open items below); until it is
-signed off, every figure below is release 1.0's.
+Release 1.0 is commit 5fdeaf4 (tag release-1.0), on the top's third build
+(runs/escallonia_gt-route-3.rst): both levels SIGNOFF PASS, with three of
+the project's checks failing (the tile clock pins at 29.3 ps against 25 ps
+at SS, and the tile views' model check).
 
 RTL freeze: the RTL is frozen at commit cc4f195. From there on an RTL
 change needs a reason from a report, a review or a failing test, named in its
@@ -53,14 +47,14 @@ commit.
 
 ## Targets and results
 
-Figures are from `make signoff` at 5fdeaf4 unless the run column says
-otherwise.
+Figures are from `make signoff` at e8552a2 (fourth build of the top) unless
+the run column says otherwise; the tile's are the same as release 1.0's.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput | 1 crossing / 25 cycles | 25 cycles | top bench `+test=workload` in the top's sign-off run |
 | latency, RTL | at most 60 cycles, same for every crossing | 50 cycles, spread 0 | top bench `+test=workload`, top sign-off run |
-| latency, final netlists | same for every crossing, within 60 | 50 cycles for all 100 crossings, 100 of 100 words match (485,121 cells) | `make netlist-latency`, runs/reports/escallonia_gt-netlist-latency.txt |
+| latency, final netlists | same for every crossing, within 60 | 50 cycles for all 100 crossings, 100 of 100 words match (485,064 cells) | `make netlist-latency`, runs/reports/escallonia_gt-netlist-latency.txt |
 | clocks and modes | `core_clk` 1.0 GHz, `fab_clk` 250 MHz; `func` and `shift` at SS, TT and FF | both clocks at their periods in both modes, every corner timed | both sign-off runs |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed | runs/reports/gt_tile-signoff.txt |
 | tile setup, SS 0.63 V 100 C, 5% OCV | slack >= 0 | +15.8 ps | runs/reports/gt_tile-signoff.txt |
@@ -76,86 +70,57 @@ otherwise.
 | mutants | all at least 85%, control at least 70% | tile 30/30, 20/20; top 29/30, 20/20 (survivor 13 is shown equivalent in the bench notes) | both sign-off runs |
 | four-state run | no control output unknown after reset | PASS, 907 core and 230 fabric cycles | `make four-state` |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | runs/reports/escallonia_gt-signoff.txt |
-| top setup, SS 0.63 V 100 C, 5% OCV | slack >= 0 | +39.6 ps (`alg_bits[67]`), +49.6 ps into a tile (tile views) | top sign-off run |
-| top hold, FF | slack >= 0 | +9.7 ps, broadcast bit 134 into tile 7 (tile views) | top sign-off run |
-| top slew | Liberty and SDC limits (320 ps) | 0 pins over at SS, TT and FF; worst 289.1 ps at SS | top sign-off run |
-| port budgets | object inputs 400 ps, `alg_*` 450 ps, `ro_*` 500 ps, AHB 2.0 ns, scan 400 ps (SDC) | met: worst output setup +39.6 ps at SS (`alg_bits[67]`), worst input hold +25.4 ps at SS and TT (`obj_mu_data[9]`) and above the block's +9.7 ps at FF; the top's views match the routed top within 0.05 ps at all 487 ports | top sign-off run; `make model-check` |
-| top port register skew | at most 50 ps | 19.1 ps SS, 18.3 ps TT, 17.7 ps FF | top sign-off run (clocks) |
-| top IR drop | at most 2% (its share of 3%) | 1.57% VDD, 1.60% VSS | top sign-off run |
+| top setup, SS 0.63 V 100 C, 5% OCV | slack >= 0 | +40.1 ps, broadcast bit 86 into tile 15 (tile views); outputs +68.4 ps (`ro_first`) | top sign-off run |
+| top hold, FF | slack >= 0 | +0.2 ps, broadcast bit 107 into tile 2 (tile views) | top sign-off run |
+| top slew | Liberty and SDC limits (320 ps) | 0 pins over at SS, TT and FF; worst 295.7 ps at SS (`wire1985/A`) | top sign-off run |
+| port budgets | object inputs 400 ps, `alg_*` 450 ps, `ro_*` 500 ps, AHB 2.0 ns, scan 400 ps (SDC) | met: worst output setup +68.4 ps at SS (`ro_first`), worst input hold +27.2 ps at SS (`obj_tau_data[11]`); the top's views match the routed top within 0.05 ps at all 487 ports at SS and FF | top sign-off run; `make model-check` |
+| top port register skew | at most 50 ps | 17.0 ps SS, 16.7 ps TT, 16.5 ps FF | top sign-off run (clocks) |
+| top IR drop | at most 2% (its share of 3%) | 1.75% VDD, 1.49% VSS | top sign-off run |
 | top outline | about 1.4:1, long side west-east, at most 171,500 um2 | 491.616 x 346.680 um, 1.42:1, 170,433 um2 | `make top-final-check`; top sign-off run (goals) |
 | PLL keep-out | 50 x 60 um, south edge east of centre, no cells or M1-M7 routing | (253.854, 0) to (303.854, 60), no cell, obstruction on M1 to M7 | `make top-final-check` |
 | channels | at most 12 um | 11.88 um | doc/plan.rst |
 | routing layers | tile M1-M6, top to M7, M8 and M9 for power | no signal net above M7, supply on M9 | top sign-off run (routing); `make top-final-check` |
-| top SLVT share | at most 35% | 12.2% (34,049 cells of its own beside the 16 tiles) | `make top-final-check` |
-| top clock trees | tile clock pins within 25 ps, hub registers within 50 ps (plan) | tile pins 29.3 ps at SS (pending), 22.7 ps at TT, 18.1 ps at FF; hub registers 35.1 / 30.5 / 28.3 ps; clock-pin slew 44.6 ps at TT | `make top-clock`, runs/reports/escallonia_gt-clock.txt |
+| top SLVT share | at most 35% | 12.3% | `make top-final-check` |
+| top clock trees | tile clock pins within 25 ps, hub registers within 50 ps (plan) | tile pins 3.3 ps at SS (461.8 to 465.1 ps), 14.3 ps at TT, 22.6 ps at FF; hub registers 34.6 / 29.5 / 26.3 ps; clock-pin slew 44.0 ps at TT | `make top-clock`, runs/reports/escallonia_gt-clock.txt |
 | top scan | every chain shifts | 16 core chains of 3,796-3,797 flops through the tiles, fabric chain of 110, PASS | `make top-scan`, runs/reports/escallonia_gt-scan.txt |
-| flat timing | no negative slack in either mode at SS or FF, running-best loops in all 16 instances | setup +48.4 ps at SS, hold +4.9 ps at FF (+10.6 ps across the boundaries), both modes; every running-best loop +312.1 ps | `make flat-timing`, runs/reports/escallonia_gt-flat-timing.txt |
-| detailed routing | no marker | tile 0 after its route, top 0; the tile's ECO route kept 569 spacing markers on clock nets under the tree builder's double-spacing rule, none against the technology LEF's rules | run records (runs/gt_tile-route-1.rst); both sign-off runs (routing) |
+| flat timing | no negative slack in either mode at SS or FF, running-best loops in all 16 instances | setup +37.7 ps at SS (func), hold +0.0 ps at FF in both modes (broadcast bit 107 into tile 2; the check fails below zero), TNS 0; every running-best loop +312.1 ps | `make flat-timing`, runs/reports/escallonia_gt-flat-timing.txt |
+| detailed routing | no marker | tile 0 after its route, top 0 after its route, its clock balance and both ECO rounds; the tile's ECO route kept 569 spacing markers on clock nets under the tree builder's double-spacing rule, none against the technology LEF's rules | run records (runs/gt_tile-route-1.rst, runs/escallonia_gt-route-4.rst); both sign-off runs (routing) |
 | DRC | the kit's deck | both levels pass (the top on 350 of its 1,750 windows, as the deck samples them) | both sign-off runs |
-| top power, workload at TT | | 86.7 mW (each tile 5.25 mW) | top sign-off run |
+| top power, workload at TT | | 86.9 mW (each tile 5.25 mW) | top sign-off run |
 
 ## Open items
 
-Each stands in `signoff/pending` with its figure and cause:
+`signoff/pending` is removed, since no row is left in it: the three checks
+that failed in release 1.0's `make signoff` (`top-clock`, `model-check`,
+`model-check-fail`) pass on the fourth build. Weaknesses and steps not taken:
 
-- Tile clock pins spread 29.3 ps at SS against the plan's 25 ps (22.7 ps at
-  TT, 18.1 ps at FF). Three attempts were made: twin H-tree branches,
-  tree-stage padding on placement estimates, and post-route padding on
-  extracted parasitics, which predicted 19.3 ps. Padding works in whole pads
-  of about 25 ps, and the final extraction reads 10 ps more than the
-  balance's own. Sign-off's clock checks, hold and flat timing all pass
-  with it.
-- The fourth build (runs/escallonia_gt-route-4.rst) has no clock balance
-  that both routes clean and meets the plan. Routing only the nets that the
-  pads touch keeps the balance (11.4 ps over the tile clock pins at SS after
-  the trim, by the stage's own extraction, with the pads ahead of the
-  leaves) but leaves router markers that no round of routing the named nets
-  again has moved: 287 with the pads ahead of the leaves, 22 of them shorts
-  where the incremental global route put one H-tree net into the gcell
-  column that another keeps; 255 with the pads behind the leaves (82efca9),
-  which keeps the H-tree's wires, 9 of them shorts between hub clock nets
-  and signal nets and one tile leaf's net against VSS. Most of the rest are
-  spacing markers of clock nets against the rails beside the hub's clock
-  buffers. Routing the whole top again after the pads (046fea6) was clean,
-  but the H-tree's own wires came out 7 to 25 ps slower a segment, and the
-  balance read 43.9 ps after the trim, with the tile registers 67 ps after
-  the hub's. The rounds had run in the session that routed before them: in
-  a session of its own, routing the nets named in 287 of these markers
-  again ended with none. The clock balance now gives its marker rounds
-  sessions of their own, which has not run in the stage. The ECO,
-  sign-off, `make top-clock` and `make model-check` have not run on this
-  build.
-- The top's ECO rounds and the clock balance route through
-  flow/escallonia_gt/reroute.tcl: a short left after its rounds stops the
-  stage, but other markers left are counted by kind and layer and left to
-  sign-off's routing and DRC checks, as the tile's ECO route's 569 clock
-  spacing markers were. The ECO's rounds still run in the ECO's own
-  session, where they have not mended markers. The tile's ECO (flow/scripts/eco.tcl) does not use
-  it yet, since changing that script reruns the tile's ECO and, through its
-  views, every stage of the top.
-- Model check of the tile's views against flat timing (the top's own views
-  match the routed top within 0.05 ps at every port, at SS and FF). At SS
-  the tile's view reads setup into the tiles 1.1 to 1.4 ps optimistic
-  (20 of the 40 worst boundary paths over the check's 0.5 ps bound), because
-  it gives the tile's clock pin one lumped capacitance. In `make signoff` the
-  FF half stopped on a scan path inside tile 11 that the path search
-  returned although it crosses no tile pin, and `model-check-fail` failed
-  with it. With the search fixed (commit fcc42a7, such paths are
-  counted and left out), the FF view reads hold out of the tiles 0.7 to
-  0.9 ps optimistic and into the tiles about 1 ps pessimistic, and
-  `model-check-fail` passes again. The views are
-  not corrected in this release: the top is timed and repaired against
-  them, so a new view means a new build of the top. Flat timing, which does
-  not use the views, has no negative slack. The views written since 0e46991
-  time the clock pin's net as flat timing joins it; their model half against
-  the third build's flat path lists has all 40 paths within bounds at SS and
-  FF (doc/integration.rst, Timing models), and the full check waits for the
-  fourth build.
-- In `make signoff`, `make top-clock` stopped at the first corner that
-  failed, so TT and FF were run by hand with the same script on the same
-  database. The target now runs SS, TT and FF and fails at the end (the
-  commit after the release records); run so, it gives the same three
-  reports.
+- Hold at FF is met with almost no margin: +0.2 ps in the top's sign-off
+  (through the tile views) and +0.0 ps in flat timing, on broadcast bit 107
+  into tile 2. The ECO rounds repair hold to 15 ps and then 10 ps on their
+  own estimates, and the routing of the new cells takes most of it back
+  (the first round +14.7 ps repaired, -6.5 ps once routed and extracted;
+  runs/escallonia_gt-route-4.rst). An integration whose extraction reads
+  these nets a little faster sees a hold miss there.
+- The top's clock balance and ECO rounds route once in their own openroad
+  session and route the nets named in the router's markers again in a
+  session of their own on the written database
+  (flow/escallonia_gt/reroute.tcl): in the routing session the markers did
+  not move (255 in the clock balance, 656 in the first ECO round), in a
+  session of their own they went to none. Why a second route in the same
+  session does not mend them is not known. The session of its own runs
+  beside the stage's session, which holds its database: about 40 GB
+  together on the top, so nothing else of size can run beside it.
+- Every clock balance and the first ECO round stopped once on `DRT-1231`
+  (a pin without an access point) and passed at the second attempt; each
+  stop costs a whole detailed route, about 15 minutes.
+- The tile's ECO (flow/scripts/eco.tcl) does not use reroute.tcl, since
+  changing that script reruns the tile's ECO and, through its views, every
+  stage of the top; its route kept 569 clock spacing markers under the tree
+  builder's double-spacing rule, which the tile's sign-off passed.
+- `signoff run --release` has not run on the fourth build, and no release
+  tag names it; release 1.0 (5fdeaf4) is the last release.
+- The DRC deck ran on 350 of the top's 1,750 windows, as the sign-off
+  command samples them; the other windows were not run on this build.
 
 ## Tools
 
@@ -211,6 +176,6 @@ thread count (8 by default).
 | `model/` | the reference model, the table generator and the vector generator |
 | `tb/`, `tests/cases/` | the tile and top testbenches, the four-state, scan and netlist benches, and the vector files that they read |
 | `flow/` | synthesis settings, constraints by level and mode, and the floorplan, scan, power-grid, placement, clock-tree, routing, final and ECO stages |
-| `signoff/` | sign-off configurations, the specification's limits and the pending list |
+| `signoff/` | sign-off configurations, the specification's limits (and `signoff/pending` when an item is open) |
 | `doc/` | the plan (specification with floorplan and clocking), the interface, the review table and integration notes |
 | `runs/` | the table of runs, a record of each run that decided something, report excerpts and layout pictures |
