@@ -433,6 +433,13 @@ fourth build has lost margin: the tile registers arrive later against the
 hub's broadcast registers than in release 1.0, and the ECO's hold repair
 (to 15 ps, then 10 ps) ends at +0.2 ps once routed.
 
+``signoff run --release`` then ran in the same clone at both levels::
+
+    SIGNOFF PASS gt_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS escallonia_gt: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Release 1.1 is e8552a2 (tag release-1.1).
+
 What failed and what is open
 ----------------------------
 
@@ -450,7 +457,6 @@ What failed and what is open
 * The whole-top reroute (046fea6) and the pads ahead of the leaves were
   given up for the pads behind the leaves with rounds apart; their runs are
   recorded above.
-* ``signoff run --release`` has not run on this build.
 * The second and the fifth run's marker reports went with the runs that
   followed them (each round deletes the report before it routes); their
   figures above are from the logs and from the copy of the second run's

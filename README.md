@@ -21,12 +21,15 @@ on the tile of release 1.0. `make signoff NUM_CORES=12` ran once from a
 clean clone of commit e8552a2 (the stages that were current in the build
 cache were taken as they were, by the content of their inputs; the top's
 ECO rounds, GDS and views were made in that run, after its clock balance
-and final stage at 471e28d).
+and final stage at 471e28d). `signoff run --release` then passed at both
+levels in the same clone (runs/reports/gt_tile-release.txt,
+runs/reports/escallonia_gt-release.txt). Release 1.1 is commit e8552a2
+(tag release-1.1); the commits after it change records and docs only.
 
 | level | `signoff run` in `make signoff` at e8552a2 | `signoff run --release` |
 |---|---|---|
-| `gt_tile` | SIGNOFF PASS, 27 passed | not run on this build (release 1.0: SIGNOFF PASS, 28 passed) |
-| `escallonia_gt` | SIGNOFF PASS, 29 passed | not run on this build (release 1.0: SIGNOFF PASS, 30 passed) |
+| `gt_tile` | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 28 passed |
+| `escallonia_gt` | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed |
 
 Both levels are **signed off** by the project's sign-off command
 (runs/reports/gt_tile-signoff.txt, runs/reports/escallonia_gt-signoff.txt).
@@ -117,8 +120,6 @@ that failed in release 1.0's `make signoff` (`top-clock`, `model-check`,
   changing that script reruns the tile's ECO and, through its views, every
   stage of the top; its route kept 569 clock spacing markers under the tree
   builder's double-spacing rule, which the tile's sign-off passed.
-- `signoff run --release` has not run on the fourth build, and no release
-  tag names it; release 1.0 (5fdeaf4) is the last release.
 - The DRC deck ran on 350 of the top's 1,750 windows, as the sign-off
   command samples them; the other windows were not run on this build.
 
