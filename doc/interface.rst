@@ -9,12 +9,13 @@ written over a 32-bit AHB-Lite slave on the fabric clock.
 
 This note gives what is seen at the ports of the block (``escallonia_gt``) and
 of the hardened tile (``gt_tile``), the register map, and the outcome wherever
-two requests can meet on one address or resource. Cycle numbers follow the
-latency table in the plan: cycle 0 is the core cycle in which slot 0 of a
-crossing is on the object pins, and edge *n* is the rising edge of
-``core_clk`` that ends cycle *n* − 1, so a value on an input pin in cycle *n*
-is registered at edge *n* + 1 and a registered output that changes at edge *n*
-is seen on its pin in cycle *n*.
+two requests can meet on one address or resource. It describes release 1.2,
+and *Releases* under *Registers* gives what differs in release 1.1. Cycle
+numbers follow the latency table in the plan: cycle 0 is the core cycle in
+which slot 0 of a crossing is on the object pins, and edge *n* is the rising
+edge of ``core_clk`` that ends cycle *n* − 1, so a value on an input pin in
+cycle *n* is registered at edge *n* + 1 and a registered output that changes
+at edge *n* is seen on its pin in cycle *n*.
 
 Parameters
 ----------
@@ -108,7 +109,7 @@ bits      field     format
 11:0      pT        unsigned, 0.5 GeV a step; 0 means no object
 20:12     eta       two's complement, −256 to +255, 2π/256 a step
 28:21     phi       unsigned, 0 to 255, 2π/256 a step, wraps
-32:29     quality   carried to the readout
+32:29     quality   unsigned, 0 to 15, compared with ``qual_min`` and carried to the readout
 35:33     flags     carried to the readout
 ========= ========= ======================================================
 
@@ -202,9 +203,12 @@ Each condition has two legs, A and B. Leg A of condition *c* passes object
 
 * pT(*o*) is not zero;
 * ``pt_min`` ≤ pT(*o*) ≤ ``pt_max`` of the leg (unsigned);
-* ``eta_min`` ≤ eta(*o*) ≤ ``eta_max`` of the leg (signed).
+* ``eta_min`` ≤ eta(*o*) ≤ ``eta_max`` of the leg (signed);
+* quality(*o*) ≥ ``qual_min`` of the leg (unsigned, 4 bits).
 
 Leg A is applied to the objects of type A and leg B to the objects of type B.
+Each leg has its own ``qual_min``. A ``qual_min`` of 0 passes every quality,
+and one of 15 passes only quality 15.
 
 Pairs
 ~~~~~
@@ -252,8 +256,14 @@ pass, ``dr2_min`` ≤ ``dr2`` ≤ ``dr2_max`` and ``mass_min`` ≤ ``mass`` ≤
 * one type: leg A passes *i* and leg B passes *j*, or leg A passes *j* and
   leg B passes *i*.
 
-The enables and leg cuts are sampled once a crossing, before the first pair,
-so every pair of a crossing sees the same enable.
+In a one-type tile each leg keeps its own cuts, ``qual_min`` included, in
+both assignments. With a quality cut on leg A only, pair (*i*, *j*) passes
+when either object passes leg A, its ``qual_min`` included, and the other
+passes leg B, so the pair is found whichever of the two has the higher pT.
+
+The enables and leg cuts, ``qual_min`` included, are sampled once a
+crossing, before the first pair, so every pair of a crossing sees the same
+enable and the same cuts.
 
 The algorithm bit of condition *c* is high when at least one pair passes it
 in the crossing. Each condition also keeps its best pair: the passing pair
@@ -311,12 +321,12 @@ Tile registers
 The tile window is 1 KB. The offset is given here in bytes; the tile sees it
 as the word address ``cfg_addr`` = offset / 4.
 
-================== ================ ============================================
+================== ================ =====================================================
 offset             name             fields
-================== ================ ============================================
+================== ================ =====================================================
 0x000              ``TILE_TYPES``   1:0 type A, 3:2 type B
 0x004              ``COND_ENABLE``  bit *c* enables condition *c*
-0x100 + 0x20\ *c*  ``LEG_A_PT``     11:0 ``pt_min``, 27:16 ``pt_max``
+0x100 + 0x20\ *c*  ``LEG_A_PT``     11:0 ``pt_min``, 27:16 ``pt_max``, 31:28 ``qual_min``
 0x104 + 0x20\ *c*  ``LEG_A_ETA``    8:0 ``eta_min``, 24:16 ``eta_max`` (signed)
 0x108 + 0x20\ *c*  ``LEG_B_PT``     as ``LEG_A_PT``
 0x10C + 0x20\ *c*  ``LEG_B_ETA``    as ``LEG_A_ETA``
@@ -324,10 +334,36 @@ offset             name             fields
 0x114 + 0x20\ *c*  ``DR2_MAX``      18:0
 0x118 + 0x20\ *c*  ``MASS_MIN``     23:0
 0x11C + 0x20\ *c*  ``MASS_MAX``     23:0
-================== ================ ============================================
+================== ================ =====================================================
 
 Every register resets to zero, so after a core reset every condition is
-disabled and both types are muon.
+disabled, both types are muon and every ``qual_min`` is 0. Bits 15:12 of
+``LEG_A_PT`` and ``LEG_B_PT`` read as zero and ignore writes.
+
+Releases
+~~~~~~~~
+
+Release 1.2 adds ``qual_min``, bits 31:28 of ``LEG_A_PT`` and ``LEG_B_PT``.
+Everything else at the ports is the same in both releases: the registers and
+their other fields, the record, the algorithm word and the latency.
+
+============================ ================================= =================================
+bits 31:28 of ``LEG_x_PT``   release 1.1                       release 1.2
+============================ ================================= =================================
+write                        ignored                           stored as ``qual_min``
+read                         0                                 ``qual_min`` as written
+reset value                  0                                 0
+leg cut                      no quality cut                    quality(*o*) ≥ ``qual_min``
+============================ ================================= =================================
+
+A configuration written for release 1.1 keeps its selection in release 1.2
+only if it writes zeros in bits 31:28. Release 1.1 took any value there, so a
+word such as 0xFFFF0014 selected pT 20 to 4095 in release 1.1, and in release
+1.2 it also sets ``qual_min`` to 15, so that only objects of quality 15 pass
+the leg.
+
+The tile port ``cfg_wdata`` carries the whole write word in both releases.
+Release 1.1's tile reads only bits 27:0 of it.
 
 Transfers
 ~~~~~~~~~
@@ -374,13 +410,14 @@ Where requests meet
 ============================================= ===================================================
 case                                          outcome
 ============================================= ===================================================
-a register written during a crossing's scan   the enable and leg cuts are sampled once a crossing,
-                                              so a write to them takes effect at the next crossing
-                                              or the one after. A window (``DR2_*``, ``MASS_*``)
-                                              written during a scan may be used old by some pairs
-                                              and new by later ones. Software disables a
-                                              condition, waits two crossings, rewrites it and
-                                              enables it again.
+a register written during a crossing's scan   the enable and leg cuts (``qual_min`` included) are
+                                              sampled once a crossing, so a write to them takes
+                                              effect for every pair of the next crossing or of the
+                                              one after, never for part of a crossing. A window
+                                              (``DR2_*``, ``MASS_*``) written during a scan may be
+                                              used old by some pairs and new by later ones.
+                                              Software disables a condition, waits two
+                                              crossings, rewrites it and enables it again.
 ``TILE_TYPES`` written while the tile works   the crossing in flight may load objects of either
                                               type pair; write it with the tile's conditions
                                               disabled

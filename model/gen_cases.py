@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
-"""Write the block and tile test cases under tests/cases from the reference model."""
+"""Write the block and tile test cases from the reference model: release 1.1's under
+tests/cases and release 1.2's under eco/cases."""
 
 import argparse
+import copy
 import math
 import pathlib
 import random
@@ -13,6 +15,11 @@ import gt_model as gm  # noqa: E402
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 WORD_MASK = (1 << 36) - 1
+
+# Release 1.1's cases stay as they were generated, so every helper defaults to its register map
+OLD = "1.1"
+NEW = "1.2"
+
 ALL_TYPE_PAIRS = [(a, b) for b in range(gm.TYPES) for a in range(gm.TYPES)]
 
 
@@ -235,10 +242,10 @@ def uneven_condition(r):
 
 
 # CONFIGURATION WRITES
-def with_junk(r, addr, data, conditions, share):
+def with_junk(r, addr, data, conditions, share, release=OLD):
     if r.random() >= share:
         return data
-    return data | (r.getrandbits(32) & ~gm.tile_register_mask(addr, conditions) & 0xFFFFFFFF)
+    return data | (r.getrandbits(32) & ~gm.tile_register_mask(addr, conditions, release) & 0xFFFFFFFF)
 
 
 def unmapped_tile_addresses(conditions):
@@ -258,10 +265,10 @@ def disable_listed(program, name):
         program.conditions[c].enabled = False
 
 
-def tile_writes(r, program, conditions, junk_share=0.0, skip_zero=False, unmapped=0):
+def tile_writes(r, program, conditions, junk_share=0.0, skip_zero=False, unmapped=0, release=OLD):
     writes = []
     for addr, data in program.register_writes(skip_zero=skip_zero):
-        writes.append((addr, with_junk(r, addr, data, conditions, junk_share)))
+        writes.append((addr, with_junk(r, addr, data, conditions, junk_share, release)))
     free = unmapped_tile_addresses(conditions)
     for _ in range(unmapped):
         writes.insert(r.randrange(len(writes) + 1), (r.choice(free), r.getrandbits(32)))
@@ -283,13 +290,14 @@ DISABLED = {"onetype": (4, -1), "absent": (2, 6), "extremes": (5,), "uneven": (-
 
 
 class TileCase:
-    def __init__(self, name, program, beats_by_crossing, writes, conditions):
+    def __init__(self, name, program, beats_by_crossing, writes, conditions, release=OLD):
         self.name = name
         self.program = program
         self.beats_by_crossing = beats_by_crossing
         self.writes = writes
         self.conditions = conditions
-        regs = gm.TileRegisters(conditions)
+        self.release = release
+        regs = gm.TileRegisters(conditions, release)
         for addr, data in writes:
             regs.write(addr, data)
         self.applied = regs.program()
@@ -298,7 +306,7 @@ class TileCase:
         # conditions left disabled on purpose must fire once enabled
         for c in disabled_conditions(name, conditions):
             require(not self.applied.conditions[c].enabled, f"tile_{name}: condition {c} is enabled")
-            enabled = gm.TileRegisters(conditions)
+            enabled = gm.TileRegisters(conditions, release)
             for addr, data in writes:
                 enabled.write(addr, data | (1 << c) if addr == gm.REG_COND_ENABLE else data)
             fired = sum((gm.tile_from_beats(enabled.program(), beats).alg >> c) & 1 for beats in beats_by_crossing)
@@ -334,16 +342,17 @@ class TileCase:
 
 
 class TopCase:
-    def __init__(self, name, programs, crossings, writes, conditions, start=7):
+    def __init__(self, name, programs, crossings, writes, conditions, start=7, release=OLD):
         self.name = name
         self.programs = programs
         self.crossings = crossings
         self.writes = writes
         self.conditions = conditions
+        self.release = release
         self._run(start)
 
     def _run(self, start):
-        block = gm.Block(self.conditions)
+        block = gm.Block(self.conditions, self.release)
         for addr, data in self.writes:
             block.write(addr, data)
         self.alg = []
@@ -435,10 +444,10 @@ class TopCase:
                 f"{hits} tile records with a hit, {fired} algorithm bits set")
 
 
-def top_writes(r, programs, conditions, junk_share=0.0, unmapped=0):
+def top_writes(r, programs, conditions, junk_share=0.0, unmapped=0, release=OLD):
     writes = []
     for t, program in enumerate(programs):
-        for addr, data in tile_writes(r, program, conditions, junk_share, skip_zero=True):
+        for addr, data in tile_writes(r, program, conditions, junk_share, skip_zero=True, release=release):
             writes.append((gm.tile_address(t, addr), data))
     free = [gm.tile_address(r.randrange(gm.TILES), addr) for addr in unmapped_tile_addresses(conditions)]
     free += [0x0200, 0x3FFC, 0x8000, 0xFFFC]
@@ -888,6 +897,479 @@ def tile_tables(conditions):
     require(all(result.record >> 47 for result in case.results), "tile_tables: a crossing without its pair")
     return case
 
+# RELEASE 1.2: LEG QUALITY CUT
+# The cases below are written for release 1.2's register map, in which bits 31:28 of
+# LEG_A_PT and LEG_B_PT hold qual_min. Objects take qualities on or one below the cut
+# levels of the case, so that a cut moved by one step changes some result.
+def near_cut(r, levels, share=0.8):
+    if levels and r.random() < share:
+        return max(0, min(15, r.choice(levels) - r.randint(0, 1)))
+    return r.randrange(16)
+
+
+def with_quality(word, quality):
+    return (word & ~(0xF << 29)) | ((quality & 0xF) << 29)
+
+
+def quality_object(r, levels):
+    return with_quality(realistic_object(r, 0.25), near_cut(r, levels))
+
+
+def quality_beats(r, levels, types, shuffle_share=0.3, counts=(2, 3, 4, 4, 4)):
+    """Four broadcast beats; the case's types hold two to four objects with qualities near the cuts."""
+    beats = [[dense_object(r) for _ in range(4)] for _ in range(gm.TYPES)]
+    for t in sorted(set(types)):
+        count = r.choice(counts)
+        words = [quality_object(r, levels) for _ in range(count)]
+        words = gm.sort_type(words + [0] * (gm.SLOTS - count))
+        words = [word if word else absent_junk(r) for word in words]
+        if r.random() < shuffle_share:
+            r.shuffle(words)
+        beats[t] = words
+    return beats
+
+
+def quality_crossings(r, levels, count):
+    """Crossings of realistic objects for the top, with qualities near the cuts."""
+    crossings = []
+    for _ in range(count):
+        crossing = realistic_crossing(r, 0.25)
+        crossings.append([[(valid, with_quality(data, near_cut(r, levels)) if valid else data)
+                           for valid, data in slots] for slots in crossing])
+    return crossings
+
+
+def quality_leg(r, qual_min, open_share=0.7):
+    leg = open_leg() if r.random() < open_share else realistic_leg(r)
+    leg.pt_min = r.choice([0, 1, 3, 5, 10])
+    leg.qual_min = qual_min
+    return leg
+
+
+def quality_condition(r, qual_a, qual_b, same_legs=False):
+    leg_a = quality_leg(r, qual_a)
+    leg_b = copy.copy(leg_a) if same_legs else quality_leg(r, qual_b)
+    leg_b.qual_min = qual_b
+    return gm.Condition(True, leg_a, leg_b, 0, 0x7FFFF, r.choice([0, 0, 0, 50, 400]), gm.MASS_MAX)
+
+
+def draw_cuts(r, plan):
+    """Cut levels of (leg A, leg B) for each condition: numbers stand, and 'q' is one of three
+    levels from 1 to 14 drawn for the tile."""
+    drawn = r.sample(range(1, 15), 3)
+
+    def level(value):
+        return r.choice(drawn) if value == "q" else value
+    return [(level(a), level(b)) for a, b in plan]
+
+
+# Cuts on one leg, on both, at 15, and none. A condition with no cut keeps release 1.1's selection.
+TWO_TYPE_CUTS = [("q", 0), (0, "q"), ("q", "q"), (15, 0), (0, 15), (15, 15), (0, 0), ("q", "q"), ("q", 0)]
+ONE_TYPE_CUTS = [("q", 0), (0, "q"), (15, 0), (0, 15), ("q", 0), (0, "q"), ("q", "q"), (0, 0), ("q", 0)]
+
+
+# One-type conditions with disjoint pT windows, where the legs differ in more than their cuts
+UNEVEN_CUTS = (6, 8)
+
+
+def quality_program(r, type_a, type_b, conditions, plan, same_legs=False):
+    program = gm.TileProgram(type_a, type_b, count=conditions)
+    cuts = draw_cuts(r, plan)
+    for c in range(conditions):
+        qual_a, qual_b = cuts[c % len(cuts)]
+        if same_legs and c % len(cuts) in UNEVEN_CUTS:
+            cond = uneven_condition(r)
+            cond.leg_a.qual_min, cond.leg_b.qual_min = qual_a, qual_b
+        else:
+            cond = quality_condition(r, qual_a, qual_b, same_legs)
+        program.conditions[c] = cond
+    return program
+
+
+def cut_sensitivity(program, beats_by_crossing, c, leg, delta):
+    """Crossings whose algorithm bits or record change when the cut of one leg of condition c
+    moves by delta."""
+    cond = program.conditions[c]
+    level = getattr(cond, leg).qual_min + delta
+    if level < 0 or not cond.enabled:
+        return 0
+    moved = copy.deepcopy(program)
+    getattr(moved.conditions[c], leg).qual_min = level
+    changed = 0
+    for beats in beats_by_crossing:
+        good, bad = gm.tile_from_beats(program, beats), gm.tile_from_beats(moved, beats)
+        changed += (good.alg, good.record) != (bad.alg, bad.record)
+    return changed
+
+
+def cut_edges(program, beats_by_crossing):
+    """(condition, leg, equal, below) for each enabled condition and leg with a cut. equal counts
+    the crossings that change when the cut is raised by one, so an object of quality qual_min
+    decides them; below counts those that change when it is lowered by one."""
+    edges = []
+    for c, cond in enumerate(program.conditions):
+        for leg in ("leg_a", "leg_b"):
+            if cond.enabled and getattr(cond, leg).qual_min > 0:
+                edges.append((c, leg, cut_sensitivity(program, beats_by_crossing, c, leg, 1),
+                              cut_sensitivity(program, beats_by_crossing, c, leg, -1)))
+    return edges
+
+
+def require_cut_edges(name, program, beats_by_crossing):
+    for c, leg, equal, below in cut_edges(program, beats_by_crossing):
+        require(equal > 0, f"{name}: no object of quality qual_min passes {leg} of condition {c} alone")
+        require(below > 0, f"{name}: no object one below qual_min fails {leg} of condition {c} alone")
+
+
+def require_quality_faults(name, count_differing, least):
+    for fault in gm.QUALITY_FAULTS:
+        differ = count_differing(fault)
+        require(differ >= least, f"{name}: only {differ} results tell the quality cut from its '{fault}' form")
+
+
+def mixed_result(old, new, objects_a, objects_b, split):
+    """Algorithm bits and record when the pairs from scan position split on take the new
+    programming's leg cuts and the earlier ones the old. A tile must never do this."""
+    one_type = old.one_type
+    winners = []
+    for c in range(len(old.conditions)):
+        winner = None
+        for p, (i, j) in enumerate(gm.scan_pairs(one_type)):
+            cond = (new if p >= split else old).conditions[c]
+            a, b = objects_a[i], objects_b[j]
+            legs = cond.leg_a.passes(a) and cond.leg_b.passes(b)
+            if one_type and not legs:
+                legs = cond.leg_a.passes(objects_a[j]) and cond.leg_b.passes(objects_b[i])
+            mass = gm.pair_mass(a, b)
+            if cond.enabled and legs and cond.windows_pass(gm.pair_dr2(a, b), mass):
+                if winner is None or mass > winner[0]:
+                    winner = (mass, i, j)
+        winners.append(winner)
+    alg = sum(1 << c for c, winner in enumerate(winners) if winner)
+    chosen = None
+    for c, winner in enumerate(winners):
+        if winner and (chosen is None or winner[0] > winners[chosen][0]):
+            chosen = c
+    if chosen is None:
+        return alg, 0
+    mass, i, j = winners[chosen]
+    a, b = objects_a[i], objects_b[j]
+    record = (1 << 47) | (chosen << 43) | (i << 41) | (j << 39) | (mass << 15) | (gm.obj_quality(a) << 11) \
+        | (gm.obj_quality(b) << 7) | (gm.obj_flags(a) << 4) | (gm.obj_flags(b) << 1)
+    return alg, record
+
+
+def legacy_writes(r, program, conditions, junk_share):
+    """Writes as software for release 1.1 may give them: noise in every bit that release 1.1
+    ignores, bits 31:28 of LEG_A_PT and LEG_B_PT included, and leg A of condition 0 and leg B of
+    the last condition written as 0xFFFF0014 (pT 20 to 4095)."""
+    writes = tile_writes(r, program, conditions, junk_share, skip_zero=True, release=OLD)
+    marked = {gm.cond_addr(0, gm.LEG_A_PT), gm.cond_addr(conditions - 1, gm.LEG_B_PT)}
+    writes = [(addr, 0xFFFF0014 if addr in marked else data) for addr, data in writes]
+    present = {addr for addr, _ in writes}
+    writes += [(addr, 0xFFFF0014) for addr in sorted(marked - present)]
+    return writes
+
+
+def release_differing(writes, conditions, beats_by_crossing):
+    """Crossings whose result differs between release 1.1's and release 1.2's reading of the writes."""
+    programs = []
+    for release in (OLD, NEW):
+        regs = gm.TileRegisters(conditions, release)
+        for addr, data in writes:
+            regs.write(addr, data)
+        programs.append(regs.program())
+    differ = 0
+    for beats in beats_by_crossing:
+        old, new = (gm.tile_from_beats(program, beats) for program in programs)
+        differ += (old.alg, old.record) != (new.alg, new.record)
+    return differ
+
+
+def attempts(name, make, count=40):
+    """The first draw of make() that meets the case's requirements."""
+    error = None
+    for _ in range(count):
+        try:
+            return make()
+        except CoverageError as failed:
+            error = failed
+    raise CoverageError(f"{name}: no draw in {count} met the requirements; last: {error}")
+
+
+def tile_quality(conditions):
+    """Two types, cuts on each leg alone, on both, at 15 and none."""
+    r = random.Random(3001)
+    types = (0, 2)
+
+    def make():
+        program = quality_program(r, *types, conditions, TWO_TYPE_CUTS)
+        levels = sorted({level for cond in program.conditions for level in (cond.leg_a.qual_min, cond.leg_b.qual_min)})
+        beats_by_crossing = [quality_beats(r, levels, types) for _ in range(60)]
+        writes = tile_writes(r, program, conditions, junk_share=0.4, release=NEW)
+        case = TileCase("quality", program, beats_by_crossing, writes, conditions, NEW)
+        require_cut_edges("tile_quality", case.applied, beats_by_crossing)
+        require_quality_faults("tile_quality", lambda fault: case.differing(case.faulty(quality_fault=fault)), 4)
+        return case
+
+    return attempts("tile_quality", make)
+
+
+def tile_quality_onetype(conditions):
+    """One type. Most conditions have the same kinematic windows on both legs, so that only the
+    quality cut tells the legs apart, and a pair whose higher-pT object fails a cut on one leg
+    passes in the swapped assignment. Two have disjoint pT windows as well."""
+    r = random.Random(3002)
+    types = (3, 3)
+
+    def make():
+        program = quality_program(r, *types, conditions, ONE_TYPE_CUTS, same_legs=True)
+        levels = sorted({level for cond in program.conditions for level in (cond.leg_a.qual_min, cond.leg_b.qual_min)})
+        beats_by_crossing = [quality_beats(r, levels, types, 0.5) for _ in range(60)]
+        writes = tile_writes(r, program, conditions, junk_share=0.4, release=NEW)
+        case = TileCase("quality_onetype", program, beats_by_crossing, writes, conditions, NEW)
+        require_cut_edges("tile_quality_onetype", case.applied, beats_by_crossing)
+        require_quality_faults("tile_quality_onetype",
+                               lambda fault: case.differing(case.faulty(quality_fault=fault)), 4)
+        unswapped = case.faulty(reverse_legs=False)
+        differ = case.differing(unswapped)
+        require(differ >= 10, f"tile_quality_onetype: only {differ} crossings need the swapped assignment")
+        one_leg = [c for c, cond in enumerate(case.applied.conditions) if c % len(ONE_TYPE_CUTS) not in UNEVEN_CUTS
+                   and (cond.leg_a.qual_min == 0) != (cond.leg_b.qual_min == 0)]
+        swapped = sum((good.alg ^ bad.alg) >> c & 1 for good, bad in zip(case.results, unswapped) for c in one_leg)
+        require(swapped >= 10, f"tile_quality_onetype: a cut on one leg needs the swapped assignment in {swapped} bits")
+        return case
+
+    return attempts("tile_quality_onetype", make)
+
+
+def tile_legacy(conditions):
+    """A programming written for release 1.1 with noise in bits 31:28 of the pT words, which
+    release 1.2 takes as qual_min."""
+    r = random.Random(3003)
+    types = (3, 1)
+
+    def make():
+        beats_by_crossing = []
+        for _ in range(30):
+            beats = quality_beats(r, [15], types)
+            beats_by_crossing.append(beats)
+        program = tuned_program(r, *types, beats_by_crossing, conditions, enabled_share=1.0)
+        writes = legacy_writes(r, program, conditions, junk_share=0.7)
+        case = TileCase("legacy", program, beats_by_crossing, writes, conditions, NEW)
+        differ = release_differing(writes, conditions, beats_by_crossing)
+        require(differ >= 10, f"tile_legacy: only {differ} crossings differ between the releases")
+        marked = case.applied.conditions[0].leg_a
+        require(marked.qual_min == 15 and (marked.pt_min, marked.pt_max) == (20, 4095),
+                "tile_legacy: 0xFFFF0014 not applied")
+        require(cut_sensitivity(case.applied, beats_by_crossing, 0, "leg_a", 1) > 0,
+                "tile_legacy: no object of quality 15 passes leg A of condition 0 alone")
+        return case
+
+    return attempts("tile_legacy", make)
+
+
+class SwitchCase(TileCase):
+    """Tile case in which one LEG_x_PT word is written again before each crossing after the first.
+    Line k - 1 of switch.hex is the write that crossing k takes; the bench issues it during the
+    scan of crossing k - 1 or before the sample of crossing k."""
+
+    def __init__(self, name, program, beats_by_crossing, writes, switches, conditions):
+        super().__init__(name, program, beats_by_crossing, writes, conditions, NEW)
+        self.switches = switches
+        regs = gm.TileRegisters(conditions, NEW)
+        for addr, data in writes:
+            regs.write(addr, data)
+        self.programs = [regs.program()]
+        for addr, data in switches:
+            regs.write(addr, data)
+            self.programs.append(regs.program())
+        self.results = [gm.tile_from_beats(program_k, beats)
+                        for program_k, beats in zip(self.programs, beats_by_crossing)]
+
+    def mixed_splits(self):
+        """Scan positions from which a crossing mixed with the next crossing's cut shows a difference."""
+        splits = set()
+        for k in range(len(self.switches)):
+            old, new = self.programs[k], self.programs[k + 1]
+            beats = self.beats_by_crossing[k]
+            pure = (self.results[k].alg, self.results[k].record)
+            for split in range(1, len(gm.scan_pairs(old.one_type))):
+                if mixed_result(old, new, beats[old.type_a], beats[old.type_b], split) != pure:
+                    splits.add(split)
+        return splits
+
+    def files(self):
+        files = super().files()
+        files["switch.hex"] = hex_lines([(addr << 32) | data for addr, data in self.switches], 10)
+        return files
+
+
+def tile_switch(conditions):
+    """qual_min of one leg of one condition changes before every crossing, so that a write landing
+    in a scan shows if any pair of that scan takes it."""
+    r = random.Random(3004)
+    types = (2, 3)
+
+    def make():
+        program = quality_program(r, *types, conditions, TWO_TYPE_CUTS)
+        for cond in program.conditions:
+            cond.leg_a, cond.leg_b = quality_leg(r, cond.leg_a.qual_min, 0.9), quality_leg(r, cond.leg_b.qual_min, 0.9)
+        writes = tile_writes(r, program, conditions, junk_share=0.3, release=NEW)
+        regs = gm.TileRegisters(conditions, NEW)
+        for addr, data in writes:
+            regs.write(addr, data)
+        switches = []
+        count = 50
+        for k in range(1, count):
+            c = r.randrange(conditions)
+            addr = gm.cond_addr(c, r.choice((gm.LEG_A_PT, gm.LEG_B_PT)))
+            word = regs.read(addr)
+            level = r.randint(11, 15) if word >> 28 < 8 else r.randint(0, 4)
+            data = (word & 0x0FFFFFFF) | (level << 28) | (r.getrandbits(4) << 12 if r.random() < 0.3 else 0)
+            regs.write(addr, data)
+            switches.append((addr, data))
+        levels = list(range(16))
+        beats_by_crossing = [quality_beats(r, levels, types, 0.5, (4,)) for _ in range(count)]
+        case = SwitchCase("switch", program, beats_by_crossing, writes, switches, conditions)
+        splits = case.mixed_splits()
+        missing = [split for split in range(1, 16) if split not in splits]
+        require(not missing, f"tile_switch: a crossing mixed from pair {missing} on looks pure")
+        before = [gm.tile_from_beats(case.programs[k - 1], case.beats_by_crossing[k]) for k in range(1, count)]
+        changed = sum((case.results[k].alg, case.results[k].record) != (before[k - 1].alg, before[k - 1].record)
+                      for k in range(1, count))
+        require(changed >= 20, f"tile_switch: only {changed} crossings tell the switched cut from the one before")
+        return case
+
+    return attempts("tile_switch", make)
+
+
+def top_quality(conditions):
+    """Every type on one type and in pairs with cuts on each leg, and two tiles programmed as
+    for release 1.1 with noise in bits 31:28."""
+    r = random.Random(1101)
+
+    def make():
+        levels = list(range(16))
+        crossings = quality_crossings(r, levels, 24)
+        beats = top_beats(crossings)
+        programs = [gm.TileProgram(count=conditions) for _ in range(gm.TILES)]
+        tiles = r.sample(range(gm.TILES), 10)
+        one_type = tiles[:4]
+        two_type = tiles[4:8]
+        legacy = tiles[8:]
+        pairs = r.sample([(a, b) for a, b in ALL_TYPE_PAIRS if a != b], 6)
+        writes = []
+        tile_lists = {}
+        for t in sorted(tiles):
+
+            # five conditions of each tile besides the first and the last, to keep the writes few
+            chosen = sorted(set(r.sample(range(conditions), 5)) | {0, conditions - 1})
+            if t in one_type:
+                a = one_type.index(t)
+                program = quality_program(r, a, a, conditions, ONE_TYPE_CUTS, same_legs=True)
+            elif t in two_type:
+                program = quality_program(r, *pairs[two_type.index(t)], conditions, TWO_TYPE_CUTS)
+            else:
+                a, b = pairs[4 + legacy.index(t)]
+                program = tuned_program(r, a, b, beats, conditions, programmed=chosen, enabled_share=1.0)
+            for c in range(conditions):
+                if c not in chosen:
+                    program.conditions[c] = gm.Condition()
+            programs[t] = program
+            if t in legacy:
+                tile_lists[t] = legacy_writes(r, program, conditions, junk_share=0.7)
+            else:
+                tile_lists[t] = tile_writes(r, program, conditions, junk_share=0.4, skip_zero=True, release=NEW)
+            writes += [(gm.tile_address(t, addr), data) for addr, data in tile_lists[t]]
+        case = TopCase("quality", programs, crossings, writes, conditions, release=NEW)
+
+        good = case.tile_results()
+        for fault in gm.QUALITY_FAULTS:
+            bad = case.tile_results(quality_fault=fault)
+            differ = sum(g.record != f.record or g.alg != f.alg for gk, fk in zip(good, bad) for g, f in zip(gk, fk))
+            require(differ >= 6, f"quality: only {differ} tile results tell the quality cut from its '{fault}' form")
+        reversed_results = case.tile_results(reverse_legs=False)
+        differ = sum(good[k][t].alg != reversed_results[k][t].alg for k in range(len(good)) for t in one_type)
+        require(differ >= 8, f"quality: only {differ} one-type results need the swapped assignment")
+
+        # each kind of tile has an object on and one below the cut of each leg that decides a result
+        beats_by_crossing = [case.beats(k) for k in range(len(crossings))]
+        for kind, group in (("one-type", one_type), ("two-type", two_type)):
+            totals = {}
+            for t in group:
+                applied = case.block.tiles[t].program()
+                for c, leg, equal, below in cut_edges(applied, beats_by_crossing):
+                    totals[leg, "equal"] = totals.get((leg, "equal"), 0) + equal
+                    totals[leg, "below"] = totals.get((leg, "below"), 0) + below
+            for leg in ("leg_a", "leg_b"):
+                for edge in ("equal", "below"):
+                    require(totals.get((leg, edge), 0) >= 3, f"quality: {kind} tiles have no {edge} edge on {leg}")
+        for t in legacy:
+            differ = release_differing(tile_lists[t], conditions, beats_by_crossing)
+            require(differ >= 3, f"quality: legacy tile {t} differs between the releases in {differ} crossings")
+        return case
+
+    return attempts("quality", make, 20)
+
+
+def cut_condition(r, entries_by_crossing):
+    """A realistic condition with a quality cut on each leg half of the time, mostly a low one."""
+    cond = realistic_condition(r, entries_by_crossing)
+    for leg in (cond.leg_a, cond.leg_b):
+        if r.random() < 0.5:
+            leg.qual_min = r.choice([1, 2, 3, 4, 6, 8, 10, 12, 15])
+    return cond
+
+
+def top_workload_cuts(conditions):
+    """The sustained workload of release 1.1's kind with quality cuts in every tile, for the
+    throughput and latency figures and the activity of release 1.2."""
+    r = random.Random(1102)
+    crossings = workload_crossings(r, 100)
+    beats = top_beats(crossings)
+
+    def make(n, a, b):
+        program = gm.TileProgram(a, b, count=conditions)
+        entries = [pair_entries(program, crossing) for crossing in beats]
+        for c in range(conditions):
+            program.conditions[c] = tune_condition(r, lambda: cut_condition(r, entries), a == b, entries)
+        return program
+
+    programs = placed_programs(r, conditions, "workload", 12, make)
+    case = TopCase("workload", programs, crossings, top_writes(r, programs, conditions, release=NEW), conditions,
+                   release=NEW)
+    results = case.tile_results()
+    ignored = case.tile_results(quality_fault="ignored")
+    differ = sum(g.record != f.record or g.alg != f.alg for gk, fk in zip(results, ignored) for g, f in zip(gk, fk))
+    require(differ >= 100, f"workload: only {differ} tile results change without the quality cuts")
+    requalified = 0
+    for k in range(1, len(results)):
+        for t in range(gm.TILES):
+            now, before = results[k][t].record, results[k - 1][t].record
+            if now >> 47 and now >> 15 == before >> 15 and now != before:
+                requalified += 1
+    require(requalified >= 20, f"workload: only {requalified} records differ in quality and flags alone")
+    return case
+
+
+def eco_cases(conditions):
+    tops = [top_workload_cuts(conditions), top_quality(conditions)]
+    tiles = [tile_quality(conditions), tile_quality_onetype(conditions), tile_legacy(conditions),
+             tile_switch(conditions)]
+    return tops, tiles, case_files(tops, tiles)
+
+
+def case_files(tops, tiles):
+    files = {}
+    for case in tops:
+        for name, text in case.files().items():
+            files[f"{case.name}/{name}"] = text
+    for case in tiles:
+        for name, text in case.files().items():
+            files[f"tile_{case.name}/{name}"] = text
+    return files
+
 
 def all_cases(conditions):
     tops = [top_workload(conditions), top_absent(conditions), top_extremes(conditions),
@@ -899,60 +1381,84 @@ def all_cases(conditions):
              tile_ties(conditions), tile_ties(conditions, "ties2", (0, 1), 2008),
              tile_random(conditions), tile_bounds(conditions), tile_limits(conditions),
              tile_tables(conditions)]
-    files = {}
-    for case in tops:
-        for name, text in case.files().items():
-            files[f"{case.name}/{name}"] = text
-    for case in tiles:
-        for name, text in case.files().items():
-            files[f"tile_{case.name}/{name}"] = text
-    return tops, tiles, files
+    return tops, tiles, case_files(tops, tiles)
+
+
+# Release 1.1's files keep their bytes. Release 1.2's begin with a comment line, which
+# $readmemh skips.
+CASE_SETS = {
+    OLD: (ROOT / "tests" / "cases", all_cases, ""),
+    NEW: (ROOT / "eco" / "cases", eco_cases,
+          "// Generated by model/gen_cases.py from the reference model; do not edit.\n"),
+}
+
+
+def check_folder(out, files):
+    status = 0
+    folders = {rel.split("/")[0] for rel in files}
+    if out.is_dir():
+        for on_disk in sorted(out.iterdir()):
+            if on_disk.name not in folders:
+                print(f"FAIL: {on_disk} is not written by the generator")
+                status = 1
+    for folder in sorted(folders):
+        on_disk = out / folder
+        if on_disk.is_dir():
+            for path in on_disk.iterdir():
+                if f"{folder}/{path.name}" not in files:
+                    print(f"FAIL: {path} is not written by the generator")
+                    status = 1
+    for rel, text in sorted(files.items()):
+        path = out / rel
+        if not path.is_file():
+            print(f"FAIL: {path} is missing")
+            status = 1
+        elif path.read_text() != text:
+            print(f"FAIL: {path} differs from the generator output")
+            status = 1
+    return status
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--conditions", type=int, default=gm.CONDITIONS, help="conditions in each tile (8 to 16)")
-    parser.add_argument("--out", type=pathlib.Path, default=ROOT / "tests" / "cases", help="case folder")
+    parser.add_argument("--release", choices=gm.RELEASES, action="append",
+                        help="write or check only this release's cases (default: both)")
+    parser.add_argument("--out", type=pathlib.Path, help="case folder, for one release only")
     parser.add_argument("--check", action="store_true",
                         help="compare the committed files with the generated text and fail on a difference")
     args = parser.parse_args()
     if not 8 <= args.conditions <= 16:
         parser.error("--conditions must be 8 to 16")
-
-    try:
-        tops, tiles, files = all_cases(args.conditions)
-    except CoverageError as error:
-        print(f"FAIL: {error}")
-        return 1
-    for case in tops + tiles:
-        print(case.summary())
+    releases = args.release or list(gm.RELEASES)
+    if args.out and len(releases) != 1:
+        parser.error("--out needs one --release")
 
     status = 0
-    if args.check:
-        folders = {path.split("/")[0] for path in files}
-        for folder in sorted(folders):
-            on_disk = args.out / folder
-            if on_disk.is_dir():
-                for path in on_disk.iterdir():
-                    if f"{folder}/{path.name}" not in files:
-                        print(f"FAIL: {path} is not written by the generator")
-                        status = 1
-        for rel, text in sorted(files.items()):
-            path = args.out / rel
-            if not path.is_file():
-                print(f"FAIL: {path} is missing")
-                status = 1
-            elif path.read_text() != text:
-                print(f"FAIL: {path} differs from the generator output")
-                status = 1
-        print("cases match the generator" if status == 0 else "cases differ from the generator")
-    else:
-        for rel, text in files.items():
-            path = args.out / rel
-            path.parent.mkdir(parents=True, exist_ok=True)
-            path.write_text(text)
-        size = sum(len(text) for text in files.values())
-        print(f"wrote {len(files)} files, {size // 1024} kB, under {args.out}")
+    for release in releases:
+        out, generate, header = CASE_SETS[release]
+        out = args.out or out
+        try:
+            tops, tiles, files = generate(args.conditions)
+        except CoverageError as error:
+            print(f"FAIL: {error}")
+            return 1
+        files = {rel: header + text for rel, text in files.items()}
+        print(f"release {release}:")
+        for case in tops + tiles:
+            print(case.summary())
+
+        if args.check:
+            failed = check_folder(out, files)
+            print(f"{out}: cases match the generator" if failed == 0 else f"{out}: cases differ from the generator")
+            status |= failed
+        else:
+            for rel, text in files.items():
+                path = out / rel
+                path.parent.mkdir(parents=True, exist_ok=True)
+                path.write_text(text)
+            size = sum(len(text) for text in files.values())
+            print(f"wrote {len(files)} files, {size // 1024} kB, under {out}")
     return status
 
 

@@ -80,41 +80,52 @@ def mass_saturates(a, b):
     return ((obj_pt(a) * obj_pt(b) * pair_factor(a, b)) >> 10) > MASS_MAX
 
 
+# RELEASES
+# Release 1.2 adds qual_min in bits 31:28 of LEG_A_PT and LEG_B_PT. Release 1.1
+# ignored writes to those bits and read them as zero, which selects the same
+# pairs as qual_min 0.
+RELEASES = ("1.1", "1.2")
+RELEASE = "1.2"
+
 # TILE REGISTERS
 REG_TILE_TYPES = 0x00
 REG_COND_ENABLE = 0x01
 REG_COND_BASE = 0x40
 LEG_A_PT, LEG_A_ETA, LEG_B_PT, LEG_B_ETA, DR2_MIN, DR2_MAX, MASS_MIN, MASS_MAX_REG = range(8)
-FIELD_MASKS = (0x0FFF0FFF, 0x01FF01FF, 0x0FFF0FFF, 0x01FF01FF, 0x7FFFF, 0x7FFFF, 0xFFFFFF, 0xFFFFFF)
+FIELD_MASKS = {
+    "1.1": (0x0FFF0FFF, 0x01FF01FF, 0x0FFF0FFF, 0x01FF01FF, 0x7FFFF, 0x7FFFF, 0xFFFFFF, 0xFFFFFF),
+    "1.2": (0xFFFF0FFF, 0x01FF01FF, 0xFFFF0FFF, 0x01FF01FF, 0x7FFFF, 0x7FFFF, 0xFFFFFF, 0xFFFFFF),
+}
 
 
 def cond_addr(cond, reg):
     return REG_COND_BASE + 8 * cond + reg
 
 
-def tile_register_mask(addr, conditions=CONDITIONS):
+def tile_register_mask(addr, conditions=CONDITIONS, release=RELEASE):
     """Writable bits of a tile register at word address addr; 0 for an unmapped address."""
     if addr == REG_TILE_TYPES:
         return 0xF
     if addr == REG_COND_ENABLE:
         return (1 << conditions) - 1
     if REG_COND_BASE <= addr < REG_COND_BASE + 8 * conditions:
-        return FIELD_MASKS[(addr - REG_COND_BASE) % 8]
+        return FIELD_MASKS[release][(addr - REG_COND_BASE) % 8]
     return 0
 
 
 class TileRegisters:
     """Register file of one tile, addressed by cfg_addr."""
 
-    def __init__(self, conditions=CONDITIONS):
+    def __init__(self, conditions=CONDITIONS, release=RELEASE):
         self.conditions = conditions
+        self.release = release
         self.values = {}
 
     def reset(self):
         self.values = {}
 
     def write(self, addr, data):
-        mask = tile_register_mask(addr & 0xFF, self.conditions)
+        mask = tile_register_mask(addr & 0xFF, self.conditions, self.release)
         if mask:
             self.values[addr & 0xFF] = data & mask
 
@@ -126,25 +137,27 @@ class TileRegisters:
 
 
 class Leg:
-    def __init__(self, pt_min=0, pt_max=0, eta_min=0, eta_max=0):
+    def __init__(self, pt_min=0, pt_max=0, eta_min=0, eta_max=0, qual_min=0):
         self.pt_min = pt_min
         self.pt_max = pt_max
         self.eta_min = eta_min
         self.eta_max = eta_max
+        self.qual_min = qual_min
 
     @classmethod
     def from_words(cls, pt_word, eta_word):
         return cls(pt_word & 0xFFF, (pt_word >> 16) & 0xFFF,
-                   signed(eta_word, 9), signed(eta_word >> 16, 9))
+                   signed(eta_word, 9), signed(eta_word >> 16, 9), (pt_word >> 28) & 0xF)
 
     def words(self):
-        return (((self.pt_max & 0xFFF) << 16) | (self.pt_min & 0xFFF),
+        return (((self.qual_min & 0xF) << 28) | ((self.pt_max & 0xFFF) << 16) | (self.pt_min & 0xFFF),
                 ((self.eta_max & 0x1FF) << 16) | (self.eta_min & 0x1FF))
 
     def passes(self, word):
         pt = obj_pt(word)
         eta = obj_eta(word)
-        return pt != 0 and self.pt_min <= pt <= self.pt_max and self.eta_min <= eta <= self.eta_max
+        return pt != 0 and self.pt_min <= pt <= self.pt_max and self.eta_min <= eta <= self.eta_max \
+            and obj_quality(word) >= self.qual_min
 
 
 class Condition:
@@ -232,12 +245,37 @@ class TileResult:
         self.stats = stats
 
 
-def tile_crossing(program, objects_a, objects_b, reverse_legs=True, absent_fails=True):
+# Faulty forms of the quality cut, for tile_crossing's quality_fault
+QUALITY_FAULTS = ("ignored", "strict", "leg_a_only", "leg_b_only", "crossed", "low_bits", "high_bits")
+
+
+def cut_levels(cond, quality_fault=None):
+    """Least quality that leg A and leg B take, and the object bits read as quality."""
+    level_a, level_b = cond.leg_a.qual_min, cond.leg_b.qual_min
+    shift = 29
+    if quality_fault == "ignored":
+        level_a, level_b = 0, 0
+    elif quality_fault == "strict":
+        level_a, level_b = level_a + 1, level_b + 1
+    elif quality_fault == "leg_a_only":
+        level_b = 0
+    elif quality_fault == "leg_b_only":
+        level_a = 0
+    elif quality_fault == "crossed":
+        level_a, level_b = level_b, level_a
+    elif quality_fault == "low_bits":
+        shift = 28
+    elif quality_fault == "high_bits":
+        shift = 30
+    return level_a, level_b, shift
+
+
+def tile_crossing(program, objects_a, objects_b, reverse_legs=True, absent_fails=True, quality_fault=None):
     """Condition bits and record of one crossing.
 
-    objects_a and objects_b are the four words of type A and of type B.  The two keyword
-    arguments switch off a rule on purpose; generators use them to confirm that a case
-    tells the rule apart from its faulty form.
+    objects_a and objects_b are the four words of type A and of type B.  The keyword
+    arguments switch off or break a rule on purpose; generators use them to confirm that
+    a case tells the rule apart from its faulty form.
     """
     one_type = program.one_type
     pairs = scan_pairs(one_type)
@@ -247,12 +285,15 @@ def tile_crossing(program, objects_a, objects_b, reverse_legs=True, absent_fails
     alg = 0
     for c, cond in enumerate(program.conditions):
         winner = None
+        level_a, level_b, shift = cut_levels(cond, quality_fault)
         if cond.enabled:
             for i, j in pairs:
                 a, b = objects_a[i], objects_b[j]
-                leg = _leg(cond.leg_a, a, absent_fails) and _leg(cond.leg_b, b, absent_fails)
+                leg = _leg(cond.leg_a, a, absent_fails, level_a, shift) \
+                    and _leg(cond.leg_b, b, absent_fails, level_b, shift)
                 if one_type and reverse_legs and not leg:
-                    leg = _leg(cond.leg_a, objects_a[j], absent_fails) and _leg(cond.leg_b, objects_b[i], absent_fails)
+                    leg = _leg(cond.leg_a, objects_a[j], absent_fails, level_a, shift) \
+                        and _leg(cond.leg_b, objects_b[i], absent_fails, level_b, shift)
                     if leg:
                         stats["reversed"] += 1
                 if not leg:
@@ -296,10 +337,11 @@ def tile_crossing(program, objects_a, objects_b, reverse_legs=True, absent_fails
     return TileResult(alg, record, best, stats)
 
 
-def _leg(leg, word, absent_fails):
-    if absent_fails:
-        return leg.passes(word)
-    return leg.pt_min <= obj_pt(word) <= leg.pt_max and leg.eta_min <= obj_eta(word) <= leg.eta_max
+def _leg(leg, word, absent_fails, qual_min, shift=29):
+    if absent_fails and obj_pt(word) == 0:
+        return False
+    return leg.pt_min <= obj_pt(word) <= leg.pt_max and leg.eta_min <= obj_eta(word) <= leg.eta_max \
+        and ((word >> shift) & 0xF) >= qual_min
 
 
 def tile_from_beats(program, beats, **faults):
@@ -348,9 +390,10 @@ class Block:
     from the first call.  Register accesses go through write() and read().
     """
 
-    def __init__(self, conditions=CONDITIONS):
+    def __init__(self, conditions=CONDITIONS, release=RELEASE):
         self.conditions = conditions
-        self.tiles = [TileRegisters(conditions) for _ in range(TILES)]
+        self.release = release
+        self.tiles = [TileRegisters(conditions, release) for _ in range(TILES)]
         self.cycle = 0
         self.aligned_at = None
         self.align_error = 0

@@ -1,0 +1,279 @@
+# FUNCTIONAL ECO ON RELEASE 1.1: LEG QUALITY CUT (RELEASE 1.2)
+# Release 1.1's RTL, bench, flow scripts and make signoff stay as they are.
+# The change to the RTL and the benches is a set of patches in eco/, applied
+# in name order to a copy of rtl/ and tb/ under build/eco/src.
+ECO         := build/eco
+ECO_SRC     := $(ECO)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+
+.PHONY: eco-src
+eco-src:
+	$(if $(ECO_PATCHES),,$(error no patch in eco/))
+	rm -rf $(ECO_SRC).tmp
+	mkdir -p $(ECO_SRC).tmp
+	cp -r rtl tb $(ECO_SRC).tmp/
+	for p in $(ECO_PATCHES); do \
+	  echo "applying $$p"; \
+	  patch -d $(ECO_SRC).tmp -p1 --fuzz=0 --no-backup-if-mismatch -s < $$p || exit 1; \
+	done
+	rm -rf $(ECO_SRC)
+	mv $(ECO_SRC).tmp $(ECO_SRC)
+
+# TILE
+# The patched RTL is synthesised as release 1.1's tile is, for the proof of
+# the splice (files.synth of the ECO's sign-off). Only the new logic goes
+# into the routed tile.
+ECO_TILE      := $(ECO)/gt_tile
+ECO_TILE_ORFS := $(ECO_TILE)/orfs
+ECO_TILE_RTL   = $(shell flow/scripts/rtl_files.sh $(ECO_SRC)/rtl gt_tile)
+ECO_TILE_LAYERS := M2-M6
+# The tile's layout stages run at a pinned thread count, so that a run
+# repeats exactly; it is part of each stage's settings.
+ECO_THREADS ?= 4
+
+ECO_TILE_ORFS_ARGS = -f $(FLOW_HOME)/Makefile --no-print-directory \
+  DESIGN_CONFIG=$(CURDIR)/$(TILE_FLOW)/config.mk \
+  WORK_HOME=$(CURDIR)/$(ECO_TILE_ORFS) FLOW_VARIANT=base \
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(TILE_DONT_USE)' \
+  VERILOG_FILES='$(abspath $(ECO_TILE_RTL))'
+
+.PHONY: eco-tile-synth do-eco-tile-synth
+eco-tile-synth: eco-src
+	$(RUN_STAGE) -n 1_synth -d $(ECO_TILE) -o $(ECO_TILE)/1_synth.v \
+	  $(addprefix -i ,$(ECO_TILE_RTL) $(TILE_FLOW)/config.mk $(TILE_FLOW)/func.sdc) \
+	  -v 'DONT_USE_CELLS=$(TILE_DONT_USE)' -v 'FLOW_HOME=$(FLOW_HOME)' \
+	  -v '$(shell $(YOSYS) -V)' \
+	  -- $(MAKE) --no-print-directory do-eco-tile-synth
+
+do-eco-tile-synth:
+	rm -rf $(ECO_TILE_ORFS)
+	$(MAKE) $(ECO_TILE_ORFS_ARGS) synth
+	cp $(ECO_TILE_ORFS)/results/asap7/gt_tile/base/1_2_yosys.v $(ECO_TILE)/1_synth.v
+	cp $(ECO_TILE_ORFS)/reports/asap7/gt_tile/base/synth_stat.txt $(ECO_TILE)/1_synth_stat.txt
+
+# The added logic, mapped onto the kit's LVT cells (without the bars of the
+# tile's DONT_USE_CELLS) from uncompressed copies of the slow Liberty files.
+.PHONY: eco-tile-glue do-eco-tile-glue
+eco-tile-glue: tile-synth
+	$(RUN_STAGE) -n glue -d $(ECO_TILE) -o $(ECO_TILE)/glue.json \
+	  $(addprefix -i ,eco/tile/gt_tile_qual_glue.sv eco/tile/glue_synth.tcl $(TILE)/platform.tcl) \
+	  -v 'DONT_USE_CELLS=$(TILE_DONT_USE)' -v '$(shell $(YOSYS) -V)' \
+	  -- $(MAKE) --no-print-directory do-eco-tile-glue
+
+do-eco-tile-glue:
+	rm -rf $(ECO_TILE)/glue_libs
+	mkdir -p $(ECO_TILE)/glue_libs
+	for lib in $$(sed -n 's/^set LIB_FILES {\(.*\)}/\1/p' $(TILE)/platform.tcl); do \
+	  case $$lib in *_LVT_*) ;; *) continue ;; esac; \
+	  case $$lib in *_SEQ_*) continue ;; esac; \
+	  zcat -f $$lib > $(ECO_TILE)/glue_libs/$$(basename $$lib .gz); \
+	done
+	env TMPDIR=/tmp GLUE_LIBS="$$(ls $(CURDIR)/$(ECO_TILE)/glue_libs/*.lib | tr '\n' ' ')" \
+	  GLUE_DONT_USE='$(TILE_DONT_USE)' GLUE_OUT=$(ECO_TILE)/glue.json \
+	  $(YOSYS) -c eco/tile/glue_synth.tcl > $(ECO_TILE)/logs/glue.log
+
+# The splice on release 1.1's routed tile (tile-gds's database).
+.PHONY: eco-tile-splice
+eco-tile-splice: eco-tile-glue tile-eco
+	$(RUN_STAGE) -n 8_splice -d $(ECO_TILE) \
+	  -o $(ECO_TILE)/8_splice.odb -o $(ECO_TILE)/8_splice.def -o $(ECO_TILE)/8_splice.v -o $(ECO_TILE)/8_splice.spef \
+	  $(addprefix -i ,$(TILE)/7_eco.odb $(ECO_TILE)/glue.json $(TILE)/platform.tcl eco/tile/splice.tcl \
+	    eco/tile/reroute_round.tcl $(TOP_FLOW)/reroute.tcl) \
+	  -v '$(OPENROAD_VERSION)' -v 'layers $(ECO_TILE_LAYERS)' -v 'threads $(ECO_THREADS)' \
+	  -- env SPLICE_FROM=$(TILE)/7_eco.odb SPLICE_GLUE=$(ECO_TILE)/glue.json SPLICE_OUT=$(ECO_TILE) \
+	    SPLICE_TO=8_splice SPLICE_PLATFORM=$(TILE)/platform.tcl SPLICE_LAYERS=$(ECO_TILE_LAYERS) \
+	    $(OPENROAD) -threads $(ECO_THREADS) -no_init -no_splash -exit eco/tile/splice.tcl
+
+# Timing repairs on the spliced tile (eco/tile/eco.tcl).
+ECO_TILE_SDC ?= $(TILE_FLOW)/func.sdc
+
+.PHONY: eco-tile-eco
+eco-tile-eco: eco-tile-splice
+	$(RUN_STAGE) -n 9_eco -d $(ECO_TILE) \
+	  -o $(ECO_TILE)/9_eco.odb -o $(ECO_TILE)/9_eco.def -o $(ECO_TILE)/9_eco.v -o $(ECO_TILE)/9_eco.spef \
+	  $(addprefix -i ,$(ECO_TILE)/8_splice.odb $(ECO_TILE)/8_splice.spef $(ECO_TILE)/8_splice.v $(TILE_STAGE_INPUTS) \
+	    $(ECO_TILE_SDC) flow/scripts/eco.tcl flow/scripts/port_buffers.tcl eco/tile/eco.tcl eco/tile/reroute_round.tcl \
+	    $(TOP_FLOW)/reroute.tcl) \
+	  -v 'DONT_USE_CELLS=$(TILE_DONT_USE)' -v '$(OPENROAD_VERSION)' -v 'layers $(ECO_TILE_LAYERS)' \
+	  -v 'threads $(ECO_THREADS)' \
+	  -- env ECO_BUILD=$(ECO_TILE) ECO_FROM=8_splice ECO_TO=9_eco ECO_PLATFORM=$(TILE)/platform.tcl \
+	    ECO_SDC=$(ECO_TILE_SDC) ECO_SLOW_LIBS= ECO_FAST_LIBS= ECO_DONT_USE='$(TILE_DONT_USE)' \
+	    ECO_LAYERS=$(ECO_TILE_LAYERS) ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=0 \
+	    $(OPENROAD) -threads $(ECO_THREADS) -no_init -no_splash -exit eco/tile/eco.tcl
+
+# The platform's stream-out, in the ECO synthesis's results folder.
+.PHONY: eco-tile-gds do-eco-tile-gds
+eco-tile-gds: eco-tile-eco eco-tile-synth
+	$(RUN_STAGE) -n 9_gds -d $(ECO_TILE) -o $(ECO_TILE)/9_eco.gds \
+	  $(addprefix -i ,$(ECO_TILE)/9_eco.def) -v '$(shell klayout -v)' \
+	  -- $(MAKE) --no-print-directory do-eco-tile-gds
+
+do-eco-tile-gds:
+	cp $(ECO_TILE)/9_eco.def $(ECO_TILE_ORFS)/results/asap7/gt_tile/base/6_final.def
+	$(MAKE) $(ECO_TILE_ORFS_ARGS) do-gds
+	cp $(ECO_TILE_ORFS)/results/asap7/gt_tile/base/6_final.gds $(ECO_TILE)/9_eco.gds
+
+# The tile's views for the top, each in a session of its own.
+ECO_TILE_VIEW_OPENROAD = env VIEW_DB=$(ECO_TILE)/9_eco.odb VIEW_FOLDER=$(ECO_TILE)/views VIEW_PLATFORM=$(TILE)/platform.tcl \
+  VIEW_NAME=gt_tile VIEW_SDC=$(ECO_TILE_SDC) VIEW_SPEF=$(ECO_TILE)/9_eco.spef VIEW_CLOCK_DRIVER=$(TILE_CLOCK_LEAF) \
+  $(OPENROAD) -threads $(NUM_CORES) -no_init -no_splash -exit
+
+.PHONY: eco-tile-views do-eco-tile-views
+eco-tile-views: eco-tile-eco
+	mkdir -p $(ECO_TILE)/views
+	$(RUN_STAGE) -n views -d $(ECO_TILE)/views \
+	  -o $(ECO_TILE)/views/gt_tile.lef -o $(ECO_TILE)/views/gt_tile_ss.lib -o $(ECO_TILE)/views/gt_tile_tt.lib \
+	  -o $(ECO_TILE)/views/gt_tile_ff.lib \
+	  $(addprefix -i ,$(ECO_TILE)/9_eco.odb $(ECO_TILE)/9_eco.spef $(TILE)/platform.tcl $(ECO_TILE_SDC) flow/scripts/views.tcl) \
+	  -v '$(OPENROAD_VERSION)' -v 'sta $(STA_VERSION)' -v 'clock driver $(TILE_CLOCK_LEAF)' \
+	  -- $(MAKE) --no-print-directory do-eco-tile-views
+
+do-eco-tile-views:
+	VIEW=lef $(ECO_TILE_VIEW_OPENROAD) flow/scripts/views.tcl
+	VIEW=ss $(ECO_TILE_VIEW_OPENROAD) flow/scripts/views.tcl
+	VIEW=tt $(ECO_TILE_VIEW_OPENROAD) flow/scripts/views.tcl
+	VIEW=ff $(ECO_TILE_VIEW_OPENROAD) flow/scripts/views.tcl
+
+# TILE PORT CONSTRAINTS FROM RELEASE 1.1'S FLAT TIMING
+# Release 1.1's sign-off parasitics of both levels, flat timing at FF in both
+# modes with the worst slack beyond every tile pin, and from them the tile's
+# constraints for release 1.2 (eco/tile/port_delays.tcl). eco/tile/func.sdc
+# is committed; make eco-tile-sdc writes it again, and the ECO's stages read
+# the committed file.
+ECO_R11          := $(ECO)/release_1_1
+ECO_PORT_TARGET    := 5
+ECO_PORT_ALLOWANCE := 5
+
+.PHONY: eco-r11-flat eco-tile-sdc
+eco-r11-flat:
+	signoff run signoff/gt_tile.toml --only parasitics --out $(ECO_R11)/gt_tile
+	signoff run signoff/escallonia_gt.toml --only parasitics --out $(ECO_R11)/escallonia_gt
+	env FLAT_PORT_SLACKS=1 scripts/flat_timing.sh -t $(ECO_R11)/escallonia_gt -b $(ECO_R11)/gt_tile \
+	  -o $(ECO_R11)/flat -m "func shift" -c FF -j 2
+
+eco-tile-sdc: eco-r11-flat
+	env PORT_TILE_NETLIST=$(ECO_R11)/gt_tile/layout/final.v PORT_TILE_SPEF=$(ECO_R11)/gt_tile/parasitics/FF.spef \
+	  PORT_PLATFORM=$(TILE)/platform.tcl PORT_SDC=$(TILE_FLOW)/func.sdc \
+	  PORT_FLAT_SLACKS="$(ECO_R11)/flat/port_slacks_func_FF.txt $(ECO_R11)/flat/port_slacks_shift_FF.txt" \
+	  PORT_TARGET=$(ECO_PORT_TARGET) PORT_ALLOWANCE=$(ECO_PORT_ALLOWANCE) \
+	  PORT_OUT=eco/tile/func.sdc PORT_TABLE=eco/tile/port_delays.txt \
+	  sta -no_init -no_splash -exit eco/tile/port_delays.tcl
+
+# TOP
+# Release 1.1's routed top takes the new tiles: their views and GDS. The
+# top's RTL is unchanged but for the tile's sources, which its synthesis
+# reads as a black box; the patched RTL is synthesised for the proof all the
+# same (files.synth).
+ECO_TOP        := $(ECO)/escallonia_gt
+ECO_TOP_ORFS   := $(ECO_TOP)/orfs
+ECO_TOP_SYNTH  := $(ECO_TOP_ORFS)/results/asap7/escallonia_gt/base
+ECO_TOP_RTL     = $(shell flow/scripts/rtl_files.sh $(ECO_SRC)/rtl escallonia_gt)
+ECO_TILE_VIEWS := $(ECO_TILE)/views
+ECO_TILE_VIEW_FILES = $(ECO_TILE_VIEWS)/gt_tile.lef $(ECO_TILE_VIEWS)/gt_tile_ss.lib $(ECO_TILE_VIEWS)/gt_tile_ff.lib
+
+ECO_TOP_ORFS_ARGS = -f $(FLOW_HOME)/Makefile --no-print-directory \
+  DESIGN_CONFIG=$(CURDIR)/$(TOP_FLOW)/config.mk \
+  WORK_HOME=$(CURDIR)/$(ECO_TOP_ORFS) FLOW_VARIANT=base \
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(TOP_DONT_USE)' \
+  TILE_VIEWS=$(abspath $(ECO_TILE_VIEWS)) VERILOG_FILES='$(abspath $(ECO_TOP_RTL))'
+
+.PHONY: eco-top-synth do-eco-top-synth
+eco-top-synth: eco-src eco-tile-views
+	$(RUN_STAGE) -n 1_synth -d $(ECO_TOP) -o $(ECO_TOP)/1_synth.v \
+	  $(addprefix -i ,$(ECO_TOP_RTL) $(TOP_FLOW)/config.mk $(TOP_FLOW)/func.sdc $(ECO_TILE_VIEW_FILES)) \
+	  -v 'DONT_USE_CELLS=$(TOP_DONT_USE)' -v 'FLOW_HOME=$(FLOW_HOME)' -v '$(shell $(YOSYS) -V)' \
+	  -- $(MAKE) --no-print-directory do-eco-top-synth
+
+do-eco-top-synth:
+	rm -rf $(ECO_TOP_ORFS)
+	$(MAKE) $(ECO_TOP_ORFS_ARGS) $(CURDIR)/$(ECO_TOP_SYNTH)/1_2_yosys.v
+	perl -0pe 's/\bgt_tile\s+#\((?:[^()]|\([^()]*\))*\)\s*/gt_tile /g' $(ECO_TOP_SYNTH)/1_2_yosys.v > $(ECO_TOP)/1_synth.v
+	if grep -q 'gt_tile #' $(ECO_TOP)/1_synth.v; then echo "tile parameters left in the netlist" >&2; exit 1; fi
+
+# Release 1.1's routed top (top-eco's database) is the start of the round.
+.PHONY: eco-top-start
+eco-top-start: top-eco
+	$(RUN_STAGE) -n 8_start -d $(ECO_TOP) \
+	  -o $(ECO_TOP)/8_start.odb -o $(ECO_TOP)/8_start.v -o $(ECO_TOP)/8_start.spef \
+	  $(addprefix -i ,$(TOP)/7_eco.odb $(TOP)/7_eco.v $(TOP)/7_eco.spef) \
+	  -- bash -c 'for f in odb v spef; do cp $(TOP)/7_eco.$$f $(ECO_TOP)/8_start.$$f; done'
+
+# A timing round of the top with the new tile views, only where a hold or
+# slew miss is left (flow/escallonia_gt/eco.tcl with ECO_WHEN_FAILING): it
+# may add and size buffers; no cell of release 1.1 moves or is removed.
+ECO_TOP_ENV = env ECO_BUILD=$(ECO_TOP) TOP_FLOW=$(TOP_FLOW) ECO_PLATFORM=$(TOP)/platform.tcl ECO_SDC=$(TOP_FLOW)/repair.sdc \
+  ECO_SLOW_LIBS=$(abspath $(ECO_TILE_VIEWS))/gt_tile_ss.lib ECO_FAST_LIBS=$(abspath $(ECO_TILE_VIEWS))/gt_tile_ff.lib \
+  ECO_DONT_USE='$(TOP_DONT_USE)' ECO_LAYERS=M2-M7 ECO_SETUP_MARGIN=10 ECO_SLEW_MARGIN=10 ECO_MAX_BUFFER_PERCENT=10
+
+.PHONY: eco-top-eco
+eco-top-eco: eco-top-start eco-tile-views
+	$(RUN_STAGE) -n 9_eco -d $(ECO_TOP) -o $(ECO_TOP)/9_eco.odb -o $(ECO_TOP)/9_eco.def -o $(ECO_TOP)/9_eco.v -o $(ECO_TOP)/9_eco.spef \
+	  $(addprefix -i ,$(ECO_TOP)/8_start.odb $(ECO_TOP)/8_start.spef $(ECO_TOP)/8_start.v $(TOP_STAGE_INPUTS) $(ECO_TILE_VIEW_FILES) \
+	    $(TOP_FLOW)/eco.tcl flow/scripts/eco.tcl flow/scripts/port_buffers.tcl $(TOP_FLOW)/reroute.tcl $(TOP_FLOW)/reroute_round.tcl) \
+	  -v '$(OPENROAD_VERSION)' \
+	  -- $(ECO_TOP_ENV) ECO_FROM=8_start ECO_TO=9_eco ECO_HOLD_MARGIN=10 ECO_WHEN_FAILING=1 \
+	    $(OPENROAD) -threads $(NUM_CORES) -no_init -no_splash -exit $(TOP_FLOW)/eco.tcl
+
+# The platform's stream-out with the new tile's GDS merged in.
+.PHONY: eco-top-gds do-eco-top-gds
+eco-top-gds: eco-top-eco eco-top-synth eco-tile-gds
+	$(RUN_STAGE) -n 9_gds -d $(ECO_TOP) -o $(ECO_TOP)/9_eco.gds \
+	  $(addprefix -i ,$(ECO_TOP)/9_eco.def $(ECO_TILE)/9_eco.gds) -v '$(shell klayout -v)' \
+	  -- $(MAKE) --no-print-directory do-eco-top-gds
+
+do-eco-top-gds:
+	cp $(ECO_TOP)/9_eco.def $(ECO_TOP_SYNTH)/6_final.def
+	$(MAKE) $(ECO_TOP_ORFS_ARGS) ADDITIONAL_GDS=$(abspath $(ECO_TILE))/9_eco.gds do-gds
+	cp $(ECO_TOP_SYNTH)/6_final.gds $(ECO_TOP)/9_eco.gds
+
+# The top's abstract and timing models, each corner in a session of its own.
+ECO_TOP_VIEW_OPENROAD = env VIEW_DB=$(ECO_TOP)/9_eco.odb VIEW_FOLDER=$(ECO_TOP)/views VIEW_PLATFORM=$(TOP)/platform.tcl \
+  VIEW_NAME=escallonia_gt VIEW_SDC=$(TOP_FLOW)/func.sdc VIEW_SPEF=$(ECO_TOP)/9_eco.spef \
+  VIEW_MACRO_LIBS=$(abspath $(ECO_TILE_VIEWS))/gt_tile_@CORNER@.lib \
+  $(OPENROAD) -threads $(NUM_CORES) -no_init -no_splash -exit
+
+.PHONY: eco-top-views do-eco-top-views
+eco-top-views: eco-top-eco
+	mkdir -p $(ECO_TOP)/views
+	$(RUN_STAGE) -n views -d $(ECO_TOP)/views \
+	  -o $(ECO_TOP)/views/escallonia_gt.lef -o $(ECO_TOP)/views/escallonia_gt_ss.lib -o $(ECO_TOP)/views/escallonia_gt_ff.lib \
+	  $(addprefix -i ,$(ECO_TOP)/9_eco.odb $(ECO_TOP)/9_eco.spef $(TOP)/platform.tcl $(TOP_FLOW)/func.sdc \
+	    flow/scripts/views.tcl $(ECO_TILE_VIEW_FILES)) \
+	  -v '$(OPENROAD_VERSION)' \
+	  -- $(MAKE) --no-print-directory do-eco-top-views
+
+do-eco-top-views:
+	VIEW=lef $(ECO_TOP_VIEW_OPENROAD) flow/scripts/views.tcl
+	VIEW=ss $(ECO_TOP_VIEW_OPENROAD) flow/scripts/views.tcl
+	VIEW=ff $(ECO_TOP_VIEW_OPENROAD) flow/scripts/views.tcl
+
+# HAND-OFF OF RELEASE 1.2
+ECO_HANDOFF := $(ECO)/handoff
+.PHONY: eco-handoff
+eco-handoff: eco-top-gds eco-top-views eco-tile-views eco-tile-gds
+	rm -rf $(ECO_HANDOFF)
+	mkdir -p $(ECO_HANDOFF)/escallonia_gt $(ECO_HANDOFF)/gt_tile
+	cp $(ECO_TOP)/9_eco.gds $(ECO_HANDOFF)/escallonia_gt/escallonia_gt.gds
+	cp $(ECO_TOP)/9_eco.v $(ECO_HANDOFF)/escallonia_gt/escallonia_gt.v
+	cp $(ECO_TOP)/9_eco.spef $(ECO_HANDOFF)/escallonia_gt/escallonia_gt.spef
+	cp $(ECO_TOP)/views/escallonia_gt.lef $(ECO_TOP)/views/escallonia_gt_ss.lib $(ECO_TOP)/views/escallonia_gt_ff.lib $(ECO_HANDOFF)/escallonia_gt/
+	cp $(TOP)/6_final.sdc $(ECO_HANDOFF)/escallonia_gt/escallonia_gt_func.sdc
+	cp $(TOP_FLOW)/shift.sdc $(ECO_HANDOFF)/escallonia_gt/escallonia_gt_shift.sdc
+	cp $(ECO_TILE)/9_eco.gds $(ECO_HANDOFF)/gt_tile/gt_tile.gds
+	cp $(ECO_TILE)/9_eco.v $(ECO_HANDOFF)/gt_tile/gt_tile.v
+	cp $(ECO_TILE)/9_eco.spef $(ECO_HANDOFF)/gt_tile/gt_tile.spef
+	cp $(ECO_TILE_VIEWS)/gt_tile.lef $(ECO_TILE_VIEWS)/gt_tile_ss.lib $(ECO_TILE_VIEWS)/gt_tile_ff.lib $(ECO_HANDOFF)/gt_tile/
+	cp $(ECO_TILE_SDC) $(ECO_HANDOFF)/gt_tile/gt_tile_func.sdc
+	cp $(TILE_FLOW)/shift.sdc $(ECO_HANDOFF)/gt_tile/gt_tile_shift.sdc
+	ls -l $(ECO_HANDOFF)/*
+
+# THE WHOLE CHANGE
+# From a clean checkout: the patch, the tile's ECO on release 1.1's tile,
+# its GDS and views, the top's ECO on release 1.1's top with the new views,
+# its GDS and the hand-off views. Release 1.1's tile is made in a make run
+# of its own first, because the top's view step names the tile's database
+# when make starts (top.mk).
+.PHONY: eco-quality-cut
+eco-quality-cut:
+	$(MAKE) --no-print-directory tile-gds
+	$(MAKE) --no-print-directory eco-handoff
