@@ -219,3 +219,77 @@ until the first ``soc`` aligns the timer. Its test was added all the same
        fabric-only reset, alone and behind a ``STATUS`` read, the fabric
        clock's phase drawn at random: all end OKAY within one more wait
        state)
+
+Review of the leg quality cut (release 1.2)
+-------------------------------------------
+
+The change of release 1.2, a minimum quality on each leg made as a
+functional ECO on release 1.1's routed databases (*Escallonia-GT
+specification*, *Release 1.2: leg quality cut*), was reviewed against its
+implementation plan before the work began. The review found four faults in
+the plan, numbered here after the ones above. Each was fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 17
+     - A uniform 5 ps cut of the tile's minimum input delay does not give
+       5 ps of hold slack across the tile boundary in flat timing. The
+       tile's hold repair adds delay only until a path meets its target, so
+       a ``bc_data`` bit with 5 ps or more of surplus inside the tile gets
+       nothing and stays at +0.0 ps in flat timing, where the top's repair
+       left it. The new paths from ``cfg_wdata[31:28]`` had no hold arcs in
+       release 1.1's views, so the top never padded them, and the tile's
+       outputs into the hub had no cut at all.
+     - serious
+     - Each tile port's minimum delay, inputs and outputs alike, is taken
+       from release 1.1's flat timing at FF: the worst flat hold slack
+       beyond the port over the sixteen instances, less the tile alone's,
+       less the 5 ps target and an allowance (``eco/tile/port_delays.tcl``).
+       Flat hold is read before the tile's views are written for the top.
+     - flat timing at FF in both modes on the ECO's databases, with every
+       path across a tile boundary at +5 ps or more
+       (``FLAT_BOUNDARY_HOLD_TARGET``)
+   * - 18
+     - Bringing the patched netlist's fan-in cones of the 72 leg registers
+       into the routed tile would remove every pT and eta compare, about
+       4,000 to 6,500 placed cells whose gate names do not match, so the
+       ``[frozen]`` placement keep fails; keeping them instead leaves
+       thousands of dead cells in a tile routed at 63.7%.
+     - serious
+     - Only the new logic is spliced in (``eco/tile/splice.tcl``): 80 scan
+       flops, the 4-bit compares with an AND ahead of each leg register's
+       input, and the read-back of bits 31:28, 629 cells in all besides
+       four input buffers. The splice is proved against the patched RTL's
+       synthesis.
+     - sign-off of ``gt_tile_eco``: ``frozen`` (pins, outline and placement
+       kept) and ``equiv`` against the patched synthesis
+   * - 19
+     - A configuration written for release 1.1 with ones in bits 31:28 of
+       ``LEG_A_PT`` or ``LEG_B_PT`` changes its selection. Release 1.1
+       ignored those bits, so a word such as 0xFFFF0014 (pT 20 to 4095) was
+       legal; in release 1.2 it sets ``qual_min`` to 15.
+     - minor
+     - *Escallonia-GT interface* (*Releases*) states that a release 1.1
+       word keeps its selection only with zeros in bits 31:28.
+     - tile ``random`` (case ``tile_legacy``: release 1.1 words with ones
+       in bits 31:28, 0xFFFF0014 on both legs), top ``uneven`` (case
+       ``quality``, tiles programmed with 0xFFFF0014)
+   * - 20
+     - The flop count left out the write and read data bits. The tile
+       registers only ``cfg_wdata[27:0]`` and reads bits 31:28 as constant
+       zero, so writing and reading ``qual_min`` needs 8 more flops, 80 in
+       all, and 8 more clock sinks under the ``[frozen]`` table's
+       exceptions.
+     - minor
+     - The plan counts 80 flops: 72 ``qual_min`` bits, ``access_data[31:28]``
+       and ``read_data[31:28]``.
+     - tile ``regs`` (``qual_min`` 0 to 15 written and read back on both
+       legs of every condition, bits 15:12 reading zero), top
+       ``write_all``

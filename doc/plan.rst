@@ -722,3 +722,116 @@ register to its pins. The budgets count from the mean clock arrival at the
 tile's registers, and no minimum delay is credited to the top's wiring.
 
 The tile SDC sets an input delay of 650 ps and an output delay of 650 ps, with minimum delays of 0.
+
+Release 1.2: leg quality cut
+----------------------------
+
+Release 1.2 adds a minimum quality, ``qual_min``, to each leg of a condition
+(*Escallonia-GT interface*, *Releases*). It is the first change to a
+released design, so it is made as a functional ECO on release 1.1's routed
+databases. Release 1.1's RTL, benches, flow scripts and ``make signoff``
+stay as they are and still build release 1.1. The change lives in ``eco/``:
+
+* ``0001-rtl-leg-quality-cut.patch`` and ``0002-bench-leg-quality-cut.patch``
+  change the RTL and the benches. ``make eco-src`` applies them, in that
+  order, to a copy of ``rtl/`` and ``tb/`` under ``build/eco/src``. The
+  model writes release 1.2's cases into ``eco/cases``.
+* ``eco.mk`` holds the ECO's stages, and ``make eco-quality-cut`` runs them
+  all from a clean checkout, release 1.1's stages first where the cache
+  lacks them.
+
+Function in the tile
+~~~~~~~~~~~~~~~~~~~~
+
+Each leg's ``LEG_x_PT`` register grows from 24 to 28 bits, with
+``qual_min`` in the new top bits, and keeps its write enable and clock gate.
+The tile registers ``cfg_wdata[31:28]`` with the rest of the write word and
+returns bits 31:28 on reads. The quality compare is part of the leg cut
+sampled once a crossing, beside the pT and eta compares, so no path of the
+pair scan gets longer and the latency stays at 50 cycles. Every register of
+release 1.1 keeps its name. The tile gains 80 flops: 72 ``qual_min`` bits,
+``access_data[31:28]`` and ``read_data[31:28]``.
+
+The splice
+~~~~~~~~~~
+
+Synthesising the patched RTL would give the leg registers new fan-in cones
+whose gates match none of release 1.1's, and bringing them in would remove
+thousands of placed cells. So only the new logic is spliced into release
+1.1's routed tile (``eco/tile/splice.tcl``, stage ``8_splice``), and the
+patched RTL's synthesis (``build/eco/gt_tile/1_synth.v``) is what the
+sign-off proves the result against:
+
+* the 80 flops, created as scan flops under the names that the patched
+  synthesis gives them, each clocked by the net that clocks most of its
+  word's flops and placed at their centre;
+* the logic between the registers, written as one module
+  (``eco/tile/gt_tile_qual_glue.sv``) and mapped onto the kit's LVT cells
+  by Yosys and ABC (``eco/tile/glue_synth.tcl``): the write data with the
+  synchronous reset, a 4-bit compare of each object's quality with each
+  leg's ``qual_min``, ANDed into the input of the leg register, and the
+  read-back of bits 31:28. Its inputs are the registers' QN pins, so each
+  input is the inverse of a register's value;
+* an input buffer on each of ``cfg_wdata[31:28]``, which release 1.1 left
+  unread.
+
+A new gate starts at the centre of the cells it connects to, found in a few
+passes over the new gates with release 1.1's cells fixed; nets of more than
+twelve pins (reset, address, shared write data) are left out of the pull.
+Legalization then moves only the new cells, with every other cell locked.
+The fill cells of release 1.1 are taken out for the legalization and put
+back under their own names and in their own places, except where a new cell
+now stands.
+
+Each new flop enters the scan chain that passes nearest, after the chain
+flop closest to it, through the hold buffers of that link; the four chains
+keep within one flop of each other.
+
+The nets whose pins changed lose their wires and are routed again. The
+router's markers that are left, the clock nets' double-spacing rule
+included, get rounds in openroad sessions of their own on the written
+database (``route_rounds_apart``, ``eco/tile/reroute_round.tcl`` on the
+tile's layers M2 to M6).
+
+Hold margin across the tile boundary
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.1 the worst broadcast hold at FF is +0.2 ps at the top and
++0.0 ps in flat timing, because the top's repairs lose their margin once
+routed. Release 1.2 states a margin of 5 ps on every path across a tile
+boundary at FF, in both modes, in flat timing.
+
+A uniform cut of the tile's minimum delays does not give it: the tile's
+hold repair adds delay only until a path meets its target, so a path with
+surplus inside the tile gets nothing. Each port therefore gets its own
+minimum delay (``eco/tile/port_delays.tcl``, ``make eco-tile-sdc``). For a
+port *p*, release 1.1's flat timing at FF gives the worst hold slack beyond
+*p* in each of the sixteen instances and in both modes, and the tile alone
+gives the worst hold slack of the paths from or to *p* under release 1.1's
+constraints. Their difference is what the top adds or takes away outside
+the tile. The port's minimum delay is
+
+   min over instances and modes (flat slack − tile slack) − 5 ps − allowance,
+
+and never more than release 1.1's 0. The allowance of 5 ps covers flat
+timing reading worse than the tile alone and the tile's repairs losing
+margin once routed. The tile's timing round (stage ``9_eco``) repairs hold
+to these constraints, so the tile itself pads each path by what flat timing
+lacks. Flat hold is read on the ECO's tile before its views go to the top.
+
+The top
+~~~~~~~
+
+The top's netlist does not change: ``cfg_wdata[31:28]`` already reaches
+every tile. The top takes the new tile views and GDS, and gets a timing
+round of its own only where a hold or slew miss is left (stage ``9_eco``
+with ``ECO_WHEN_FAILING``). Such a round may add and size buffers; no cell
+of release 1.1 moves or is removed, and pins and outline stay.
+
+Sign-off of the change
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each level has its own sign-off configuration with the same locked limits
+(``signoff/gt_tile_eco.toml``, ``signoff/escallonia_gt_eco.toml``), with a
+``[frozen]`` table against release 1.1's database and ``files.synth`` from
+the patched RTL's synthesis.

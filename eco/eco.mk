@@ -195,8 +195,8 @@ do-eco-top-synth:
 eco-top-start: top-eco
 	$(RUN_STAGE) -n 8_start -d $(ECO_TOP) \
 	  -o $(ECO_TOP)/8_start.odb -o $(ECO_TOP)/8_start.v -o $(ECO_TOP)/8_start.spef \
-	  $(addprefix -i ,$(TOP)/7_eco.odb $(TOP)/7_eco.v $(TOP)/7_eco.spef) \
-	  -- bash -c 'for f in odb v spef; do cp $(TOP)/7_eco.$$f $(ECO_TOP)/8_start.$$f; done'
+	  $(addprefix -i ,$(TOP)/7_eco.odb $(TOP)/7_eco.v $(TOP)/7_eco.spef $(TOP)/platform.tcl) \
+	  -- bash -c 'for f in odb v spef; do cp $(TOP)/7_eco.$$f $(ECO_TOP)/8_start.$$f; done; cp $(TOP)/platform.tcl $(ECO_TOP)/'
 
 # A timing round of the top with the new tile views, only where a hold or
 # slew miss is left (flow/escallonia_gt/eco.tcl with ECO_WHEN_FAILING): it
@@ -277,3 +277,110 @@ eco-handoff: eco-top-gds eco-top-views eco-tile-views eco-tile-gds
 eco-quality-cut:
 	$(MAKE) --no-print-directory tile-gds
 	$(MAKE) --no-print-directory eco-handoff
+
+# PROJECT CHECKS ON RELEASE 1.2
+# The checks of the final levels (Makefile) on the ECO's databases and
+# sign-off outputs, each shown failing on a bad input as release 1.1's are.
+# Flat timing also asks for 5 ps of hold slack at FF on every path across a
+# tile boundary, and the netlist latency runs release 1.2's workload, whose
+# conditions carry quality cuts.
+ECO_SIGNOFF_TOP  := build/signoff/escallonia_gt_eco
+ECO_SIGNOFF_TILE := build/signoff/gt_tile_eco
+ECO_HOLD_TARGET  := 5
+
+.PHONY: eco-flat-timing eco-netlist-latency eco-netlist-latency-fail eco-tile-scan eco-tile-scan-fail \
+  eco-top-scan eco-top-scan-fail eco-four-state eco-four-state-fail eco-tile-clock eco-top-clock \
+  eco-model-check eco-final-check
+eco-flat-timing:
+	env FLAT_BOUNDARY_HOLD_TARGET=$(ECO_HOLD_TARGET) scripts/flat_timing.sh -t $(ECO_SIGNOFF_TOP) -b $(ECO_SIGNOFF_TILE) \
+	  -o $(ECO)/flat_timing -j $(FLAT_JOBS)
+
+eco-netlist-latency:
+	scripts/netlist_latency.sh --top $(ECO_TOP)/9_eco.v --tile $(ECO_TILE)/9_eco.v --bench $(ECO_SRC)/tb \
+	  --case eco/cases/workload --out $(ECO)/latency_work/netlist
+
+eco-netlist-latency-fail:
+	mkdir -p $(ECO)/latency_work
+	if scripts/netlist_latency.sh --broken-tile --top $(ECO_TOP)/9_eco.v --tile $(ECO_TILE)/9_eco.v --bench $(ECO_SRC)/tb \
+	    --case eco/cases/workload --out $(ECO)/latency_work/broken_tile > $(ECO)/latency_work/broken_tile.log; then \
+	  echo "netlist_latency.sh passed a broken tile" >&2; exit 1; \
+	fi
+	grep -F "words differ from the model" $(ECO)/latency_work/broken_tile.log
+
+eco-tile-scan:
+	scripts/scan_flush.sh tile --netlist $(ECO_TILE)/9_eco.v --chains $(ECO_TILE)/reports/scan_chains.txt \
+	  --threads $(NUM_CORES) --out $(ECO_TILE)/scan_flush
+
+eco-tile-scan-fail:
+	if scripts/scan_flush.sh tile --netlist $(ECO_TILE)/9_eco.v --chains $(ECO_TILE)/reports/scan_chains.txt \
+	    --threads $(NUM_CORES) --break 2 --out $(ECO_TILE)/scan_flush_fail > $(ECO_TILE)/scan_flush_fail.log 2>&1; then \
+	  echo "scan_flush passed a tile with a flop bypassed in chain 2" >&2; exit 1; \
+	fi
+	grep -E '^chain 2  .*  FAIL \(length differs\)$$' $(ECO_TILE)/scan_flush_fail.log
+
+eco-top-scan:
+	scripts/scan_flush.sh top --netlist $(ECO_TOP)/9_eco.v --chains $(TOP)/reports/scan_chains.txt \
+	  --tile-netlist $(ECO_TILE)/9_eco.v --tile-chains $(ECO_TILE)/reports/scan_chains.txt \
+	  --threads $(NUM_CORES) --out $(ECO_TOP)/scan_flush
+
+eco-top-scan-fail:
+	if scripts/scan_flush.sh top --netlist $(ECO_TOP)/9_eco.v --chains $(TOP)/reports/scan_chains.txt \
+	    --tile-netlist $(ECO_TILE)/9_eco.v --tile-chains $(ECO_TILE)/reports/scan_chains.txt \
+	    --threads $(NUM_CORES) --break 5 --out $(ECO_TOP)/scan_flush_fail > $(ECO_TOP)/scan_flush_fail.log 2>&1; then \
+	  echo "scan_flush passed a top with a flop bypassed in chain 5" >&2; exit 1; \
+	fi
+	grep -E '^chain 5  .*  FAIL \(length differs\)$$' $(ECO_TOP)/scan_flush_fail.log
+
+eco-four-state: eco-src
+	scripts/four_state.sh --design designs/escallonia_gt_eco.json --bench $(ECO_SRC)/tb --out $(ECO)/four_state
+
+eco-four-state-fail: eco-src
+	if scripts/four_state.sh --design designs/escallonia_gt_eco.json --bench $(ECO_SRC)/tb --out $(ECO)/four_state_fail \
+	    --early-release core > $(ECO)/four_state_fail.log 2>&1; then \
+	  echo "four_state.sh passed an early core reset release" >&2; exit 1; \
+	fi
+	grep -F "alg_valid unknown" $(ECO)/four_state_fail.log
+
+eco-tile-clock:
+	env CLOCK_DB=$(ECO_TILE)/9_eco.odb CLOCK_SPEF=$(ECO_TILE)/9_eco.spef CLOCK_PLATFORM=$(TILE)/platform.tcl $(CLOCK_REPORT)
+
+eco-top-clock:
+	status=0; \
+	for corner in SS TT FF; do \
+	  env CLOCK_DB=$(ECO_TOP)/9_eco.odb CLOCK_SPEF=$(ECO_TOP)/9_eco.spef CLOCK_PLATFORM=$(TOP)/platform.tcl \
+	    CLOCK_CORNER=$$corner CLOCK_MAX_MACRO_SPREAD=25 $(CLOCK_REPORT) || status=1; \
+	done; \
+	exit $$status
+
+eco-model-check:
+	status=0; \
+	scripts/model_check.sh -t $(ECO_SIGNOFF_TOP) -b $(ECO_SIGNOFF_TILE) -c SS \
+	  -l $(ECO_TILE_VIEWS)/gt_tile_ss.lib -o $(ECO)/model_check || status=1; \
+	scripts/model_check.sh -t $(ECO_SIGNOFF_TOP) -b $(ECO_SIGNOFF_TILE) -c FF \
+	  -l $(ECO_TILE_VIEWS)/gt_tile_ff.lib -o $(ECO)/model_check || status=1; \
+	scripts/model_check.sh -B $(ECO_TOP)/9_eco.odb -x $(ECO_TILE_VIEWS)/gt_tile_ss.lib -c SS \
+	  -l $(ECO_TOP)/views/escallonia_gt_ss.lib -o $(ECO)/model_check/top || status=1; \
+	scripts/model_check.sh -B $(ECO_TOP)/9_eco.odb -x $(ECO_TILE_VIEWS)/gt_tile_ff.lib -c FF \
+	  -l $(ECO_TOP)/views/escallonia_gt_ff.lib -o $(ECO)/model_check/top || status=1; \
+	exit $$status
+
+eco-final-check:
+	env CHECK_DB=$(ECO_TILE)/9_eco.odb $(TILE_CHECK)
+	env CHECK_DB=$(ECO_TOP)/9_eco.odb TILE_BUILD=$(ECO_TILE) TILE_FLOW=$(TILE_FLOW) \
+	  $(OPENROAD) -no_init -no_splash -exit flow/check_floorplan.tcl
+
+# The spliced tile's chains as the layout holds them, for the scan shift
+# check (eco/tile/chains.tcl).
+.PHONY: eco-tile-chains
+eco-tile-chains: eco-tile-eco
+	$(RUN_STAGE) -n chains -d $(ECO_TILE) -o $(ECO_TILE)/reports/scan_chains.txt \
+	  $(addprefix -i ,$(ECO_TILE)/9_eco.odb eco/tile/chains.tcl) -v '$(OPENROAD_VERSION)' \
+	  -- env CHAINS_DB=$(ECO_TILE)/9_eco.odb CHAINS_REPORT=$(ECO_TILE)/reports/scan_chains.txt \
+	    $(OPENROAD) -no_init -no_splash -exit eco/tile/chains.tcl
+
+# SIGN-OFF OF RELEASE 1.2
+# Both levels' ECOs, signoff run at both levels and every project check on
+# the results (scripts/signoff_eco.sh). It takes hours and runs outside CI.
+.PHONY: signoff-eco
+signoff-eco:
+	NUM_CORES=$(NUM_CORES) scripts/signoff_eco.sh

@@ -3,11 +3,23 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 out=build/four_state
+design=design.json
+bench=tb
 plusargs=()
 while [ $# -gt 0 ]; do
   case "$1" in
     --out)
       out=$2
+      shift 2
+      ;;
+    # The design file that lists the RTL, and the bench folder: release 1.2
+    # is run from its patched copy (designs/escallonia_gt_eco.json)
+    --design)
+      design=$2
+      shift 2
+      ;;
+    --bench)
+      bench=$2
       shift 2
       ;;
     # Lets go of that reset before its clock samples it, so the run must fail
@@ -34,13 +46,13 @@ for tool in iverilog vvp python3 timeout; do
 done
 
 # BUILD
-if ! rtl=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))'); then
-  echo "FAIL: cannot read the RTL list from design.json"
+if ! rtl=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design"); then
+  echo "FAIL: cannot read the RTL list from $design"
   exit 1
 fi
 mapfile -t files <<< "$rtl"
-if ! iverilog -g2012 -I tb -o "$out/four_state.vvp" -s gt_four_state_tb \
-    tb/gt_icg_model.sv "${files[@]}" tb/gt_four_state_tb.sv > "$out/compile.log" 2>&1; then
+if ! iverilog -g2012 -I "$bench" -o "$out/four_state.vvp" -s gt_four_state_tb \
+    "$bench/gt_icg_model.sv" "${files[@]}" "$bench/gt_four_state_tb.sv" > "$out/compile.log" 2>&1; then
   grep -v "sorry: constant selects" "$out/compile.log" | tail -n 20
   echo "FAIL: iverilog could not build the bench (log $out/compile.log)"
   exit 1

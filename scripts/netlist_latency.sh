@@ -4,6 +4,7 @@ cd "$(dirname "$0")/.."
 
 usage() {
   echo "usage: scripts/netlist_latency.sh [--top NETLIST] [--tile NETLIST] [--out DIR] [--seed N] [--broken-tile]" >&2
+  echo "         [--bench DIR] [--case DIR]   bench folder (tb) and workload case (tests/cases/workload)" >&2
   exit 2
 }
 
@@ -12,6 +13,8 @@ tile=build/gt_tile/6_final.v
 out=
 seed=1
 broken=0
+bench=tb
+case_dir=tests/cases/workload
 while [ $# -gt 0 ]; do
   case $1 in
     --top)         [ $# -ge 2 ] || usage; top=$2; shift 2 ;;
@@ -19,6 +22,8 @@ while [ $# -gt 0 ]; do
     --out)         [ $# -ge 2 ] || usage; out=$2; shift 2 ;;
     --seed)        [ $# -ge 2 ] || usage; seed=$2; shift 2 ;;
     --broken-tile) broken=1; shift ;;
+    --bench)       [ $# -ge 2 ] || usage; bench=$2; shift 2 ;;
+    --case)        [ $# -ge 2 ] || usage; case_dir=$2; shift 2 ;;
     *)             usage ;;
   esac
 done
@@ -30,7 +35,6 @@ fi
 threads=${NUM_CORES:-4}
 platform=build/gt_tile/platform.tcl
 limits=signoff/escallonia_gt.limits.toml
-case_dir=tests/cases/workload
 
 fail() {
   echo "netlist latency: FAIL ($*)"
@@ -43,7 +47,8 @@ for tool in verilator yosys perl python3 /usr/bin/time; do
   command -v "$tool" >/dev/null 2>&1 || fail "missing tool $tool"
 done
 [[ "$seed" =~ ^[1-9][0-9]*$ ]] || fail "seed $seed is not a positive number"
-for file in "$top" "$tile" "$platform" "$limits" "$case_dir/meta.hex" "$case_dir/alg.hex"; do
+for file in "$top" "$tile" "$platform" "$limits" "$case_dir/meta.hex" "$case_dir/alg.hex" \
+    "$bench/escallonia_gt_tb.sv" "$bench/netlist/latency_monitor.sv" "$bench/gt_icg_model.sv" "$bench/cell_models.tcl"; do
   [ -s "$file" ] || fail "missing $file"
 done
 
@@ -58,6 +63,7 @@ rm -rf "$out"
 mkdir -p "$out"
 echo "top netlist  $top"
 echo "tile netlist $tile"
+echo "bench $bench, workload $case_dir"
 echo "latency limit $limit cycles"
 
 # NETLIST COPIES
@@ -99,19 +105,19 @@ perl -0777 -ne '
       $count{$files[0]}, $count{$files[1]}, $count{$files[0]} + 16 * $count{$files[1]};
   }
 ' "$out/top.v" "$out/tile.v" > "$out/cells.list"
-yosys -q -l "$out/cell_models.log" -c tb/cell_models.tcl -- \
-  "$out/cells.v" "$out/cells.list" "$platform" tb/gt_icg_model.sv > /dev/null || fail "cell models, see $out/cell_models.log"
+yosys -q -l "$out/cell_models.log" -c "$bench/cell_models.tcl" -- \
+  "$out/cells.v" "$out/cells.list" "$platform" "$bench/gt_icg_model.sv" > /dev/null || fail "cell models, see $out/cell_models.log"
 grep 'cell models:' "$out/cell_models.log"
 
 # BUILD
-sources=(tb/gt_icg_model.sv "$out/cells.v" "$out/tile.v")
+sources=("$bench/gt_icg_model.sv" "$out/cells.v" "$out/tile.v")
 [ "$broken" -eq 1 ] && sources+=("$out/tile_broken.v")
-sources+=("$out/top.v" tb/escallonia_gt_tb.sv tb/netlist/latency_monitor.sv)
+sources+=("$out/top.v" "$bench/escallonia_gt_tb.sv" "$bench/netlist/latency_monitor.sv")
 
 echo "building with $threads threads, log $out/build.log"
 /usr/bin/time -v -o "$out/build.time" \
   verilator --binary --timing -j "$threads" --top-module escallonia_gt_tb --timescale 1ns/1ps \
-  --x-assign unique --x-initial unique -Wno-lint -Wno-style -Wno-ZERODLY -Itb --Mdir "$out/obj" -o sim "${sources[@]}" \
+  --x-assign unique --x-initial unique -Wno-lint -Wno-style -Wno-ZERODLY -I"$bench" --Mdir "$out/obj" -o sim "${sources[@]}" \
   > "$out/build.log" 2>&1 || fail "build, see $out/build.log"
 grep -E 'Elapsed|Maximum resident' "$out/build.time" | sed 's/^\s*/build: /'
 

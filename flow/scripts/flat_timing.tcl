@@ -404,6 +404,47 @@ foreach tile $tile_names {
   lappend all_boundary {*}[get_pins -of_objects [get_cells $tile]]
 }
 
+# PORT SLACKS
+# With FLAT_PORT_SLACKS set, the worst slack of this run's check at the leaf
+# pins beyond each tile pin is written for every instance, one line a pin:
+# instance, pin, direction, slack in ps ("-" where no timed path passes).
+# An ECO takes each tile port's constraint from these lines.
+proc pin_loads {pin} {
+  if {[get_property $pin direction] eq "input"} {
+    return [lindex [leaf_loads [[$pin term] net]] 0]
+  }
+  lassign [leaf_loads [$pin net]] loads others
+  foreach other $others {
+    if {$other ne $pin && [get_property $other direction] eq "input"} {
+      lappend loads {*}[lindex [leaf_loads [[$other term] net]] 0]
+    }
+  }
+  return $loads
+}
+
+if {[setting FLAT_PORT_SLACKS] ne ""} {
+  set port_file $work/port_slacks_${mode}_$corner.txt
+  set sink [open $port_file w]
+  set written 0
+  foreach tile $tile_names {
+    foreach pin [get_pins -of_objects [get_cells $tile]] {
+      set worst ""
+      foreach load [pin_loads $pin] {
+        set slack [get_property $load $slack_property]
+        if {[string is double -strict $slack] && abs($slack) < 1e6 && ($worst eq "" || $slack < $worst)} {
+          set worst $slack
+        }
+      }
+      set name [string range [get_full_name $pin] [string length $tile/] end]
+      puts $sink [format "%s %s %s %s" $tile $name [get_property $pin direction] \
+        [expr {$worst eq "" ? "-" : [format %.2f $worst]}]]
+      incr written
+    }
+  }
+  close $sink
+  puts "  port slacks of $written tile pins in $port_file"
+}
+
 # TABLE
 puts ""
 puts "Instance            registers  clock arrival  loop slack  condition  boundary $check"
@@ -426,6 +467,21 @@ if {[dict size $loop_slack]} {
     puts [path_line $path]
     if {$slack < 0} {
       fail [format "running-best loop of %s condition %s has slack %.1f ps" $tile $condition $slack]
+    }
+  }
+}
+
+# An ECO may ask for a hold margin on every path across a tile boundary
+# (FLAT_BOUNDARY_HOLD_TARGET in ps); without it only a negative slack fails.
+set boundary_target [setting FLAT_BOUNDARY_HOLD_TARGET]
+if {$boundary_target ne "" && $side eq "min"} {
+  puts ""
+  puts [format "Target across tile boundaries: %s slack of %.1f ps or more" $check $boundary_target]
+  foreach tile $tile_names {
+    set slack [dict get $boundary_slack $tile]
+    if {$slack < $boundary_target} {
+      fail [format "%s slack across the boundary of %s is %.1f ps, under the target of %.1f ps" \
+        $check $tile $slack $boundary_target]
     }
   }
 }

@@ -1,0 +1,37 @@
+# TIMING ECO OF THE SPLICED TILE
+# flow/scripts/eco.tcl's repairs on the spliced tile, with its detailed
+# route as the top's ECO has it (flow/escallonia_gt/eco.tcl): the ECO's
+# session routes once with the retries on DRT-1231, and the markers that the
+# route leaves get rounds in openroad sessions of their own on the written
+# database, on the tile's layers (eco/tile/reroute_round.tcl). The DEF,
+# parasitics and netlist are then written again from the database that the
+# rounds left, and the round's timing report is read on them.
+source flow/escallonia_gt/reroute.tcl
+set ::reroute_dir [file normalize [file dirname [info script]]]
+set ::env(ROUND_LAYERS) $::env(ECO_LAYERS)
+wrap_detailed_route ECO
+proc route_clean {report label args} {
+  route_with_retries $report $label {*}$args
+  set ::eco_route [list $report $label $args]
+}
+source flow/scripts/eco.tcl
+
+if {[info exists ::eco_route]} {
+  lassign $::eco_route report label args
+  route_rounds_apart $out/$to.odb $report $label {*}$args
+  lassign [marker_nets $report] markers
+  puts "ECO: $markers router markers left"
+  set results [open $out/${to}_results.tcl w]
+  puts $results "source $::env(ECO_PLATFORM)"
+  puts $results "read_db $out/$to.odb"
+  puts $results "check_antennas -report_file $out/reports/${to}_antenna.rpt"
+  puts $results "write_def $out/$to.def"
+  puts $results "extract_parasitics -ext_model_file \$PLATFORM_DIR/rcx_patterns.rules"
+  puts $results "write_spef $out/$to.spef"
+  puts $results "write_verilog -remove_cells {$physical_only} $out/$to.v"
+  close $results
+  exec openroad -threads [thread_count] -no_init -no_splash -exit $out/${to}_results.tcl >@ stdout 2>@ stderr
+  read_spef -corner slow $out/$to.spef
+  read_spef -corner fast $out/$to.spef
+  report_stage_timing $out/reports/${to}_after.txt
+}
