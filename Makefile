@@ -251,13 +251,24 @@ four-state-fail:
 	grep -F "alg_valid unknown" build/four_state_fail.log
 
 # PICTURES
-# The merged layouts drawn small for the run records and the README, the
-# tiles with their own cells and wiring.
+# The final databases drawn small for the run records and the README: the
+# tiles with their own cells, the hub's cells and the PLL keep-out each in
+# their own colours.
+PICTURE_TILE_DB ?= $(TILE)/7_eco.odb
+PICTURE_TOP_DB  ?= $(TOP)/7_eco.odb
+PICTURE_NAME    ?= final
+
 .PHONY: pictures
 pictures:
-	mkdir -p runs/pictures
-	$(PYTHON_EXE) flow/scripts/gds_picture.py $(TOP)/7_eco.gds runs/pictures/escallonia_gt-final.png 800
-	$(PYTHON_EXE) flow/scripts/gds_picture.py $(TILE)/7_eco.gds runs/pictures/gt_tile-final.png 320
+	mkdir -p runs/pictures build/pictures
+	env LAYOUT_DB=$(PICTURE_TILE_DB) LAYOUT_DUMP=build/pictures/gt_tile-$(PICTURE_NAME).txt \
+	  $(OPENROAD) -no_init -no_splash -exit flow/scripts/layout_dump.tcl
+	env LAYOUT_DB=$(PICTURE_TOP_DB) LAYOUT_DUMP=build/pictures/escallonia_gt-$(PICTURE_NAME).txt \
+	  $(OPENROAD) -no_init -no_splash -exit flow/scripts/layout_dump.tcl
+	$(PYTHON_EXE) flow/scripts/layout_picture.py runs/pictures/escallonia_gt-$(PICTURE_NAME).png 800 \
+	  build/pictures/escallonia_gt-$(PICTURE_NAME).txt build/pictures/gt_tile-$(PICTURE_NAME).txt
+	$(PYTHON_EXE) flow/scripts/layout_picture.py runs/pictures/gt_tile-$(PICTURE_NAME).png 320 \
+	  build/pictures/gt_tile-$(PICTURE_NAME).txt
 
 # SIGN-OFF
 # Both levels to GDS, signoff run at both levels, hand-off views and every

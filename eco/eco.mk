@@ -156,6 +156,7 @@ eco-tile-sdc: eco-r11-flat
 	  PORT_PLATFORM=$(TILE)/platform.tcl PORT_SDC=$(TILE_FLOW)/func.sdc \
 	  PORT_FLAT_SLACKS="$(ECO_R11)/flat/port_slacks_func_FF.txt $(ECO_R11)/flat/port_slacks_shift_FF.txt" \
 	  PORT_TARGET=$(ECO_PORT_TARGET) PORT_ALLOWANCE=$(ECO_PORT_ALLOWANCE) \
+  PORT_REQUIRED='cfg_wdata[28] cfg_wdata[29] cfg_wdata[30] cfg_wdata[31]' \
 	  PORT_OUT=eco/tile/func.sdc PORT_TABLE=eco/tile/port_delays.txt \
 	  sta -no_init -no_splash -exit eco/tile/port_delays.tcl
 
@@ -384,3 +385,10 @@ eco-tile-chains: eco-tile-eco
 .PHONY: signoff-eco
 signoff-eco:
 	NUM_CORES=$(NUM_CORES) scripts/signoff_eco.sh
+
+# PICTURES
+# Release 1.2's pictures from the ECO's databases (make pictures).
+.PHONY: eco-pictures
+eco-pictures:
+	$(MAKE) --no-print-directory pictures PICTURE_TILE_DB=$(ECO_TILE)/9_eco.odb PICTURE_TOP_DB=$(ECO_TOP)/9_eco.odb \
+	  PICTURE_NAME=1.2

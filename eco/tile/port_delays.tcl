@@ -38,8 +38,11 @@ set target $::env(PORT_TARGET)
 set allowance $::env(PORT_ALLOWANCE)
 
 # FLAT SLACKS
-# Worst flat slack of each port over the instances and the files (modes).
+# Worst flat slack of each port in each instance over the files (modes), and
+# the earliest arrival at the driver of each input pin.
 set flat [dict create]
+set arrivals [dict create]
+set directions [dict create]
 set flat_lines 0
 foreach file $::env(PORT_FLAT_SLACKS) {
   set source [open $file]
@@ -47,15 +50,21 @@ foreach file $::env(PORT_FLAT_SLACKS) {
     if {[string trim $line] eq ""} {
       continue
     }
-    if {![regexp {^(\S+) (\S+) (input|output) (\S+)$} $line -> instance port direction slack]} {
+    if {![regexp {^(\S+) (\S+) (input|output) (\S+)(?: (\S+))?$} $line -> instance port direction slack arrival]} {
       stop "unread line in $file: $line"
     }
     incr flat_lines
+    dict set directions $port $direction
+    if {$arrival ne "" && $arrival ne "-"} {
+      if {![dict exists $arrivals $port $instance] || $arrival < [dict get $arrivals $port $instance]} {
+        dict set arrivals $port $instance $arrival
+      }
+    }
     if {$slack eq "-"} {
       continue
     }
-    if {![dict exists $flat $port] || $slack < [lindex [dict get $flat $port] 0]} {
-      dict set flat $port [list $slack $instance $direction]
+    if {![dict exists $flat $port $instance] || $slack < [dict get $flat $port $instance]} {
+      dict set flat $port $instance $slack
     }
   }
   close $source
@@ -98,27 +107,87 @@ proc tile_slack {port} {
 }
 
 # DERIVATION
-set lines {}
+# What the top adds outside the tile: flat slack less the tile alone's, in
+# the instance where it is least. An input that no path of release 1.1 reads
+# (cfg_wdata[31:28]) takes it from the bits of its bus that are read, in the
+# same instance, shifted by the difference of their earliest arrivals at the
+# drivers of their nets.
+proc bus_of {port} {
+  regsub {\[[0-9]+\]$} $port {} bus
+  return $bus
+}
+
+set outer [dict create]
+set alone_slacks [dict create]
 set table {}
-set tightened 0
-foreach port [lsort -dictionary [dict keys $flat]] {
+foreach port [lsort -dictionary [dict keys $directions]] {
   if {$port in {core_clk scan_en}} {
     continue
   }
-  lassign [dict get $flat $port] flat_slack instance direction
-  set alone [tile_slack $port]
-  if {$alone eq ""} {
-    lappend table [format "%-16s %-6s flat %8.2f (%s)  alone -  no timed path in the tile alone" $port $direction $flat_slack $instance]
+  set direction [dict get $directions $port]
+  if {[dict exists $flat $port]} {
+    set alone [tile_slack $port]
+    if {$alone eq ""} {
+      lappend table [format "%-16s %-6s no timed path in the tile alone" $port $direction]
+      continue
+    }
+    dict set alone_slacks $port $alone
+    set worst ""
+    dict for {instance slack} [dict get $flat $port] {
+      set value [expr {$slack - $alone}]
+      if {$worst eq "" || $value < $worst} {
+        set worst $value
+        set note [format "flat %8.2f (%s)  alone %8.2f" $slack $instance $alone]
+      }
+    }
+    dict set outer $port [list $worst $note]
+  }
+}
+foreach port [lsort -dictionary [dict keys $directions]] {
+  if {$port in {core_clk scan_en} || [dict exists $outer $port] || [dict get $directions $port] ne "input"} {
     continue
   }
-  set outside [expr {$flat_slack - $alone}]
-  set delay [expr {$outside - $target - $allowance}]
+  set worst ""
+  foreach sibling [dict keys $outer] {
+    if {[bus_of $sibling] ne [bus_of $port] || ![dict exists $alone_slacks $sibling]} {
+      continue
+    }
+    set alone [dict get $alone_slacks $sibling]
+    dict for {instance slack} [dict get $flat $sibling] {
+      if {![dict exists $arrivals $port $instance] || ![dict exists $arrivals $sibling $instance]} {
+        continue
+      }
+      set value [expr {$slack - $alone + [dict get $arrivals $port $instance] - [dict get $arrivals $sibling $instance]}]
+      if {$worst eq "" || $value < $worst} {
+        set worst $value
+        set note [format "from %s in %s, arrival %+.2f" $sibling $instance \
+          [expr {[dict get $arrivals $port $instance] - [dict get $arrivals $sibling $instance]}]]
+      }
+    }
+  }
+  if {$worst eq ""} {
+    lappend table [format "%-16s %-6s no path in flat timing, and no read bit of its bus" $port input]
+    continue
+  }
+  dict set outer $port [list $worst $note]
+}
+foreach port [expr {[info exists ::env(PORT_REQUIRED)] ? $::env(PORT_REQUIRED) : {}}] {
+  if {![dict exists $outer $port]} {
+    stop "no minimum delay derived for $port"
+  }
+}
+
+set lines {}
+set tightened 0
+foreach port [lsort -dictionary [dict keys $outer]] {
+  lassign [dict get $outer $port] value note
+  set direction [dict get $directions $port]
+  set delay [expr {$value - $target - $allowance}]
   if {$delay > 0} {
     set delay 0
   }
   set delay [expr {floor($delay * 10.0) / 10.0}]
-  lappend table [format "%-16s %-6s flat %8.2f (%s)  alone %8.2f  outside %8.2f  min delay %7.1f" \
-    $port $direction $flat_slack $instance $alone $outside $delay]
+  lappend table [format "%-16s %-6s %s  outside %8.2f  min delay %7.1f" $port $direction $note $value $delay]
   if {$delay < 0} {
     set command [expr {$direction eq "input" ? "set_input_delay" : "set_output_delay"}]
     lappend lines "$command {*}\$outside -min [format %.1f $delay] \[get_ports {$port}\]"
@@ -146,4 +215,4 @@ set sink [open $::env(PORT_TABLE) w]
 puts $sink "# Generated by eco/tile/port_delays.tcl (make eco-tile-sdc): worst hold slack at FF in ps"
 puts $sink [join $table "\n"]
 close $sink
-puts "port_delays: [dict size $flat] ports, $tightened given a minimum delay under 0, in $::env(PORT_OUT)"
+puts "port_delays: [dict size $outer] ports, $tightened given a minimum delay under 0, in $::env(PORT_OUT)"

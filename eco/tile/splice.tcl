@@ -591,6 +591,28 @@ foreach net [$block getNets] {
     incr touched
   }
 }
+
+# CLOCK ROOT RULE
+# The tree builder's rule doubles the spacing on every layer, M1 and M2
+# included, where the cells' pins stand at the default spacing from the
+# rails. The session that routes these nets ends with no marker, but every
+# later session that reads the routed tile flags their pin connections
+# against the rails: 569 markers in release 1.1's 7_eco, and 754 in a read
+# of a trial route whose own session had ended with none, all spacing on M1
+# and M2 but one. Double spacing is kept on M3 to M7, where the trunks run.
+set relaxed 0
+foreach rule [$block getNonDefaultRules] {
+  foreach name {M1 M2} {
+    set layer [[$db getTech] findLayer $name]
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule ne "NULL" && [$layer_rule getSpacing] != [$layer getSpacing]} {
+      $layer_rule setSpacing [$layer getSpacing]
+      incr relaxed
+    }
+  }
+}
+puts "Splice: [llength [$block getNonDefaultRules]] clock root rules, $relaxed layer rules at the default spacing on M1 and M2"
+
 set moved 0
 dict for {name entry} $places {
   set inst [$block findInst $name]

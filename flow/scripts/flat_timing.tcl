@@ -407,8 +407,27 @@ foreach tile $tile_names {
 # PORT SLACKS
 # With FLAT_PORT_SLACKS set, the worst slack of this run's check at the leaf
 # pins beyond each tile pin is written for every instance, one line a pin:
-# instance, pin, direction, slack in ps ("-" where no timed path passes).
+# instance, pin, direction, slack in ps ("-" where no timed path passes),
+# and for an input the earliest arrival at the leaf driver of its net in ps.
 # An ECO takes each tile port's constraint from these lines.
+proc driver_arrival {pin} {
+  set earliest ""
+  set pins [[$pin net] pin_iterator]
+  while {[$pins has_next]} {
+    set other [$pins next]
+    if {![$other is_hierarchical] && [$other is_driver]} {
+      foreach property {arrival_min_rise arrival_min_fall} {
+        set arrival [get_property $other $property]
+        if {[string is double -strict $arrival] && abs($arrival) < 1e6 && ($earliest eq "" || $arrival < $earliest)} {
+          set earliest $arrival
+        }
+      }
+    }
+  }
+  $pins finish
+  return $earliest
+}
+
 proc pin_loads {pin} {
   if {[get_property $pin direction] eq "input"} {
     return [lindex [leaf_loads [[$pin term] net]] 0]
@@ -436,8 +455,13 @@ if {[setting FLAT_PORT_SLACKS] ne ""} {
         }
       }
       set name [string range [get_full_name $pin] [string length $tile/] end]
-      puts $sink [format "%s %s %s %s" $tile $name [get_property $pin direction] \
-        [expr {$worst eq "" ? "-" : [format %.2f $worst]}]]
+      set direction [get_property $pin direction]
+      set line [format "%s %s %s %s" $tile $name $direction [expr {$worst eq "" ? "-" : [format %.2f $worst]}]]
+      if {$direction eq "input"} {
+        set arrival [driver_arrival $pin]
+        append line " " [expr {$arrival eq "" ? "-" : [format %.2f $arrival]}]
+      }
+      puts $sink $line
       incr written
     }
   }

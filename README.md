@@ -128,8 +128,8 @@ that failed in release 1.0's `make signoff` (`top-clock`, `model-check`,
 The project needs the machine's `signoff` command (the project's sign-off:
 only SIGNOFF PASS is signed off), OpenROAD and OpenROAD-flow-scripts in
 `$FLOW_HOME` with its ASAP7 platform, OpenSTA (`sta`), Yosys with
-`read_slang`, Verilator, Icarus Verilog, KLayout and Python 3. ImageMagick's
-`convert` shrinks the layout pictures.
+`read_slang`, Verilator, Icarus Verilog, KLayout (its Python module draws
+the layout pictures) and Python 3.
 
 ## Test command
 
@@ -167,7 +167,7 @@ thread count (8 by default).
 | `make four-state` | Icarus run after both resets, no output unknown (`four-state-fail` releases the core reset early) |
 | `make tile-check`, `make top-check` | floorplan, scan chain and Vt targets on a placed level |
 | `make model-check` | the tile's views against flat timing and the top's views against the routed top at its ports (`model-check-fail` on a view without early arcs) |
-| `make pictures` | the small layout pictures of both levels from their merged GDS |
+| `make pictures` | the small layout pictures of both levels from their final databases |
 
 ## Layout of the repository
 
