@@ -178,3 +178,13 @@ tree. Hold, overflow and DRC stay empty until the stage that measures them.
      - 0 markers after the clock balance and both ECO rounds; deck passes on 350 of 1,750 windows
      - 170,433 (die)
      - escallonia_gt-route-4.rst
+   * - tile, release 1.2: leg quality cut spliced into release 1.1's tile
+     - 56ab57a
+     - splice; its route had not ended
+     -
+     -
+     -
+     -
+     - release 1.1's 569 clock root markers traced to M1 and M2 pin connections; rule relaxed there
+     -
+     - gt_tile-eco-1.rst

@@ -44,6 +44,16 @@ Release 1.0 is commit 5fdeaf4 (tag release-1.0), on the top's third build
 the project's checks failing (the tile clock pins at 29.3 ps against 25 ps
 at SS, and the tile views' model check).
 
+Release 1.2, in progress, adds a minimum quality to each leg of a
+condition (`qual_min` in bits 31:28 of `LEG_A_PT` and `LEG_B_PT`, see
+*Escallonia-GT interface*, *Releases*). It is a functional ECO on release
+1.1's routed databases, kept in `eco/` (doc/plan.rst, *Release 1.2: leg
+quality cut*), and `make eco-quality-cut` builds it from a clean checkout.
+Release 1.1's RTL, benches and flow are unchanged, and `make signoff` still
+builds release 1.1. `make test` runs the lock, design and bench groups of
+both ECO configurations on the patched RTL. The ECO's layout is not yet
+signed off: runs/gt_tile-eco-1.rst gives the state of the tile's splice.
+
 RTL freeze: the RTL is frozen at commit cc4f195. From there on an RTL
 change needs a reason from a report, a review or a failing test, named in its
 commit.
