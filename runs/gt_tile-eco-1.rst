@@ -74,12 +74,23 @@ the technology LEF's spacing.
 Route
 -----
 
-The route of the 861 nets was still in its repair passes after more than
-two and a half hours at four threads, beside the top's clock balance and
-ECO rounds at twelve. Its log is held by ``route_with_retries`` until the
-router returns, so the pass count was not seen. The stage had not ended when
-this record was written, and nothing after it (``9_eco``, GDS, views,
-sign-off of ``gt_tile_eco``) has run.
+The route of the 861 nets was still in its repair passes when the kernel's
+out-of-memory killer stopped it, after 10,301 s (2 h 52 min) at four
+threads. The top's first ECO round and its marker session held about 40 GB
+of the machine's 47 GB at that time, and the splice about 10 GB. The splice
+ran with an OOM score of 500, so it was the one stopped and the top's build
+went on. Its log is held by ``route_with_retries`` until the router returns,
+so neither the pass count nor any DRT-1231 retry was seen. Each such retry
+starts the route again from pin access, and nothing after the route
+(``9_eco``, GDS, views, sign-off of ``gt_tile_eco``) has run.
+
+For the next run:
+
+* Run the splice's route when the top's build does not hold the memory, or
+  alone.
+* Write the router's log to a file as it runs, so that passes and retries
+  can be read.
+* Judge whether the new cells need padding for pin access before routing.
 
 Not run
 -------

@@ -180,7 +180,7 @@ tree. Hold, overflow and DRC stay empty until the stage that measures them.
      - escallonia_gt-route-4.rst
    * - tile, release 1.2: leg quality cut spliced into release 1.1's tile
      - 56ab57a
-     - splice; its route had not ended
+     - splice; its route was stopped by the OOM killer after 2 h 52 min
      -
      -
      -

@@ -52,7 +52,8 @@ quality cut*), and `make eco-quality-cut` builds it from a clean checkout.
 Release 1.1's RTL, benches and flow are unchanged, and `make signoff` still
 builds release 1.1. `make test` runs the lock, design and bench groups of
 both ECO configurations on the patched RTL. The ECO's layout is not yet
-signed off: runs/gt_tile-eco-1.rst gives the state of the tile's splice.
+signed off: runs/gt_tile-eco-1.rst gives the state of the tile's splice,
+whose first route did not end.
 
 RTL freeze: the RTL is frozen at commit cc4f195. From there on an RTL
 change needs a reason from a report, a review or a failing test, named in its
