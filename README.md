@@ -14,7 +14,7 @@ over a 32-bit AHB-Lite slave on a 250 MHz fabric clock.
 It is built on ASAP7 at 1.0 GHz as a top level (`escallonia_gt`) that holds
 sixteen instances of one hardened tile (`gt_tile`), with no memory macros.
 
-![escallonia_gt after its ECO, drawn from the merged GDS on M1 and M3: sixteen tiles with their cells and wiring, the hub in row 1 and the lower middle, and the PLL keep-out on the south edge](runs/pictures/escallonia_gt-final.png)
+![escallonia_gt of release 1.1, drawn by make pictures from its final database as rebuilt from a clean clone of 4117013: the tiles with their own cells in green (flops darker), the hub and its buffers in orange, and the PLL keep-out hatched in red on the south edge](runs/pictures/escallonia_gt-final.png)
 
 The current layout is the top's fourth build (runs/escallonia_gt-route-4.rst)
 on the tile of release 1.0. `make signoff NUM_CORES=12` ran once from a
