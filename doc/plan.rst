@@ -819,6 +819,44 @@ margin once routed. The tile's timing round (stage ``9_eco``) repairs hold
 to these constraints, so the tile itself pads each path by what flat timing
 lacks. Flat hold is read on the ECO's tile before its views go to the top.
 
+An input that no path of release 1.1 reads, ``cfg_wdata[31:28]``, has no
+flat slack of its own. It takes the least, over the read bits of its bus
+and the sixteen instances, of a read bit's outside figure shifted by the
+difference of the two bits' earliest arrivals at the drivers of their nets
+in that instance (flat timing writes that arrival, ``FLAT_PORT_SLACKS``).
+
+The figures (``eco/tile/port_delays.txt``, generated; release 1.1's flat
+timing at FF in both modes on the databases rebuilt from release 1.1's
+commit, run of 2026-12-26):
+
+=====================  =====  ==============  ==========================
+Ports                  Count  Below 0         Least minimum delay
+=====================  =====  ==============  ==========================
+``bc_data``            144    135             −28.8 ps, ``bc_data[107]``
+                                              (flat +0.03 ps in tile 2,
+                                              tile alone +18.79 ps)
+``bc_type``,           3      3               −16.8 ps, ``bc_valid``
+``bc_valid``
+``cfg_addr``,          10     8               −20.2 ps, ``cfg_valid``
+``cfg_valid``,
+``cfg_write``
+``cfg_wdata[27:0]``    28     20              −18.3 ps, ``cfg_wdata[5]``
+``cfg_wdata[31:28]``   4      4               −42.6 to −48.1 ps, from
+                                              ``cfg_wdata[22]`` in tile 13,
+                                              whose drivers they reach
+                                              46.5 to 52.0 ps earlier
+``rst_n``              1      0               0 (outside +13.26 ps)
+``scan_in``            4      0               0 (outside +53.92 ps)
+``res_data``           16     0               0 (outside +11.14 ps)
+``tile_alg``           9      3               −16.0 ps, ``tile_alg[0]``
+``scan_out``           4      1               −1.2 ps, ``scan_out[3]``
+=====================  =====  ==============  ==========================
+
+174 of the 223 ports get a minimum delay below release 1.1's 0. A port
+needs a repair inside the tile only where its own slack under the new
+minimum delay is negative: ``bc_data[107]`` by about 10 ps, and
+``cfg_wdata[31:28]``, whose paths are new, by what their new paths lack.
+
 The top
 ~~~~~~~
 

@@ -29,7 +29,7 @@ ECO_TILE_RTL   = $(shell flow/scripts/rtl_files.sh $(ECO_SRC)/rtl gt_tile)
 ECO_TILE_LAYERS := M2-M6
 # The tile's layout stages run at a pinned thread count, so that a run
 # repeats exactly; it is part of each stage's settings.
-ECO_THREADS ?= 4
+ECO_THREADS ?= 8
 
 ECO_TILE_ORFS_ARGS = -f $(FLOW_HOME)/Makefile --no-print-directory \
   DESIGN_CONFIG=$(CURDIR)/$(TILE_FLOW)/config.mk \
@@ -78,14 +78,17 @@ eco-tile-splice: eco-tile-glue tile-eco
 	$(RUN_STAGE) -n 8_splice -d $(ECO_TILE) \
 	  -o $(ECO_TILE)/8_splice.odb -o $(ECO_TILE)/8_splice.def -o $(ECO_TILE)/8_splice.v -o $(ECO_TILE)/8_splice.spef \
 	  $(addprefix -i ,$(TILE)/7_eco.odb $(ECO_TILE)/glue.json $(TILE)/platform.tcl eco/tile/splice.tcl \
-	    eco/tile/reroute_round.tcl $(TOP_FLOW)/reroute.tcl) \
+	    eco/tile/reroute_round.tcl eco/tile/router_log.tcl $(TOP_FLOW)/reroute.tcl) \
 	  -v '$(OPENROAD_VERSION)' -v 'layers $(ECO_TILE_LAYERS)' -v 'threads $(ECO_THREADS)' \
 	  -- env SPLICE_FROM=$(TILE)/7_eco.odb SPLICE_GLUE=$(ECO_TILE)/glue.json SPLICE_OUT=$(ECO_TILE) \
 	    SPLICE_TO=8_splice SPLICE_PLATFORM=$(TILE)/platform.tcl SPLICE_LAYERS=$(ECO_TILE_LAYERS) \
+	    ROUTER_LOG=$(ECO_TILE)/logs/8_splice_route.log \
 	    $(OPENROAD) -threads $(ECO_THREADS) -no_init -no_splash -exit eco/tile/splice.tcl
 
-# Timing repairs on the spliced tile (eco/tile/eco.tcl).
-ECO_TILE_SDC ?= $(TILE_FLOW)/func.sdc
+# Timing repairs on the spliced tile (eco/tile/eco.tcl), under release 1.2's
+# tile constraints: release 1.1's with the ports' minimum delays from release
+# 1.1's flat timing (eco/tile/func.sdc, written by make eco-tile-sdc).
+ECO_TILE_SDC ?= eco/tile/func.sdc
 
 .PHONY: eco-tile-eco
 eco-tile-eco: eco-tile-splice
@@ -93,12 +96,12 @@ eco-tile-eco: eco-tile-splice
 	  -o $(ECO_TILE)/9_eco.odb -o $(ECO_TILE)/9_eco.def -o $(ECO_TILE)/9_eco.v -o $(ECO_TILE)/9_eco.spef \
 	  $(addprefix -i ,$(ECO_TILE)/8_splice.odb $(ECO_TILE)/8_splice.spef $(ECO_TILE)/8_splice.v $(TILE_STAGE_INPUTS) \
 	    $(ECO_TILE_SDC) flow/scripts/eco.tcl flow/scripts/port_buffers.tcl eco/tile/eco.tcl eco/tile/reroute_round.tcl \
-	    $(TOP_FLOW)/reroute.tcl) \
+	    eco/tile/router_log.tcl $(TOP_FLOW)/reroute.tcl) \
 	  -v 'DONT_USE_CELLS=$(TILE_DONT_USE)' -v '$(OPENROAD_VERSION)' -v 'layers $(ECO_TILE_LAYERS)' \
 	  -v 'threads $(ECO_THREADS)' \
 	  -- env ECO_BUILD=$(ECO_TILE) ECO_FROM=8_splice ECO_TO=9_eco ECO_PLATFORM=$(TILE)/platform.tcl \
 	    ECO_SDC=$(ECO_TILE_SDC) ECO_SLOW_LIBS= ECO_FAST_LIBS= ECO_DONT_USE='$(TILE_DONT_USE)' \
-	    ECO_LAYERS=$(ECO_TILE_LAYERS) ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=0 \
+	    ECO_LAYERS=$(ECO_TILE_LAYERS) ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=0 ROUTER_LOG=$(ECO_TILE)/logs/9_eco_route.log \
 	    $(OPENROAD) -threads $(ECO_THREADS) -no_init -no_splash -exit eco/tile/eco.tcl
 
 # The platform's stream-out, in the ECO synthesis's results folder.
@@ -273,10 +276,15 @@ eco-handoff: eco-top-gds eco-top-views eco-tile-views eco-tile-gds
 # its GDS and views, the top's ECO on release 1.1's top with the new views,
 # its GDS and the hand-off views. Release 1.1's tile is made in a make run
 # of its own first, because the top's view step names the tile's database
-# when make starts (top.mk).
-.PHONY: eco-quality-cut
+# when make starts (top.mk). Then release 1.1's top and the tile's ECO run
+# side by side (two jobs: the top's stages one after another, the tile's
+# ECO stages beside them), and the top's ECO follows.
+.PHONY: eco-quality-cut eco-tile-all
+eco-tile-all: eco-tile-views eco-tile-gds eco-tile-chains
+
 eco-quality-cut:
 	$(MAKE) --no-print-directory tile-gds
+	$(MAKE) --no-print-directory -j2 top-eco eco-tile-all
 	$(MAKE) --no-print-directory eco-handoff
 
 # PROJECT CHECKS ON RELEASE 1.2

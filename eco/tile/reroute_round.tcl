@@ -3,6 +3,7 @@
 # routed again on the tile's layers (ROUND_LAYERS), and the database is
 # written back.
 source flow/escallonia_gt/reroute.tcl
+source eco/tile/router_log.tcl
 read_db $::env(ROUND_DB)
 set list [open $::env(ROUND_NETS)]
 set names [split [string trim [read $list]] "\n"]

@@ -19,16 +19,21 @@
 #
 # Environment: SPLICE_FROM (routed database), SPLICE_GLUE (the mapped glue
 # as JSON), SPLICE_OUT (folder), SPLICE_TO (stage name), SPLICE_PLATFORM,
-# SPLICE_LAYERS (routing layers).
+# SPLICE_LAYERS (routing layers), ROUTER_LOG (the router's log as it runs,
+# eco/tile/router_log.tcl).
 package require json
 source $::env(SPLICE_PLATFORM)
 source flow/escallonia_gt/reroute.tcl
+source eco/tile/router_log.tcl
 # The marker rounds apart use the tile's own round script, which routes on
 # the tile's layers.
 set ::reroute_dir [file normalize [file dirname [info script]]]
 set ::env(ROUND_LAYERS) $::env(SPLICE_LAYERS)
 
 set out $::env(SPLICE_OUT)
+if {[info exists ::env(ROUTER_LOG)]} {
+  file delete {*}[glob -nocomplain $::env(ROUTER_LOG).*]
+}
 set to $::env(SPLICE_TO)
 file mkdir $out/reports
 read_db $::env(SPLICE_FROM)
