@@ -132,10 +132,7 @@ eco-tile-views: eco-tile-eco
 	  -- $(MAKE) --no-print-directory do-eco-tile-views
 
 do-eco-tile-views:
-	VIEW=lef $(ECO_TILE_VIEW_OPENROAD) flow/scripts/views.tcl
-	VIEW=ss $(ECO_TILE_VIEW_OPENROAD) flow/scripts/views.tcl
-	VIEW=tt $(ECO_TILE_VIEW_OPENROAD) flow/scripts/views.tcl
-	VIEW=ff $(ECO_TILE_VIEW_OPENROAD) flow/scripts/views.tcl
+	for view in lef ss tt ff; do VIEW=$$view $(ECO_TILE_VIEW_OPENROAD) flow/scripts/views.tcl || exit 1; done
 
 # TILE PORT CONSTRAINTS FROM RELEASE 1.1'S FLAT TIMING
 # Release 1.1's sign-off parasitics of both levels, flat timing at FF in both
@@ -247,29 +244,13 @@ eco-top-views: eco-top-eco
 	  -- $(MAKE) --no-print-directory do-eco-top-views
 
 do-eco-top-views:
-	VIEW=lef $(ECO_TOP_VIEW_OPENROAD) flow/scripts/views.tcl
-	VIEW=ss $(ECO_TOP_VIEW_OPENROAD) flow/scripts/views.tcl
-	VIEW=ff $(ECO_TOP_VIEW_OPENROAD) flow/scripts/views.tcl
+	for view in lef ss ff; do VIEW=$$view $(ECO_TOP_VIEW_OPENROAD) flow/scripts/views.tcl || exit 1; done
 
 # HAND-OFF OF RELEASE 1.2
 ECO_HANDOFF := $(ECO)/handoff
 .PHONY: eco-handoff
 eco-handoff: eco-top-gds eco-top-views eco-tile-views eco-tile-gds
-	rm -rf $(ECO_HANDOFF)
-	mkdir -p $(ECO_HANDOFF)/escallonia_gt $(ECO_HANDOFF)/gt_tile
-	cp $(ECO_TOP)/9_eco.gds $(ECO_HANDOFF)/escallonia_gt/escallonia_gt.gds
-	cp $(ECO_TOP)/9_eco.v $(ECO_HANDOFF)/escallonia_gt/escallonia_gt.v
-	cp $(ECO_TOP)/9_eco.spef $(ECO_HANDOFF)/escallonia_gt/escallonia_gt.spef
-	cp $(ECO_TOP)/views/escallonia_gt.lef $(ECO_TOP)/views/escallonia_gt_ss.lib $(ECO_TOP)/views/escallonia_gt_ff.lib $(ECO_HANDOFF)/escallonia_gt/
-	cp $(TOP)/6_final.sdc $(ECO_HANDOFF)/escallonia_gt/escallonia_gt_func.sdc
-	cp $(TOP_FLOW)/shift.sdc $(ECO_HANDOFF)/escallonia_gt/escallonia_gt_shift.sdc
-	cp $(ECO_TILE)/9_eco.gds $(ECO_HANDOFF)/gt_tile/gt_tile.gds
-	cp $(ECO_TILE)/9_eco.v $(ECO_HANDOFF)/gt_tile/gt_tile.v
-	cp $(ECO_TILE)/9_eco.spef $(ECO_HANDOFF)/gt_tile/gt_tile.spef
-	cp $(ECO_TILE_VIEWS)/gt_tile.lef $(ECO_TILE_VIEWS)/gt_tile_ss.lib $(ECO_TILE_VIEWS)/gt_tile_ff.lib $(ECO_HANDOFF)/gt_tile/
-	cp $(ECO_TILE_SDC) $(ECO_HANDOFF)/gt_tile/gt_tile_func.sdc
-	cp $(TILE_FLOW)/shift.sdc $(ECO_HANDOFF)/gt_tile/gt_tile_shift.sdc
-	ls -l $(ECO_HANDOFF)/*
+	$(call handoff_files,$(ECO_HANDOFF),$(ECO_TOP)/9_eco,$(ECO_TOP)/views,$(ECO_TILE)/9_eco,$(ECO_TILE_VIEWS),$(ECO_TILE_SDC))
 
 # THE WHOLE CHANGE
 # From a clean checkout: the patch, the tile's ECO on release 1.1's tile,

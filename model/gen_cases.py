@@ -12,6 +12,7 @@ import sys
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 import gt_model as gm  # noqa: E402
+from generated import differs  # noqa: E402
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 WORD_MASK = (1 << 36) - 1
@@ -485,6 +486,17 @@ def top_beats(crossings):
 
 
 # TOP CASES
+def require_requalified(results):
+    """A workload's records that change only in quality and flags between consecutive crossings: 20 at least."""
+    requalified = 0
+    for k in range(1, len(results)):
+        for t in range(gm.TILES):
+            now, before = results[k][t].record, results[k - 1][t].record
+            if now >> 47 and now >> 15 == before >> 15 and now != before:
+                requalified += 1
+    require(requalified >= 20, f"workload: only {requalified} records differ in quality and flags alone")
+
+
 def top_workload(conditions):
     r = random.Random(1001)
     crossings = workload_crossings(r, 100)
@@ -497,13 +509,7 @@ def top_workload(conditions):
 
     # records that change only in quality and flags between consecutive crossings
     results = case.tile_results()
-    requalified = 0
-    for k in range(1, len(results)):
-        for t in range(gm.TILES):
-            now, before = results[k][t].record, results[k - 1][t].record
-            if now >> 47 and now >> 15 == before >> 15 and now != before:
-                requalified += 1
-    require(requalified >= 20, f"workload: only {requalified} records differ in quality and flags alone")
+    require_requalified(results)
     return case
 
 
@@ -1343,13 +1349,7 @@ def top_workload_cuts(conditions):
     ignored = case.tile_results(quality_fault="ignored")
     differ = sum(g.record != f.record or g.alg != f.alg for gk, fk in zip(results, ignored) for g, f in zip(gk, fk))
     require(differ >= 100, f"workload: only {differ} tile results change without the quality cuts")
-    requalified = 0
-    for k in range(1, len(results)):
-        for t in range(gm.TILES):
-            now, before = results[k][t].record, results[k - 1][t].record
-            if now >> 47 and now >> 15 == before >> 15 and now != before:
-                requalified += 1
-    require(requalified >= 20, f"workload: only {requalified} records differ in quality and flags alone")
+    require_requalified(results)
     return case
 
 
@@ -1409,12 +1409,9 @@ def check_folder(out, files):
                     print(f"FAIL: {path} is not written by the generator")
                     status = 1
     for rel, text in sorted(files.items()):
-        path = out / rel
-        if not path.is_file():
-            print(f"FAIL: {path} is missing")
-            status = 1
-        elif path.read_text() != text:
-            print(f"FAIL: {path} differs from the generator output")
+        failure = differs(out / rel, text)
+        if failure:
+            print(failure)
             status = 1
     return status
 

@@ -3,32 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-NUM_CORES=${NUM_CORES:-8}
-export NUM_CORES
-mkdir -p build/logs
-summary=()
-failed=0
-
-step() {
-  local name=$1
-  shift
-  local log="build/logs/signoff-$name.log"
-  echo "== $name (log $log)"
-  if "$@" > "$log" 2>&1; then
-    summary+=("pass  $name")
-  else
-    summary+=("FAIL  $name")
-    failed=$((failed + 1))
-    tail -n 20 "$log"
-  fi
-}
-
-# Only SIGNOFF PASS counts; OPEN and PARTIAL exit 0 but are not a pass.
-signoff_level() {
-  local name=$1
-  signoff run "signoff/$name.toml" --record | tee "build/logs/signoff-$name.verdict"
-  tail -n 1 "build/logs/signoff-$name.verdict" | grep -q "^SIGNOFF PASS"
-}
+source scripts/signoff_steps.sh
 
 # LEVELS
 step tile-gds make tile-gds
@@ -45,6 +20,4 @@ for target in tile-final-check top-final-check tile-scan tile-scan-fail top-scan
   step "$target" make "$target"
 done
 
-printf '%s\n' "${summary[@]}"
-echo "$(( ${#summary[@]} - failed )) passed, $failed failed"
-[ "$failed" -eq 0 ]
+end_steps

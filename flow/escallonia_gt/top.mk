@@ -228,22 +228,29 @@ do-top-views:
 	VIEW=ff $(TOP_VIEW_OPENROAD) flow/scripts/views.tcl
 
 HANDOFF := build/handoff
+# The hand-off folder of a release:
+# $(call handoff_files,FOLDER,TOP STEM,TOP VIEWS,TILE STEM,TILE VIEWS,TILE SDC),
+# where a stem is a final database's path without its extension.
+define handoff_files
+rm -rf $(1)
+	mkdir -p $(1)/escallonia_gt $(1)/gt_tile
+	cp $(2).gds $(1)/escallonia_gt/escallonia_gt.gds
+	cp $(2).v $(1)/escallonia_gt/escallonia_gt.v
+	cp $(2).spef $(1)/escallonia_gt/escallonia_gt.spef
+	cp $(3)/escallonia_gt.lef $(3)/escallonia_gt_ss.lib $(3)/escallonia_gt_ff.lib $(1)/escallonia_gt/
+	cp $(TOP)/6_final.sdc $(1)/escallonia_gt/escallonia_gt_func.sdc
+	cp $(TOP_FLOW)/shift.sdc $(1)/escallonia_gt/escallonia_gt_shift.sdc
+	cp $(4).gds $(1)/gt_tile/gt_tile.gds
+	cp $(4).v $(1)/gt_tile/gt_tile.v
+	cp $(4).spef $(1)/gt_tile/gt_tile.spef
+	cp $(5)/gt_tile.lef $(5)/gt_tile_ss.lib $(5)/gt_tile_ff.lib $(1)/gt_tile/
+	cp $(6) $(1)/gt_tile/gt_tile_func.sdc
+	cp $(TILE_FLOW)/shift.sdc $(1)/gt_tile/gt_tile_shift.sdc
+	ls -l $(1)/*
+endef
+
 handoff: top-gds top-views tile-views
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/escallonia_gt $(HANDOFF)/gt_tile
-	cp $(TOP)/7_eco.gds $(HANDOFF)/escallonia_gt/escallonia_gt.gds
-	cp $(TOP)/7_eco.v $(HANDOFF)/escallonia_gt/escallonia_gt.v
-	cp $(TOP)/7_eco.spef $(HANDOFF)/escallonia_gt/escallonia_gt.spef
-	cp $(TOP)/views/escallonia_gt.lef $(TOP)/views/escallonia_gt_ss.lib $(TOP)/views/escallonia_gt_ff.lib $(HANDOFF)/escallonia_gt/
-	cp $(TOP)/6_final.sdc $(HANDOFF)/escallonia_gt/escallonia_gt_func.sdc
-	cp $(TOP_FLOW)/shift.sdc $(HANDOFF)/escallonia_gt/escallonia_gt_shift.sdc
-	cp $(TILE)/7_eco.gds $(HANDOFF)/gt_tile/gt_tile.gds
-	cp $(TILE)/7_eco.v $(HANDOFF)/gt_tile/gt_tile.v
-	cp $(TILE)/7_eco.spef $(HANDOFF)/gt_tile/gt_tile.spef
-	cp $(TILE)/views/gt_tile.lef $(TILE)/views/gt_tile_ss.lib $(TILE)/views/gt_tile_ff.lib $(HANDOFF)/gt_tile/
-	cp $(TILE)/6_final.sdc $(HANDOFF)/gt_tile/gt_tile_func.sdc
-	cp $(TILE_FLOW)/shift.sdc $(HANDOFF)/gt_tile/gt_tile_shift.sdc
-	ls -l $(HANDOFF)/*
+	$(call handoff_files,$(HANDOFF),$(TOP)/7_eco,$(TOP)/views,$(TILE)/7_eco,$(TILE)/views,$(TILE)/6_final.sdc)
 
 # MODEL CHECK
 # The tile's Liberty views against flat timing of the top with every tile's
