@@ -160,6 +160,19 @@ eco-tile-sdc: eco-r11-flat
 	  PORT_OUT=eco/tile/func.sdc PORT_TABLE=eco/tile/port_delays.txt \
 	  sta -no_init -no_splash -exit eco/tile/port_delays.tcl
 
+# FLAT HOLD BEFORE THE VIEWS GO TO THE TOP
+# The ECO's tile in release 1.1's top, flat at FF in both modes, held to the
+# boundary target (5 ps of hold slack on every path across a tile boundary):
+# what the tile's own repairs give before the top takes its views.
+ECO_TILE_FLAT := $(ECO)/tile_flat
+.PHONY: eco-tile-flat
+eco-tile-flat:
+	test -f $(ECO_R11)/escallonia_gt/parasitics/FF.spef || \
+	  signoff run signoff/escallonia_gt.toml --only parasitics --out $(ECO_R11)/escallonia_gt
+	signoff run signoff/gt_tile_eco.toml --only parasitics --out $(ECO_TILE_FLAT)/gt_tile
+	env FLAT_BOUNDARY_HOLD_TARGET=$(ECO_HOLD_TARGET) scripts/flat_timing.sh -t $(ECO_R11)/escallonia_gt \
+	  -b $(ECO_TILE_FLAT)/gt_tile -o $(ECO_TILE_FLAT)/flat -m "func shift" -c FF -j 2
+
 # TOP
 # Release 1.1's routed top takes the new tiles: their views and GDS. The
 # top's RTL is unchanged but for the tile's sources, which its synthesis
