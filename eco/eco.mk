@@ -78,7 +78,8 @@ eco-tile-splice: eco-tile-glue tile-eco
 	$(RUN_STAGE) -n 8_splice -d $(ECO_TILE) \
 	  -o $(ECO_TILE)/8_splice.odb -o $(ECO_TILE)/8_splice.def -o $(ECO_TILE)/8_splice.v -o $(ECO_TILE)/8_splice.spef \
 	  $(addprefix -i ,$(TILE)/7_eco.odb $(ECO_TILE)/glue.json $(TILE)/platform.tcl eco/tile/splice.tcl \
-	    eco/tile/reroute_round.tcl eco/tile/router_log.tcl $(TOP_FLOW)/reroute.tcl) \
+	    eco/tile/reroute_round.tcl eco/tile/router_log.tcl eco/tile/scan_ends.tcl eco/tile/results.tcl \
+	    $(TOP_FLOW)/reroute.tcl) \
 	  -v '$(OPENROAD_VERSION)' -v 'layers $(ECO_TILE_LAYERS)' -v 'threads $(ECO_THREADS)' \
 	  -- env SPLICE_FROM=$(TILE)/7_eco.odb SPLICE_GLUE=$(ECO_TILE)/glue.json SPLICE_OUT=$(ECO_TILE) \
 	    SPLICE_TO=8_splice SPLICE_PLATFORM=$(TILE)/platform.tcl SPLICE_LAYERS=$(ECO_TILE_LAYERS) \
@@ -96,7 +97,7 @@ eco-tile-eco: eco-tile-splice
 	  -o $(ECO_TILE)/9_eco.odb -o $(ECO_TILE)/9_eco.def -o $(ECO_TILE)/9_eco.v -o $(ECO_TILE)/9_eco.spef \
 	  $(addprefix -i ,$(ECO_TILE)/8_splice.odb $(ECO_TILE)/8_splice.spef $(ECO_TILE)/8_splice.v $(TILE_STAGE_INPUTS) \
 	    $(ECO_TILE_SDC) flow/scripts/eco.tcl flow/scripts/port_buffers.tcl eco/tile/eco.tcl eco/tile/reroute_round.tcl \
-	    eco/tile/router_log.tcl $(TOP_FLOW)/reroute.tcl) \
+	    eco/tile/router_log.tcl eco/tile/results.tcl $(TOP_FLOW)/reroute.tcl) \
 	  -v 'DONT_USE_CELLS=$(TILE_DONT_USE)' -v '$(OPENROAD_VERSION)' -v 'layers $(ECO_TILE_LAYERS)' \
 	  -v 'threads $(ECO_THREADS)' \
 	  -- env ECO_BUILD=$(ECO_TILE) ECO_FROM=8_splice ECO_TO=9_eco ECO_PLATFORM=$(TILE)/platform.tcl \
@@ -377,7 +378,7 @@ eco-final-check:
 .PHONY: eco-tile-chains
 eco-tile-chains: eco-tile-eco
 	$(RUN_STAGE) -n chains -d $(ECO_TILE) -o $(ECO_TILE)/reports/scan_chains.txt \
-	  $(addprefix -i ,$(ECO_TILE)/9_eco.odb eco/tile/chains.tcl) -v '$(OPENROAD_VERSION)' \
+	  $(addprefix -i ,$(ECO_TILE)/9_eco.odb eco/tile/chains.tcl eco/tile/scan_ends.tcl) -v '$(OPENROAD_VERSION)' \
 	  -- env CHAINS_DB=$(ECO_TILE)/9_eco.odb CHAINS_REPORT=$(ECO_TILE)/reports/scan_chains.txt \
 	    $(OPENROAD) -no_init -no_splash -exit eco/tile/chains.tcl
 

@@ -7,31 +7,7 @@
 #
 #   openroad -exit eco/tile/chains.tcl   (CHAINS_DB, CHAINS_REPORT)
 
-# The SI pins and output ports that a net reaches through buffers.
-proc scan_ends {net} {
-  set ends {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
-      lappend ends [list si $iterm]
-    } elseif {[regexp {^(BUF|HB)} $master]} {
-      set next [[$inst findITerm Y] getNet]
-      if {$next ne "NULL"} {
-        set ends [concat $ends [scan_ends $next]]
-      }
-    }
-  }
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "OUTPUT"} {
-      lappend ends [list port $bterm]
-    }
-  }
-  return $ends
-}
+source eco/tile/scan_ends.tcl
 
 # The flops of chain k in order.
 proc trace_chain {block k} {

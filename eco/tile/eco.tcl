@@ -21,16 +21,8 @@ if {[info exists ::eco_route]} {
   route_rounds_apart $out/$to.odb $report $label {*}$args
   lassign [marker_nets $report] markers
   puts "ECO: $markers router markers left"
-  set results [open $out/${to}_results.tcl w]
-  puts $results "source $::env(ECO_PLATFORM)"
-  puts $results "read_db $out/$to.odb"
-  puts $results "check_antennas -report_file $out/reports/${to}_antenna.rpt"
-  puts $results "write_def $out/$to.def"
-  puts $results "extract_parasitics -ext_model_file \$PLATFORM_DIR/rcx_patterns.rules"
-  puts $results "write_spef $out/$to.spef"
-  puts $results "write_verilog -remove_cells {$physical_only} $out/$to.v"
-  close $results
-  exec openroad -threads [thread_count] -no_init -no_splash -exit $out/${to}_results.tcl >@ stdout 2>@ stderr
+  source eco/tile/results.tcl
+  write_results $::env(ECO_PLATFORM) $out $to $physical_only
   read_spef -corner slow $out/$to.spef
   read_spef -corner fast $out/$to.spef
   report_stage_timing $out/reports/${to}_after.txt

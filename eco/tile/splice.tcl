@@ -144,6 +144,19 @@ foreach net [$block getNets] {
 }
 
 remove_fillers
+# The incremental global route takes the rules of the tile's own global
+# route (flow/gt_tile/groute.tcl): M2 and M3 offered in part, since the
+# cells' pins and rails crowd them, and clock nets on M3 and above. Without
+# them the guides of the touched nets used M2 and M3 at full capacity and
+# put clock nets on M2: the detailed route of the second run read 13,988
+# markers after its first pass and 5,493 after its second, 889 and 757 of
+# them shorts on M2 and M3, where release 1.1's route of the whole tile read
+# 7,908 and 1,248.
+lassign [split $::env(SPLICE_LAYERS) -] bottom_layer top_layer
+set_routing_layers -signal $::env(SPLICE_LAYERS) -clock M3-$top_layer
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.40
+set_global_routing_layer_adjustment M4-$top_layer 0.15
 global_route -start_incremental
 
 # NEW FLOPS
@@ -459,31 +472,7 @@ close $dropped_file
 # that hold the shift paths. Each new flop goes in after the chain flop
 # nearest to it whose chain still has room, so that the four chains end
 # within one flop of each other.
-proc through_buffers {net} {
-  # the SI pins and output ports that a net reaches through buffers
-  set ends {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
-      lappend ends [list si $iterm]
-    } elseif {[regexp {^(BUF|HB)} $master]} {
-      set next [[$inst findITerm Y] getNet]
-      if {$next ne "NULL"} {
-        set ends [concat $ends [through_buffers $next]]
-      }
-    }
-  }
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "OUTPUT"} {
-      lappend ends [list port $bterm]
-    }
-  }
-  return $ends
-}
+source eco/tile/scan_ends.tcl
 
 set chain_of [dict create]
 set chains {}
@@ -491,8 +480,8 @@ for {set k 0} {$k < 4} {incr k} {
   set net [[$block findBTerm "scan_in\[$k\]"] getNet]
   set chain {}
   while {1} {
-    set ends [lsearch -all -inline -index 0 [through_buffers $net] si]
-    set ports [lsearch -all -inline -index 0 [through_buffers $net] port]
+    set ends [lsearch -all -inline -index 0 [scan_ends $net] si]
+    set ports [lsearch -all -inline -index 0 [scan_ends $net] port]
     if {[llength $ends] == 0} {
       if {[llength $ports] != 1 || [[lindex $ports 0 1] getName] ne "scan_out\[$k\]"} {
         error "splice: chain $k ends at [llength $ports] ports after [llength $chain] flops"
@@ -563,7 +552,7 @@ foreach flop $new_flops {
 # that path.
 dict for {name run} $after {
   set flop [$block findInst $name]
-  set ends [lsearch -all -inline -index 0 [through_buffers [qn_net $flop]] si]
+  set ends [lsearch -all -inline -index 0 [scan_ends [qn_net $flop]] si]
   if {[llength $ends] != 1} {
     error "splice: $name reaches [llength $ends] scan inputs"
   }
@@ -667,13 +656,5 @@ puts "Splice: $markers router markers left"
 # DEF, parasitics and netlist are written from the database that the rounds
 # left, in a session of its own.
 set physical_only [list TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_SL {*}$fill_cells]
-set results [open $out/${to}_results.tcl w]
-puts $results "source $::env(SPLICE_PLATFORM)"
-puts $results "read_db $out/$to.odb"
-puts $results "check_antennas -report_file $out/reports/${to}_antenna.rpt"
-puts $results "write_def $out/$to.def"
-puts $results "extract_parasitics -ext_model_file \$PLATFORM_DIR/rcx_patterns.rules"
-puts $results "write_spef $out/$to.spef"
-puts $results "write_verilog -remove_cells {$physical_only} $out/$to.v"
-close $results
-exec openroad -threads [thread_count] -no_init -no_splash -exit $out/${to}_results.tcl >@ stdout 2>@ stderr
+source eco/tile/results.tcl
+write_results $::env(SPLICE_PLATFORM) $out $to $physical_only
