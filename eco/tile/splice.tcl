@@ -12,9 +12,9 @@
 #  - an input buffer on each of cfg_wdata[31:28], which release 1.1 left
 #    unread.
 # The new cells are placed at the centre of what they connect to and
-# legalized into free sites with every other cell locked. The nets whose
-# pins changed lose their wires and are routed again; the markers that the
-# route leaves get rounds in openroad sessions of their own
+# legalized into free sites with every other cell locked. The tile's signal
+# nets are then routed again on that placement (see ROUTING); the markers
+# that the route leaves get rounds in openroad sessions of their own
 # (route_rounds_apart).
 #
 # Environment: SPLICE_FROM (routed database), SPLICE_GLUE (the mapped glue
@@ -144,20 +144,6 @@ foreach net [$block getNets] {
 }
 
 remove_fillers
-# The incremental global route takes the rules of the tile's own global
-# route (flow/gt_tile/groute.tcl): M2 and M3 offered in part, since the
-# cells' pins and rails crowd them, and clock nets on M3 and above. Without
-# them the guides of the touched nets used M2 and M3 at full capacity and
-# put clock nets on M2: the detailed route of the second run read 13,988
-# markers after its first pass and 5,493 after its second, 889 and 757 of
-# them shorts on M2 and M3, where release 1.1's route of the whole tile read
-# 7,908 and 1,248.
-lassign [split $::env(SPLICE_LAYERS) -] bottom_layer top_layer
-set_routing_layers -signal $::env(SPLICE_LAYERS) -clock M3-$top_layer
-set_global_routing_layer_adjustment M2 0.50
-set_global_routing_layer_adjustment M3 0.40
-set_global_routing_layer_adjustment M4-$top_layer 0.15
-global_route -start_incremental
 
 # NEW FLOPS
 # Each new flop is created at the centre of the flops of its word, clocked
@@ -571,19 +557,36 @@ for {set k 0} {$k < 4} {incr k} {
 }
 
 # ROUTING
-# A net whose pins changed, or whose cells moved, loses its wires.
+# Every signal net of the tile loses its wires and the tile is routed again
+# on its unchanged placement, as release 1.1's route stage routes it: global
+# route under the rules of flow/gt_tile/groute.tcl (M2 and M3 offered in
+# part, since the cells' pins and rails crowd them, and clock nets on M3 and
+# above), then the detailed route. Routing only the nets whose pins changed
+# (861) through release 1.1's wires did not converge: the first run was
+# still in its repair passes after 2 h 52 min, and the second and third read
+# 13,988 markers after the first pass and 5,493 after the second (889 and
+# 757 of them shorts on M2 and M3), where release 1.1's route of the whole
+# tile read 7,908 and 1,248 and ended with none after seven passes. The
+# third had its incremental global route under the rules above and gave the
+# same figures to the marker, so its guides were not the cause. The new
+# cells add about 12,000 um of wire (187,512 um after the first pass
+# against release 1.1's 175,098 um), mostly the object qualities' nets that
+# reach all 72 compares, through a tile that release 1.1's wires fill.
+# The nets whose pins changed are counted for the record.
 set touched 0
+set signal_nets 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
   set name [$net getName]
   if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
     incr touched
   }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr signal_nets
 }
 
 # CLOCK ROOT RULE
@@ -618,7 +621,7 @@ if {$moved > 0} {
   error "splice: $moved cells of release 1.1 moved, changed or were removed"
 }
 set added [expr {[llength $new_flops] + [llength $glue_cells] + [llength $port_buffers]}]
-puts "Splice: $added cells added, $touched nets to route"
+puts "Splice: $added cells added, $touched nets whose pins changed, $signal_nets signal nets to route"
 
 # A trial on an earlier database stops here (SPLICE_TRIAL=1).
 if {[info exists ::env(SPLICE_TRIAL)] && $::env(SPLICE_TRIAL)} {
@@ -627,7 +630,12 @@ if {[info exists ::env(SPLICE_TRIAL)] && $::env(SPLICE_TRIAL)} {
   exit
 }
 
-global_route -end_incremental
+lassign [split $::env(SPLICE_LAYERS) -] bottom_layer top_layer
+set_routing_layers -signal $::env(SPLICE_LAYERS) -clock M3-$top_layer
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.40
+set_global_routing_layer_adjustment M4-$top_layer 0.15
+global_route -congestion_iterations 30 -verbose -congestion_report_file $out/reports/${to}_congestion.rpt
 set_routing_layers -signal $::env(SPLICE_LAYERS)
 set report $out/reports/${to}_drc.rpt
 route_with_retries $report Splice -droute_end_iter 64 -verbose 1
