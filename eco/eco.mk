@@ -29,7 +29,7 @@ ECO_TILE_RTL   = $(shell flow/scripts/rtl_files.sh $(ECO_SRC)/rtl gt_tile)
 ECO_TILE_LAYERS := M2-M6
 # The tile's layout stages run at a pinned thread count, so that a run
 # repeats exactly; it is part of each stage's settings.
-ECO_THREADS ?= 8
+ECO_THREADS ?= 12
 
 ECO_TILE_ORFS_ARGS = -f $(FLOW_HOME)/Makefile --no-print-directory \
   DESIGN_CONFIG=$(CURDIR)/$(TILE_FLOW)/config.mk \

@@ -639,15 +639,21 @@ global_route -congestion_iterations 30 -verbose -congestion_report_file $out/rep
 set_routing_layers -signal $::env(SPLICE_LAYERS)
 set report $out/reports/${to}_drc.rpt
 route_with_retries $report Splice -droute_end_iter 64 -verbose 1
+# The routed database before fill, kept for a look when a later step stops.
+write_db $out/${to}_routed.odb
 
 # FILL
-# The gaps left beside the new cells get new fill cells.
+# Fill is placed again over the whole tile, as the tile's ECO stages place
+# it (flow/scripts/eco.tcl). filler_placement takes no account of fill cells
+# that stand already: beside release 1.1's fill, put back above, it placed
+# 82,662 cells over them, and the fourth run stopped there after its route.
 set fill_cells {}
 foreach vt {L SL} {
   foreach cell {FILLER FILLERxp5} {
     lappend fill_cells ${cell}_ASAP7_75t_$vt
   }
 }
+remove_fillers
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
