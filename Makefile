@@ -257,11 +257,14 @@ four-state-fail:
 PICTURE_TILE_DB ?= $(TILE)/7_eco.odb
 PICTURE_TOP_DB  ?= $(TOP)/7_eco.odb
 PICTURE_NAME    ?= final
+# A file of the tile's instance names to draw in their own colour (an ECO's
+# added cells), or nothing.
+PICTURE_TILE_MARK ?=
 
 .PHONY: pictures
 pictures:
 	mkdir -p runs/pictures build/pictures
-	env LAYOUT_DB=$(PICTURE_TILE_DB) LAYOUT_DUMP=build/pictures/gt_tile-$(PICTURE_NAME).txt \
+	env LAYOUT_DB=$(PICTURE_TILE_DB) LAYOUT_DUMP=build/pictures/gt_tile-$(PICTURE_NAME).txt LAYOUT_MARK=$(PICTURE_TILE_MARK) \
 	  $(OPENROAD) -no_init -no_splash -exit flow/scripts/layout_dump.tcl
 	env LAYOUT_DB=$(PICTURE_TOP_DB) LAYOUT_DUMP=build/pictures/escallonia_gt-$(PICTURE_NAME).txt \
 	  $(OPENROAD) -no_init -no_splash -exit flow/scripts/layout_dump.tcl

@@ -787,11 +787,26 @@ Each new flop enters the scan chain that passes nearest, after the chain
 flop closest to it, through the hold buffers of that link; the four chains
 keep within one flop of each other.
 
-The nets whose pins changed lose their wires and are routed again. The
-router's markers that are left, the clock nets' double-spacing rule
-included, get rounds in openroad sessions of their own on the written
-database (``route_rounds_apart``, ``eco/tile/reroute_round.tcl`` on the
-tile's layers M2 to M6).
+The tile's signal nets are then routed again on that placement, as release
+1.1's route stage routes them: a global route under the tile's own rules
+(M2 and M3 derated, clock nets on M3 and above), then the detailed route.
+Routing only the 861 nets whose pins changed, through release 1.1's wires,
+did not converge: the object qualities' nets now reach all 72 compares,
+about 12,000 µm of new wire through a tile that release 1.1's wires fill,
+and three such runs read 13,988 markers after the first pass and 5,493
+after the second (runs/gt_tile-eco-2.rst). Pins, outline, placement and the
+clock tree stay as ``[frozen]`` keeps them; the routing is new. The fill is
+placed again over the whole tile after the route. The router's markers that
+are left, if any, get rounds in openroad sessions of their own on the
+written database (``route_rounds_apart``, ``eco/tile/reroute_round.tcl`` on
+the tile's layers M2 to M6).
+
+The clock nets keep the tree builder's non-default rule with double
+spacing on M3 to M6. On M1 and M2 the splice sets its spacing to the
+layer's default: a route meets the double spacing there in the session
+that makes it, but every later session reads markers where the nets reach
+their pins beside the rails (569 in release 1.1's tile, runs/gt_tile-eco-1.rst).
+The specification's routing check reads the technology LEF's spacing.
 
 Hold margin across the tile boundary
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

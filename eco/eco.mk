@@ -391,7 +391,15 @@ signoff-eco:
 
 # PICTURES
 # Release 1.2's pictures from the ECO's databases (make pictures).
+# The cells that the ECO added to the tile (instances of the ECO's tile that
+# release 1.1's tile lacks, fill left out) are drawn in their own colour.
+ECO_NAMES = env NAMES_DB=$(1) NAMES_OUT=$(2) $(OPENROAD) -no_init -no_splash -exit eco/tile/instance_names.tcl
 .PHONY: eco-pictures
 eco-pictures:
+	mkdir -p build/pictures
+	$(call ECO_NAMES,$(TILE)/7_eco.odb,build/pictures/gt_tile-1.1-names.txt)
+	$(call ECO_NAMES,$(ECO_TILE)/9_eco.odb,build/pictures/gt_tile-1.2-names.txt)
+	LC_ALL=C comm -13 build/pictures/gt_tile-1.1-names.txt build/pictures/gt_tile-1.2-names.txt > build/pictures/gt_tile-1.2-added.txt
+	test -s build/pictures/gt_tile-1.2-added.txt
 	$(MAKE) --no-print-directory pictures PICTURE_TILE_DB=$(ECO_TILE)/9_eco.odb PICTURE_TOP_DB=$(ECO_TOP)/9_eco.odb \
-	  PICTURE_NAME=1.2
+	  PICTURE_NAME=1.2 PICTURE_TILE_MARK=build/pictures/gt_tile-1.2-added.txt

@@ -127,8 +127,9 @@ module = "gt_ahb_slave"
 text = ["default: begin"]
 reason = "the fabric state register has five of its eight codes in use and no input leads to the other three; the default returns a corrupted state to idle"
 
-# Release 1.1's routed top is the start: its pins, outline and the place of
-# every cell stay; an ECO round may only add buffers.
+# Release 1.1's routed top is the start: its pins, outline, the place of
+# every cell, its clock tree and its logic stay; an ECO round may only add
+# and size buffers.
 [frozen]
 start = "build/escallonia_gt/7_eco.odb"
-keep = ["pins", "outline", "placement"]
+keep = ["pins", "outline", "placement", "clock_tree", "logic"]

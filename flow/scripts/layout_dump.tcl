@@ -1,4 +1,6 @@
 # Usage: env LAYOUT_DB=DESIGN.odb LAYOUT_DUMP=DESIGN.txt openroad -no_init -no_splash -exit flow/scripts/layout_dump.tcl
+# With LAYOUT_MARK, a file of instance names (one a line), those cells are of
+# kind "new" (an ECO's added cells, drawn in their own colour).
 foreach name {LAYOUT_DB LAYOUT_DUMP} {
   if {![info exists ::env($name)]} {
     puts stderr "layout_dump: $name is not set"
@@ -18,6 +20,19 @@ if {$block eq "NULL"} {
 
 proc box_text {box} {
   return "[$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+}
+
+set marked [dict create]
+if {[info exists ::env(LAYOUT_MARK)] && $::env(LAYOUT_MARK) ne ""} {
+  set f [open $::env(LAYOUT_MARK)]
+  foreach name [split [string trim [read $f]] "\n"] {
+    if {[$block findInst $name] eq "NULL"} {
+      puts stderr "layout_dump: $name of $::env(LAYOUT_MARK) is not in $::env(LAYOUT_DB)"
+      exit 1
+    }
+    dict set marked $name 1
+  }
+  close $f
 }
 
 set dump [open $::env(LAYOUT_DUMP) w]
@@ -45,7 +60,9 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$master getName]
-  if {[string match ICG* $name]} {
+  if {[dict exists $marked [$inst getName]]} {
+    set kind new
+  } elseif {[string match ICG* $name]} {
     set kind gate
   } elseif {[regexp {^(ASYNC_)?DFF|^SDF|^D[HL]L} $name]} {
     set kind flop

@@ -34,10 +34,12 @@ STYLES = {
     "block_logic": (0x9bd49b, SOLID),
     "block_flop": (0x2e7d32, SOLID),
     "block_gate": (0x0a3d0a, SOLID),
+    "block_new": (0xd32f2f, SOLID),
     "block_outline": (0x1b5e20, HOLLOW),
     "hub_logic": (0xffa94d, SOLID),
     "hub_flop": (0xb86200, SOLID),
     "hub_gate": (0x6b3900, SOLID),
+    "hub_new": (0xd32f2f, SOLID),
     "region": (0xb86200, HOLLOW),
     "blockage": (0xd00000, HATCHED),
     "obstruction": (0xd00000, HOLLOW),
@@ -87,7 +89,7 @@ def read_dump(path):
                     box = db.Box(*map(int, fields[3:7]))
                     dump["blocks"].append((fields[1], fields[2], box, fields[7]))
                 elif kind == "cell":
-                    if fields[1] not in ("logic", "flop", "gate"):
+                    if fields[1] not in ("logic", "flop", "gate", "new"):
                         raise ValueError(fields[1])
                     dump["cells"].append((fields[1], db.Box(*map(int, fields[2:6]))))
                 elif kind == "skipped":
