@@ -91,19 +91,38 @@ eco-tile-splice: eco-tile-glue tile-eco
 # 1.1's flat timing (eco/tile/func.sdc, written by make eco-tile-sdc).
 ECO_TILE_SDC ?= eco/tile/func.sdc
 
-.PHONY: eco-tile-eco
-eco-tile-eco: eco-tile-splice
+# Two rounds, as the top's ECO has (7_eco_1, 7_eco). The first repairs the
+# spliced tile to no margin. Its new nets are timed by wire-load models
+# until they are routed, and once routed they lost up to 1.7 ps of hold
+# (+0.2 ps repaired, -1.5 ps after the route: the new flop access_data[28]
+# into the scan input of u_math.pt_carry[17]) and left 9 pins up to 2.3 ps
+# over the slew limit. The second works only where the first left a miss
+# (ECO_WHEN_FAILING), with 3 ps of hold margin, on extracted parasitics.
+ECO_TILE_ECO = env ECO_BUILD=$(ECO_TILE) ECO_PLATFORM=$(TILE)/platform.tcl \
+  ECO_SDC=$(ECO_TILE_SDC) ECO_SLOW_LIBS= ECO_FAST_LIBS= ECO_DONT_USE='$(TILE_DONT_USE)' \
+  ECO_LAYERS=$(ECO_TILE_LAYERS) ECO_SETUP_MARGIN=0 \
+  $(OPENROAD) -threads $(ECO_THREADS) -no_init -no_splash -exit eco/tile/eco.tcl
+ECO_TILE_ECO_INPUTS = $(TILE_STAGE_INPUTS) $(ECO_TILE_SDC) flow/scripts/eco.tcl flow/scripts/port_buffers.tcl \
+  eco/tile/eco.tcl eco/tile/reroute_round.tcl eco/tile/router_log.tcl eco/tile/results.tcl $(TOP_FLOW)/reroute.tcl
+ECO_TILE_ECO_SETTINGS = -v 'DONT_USE_CELLS=$(TILE_DONT_USE)' -v '$(OPENROAD_VERSION)' -v 'layers $(ECO_TILE_LAYERS)' \
+  -v 'threads $(ECO_THREADS)'
+
+.PHONY: eco-tile-eco-1 eco-tile-eco
+eco-tile-eco-1: eco-tile-splice
+	$(RUN_STAGE) -n 9_eco_1 -d $(ECO_TILE) \
+	  -o $(ECO_TILE)/9_eco_1.odb -o $(ECO_TILE)/9_eco_1.def -o $(ECO_TILE)/9_eco_1.v -o $(ECO_TILE)/9_eco_1.spef \
+	  $(addprefix -i ,$(ECO_TILE)/8_splice.odb $(ECO_TILE)/8_splice.spef $(ECO_TILE)/8_splice.v $(ECO_TILE_ECO_INPUTS)) \
+	  $(ECO_TILE_ECO_SETTINGS) \
+	  -- env ECO_FROM=8_splice ECO_TO=9_eco_1 ECO_HOLD_MARGIN=0 ROUTER_LOG=$(ECO_TILE)/logs/9_eco_1_route.log \
+	    $(ECO_TILE_ECO)
+
+eco-tile-eco: eco-tile-eco-1
 	$(RUN_STAGE) -n 9_eco -d $(ECO_TILE) \
 	  -o $(ECO_TILE)/9_eco.odb -o $(ECO_TILE)/9_eco.def -o $(ECO_TILE)/9_eco.v -o $(ECO_TILE)/9_eco.spef \
-	  $(addprefix -i ,$(ECO_TILE)/8_splice.odb $(ECO_TILE)/8_splice.spef $(ECO_TILE)/8_splice.v $(TILE_STAGE_INPUTS) \
-	    $(ECO_TILE_SDC) flow/scripts/eco.tcl flow/scripts/port_buffers.tcl eco/tile/eco.tcl eco/tile/reroute_round.tcl \
-	    eco/tile/router_log.tcl eco/tile/results.tcl $(TOP_FLOW)/reroute.tcl) \
-	  -v 'DONT_USE_CELLS=$(TILE_DONT_USE)' -v '$(OPENROAD_VERSION)' -v 'layers $(ECO_TILE_LAYERS)' \
-	  -v 'threads $(ECO_THREADS)' \
-	  -- env ECO_BUILD=$(ECO_TILE) ECO_FROM=8_splice ECO_TO=9_eco ECO_PLATFORM=$(TILE)/platform.tcl \
-	    ECO_SDC=$(ECO_TILE_SDC) ECO_SLOW_LIBS= ECO_FAST_LIBS= ECO_DONT_USE='$(TILE_DONT_USE)' \
-	    ECO_LAYERS=$(ECO_TILE_LAYERS) ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=0 ROUTER_LOG=$(ECO_TILE)/logs/9_eco_route.log \
-	    $(OPENROAD) -threads $(ECO_THREADS) -no_init -no_splash -exit eco/tile/eco.tcl
+	  $(addprefix -i ,$(ECO_TILE)/9_eco_1.odb $(ECO_TILE)/9_eco_1.spef $(ECO_TILE)/9_eco_1.v $(ECO_TILE_ECO_INPUTS)) \
+	  $(ECO_TILE_ECO_SETTINGS) -v 'hold margin 3' -v 'when failing' \
+	  -- env ECO_FROM=9_eco_1 ECO_TO=9_eco ECO_HOLD_MARGIN=3 ECO_WHEN_FAILING=1 ROUTER_LOG=$(ECO_TILE)/logs/9_eco_route.log \
+	    $(ECO_TILE_ECO)
 
 # The platform's stream-out, in the ECO synthesis's results folder.
 .PHONY: eco-tile-gds do-eco-tile-gds
