@@ -26,11 +26,21 @@ module gt_tile_qual_glue #(
   input  logic [CONDITIONS-1:0][3:0]    leg_a_d,
   input  logic [CONDITIONS-1:0][3:0]    leg_b_d,
 
+  // result lane: step[6:4] and read_second of gt_tile_result, read_valid of
+  // gt_tile_config, the added read_data[31:28] registers, and the inputs of
+  // res_data[15:12] as release 1.1 computes them
+  input  logic [2:0]                    step_qn,
+  input  logic                          read_valid_qn,
+  input  logic                          read_second_qn,
+  input  logic [3:0]                    read_data_qn,
+  input  logic [3:0]                    res_data_d,
+
   // inputs of the added registers, and of the leg registers with the cut
   output logic [3:0]                    qual_min_d,
   output logic [CONDITIONS-1:0][3:0]    leg_a_cut_d,
   output logic [CONDITIONS-1:0][3:0]    leg_b_cut_d,
-  output logic [3:0]                    read_data_d
+  output logic [3:0]                    read_data_d,
+  output logic [3:0]                    res_data_read_d
 );
 
   localparam int FIRST_CONDITION = 8;      // address[7:3] of condition 0
@@ -64,5 +74,15 @@ module gt_tile_qual_glue #(
   end
 
   assign read_data_d = read_collect[CONDITIONS];
+
+  // SECOND READ BEAT
+  // The result lane carries read_data[31:16] in the cycle after a read's
+  // first beat, when no record step comes first (gt_tile_result). Release
+  // 1.1's read_data[31:28] are zero, so its res_data[15:12] take nothing in
+  // that beat; the added registers are ORed in.
+  logic second_beat;
+
+  assign second_beat = ~reset_n_qn & (&step_qn) & read_valid_qn & ~read_second_qn;
+  assign res_data_read_d = res_data_d | ({4{second_beat}} & ~read_data_qn);
 
 endmodule

@@ -7,8 +7,9 @@
 #    its word and stitched into the scan chain that passes nearest;
 #  - the gates of gt_tile_qual_glue.sv, mapped to the kit's cells beforehand
 #    (glue_synth.tcl): the write data with the synchronous reset, a 4-bit
-#    compare ANDed into the input of each leg register, and the read-back of
-#    bits 31:28;
+#    compare ANDed into the input of each leg register, the read-back of
+#    bits 31:28, and those bits ORed into res_data[15:12] of the result lane
+#    in a read's second beat;
 #  - an input buffer on each of cfg_wdata[31:28], which release 1.1 left
 #    unread.
 # The new cells are placed at the centre of what they connect to and
@@ -281,6 +282,15 @@ foreach leg {a b} {
   }
 }
 
+for {set k 0} {$k < 3} {incr k} {
+  join_port step_qn $k [pin_net [inst_of "u_result.step\[[expr {4 + $k}]\]\$_SDFF_PN0_"] QN]
+}
+join_port read_valid_qn 0 [pin_net [inst_of {u_config.read_valid$_SDFF_PN0_}] QN]
+join_port read_second_qn 0 [pin_net [inst_of {u_result.read_second$_SDFF_PN0_}] QN]
+for {set k 0} {$k < 4} {incr k} {
+  join_port read_data_qn $k [qn_net $read_flop($k)]
+}
+
 # Outputs: new nets, joined to the D pins below.
 proc output_net {name index} {
   global block
@@ -316,6 +326,21 @@ foreach leg {a b} {
       lappend leg_flops $flop
     }
   }
+}
+
+# res_data[15:12] of the result lane: their present input goes into the
+# glue, and the glue's output, with the second read beat's bits 31:28,
+# takes its place.
+for {set k 0} {$k < 4} {incr k} {
+  set flop [inst_of "u_result.res_data\[[expr {12 + $k}]\]\$_SDFF_PN0_"]
+  set d [$flop findITerm D]
+  set old [$d getNet]
+  if {$old eq "NULL"} {
+    error "splice: [$flop getName]/D has no net"
+  }
+  join_port res_data_d $k $old
+  $d disconnect
+  $d connect [output_net res_data_read_d $k]
 }
 
 # Every port bit of the glue is joined now.
