@@ -265,11 +265,15 @@ the plan, numbered here after the ones above. Each was fixed in the plan.
      - serious
      - Only the new logic is spliced in (``eco/tile/splice.tcl``): 80 scan
        flops, the 4-bit compares with an AND ahead of each leg register's
-       input, and the read-back of bits 31:28, 629 cells in all besides
-       four input buffers. The splice is proved against the patched RTL's
-       synthesis.
-     - sign-off of ``gt_tile_eco``: ``frozen`` (pins, outline and placement
-       kept) and ``equiv`` against the patched synthesis
+       input, and the read-back of bits 31:28 into ``read_data`` and, in a
+       read's second beat, into ``res_data[15:12]`` of the result lane,
+       644 cells in all besides four input buffers. The splice is proved
+       against the patched RTL's synthesis.
+     - sign-off of ``gt_tile_eco``: ``frozen`` (pins, outline, placement
+       and clock tree kept), ``equiv`` against the patched synthesis and
+       ``gatesim`` on the final netlist. The first complete build lacked
+       the second beat's term; ``equiv``, ``rtl`` and ``gatesim`` failed on
+       it (runs/gt_tile-eco-2.rst)
    * - 19
      - A configuration written for release 1.1 with ones in bits 31:28 of
        ``LEG_A_PT`` or ``LEG_B_PT`` changes its selection. Release 1.1

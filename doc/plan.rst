@@ -771,7 +771,11 @@ sign-off proves the result against:
   synchronous reset, a 4-bit compare of each object's quality with each
   leg's ``qual_min``, ANDed into the input of the leg register, and the
   read-back of bits 31:28. Its inputs are the registers' QN pins, so each
-  input is the inverse of a register's value;
+  input is the inverse of a register's value. The result lane carries
+  ``read_data[31:16]`` in a read's second beat; release 1.1's
+  ``res_data[15:12]`` have no term for it, since its ``read_data[31:28]``
+  are zero, so the glue ORs the new registers into their inputs in that
+  beat (decoded from ``step[6:4]``, ``read_valid`` and ``read_second``);
 * an input buffer on each of ``cfg_wdata[31:28]``, which release 1.1 left
   unread.
 

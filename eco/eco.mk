@@ -91,13 +91,14 @@ eco-tile-splice: eco-tile-glue tile-eco
 # 1.1's flat timing (eco/tile/func.sdc, written by make eco-tile-sdc).
 ECO_TILE_SDC ?= eco/tile/func.sdc
 
-# Two rounds, as the top's ECO has (7_eco_1, 7_eco). The first repairs the
-# spliced tile to no margin. Its new nets are timed by wire-load models
-# until they are routed, and once routed they lost up to 1.7 ps of hold
+# Two rounds, as the top's ECO has (7_eco_1, 7_eco), each with 3 ps of hold
+# margin. The first repairs the spliced tile; its new nets are timed by
+# wire-load models until they are routed. In the first complete build it
+# repaired to no margin, and once routed its nets lost up to 1.7 ps of hold
 # (+0.2 ps repaired, -1.5 ps after the route: the new flop access_data[28]
 # into the scan input of u_math.pt_carry[17]) and left 9 pins up to 2.3 ps
 # over the slew limit. The second works only where the first left a miss
-# (ECO_WHEN_FAILING), with 3 ps of hold margin, on extracted parasitics.
+# (ECO_WHEN_FAILING), on extracted parasitics.
 ECO_TILE_ECO = env ECO_BUILD=$(ECO_TILE) ECO_PLATFORM=$(TILE)/platform.tcl \
   ECO_SDC=$(ECO_TILE_SDC) ECO_SLOW_LIBS= ECO_FAST_LIBS= ECO_DONT_USE='$(TILE_DONT_USE)' \
   ECO_LAYERS=$(ECO_TILE_LAYERS) ECO_SETUP_MARGIN=0 \
@@ -112,8 +113,8 @@ eco-tile-eco-1: eco-tile-splice
 	$(RUN_STAGE) -n 9_eco_1 -d $(ECO_TILE) \
 	  -o $(ECO_TILE)/9_eco_1.odb -o $(ECO_TILE)/9_eco_1.def -o $(ECO_TILE)/9_eco_1.v -o $(ECO_TILE)/9_eco_1.spef \
 	  $(addprefix -i ,$(ECO_TILE)/8_splice.odb $(ECO_TILE)/8_splice.spef $(ECO_TILE)/8_splice.v $(ECO_TILE_ECO_INPUTS)) \
-	  $(ECO_TILE_ECO_SETTINGS) \
-	  -- env ECO_FROM=8_splice ECO_TO=9_eco_1 ECO_HOLD_MARGIN=0 ROUTER_LOG=$(ECO_TILE)/logs/9_eco_1_route.log \
+	  $(ECO_TILE_ECO_SETTINGS) -v 'hold margin 3' \
+	  -- env ECO_FROM=8_splice ECO_TO=9_eco_1 ECO_HOLD_MARGIN=3 ROUTER_LOG=$(ECO_TILE)/logs/9_eco_1_route.log \
 	    $(ECO_TILE_ECO)
 
 eco-tile-eco: eco-tile-eco-1

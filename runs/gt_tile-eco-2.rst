@@ -89,11 +89,14 @@ The route took 54 min 45 s, and the whole stage took 3,342 s. It ended with
 no marker, so there was no round apart. The antenna report is empty. The
 tile's wire is 191,148 µm, 9.8% more than release 1.1's 174,156 µm.
 
-The added cells, in red, stand mostly in one cluster on the west side of
-the tile. That is where the leg registers of all nine conditions sit, and
-each compare is pulled to the centre of what it connects:
+The added cells stand mostly in one cluster on the west side of the tile.
+That is where the leg registers of all nine conditions sit, and each compare
+is pulled to the centre of what it connects. The picture below is drawn by
+``make eco-pictures``' tile commands from the final ``9_eco.odb``. It shows
+in red the 728 cells that release 1.1's tile lacks: the splice's 633 and the
+95 buffers of the two timing rounds. No cell of release 1.1 is missing.
 
-.. image:: pictures/gt_tile-1.2-added.png
+.. image:: pictures/gt_tile-1.2.png
 
 Timing rounds
 -------------
@@ -122,5 +125,76 @@ limit.
 The second round (``9_eco``, ``ECO_WHEN_FAILING``, 3 ps of hold margin, on
 the first round's extracted parasitics) added 2 buffers for slew and 30
 hold buffers: 36 endpoints from −1.54 ps to +3.05 ps, 63 nets routed again.
+Its route passed 171, 57, 29, 7 and 0 markers in 16 min 14 s (stage 1,103
+s). Once routed and extracted, the tile reads setup +14.9 ps at SS and hold
++2.2 ps at FF under release 1.2's constraints, and no pin is over the slew
+limit (``reports/9_eco_after.txt``).
 
-RESULT-PENDING
+Sign-off of the first complete build
+------------------------------------
+
+``make eco-tile-all`` then wrote the views, the GDS and the chain trace, and
+``signoff run signoff/gt_tile_eco.toml --record`` ran on the result at
+384c614 (runs/reports/gt_tile_eco-signoff-1.txt). It failed, 23 passed:
+
+* Everything about the layout passed: ``frozen`` (pins, outline, placement,
+  and the clock tree with its 80 listed sinks), ``placement``, ``grid``,
+  ``routing``, ``drc`` (36 of 77 windows), ``lvs``, ``parasitics``,
+  ``slack`` (setup +15.1 ps at SS, hold +2.2 ps at FF, under release 1.2's
+  constraints), ``corners``, ``electrical``, ``clocks``, ``sdc``,
+  ``constrained`` and ``exceptions``. The bench, coverage and mutants on the
+  patched RTL passed too.
+* ``equiv`` and ``rtl`` failed on the same four registers,
+  ``u_result.res_data[12]`` to ``[15]``. Their next states differ from the
+  patched synthesis and from the RTL. ``gatesim`` failed every test on the
+  final netlist: the ``regs`` test counted 306 mismatches, each a read
+  beat of the result lane with bits 15:12 zero (``data 0fff, expected
+  ffff``). ``power`` and ``ir`` could not run, since their workload fails
+  on the final netlist.
+
+The cause is a fault of the splice. The result lane carries ``read_data
+[31:16]`` in the cycle after a read's first beat (``gt_tile_result``). In
+release 1.1 bits 31:28 of ``read_data`` are zero, so the synthesis of
+``res_data[15:12]`` has no term for that beat. The splice added the
+``read_data[31:28]`` registers, but nothing that carries them into
+``res_data[15:12]``. The glue now has that term (f931197): the present
+input of each of the four registers ORed with the second beat's bit. The
+beat is decoded from ``step[6:4]``, ``read_valid`` and ``read_second`` with
+the reset, as the RTL orders them. A trial splice at f931197 (before its
+route) passes ``equiv`` and ``frozen``: 648 cells added (564 glue cells) and
+885 nets whose pins changed. The bench's read-back test (tile
+``regs``, design review row 20) passes on the RTL, where the path exists.
+It failed on the final netlist in ``gatesim``, as it should.
+
+The project's tile checks ran on this build as well. They are to be run
+again on the next build:
+
+* ``make eco-tile-scan``: chains of 892, 893, 892 and 893 flops shift;
+  ``eco-tile-scan-fail`` sees chain 2 one flop short.
+* ``make eco-tile-clock`` at TT: insertion 153.4 to 193.6 ps, spread
+  40.2 ps, clock-pin slew at most 38.3 ps (release 1.1: 152.6 to 190.7 ps,
+  38.1 ps, 26.1 ps). The ``qual_min`` flops load the gated clocks of their
+  words.
+
+The top, on this build's views
+------------------------------
+
+``make eco-top-synth eco-top-eco eco-top-gds eco-top-views`` ran on the
+views of this build. Release 1.1's top read worst hold +10.3 ps at FF with
+the new tile views, against +0.2 ps with release 1.1's views, and no slew
+miss. So the round kept ``8_start`` as ``9_eco``, with no cell added. The
+tile's own hold repairs at its ports (``eco/tile/func.sdc``) gave the
+margin that the top's repairs had not. The top's sign-off on these views
+is not a result of release 1.2, since the views change with the fixed
+splice.
+
+Now running, and not done
+-------------------------
+
+* The splice at f931197, and the ECO chain after it (``make
+  eco-tile-all``), started at 17:30. These runs end when the session stops.
+  Whatever stages have finished by then stay in the build cache.
+* Not run on any build: ``make eco-tile-flat`` (flat hold of the ECO's tile
+  in release 1.1's top), the top's sign-off on the final views, the
+  project's checks at the top (flat timing, model check, netlist latency,
+  scan), ``signoff-eco``, the release run and its tag.

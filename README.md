@@ -51,9 +51,20 @@ condition (`qual_min` in bits 31:28 of `LEG_A_PT` and `LEG_B_PT`, see
 quality cut*), and `make eco-quality-cut` builds it from a clean checkout.
 Release 1.1's RTL, benches and flow are unchanged, and `make signoff` still
 builds release 1.1. `make test` runs the lock, design and bench groups of
-both ECO configurations on the patched RTL. The ECO's layout is not yet
-signed off: runs/gt_tile-eco-1.rst gives the state of the tile's splice,
-whose first route did not end.
+both ECO configurations on the patched RTL. The ECO's tile constraints take
+each port's minimum delay from release 1.1's flat timing (`eco/tile/func.sdc`,
+`make eco-tile-sdc`).
+
+Release 1.2 is not signed off yet. The first complete build of the tile's
+ECO (runs/gt_tile-eco-2.rst) passed every layout and timing check of
+`signoff run signoff/gt_tile_eco.toml`: frozen pins, outline, placement
+and clock tree, no router marker, setup +15.1 ps and hold +2.2 ps. It
+failed `equiv`, `rtl` and `gatesim`, because the splice did not carry the
+new `read_data[31:28]` into the result lane's second read beat. The splice
+is fixed, and a trial of the fix passes `equiv` and `frozen`. Its layout
+has still to be built again and signed off. On that build's tile views,
+release 1.1's top needed no ECO round: hold at FF went from +0.2 ps to
++10.3 ps.
 
 RTL freeze: the RTL is frozen at commit cc4f195. From there on an RTL
 change needs a reason from a report, a review or a failing test, named in its
@@ -179,6 +190,11 @@ thread count (8 by default).
 | `make tile-check`, `make top-check` | floorplan, scan chain and Vt targets on a placed level |
 | `make model-check` | the tile's views against flat timing and the top's views against the routed top at its ports (`model-check-fail` on a view without early arcs) |
 | `make pictures` | the small layout pictures of both levels from their final databases |
+| `make eco-quality-cut` | release 1.2: the patch, the tile's splice and two timing rounds on release 1.1's tile, its GDS and views, the top's round on release 1.1's top with them, GDS, views and `build/eco/handoff` |
+| `make eco-tile-sdc` | the tile's release 1.2 constraints from release 1.1's flat timing at FF (`eco/tile/func.sdc`, `port_delays.txt`) |
+| `make eco-tile-flat` | flat hold of the ECO's tile in release 1.1's top at FF, both modes, against the 5 ps boundary target |
+| `make signoff-eco` | release 1.2: both levels' ECOs, `signoff run` on both ECO configurations and the project's checks on their results |
+| `make eco-pictures` | release 1.2's pictures, the cells that the ECO added drawn in red |
 
 ## Layout of the repository
 
