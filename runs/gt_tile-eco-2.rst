@@ -161,8 +161,10 @@ release 1.1 bits 31:28 of ``read_data`` are zero, so the synthesis of
 input of each of the four registers ORed with the second beat's bit. The
 beat is decoded from ``step[6:4]``, ``read_valid`` and ``read_second`` with
 the reset, as the RTL orders them. A trial splice at f931197 (before its
-route) passes ``equiv`` and ``frozen``: 648 cells added (564 glue cells) and
-885 nets whose pins changed. The bench's read-back test (tile
+route) passes ``equiv`` and ``frozen``, and ``gatesim`` passes all 24 runs
+on its netlist (``signoff run --only`` on a copy of the configuration that
+names the trial's database): 648 cells added (564 glue cells) and 885 nets
+whose pins changed. The bench's read-back test (tile
 ``regs``, design review row 20) passes on the RTL, where the path exists.
 It failed on the final netlist in ``gatesim``, as it should.
 

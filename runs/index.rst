@@ -188,3 +188,23 @@ tree. Hold, overflow and DRC stay empty until the stage that measures them.
      - release 1.1's 569 clock root markers traced to M1 and M2 pin connections; rule relaxed there
      -
      - gt_tile-eco-1.rst
+   * - tile, release 1.2: splice routed through release 1.1's wires
+     - 9940679, 30d518d
+     - splice; stopped after two passes and after one pass
+     -
+     -
+     -
+     -
+     - 13,988 and 5,493 markers after two passes (release 1.1: 7,908 and 1,248)
+     -
+     - gt_tile-eco-2.rst
+   * - tile, release 1.2: splice with the tile routed again, two timing rounds
+     - d9fb5a5, 384c614
+     - route, ECO rounds, sign-off
+     - +15.1
+     - 0
+     - +2.2 (FF)
+     - 0
+     - 0 markers; sign-off fails equiv, rtl and gatesim on res_data[15:12] (splice fault, fixed at f931197)
+     - 6,899 (die)
+     - gt_tile-eco-2.rst

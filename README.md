@@ -61,7 +61,7 @@ ECO (runs/gt_tile-eco-2.rst) passed every layout and timing check of
 and clock tree, no router marker, setup +15.1 ps and hold +2.2 ps. It
 failed `equiv`, `rtl` and `gatesim`, because the splice did not carry the
 new `read_data[31:28]` into the result lane's second read beat. The splice
-is fixed, and a trial of the fix passes `equiv` and `frozen`. Its layout
+is fixed, and a trial of the fix passes `equiv`, `frozen` and `gatesim`. Its layout
 has still to be built again and signed off. On that build's tile views,
 release 1.1's top needed no ECO round: hold at FF went from +0.2 ps to
 +10.3 ps.
