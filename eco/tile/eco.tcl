@@ -9,9 +9,27 @@
 source flow/escallonia_gt/reroute.tcl
 set ::reroute_dir [file normalize [file dirname [info script]]]
 set ::env(ROUND_LAYERS) $::env(ECO_LAYERS)
+source eco/tile/router_log.tcl
+if {[info exists ::env(ROUTER_LOG)]} {
+  file delete {*}[glob -nocomplain $::env(ROUTER_LOG).*]
+}
 wrap_detailed_route ECO
+# The session's route writes its log to a file as it runs
+# (eco/tile/router_log.tcl, ROUTER_LOG): the plain router takes
+# detailed_route's name while the logging router calls it. The first
+# complete build's first round routed for 56 minutes without a line.
 proc route_clean {report label args} {
-  route_with_retries $report $label {*}$args
+  set logged [expr {[info exists ::env(ROUTER_LOG)] ? "logged_router" : "::detailed_route_plain"}]
+  rename ::detailed_route ::detailed_route_wrapped
+  rename ::detailed_route_plain ::detailed_route
+  set ::router $logged
+  set failed [catch {route_with_retries $report $label {*}$args} message]
+  rename ::detailed_route ::detailed_route_plain
+  rename ::detailed_route_wrapped ::detailed_route
+  set ::router ::detailed_route_plain
+  if {$failed} {
+    error $message
+  }
   set ::eco_route [list $report $label $args]
 }
 source flow/scripts/eco.tcl
