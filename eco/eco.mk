@@ -225,13 +225,20 @@ do-eco-top-synth:
 	perl -0pe 's/\bgt_tile\s+#\((?:[^()]|\([^()]*\))*\)\s*/gt_tile /g' $(ECO_TOP_SYNTH)/1_2_yosys.v > $(ECO_TOP)/1_synth.v
 	if grep -q 'gt_tile #' $(ECO_TOP)/1_synth.v; then echo "tile parameters left in the netlist" >&2; exit 1; fi
 
-# Release 1.1's routed top (top-eco's database) is the start of the round.
+# Release 1.1's routed top (top-eco's results) is the start of the round,
+# read from its DEF with the ECO's tile abstract (eco/top/start.tcl); its
+# netlist and parasitics are release 1.1's, since the top's own cells and
+# wires are the same.
 .PHONY: eco-top-start
-eco-top-start: top-eco
+eco-top-start: top-eco eco-tile-views
 	$(RUN_STAGE) -n 8_start -d $(ECO_TOP) \
 	  -o $(ECO_TOP)/8_start.odb -o $(ECO_TOP)/8_start.v -o $(ECO_TOP)/8_start.spef \
-	  $(addprefix -i ,$(TOP)/7_eco.odb $(TOP)/7_eco.v $(TOP)/7_eco.spef $(TOP)/platform.tcl) \
-	  -- bash -c 'for f in odb v spef; do cp $(TOP)/7_eco.$$f $(ECO_TOP)/8_start.$$f; done; cp $(TOP)/platform.tcl $(ECO_TOP)/'
+	  $(addprefix -i ,$(TOP)/7_eco.def $(TOP)/7_eco.v $(TOP)/7_eco.spef $(TOP)/platform.tcl \
+	    $(ECO_TILE_VIEWS)/gt_tile.lef eco/top/start.tcl) \
+	  -v '$(OPENROAD_VERSION)' \
+	  -- bash -c 'set -e; cp $(TOP)/platform.tcl $(ECO_TOP)/; for f in v spef; do cp $(TOP)/7_eco.$$f $(ECO_TOP)/8_start.$$f; done; \
+	    env START_PLATFORM=$(TOP)/platform.tcl START_TILE_LEF=$(ECO_TILE_VIEWS)/gt_tile.lef START_DEF=$(TOP)/7_eco.def \
+	    START_DB=$(ECO_TOP)/8_start.odb $(OPENROAD) -no_init -no_splash -exit eco/top/start.tcl'
 
 # A timing round of the top with the new tile views, only where a hold or
 # slew miss is left (flow/escallonia_gt/eco.tcl with ECO_WHEN_FAILING): it

@@ -130,9 +130,10 @@ reason = "the fabric state register has five of its eight codes in use and no in
 # Release 1.1's routed top is the start: its pins, outline, the place of
 # every cell, its clock tree and its logic stay; an ECO round may only add
 # and size buffers. The start is release 1.1's DEF, written by the same
-# stage as its database: when the top needs no round of its own, its final
-# database is release 1.1's, byte for byte, and the check does not take a
-# start that is the final layout itself.
+# stage as its database, from which the ECO's start is read with the new
+# tile abstract (eco/top/start.tcl). A start that is the final layout itself
+# is refused, which a copy of release 1.1's database would be when the top
+# needs no round of its own.
 [frozen]
 start = "build/escallonia_gt/7_eco.def"
 keep = ["pins", "outline", "placement", "clock_tree", "logic"]
