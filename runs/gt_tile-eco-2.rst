@@ -188,7 +188,35 @@ miss. So the round kept ``8_start`` as ``9_eco``, with no cell added. The
 tile's own hold repairs at its ports (``eco/tile/func.sdc``) gave the
 margin that the top's repairs had not. The top's sign-off on these views
 is not a result of release 1.2, since the views change with the fixed
-splice.
+splice. It ran all the same, without ``--record``, to find what the top's
+configuration and stages lack (runs/reports/escallonia_gt_eco-signoff-trial.txt,
+at 8b7a805). It was stopped after ``ir`` to leave memory for CI.
+
+Before it, ``frozen`` had refused to run at all. The top's final database
+was release 1.1's, byte for byte, and a start that is the final layout
+itself is refused. The start is now release 1.1's DEF (8b7a805), and all
+five kept kinds pass (pins, outline, placement, clock tree, logic).
+
+In the run, two checks failed:
+
+* ``macros``: the database kept release 1.1's tile abstract, 10
+  differences (obstructions on the implant layers and on M1 to M6) from the
+  new LEF. The top's ECO now starts from release 1.1's DEF read with the new
+  tile LEF (``eco/top/start.tcl``, 9344a97). On that start, ``macros`` and
+  ``frozen`` pass.
+* ``lvs``: 8 shorts between top nets and the inside of five tiles (for
+  example ``net4568`` into ``g_tile[10]``). The tile was routed again, so
+  its wires on M1 to M6 no longer match release 1.1's abstract. Release
+  1.1's top routes some nets over the tiles where that abstract left room,
+  and a few of them now cross the new tile wires. The top's ECO must
+  therefore route again every top net that overlaps an obstruction of the
+  new abstract, a round of its own that the top's stages do not yet have.
+  This is the next step at the top.
+
+``slack`` (setup and hold at every corner through the new views),
+``equiv``, ``rtl``, ``gatesim``, ``bench``, ``coverage``, ``power``,
+``ir``, ``placement``, ``grid``, ``parasitics``, ``electrical`` and
+``corners`` passed.
 
 Now running, and not done
 -------------------------
