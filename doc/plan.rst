@@ -880,10 +880,21 @@ The top
 ~~~~~~~
 
 The top's netlist does not change: ``cfg_wdata[31:28]`` already reaches
-every tile. The top takes the new tile views and GDS, and gets a timing
-round of its own only where a hold or slew miss is left (stage ``9_eco``
-with ``ECO_WHEN_FAILING``). Such a round may add and size buffers; no cell
-of release 1.1 moves or is removed, and pins and outline stay.
+every tile. The top's ECO starts from release 1.1's final DEF, read with
+the new tile LEF (stage ``8_start``, ``eco/top/start.tcl``), so that the
+database holds the new tile abstract. It takes the new tile views and GDS,
+and gets a timing round of its own only where a hold or slew miss is left
+(stage ``9_eco`` with ``ECO_WHEN_FAILING``). Such a round may add and size
+buffers; no cell of release 1.1 moves or is removed, and pins and outline
+stay.
+
+Since the tile is routed again, its wires on M1 to M6 differ from release
+1.1's abstract. Release 1.1's top routes some nets over the tiles where
+that abstract left room. On the first build of the tile's ECO, eight of
+them crossed the new tile's wires (signoff's ``lvs``,
+runs/gt_tile-eco-2.rst). The top's round must route again every top net
+that overlaps an obstruction of the new abstract. That step is not yet in
+the top's stages.
 
 Sign-off of the change
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -63,8 +63,9 @@ failed `equiv`, `rtl` and `gatesim`, because the splice did not carry the
 new `read_data[31:28]` into the result lane's second read beat. The splice
 is fixed, and a trial of the fix passes `equiv`, `frozen` and `gatesim`. Its layout
 has still to be built again and signed off. On that build's tile views,
-release 1.1's top needed no ECO round: hold at FF went from +0.2 ps to
-+10.3 ps.
+release 1.1's top needed no timing round: hold at FF went from +0.2 ps to
++10.3 ps. Its sign-off found eight top nets that cross the re-routed
+tiles' wires, so the top's ECO still needs a route of those nets.
 
 RTL freeze: the RTL is frozen at commit cc4f195. From there on an RTL
 change needs a reason from a report, a review or a failing test, named in its
