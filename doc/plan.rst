@@ -888,13 +888,29 @@ and gets a timing round of its own only where a hold or slew miss is left
 buffers; no cell of release 1.1 moves or is removed, and pins and outline
 stay.
 
-Since the tile is routed again, its wires on M1 to M6 differ from release
-1.1's abstract. Release 1.1's top routes some nets over the tiles where
-that abstract left room. On the first build of the tile's ECO, eight of
-them crossed the new tile's wires (signoff's ``lvs``,
-runs/gt_tile-eco-2.rst). The top's round must route again every top net
-that overlaps an obstruction of the new abstract. That step is not yet in
-the top's stages.
+Since the tile is routed again, its wires on M1 to M6 could reach where
+release 1.1's abstract left the top room. Release 1.1's tile abstract has
+one obstruction rectangle on each layer, the extent of the tile's shapes,
+from y 1.057 to 99.644 um over the tile's whole width. The first complete
+build of the splice routed 15 signal nets below it, down to y 0.877 um on
+M2, M3 and VIA23, under the first row. Its abstract grew to them, and the
+top's sign-off trial on that build found 8 shorts of top nets into the
+tiles (signoff's ``lvs``, runs/gt_tile-eco-2.rst).
+
+The fix is at the tile, not at the top. The top keeps its wires, so the
+tile's new wires stay inside release 1.1's abstract. Each routing session
+of the tile's ECO (the splice, its marker rounds and both timing rounds)
+holds routing obstructions outside release 1.1's obstruction rectangle on
+each of M1 to M6, up to the die's edge (``eco/tile/bands.tcl``). They are
+made after every ``read_db`` and taken away around every ``write_db`` and
+``write_def``, so that no written database holds them and the written
+abstract does not grow by them. ``make eco-tile-abstract``
+(``eco/tile/abstract_within.py``) then checks the new abstract against
+release 1.1's: the same macro, size and pins, and every obstruction inside
+release 1.1's on its layer. The top's ECO starts only after that check
+passes. ``make eco-tile-abstract-fail`` grows every obstruction by 0.18 um
+and must see the check fail. With an abstract that offers the top no less
+room, release 1.1's top wires need no new route.
 
 Sign-off of the change
 ~~~~~~~~~~~~~~~~~~~~~~

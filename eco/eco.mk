@@ -72,18 +72,22 @@ do-eco-tile-glue:
 	  GLUE_DONT_USE='$(TILE_DONT_USE)' GLUE_OUT=$(ECO_TILE)/glue.json \
 	  $(YOSYS) -c eco/tile/glue_synth.tcl > $(ECO_TILE)/logs/glue.log
 
-# The splice on release 1.1's routed tile (tile-gds's database).
+# The splice on release 1.1's routed tile (tile-gds's database). Its routing
+# sessions, and the timing rounds', keep the new wires inside release 1.1's
+# tile abstract (eco/tile/bands.tcl), whose LEF is release 1.1's view.
+ECO_BANDS_LEF := $(TILE)/views/gt_tile.lef
+
 .PHONY: eco-tile-splice
-eco-tile-splice: eco-tile-glue tile-eco
+eco-tile-splice: eco-tile-glue tile-eco tile-views
 	$(RUN_STAGE) -n 8_splice -d $(ECO_TILE) \
 	  -o $(ECO_TILE)/8_splice.odb -o $(ECO_TILE)/8_splice.def -o $(ECO_TILE)/8_splice.v -o $(ECO_TILE)/8_splice.spef \
 	  $(addprefix -i ,$(TILE)/7_eco.odb $(ECO_TILE)/glue.json $(TILE)/platform.tcl eco/tile/splice.tcl \
 	    eco/tile/reroute_round.tcl eco/tile/router_log.tcl eco/tile/scan_ends.tcl eco/tile/results.tcl \
-	    $(TOP_FLOW)/reroute.tcl) \
+	    eco/tile/bands.tcl $(ECO_BANDS_LEF) $(TOP_FLOW)/reroute.tcl) \
 	  -v '$(OPENROAD_VERSION)' -v 'layers $(ECO_TILE_LAYERS)' -v 'threads $(ECO_THREADS)' \
 	  -- env SPLICE_FROM=$(TILE)/7_eco.odb SPLICE_GLUE=$(ECO_TILE)/glue.json SPLICE_OUT=$(ECO_TILE) \
 	    SPLICE_TO=8_splice SPLICE_PLATFORM=$(TILE)/platform.tcl SPLICE_LAYERS=$(ECO_TILE_LAYERS) \
-	    ROUTER_LOG=$(ECO_TILE)/logs/8_splice_route.log \
+	    ROUTER_LOG=$(ECO_TILE)/logs/8_splice_route.log BANDS_LEF=$(ECO_BANDS_LEF) \
 	    $(OPENROAD) -threads $(ECO_THREADS) -no_init -no_splash -exit eco/tile/splice.tcl
 
 # Timing repairs on the spliced tile (eco/tile/eco.tcl), under release 1.2's
@@ -101,10 +105,11 @@ ECO_TILE_SDC ?= eco/tile/func.sdc
 # (ECO_WHEN_FAILING), on extracted parasitics.
 ECO_TILE_ECO = env ECO_BUILD=$(ECO_TILE) ECO_PLATFORM=$(TILE)/platform.tcl \
   ECO_SDC=$(ECO_TILE_SDC) ECO_SLOW_LIBS= ECO_FAST_LIBS= ECO_DONT_USE='$(TILE_DONT_USE)' \
-  ECO_LAYERS=$(ECO_TILE_LAYERS) ECO_SETUP_MARGIN=0 \
+  ECO_LAYERS=$(ECO_TILE_LAYERS) ECO_SETUP_MARGIN=0 BANDS_LEF=$(ECO_BANDS_LEF) \
   $(OPENROAD) -threads $(ECO_THREADS) -no_init -no_splash -exit eco/tile/eco.tcl
 ECO_TILE_ECO_INPUTS = $(TILE_STAGE_INPUTS) $(ECO_TILE_SDC) flow/scripts/eco.tcl flow/scripts/port_buffers.tcl \
-  eco/tile/eco.tcl eco/tile/reroute_round.tcl eco/tile/router_log.tcl eco/tile/results.tcl $(TOP_FLOW)/reroute.tcl
+  eco/tile/eco.tcl eco/tile/reroute_round.tcl eco/tile/router_log.tcl eco/tile/results.tcl $(TOP_FLOW)/reroute.tcl \
+  eco/tile/bands.tcl $(ECO_BANDS_LEF)
 ECO_TILE_ECO_SETTINGS = -v 'DONT_USE_CELLS=$(TILE_DONT_USE)' -v '$(OPENROAD_VERSION)' -v 'layers $(ECO_TILE_LAYERS)' \
   -v 'threads $(ECO_THREADS)'
 
@@ -230,7 +235,7 @@ do-eco-top-synth:
 # netlist and parasitics are release 1.1's, since the top's own cells and
 # wires are the same.
 .PHONY: eco-top-start
-eco-top-start: top-eco eco-tile-views
+eco-top-start: top-eco eco-tile-views eco-tile-abstract
 	$(RUN_STAGE) -n 8_start -d $(ECO_TOP) \
 	  -o $(ECO_TOP)/8_start.odb -o $(ECO_TOP)/8_start.v -o $(ECO_TOP)/8_start.spef \
 	  $(addprefix -i ,$(TOP)/7_eco.def $(TOP)/7_eco.v $(TOP)/7_eco.spef $(TOP)/platform.tcl \
@@ -371,6 +376,21 @@ eco-four-state-fail: eco-src
 	  echo "four_state.sh passed an early core reset release" >&2; exit 1; \
 	fi
 	grep -F "alg_valid unknown" $(ECO)/four_state_fail.log
+
+# The ECO's tile abstract offers the top no less room than release 1.1's
+# (eco/tile/abstract_within.py): the top's ECO starts only on one that does.
+# The bad input is the new abstract with every obstruction grown by 0.18 um
+# at its lower edge, as the first complete build's grew.
+.PHONY: eco-tile-abstract eco-tile-abstract-fail
+eco-tile-abstract: eco-tile-views
+	eco/tile/abstract_within.py $(ECO_TILE_VIEWS)/gt_tile.lef $(ECO_BANDS_LEF)
+
+eco-tile-abstract-fail:
+	mkdir -p $(ECO)/abstract_fail
+	eco/tile/abstract_within.py --grow 0.18 $(ECO_TILE_VIEWS)/gt_tile.lef $(ECO)/abstract_fail/gt_tile.lef
+	if eco/tile/abstract_within.py $(ECO)/abstract_fail/gt_tile.lef $(ECO_BANDS_LEF); then \
+	  echo "abstract_within.py passed an abstract that grew" >&2; exit 1; \
+	fi
 
 eco-tile-clock:
 	env CLOCK_DB=$(ECO_TILE)/9_eco.odb CLOCK_SPEF=$(ECO_TILE)/9_eco.spef CLOCK_PLATFORM=$(TILE)/platform.tcl $(CLOCK_REPORT)

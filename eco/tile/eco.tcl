@@ -10,6 +10,8 @@ source flow/escallonia_gt/reroute.tcl
 set ::reroute_dir [file normalize [file dirname [info script]]]
 set ::env(ROUND_LAYERS) $::env(ECO_LAYERS)
 source eco/tile/router_log.tcl
+# The new wires stay inside release 1.1's abstract (eco/tile/bands.tcl).
+source eco/tile/bands.tcl
 if {[info exists ::env(ROUTER_LOG)]} {
   file delete {*}[glob -nocomplain $::env(ROUTER_LOG).*]
 }

@@ -1,9 +1,10 @@
 # One marker round of route_rounds_apart (flow/escallonia_gt/reroute.tcl)
 # on the tile, in a session of its own: the named nets lose their wires, are
-# routed again on the tile's layers (ROUND_LAYERS), and the database is
-# written back.
+# routed again on the tile's layers (ROUND_LAYERS) inside release 1.1's
+# abstract (eco/tile/bands.tcl), and the database is written back.
 source flow/escallonia_gt/reroute.tcl
 source eco/tile/router_log.tcl
+source eco/tile/bands.tcl
 read_db $::env(ROUND_DB)
 set list [open $::env(ROUND_NETS)]
 set names [split [string trim [read $list]] "\n"]

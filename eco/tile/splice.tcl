@@ -21,11 +21,13 @@
 # Environment: SPLICE_FROM (routed database), SPLICE_GLUE (the mapped glue
 # as JSON), SPLICE_OUT (folder), SPLICE_TO (stage name), SPLICE_PLATFORM,
 # SPLICE_LAYERS (routing layers), ROUTER_LOG (the router's log as it runs,
-# eco/tile/router_log.tcl).
+# eco/tile/router_log.tcl), BANDS_LEF (release 1.1's tile abstract, whose
+# obstruction the new wires stay inside: eco/tile/bands.tcl).
 package require json
 source $::env(SPLICE_PLATFORM)
 source flow/escallonia_gt/reroute.tcl
 source eco/tile/router_log.tcl
+source eco/tile/bands.tcl
 # The marker rounds apart use the tile's own round script, which routes on
 # the tile's layers.
 set ::reroute_dir [file normalize [file dirname [info script]]]
