@@ -14,7 +14,7 @@ step eco-handoff make eco-quality-cut
 step eco-top-signoff signoff_level escallonia_gt_eco
 
 # PROJECT CHECKS
-for target in eco-final-check eco-tile-scan eco-tile-scan-fail eco-top-scan eco-top-scan-fail \
+for target in eco-tile-abstract eco-tile-abstract-fail eco-final-check eco-tile-scan eco-tile-scan-fail eco-top-scan eco-top-scan-fail \
     eco-tile-clock eco-top-clock eco-flat-timing eco-model-check \
     eco-netlist-latency eco-netlist-latency-fail eco-four-state eco-four-state-fail; do
   step "$target" make "$target"

@@ -193,6 +193,7 @@ thread count (8 by default).
 | `make pictures` | the small layout pictures of both levels from their final databases |
 | `make eco-quality-cut` | release 1.2: the patch, the tile's splice and two timing rounds on release 1.1's tile, its GDS and views, the top's round on release 1.1's top with them, GDS, views and `build/eco/handoff` |
 | `make eco-tile-sdc` | the tile's release 1.2 constraints from release 1.1's flat timing at FF (`eco/tile/func.sdc`, `port_delays.txt`) |
+| `make eco-tile-abstract` | the ECO's tile abstract against release 1.1's: same macro, size and pins, every obstruction inside release 1.1's (`eco-tile-abstract-fail` on a grown abstract) |
 | `make eco-tile-flat` | flat hold of the ECO's tile in release 1.1's top at FF, both modes, against the 5 ps boundary target |
 | `make signoff-eco` | release 1.2: both levels' ECOs, `signoff run` on both ECO configurations and the project's checks on their results |
 | `make eco-pictures` | release 1.2's pictures, the cells that the ECO added drawn in red |
