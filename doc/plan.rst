@@ -812,6 +812,21 @@ that makes it, but every later session reads markers where the nets reach
 their pins beside the rails (569 in release 1.1's tile, runs/gt_tile-eco-1.rst).
 The specification's routing check reads the technology LEF's spacing.
 
+Two timing rounds follow the splice (stages ``9_eco_1`` and ``9_eco``,
+``eco/tile/eco.tcl`` on flow/scripts/eco.tcl), each with 3 ps of hold
+margin. Since the splice routes every net again, some of release 1.1's own
+nets get new slews, and sizing a driver of release 1.1 up can make the
+legaliser move it: in the second complete build the first round moved two
+cells so (runs/gt_tile-eco-3.rst), and signoff's frozen placement refused
+them. The second round therefore puts any cell of release 1.1 that stands
+elsewhere than in release 1.1's final DEF back with its master and place,
+sizes no cell of release 1.1, and mends a slew that sizing would have
+mended with a buffer ahead of the pins over the margin
+(``eco/tile/keep_places.tcl``). Once legalised, it stops if a cell of
+release 1.1 stands elsewhere. Every detailed route of a round routes the
+whole tile again from the global route's guides, so a round costs about as
+much as the splice's route.
+
 Hold margin across the tile boundary
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
