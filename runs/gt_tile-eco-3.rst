@@ -79,8 +79,9 @@ The second round, as the first build had it (``ECO_WHEN_FAILING``, 3 ps of
 hold margin), added 2 buffers for slew and 2 hold buffers, and routed in
 801 s. It read setup +17.4 ps, hold +3.2 ps and no slew miss.
 
-Sign-off of that build (not recorded as a result: its ``runs/signoff.csv``
-rows were written again by the next run) passed 27 checks and failed one:
+Sign-off of that build (``signoff run signoff/gt_tile_eco.toml
+--record``; its rows in ``runs/signoff.csv`` were not committed, since the
+run failed) passed 27 checks and failed one:
 
 * ``frozen`` placement: 2 changes, ``_31089_`` (was 8.64 45.09 MX, is
   8.532 45.09 MX) and ``_46080_`` (was 14.202 38.07 MX, is 13.554 38.34
@@ -89,8 +90,17 @@ rows were written again by the next run) passed 27 checks and failed one:
   legaliser moved them. Their nets are release 1.1's own: the splice routes
   every net again, so some of release 1.1's slews change.
 * ``equiv``, ``rtl`` and ``gatesim`` (24 of 24) passed on the fixed
-  splice, as did ``power``, ``ir``, ``drc``, ``lvs``, ``routing``,
-  ``slack`` and the rest.
+  splice, as did ``power`` (5.72 mW), ``ir``, ``drc``, ``lvs``,
+  ``routing``, ``slack`` (setup +17.4 ps, hold +3.3 ps) and the rest
+  (runs/reports/gt_tile_eco-signoff-2.txt).
+
+That tile is drawn below (``flow/scripts/layout_dump.tcl`` and
+``layout_picture.py`` from its ``9_eco.odb``, as ``make eco-pictures``
+draws it), with the 754 cells that release 1.1's tile lacks in red: the
+splice's 648, the first round's 102 and the second's 4. No cell of release
+1.1 is missing.
+
+.. image:: pictures/gt_tile-1.2-build-2.png
 
 The second round now keeps release 1.1's cells as release 1.1 has them
 (6dd3ca4, ``eco/tile/keep_places.tcl``): cells of release 1.1 that stand
@@ -130,7 +140,7 @@ pass  markers   time of the pass
 14    253       10 min 8 s
 ===== ========= ==================
 
-The 253 markers of the last passes were 70 shorts, 117 end-of-line
+The 253 markers of the last passes were 72 shorts, 117 end-of-line
 keep-outs, 25 end-of-line and 24 metal spacing markers on M2 to M5, and 15
 cut spacing markers. From the tenth pass on, each pass ran on one thread
 (CPU time equal to elapsed time), so the markers stand in a few regions of

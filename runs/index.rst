@@ -208,3 +208,13 @@ tree. Hold, overflow and DRC stay empty until the stage that measures them.
      - 0 markers; sign-off fails equiv, rtl and gatesim on res_data[15:12] (splice fault, fixed at f931197)
      - 6,899 (die)
      - gt_tile-eco-2.rst
+   * - tile, release 1.2: second complete build, splice inside release 1.1's abstract
+     - 9e0d9d5, 6dd3ca4
+     - splice, ECO rounds, sign-off
+     - +17.4
+     - 0
+     - +3.3 (FF)
+     - 0
+     - 0 markers; sign-off fails only frozen placement (2 cells moved by slew sizing); the round that puts them back stopped at 253 markers
+     - 6,899 (die)
+     - gt_tile-eco-3.rst

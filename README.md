@@ -55,17 +55,17 @@ both ECO configurations on the patched RTL. The ECO's tile constraints take
 each port's minimum delay from release 1.1's flat timing (`eco/tile/func.sdc`,
 `make eco-tile-sdc`).
 
-Release 1.2 is not signed off yet. The first complete build of the tile's
-ECO (runs/gt_tile-eco-2.rst) passed every layout and timing check of
-`signoff run signoff/gt_tile_eco.toml`: frozen pins, outline, placement
-and clock tree, no router marker, setup +15.1 ps and hold +2.2 ps. It
-failed `equiv`, `rtl` and `gatesim`, because the splice did not carry the
-new `read_data[31:28]` into the result lane's second read beat. The splice
-is fixed, and a trial of the fix passes `equiv`, `frozen` and `gatesim`. Its layout
-has still to be built again and signed off. On that build's tile views,
-release 1.1's top needed no timing round: hold at FF went from +0.2 ps to
-+10.3 ps. Its sign-off found eight top nets that cross the re-routed
-tiles' wires, so the top's ECO still needs a route of those nets.
+Release 1.2 is not signed off yet. The second complete build of the
+tile's ECO (runs/gt_tile-eco-3.rst) keeps the tile's new wires inside
+release 1.1's tile abstract, so that release 1.1's top wires stay legal
+(`make eco-tile-abstract`); the first build's abstract had grown under the
+first row, and the top's sign-off trial found 8 shorts there. Its tile
+passed every check of `signoff run signoff/gt_tile_eco.toml` but frozen
+placement, where two cells of release 1.1 had been moved by sizing for
+slew. The second timing round now puts such cells back and buffers in
+their place (`eco/tile/keep_places.tcl`), but its route did not converge
+in its one run and was stopped, so the tile, the top's ECO on its views,
+both sign-offs and the release run are still to be done.
 
 RTL freeze: the RTL is frozen at commit cc4f195. From there on an RTL
 change needs a reason from a report, a review or a failing test, named in its
