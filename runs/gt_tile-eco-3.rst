@@ -149,6 +149,20 @@ the tile. The router writes its marker report only when it ends, and with
 stopped after the fourteenth pass, 1 h 33 min in. No output of the round
 was written, and where the markers stand is not known.
 
+A scratch run of the same round (the same inputs, with the router's
+passes cut to four by a wrapper in a scratch script, not in the project)
+gave the same markers pass by pass (2,170, 813, 719, 557), so the route
+repeats exactly at twelve threads. Its 557 markers on 260 nets then went to
+a round apart, in a session of its own. That round's router also assigned
+tracks to every wire of the tile (152,113 vertical and 108,975 horizontal
+in track assignment, as in the round's own session), so it too routes the
+whole tile again. Its first pass read 4,237 markers, and the run was stopped there. Every
+net of ``9_eco_1.odb`` but two carries both its wires and its global route
+guides (29,138 of 29,140, read by a scratch script). That the router routes
+every net that has guides, whatever wires it has, is a guess that this run
+does not prove; a route with the guides of untouched nets removed would
+test it.
+
 What this build leaves
 ----------------------
 
