@@ -158,21 +158,24 @@ tracks to every wire of the tile (152,113 vertical and 108,975 horizontal
 in track assignment, as in the round's own session), so it too routes the
 whole tile again. Its first pass read 4,237 markers, and the run was stopped there. Every
 net of ``9_eco_1.odb`` but two carries both its wires and its global route
-guides (29,138 of 29,140, read by a scratch script). That the router routes
-every net that has guides, whatever wires it has, is a guess that this run
-does not prove; a route with the guides of untouched nets removed would
-test it.
+guides (29,138 of 29,140, read by a scratch script). A second scratch run tested that: on ``9_eco_1.odb``, 27 signal nets
+(every thousandth, clock nets left out) lost their wires and kept their
+guides, and every other net kept its wires and lost its guides
+(``clearGuides``). The router then assigned tracks to 150 vertical and 138
+horizontal wires only, and ended after three passes with 97, 1 and 0
+markers, in 9 min 23 s at twelve threads, with 191,516 µm of wire. So the
+router routes again every net that has guides, and a round whose untouched
+nets lose their guides routes only what it touched. That run wrote no
+database, and neither the wires it kept nor its timing were read.
 
 What this build leaves
 ----------------------
 
 * The tile's splice and first round are built and in the cache
-  (``8_splice``, ``9_eco_1``). The second round has to be run again. Its
-  route must end in bounded time: the markers that the router keeps for
-  several passes could go to the rounds apart (``route_rounds_apart``,
-  which strips their nets and routes them in a session of its own), as
-  they do at the top, in place of 50 more passes. That change is not made
-  yet.
+  (``8_splice``, ``9_eco_1``). The second round has to be run again, and
+  its route, and the rounds apart's, should first clear the guides of the
+  nets that keep their wires, as the second scratch run did. That change
+  is not made yet.
 * The first attempt's second round (``ECO_WHEN_FAILING``) gave a tile that
   passed every check of ``signoff run signoff/gt_tile_eco.toml`` but frozen
   placement. Its views and GDS were built, and ``make eco-tile-abstract``
