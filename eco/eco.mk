@@ -113,7 +113,7 @@ ECO_TILE_ECO = env ECO_BUILD=$(ECO_TILE) ECO_PLATFORM=$(TILE)/platform.tcl \
   $(OPENROAD) -threads $(ECO_THREADS) -no_init -no_splash -exit
 ECO_TILE_ECO_INPUTS = $(TILE_STAGE_INPUTS) $(ECO_TILE_SDC) flow/scripts/eco.tcl flow/scripts/port_buffers.tcl \
   eco/tile/eco.tcl eco/tile/reroute_round.tcl eco/tile/router_log.tcl eco/tile/results.tcl $(TOP_FLOW)/reroute.tcl \
-  eco/tile/bands.tcl $(ECO_BANDS_LEF)
+  eco/tile/bands.tcl $(ECO_BANDS_LEF) eco/tile/kept_guides.tcl eco/tile/rounds/reroute_round.tcl
 ECO_TILE_ECO_SETTINGS = -v 'DONT_USE_CELLS=$(TILE_DONT_USE)' -v '$(OPENROAD_VERSION)' -v 'layers $(ECO_TILE_LAYERS)' \
   -v 'threads $(ECO_THREADS)'
 

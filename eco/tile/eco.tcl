@@ -3,15 +3,20 @@
 # route as the top's ECO has it (flow/escallonia_gt/eco.tcl): the ECO's
 # session routes once with the retries on DRT-1231, and the markers that the
 # route leaves get rounds in openroad sessions of their own on the written
-# database, on the tile's layers (eco/tile/reroute_round.tcl). The DEF,
+# database, on the tile's layers (eco/tile/rounds/reroute_round.tcl). Each
+# route sees guides only on the nets that it is to route
+# (eco/tile/kept_guides.tcl). The DEF,
 # parasitics and netlist are then written again from the database that the
 # rounds left, and the round's timing report is read on them.
 source flow/escallonia_gt/reroute.tcl
-set ::reroute_dir [file normalize [file dirname [info script]]]
+# Its rounds apart run eco/tile/rounds/reroute_round.tcl.
+set ::reroute_dir [file join [file normalize [file dirname [info script]]] rounds]
 set ::env(ROUND_LAYERS) $::env(ECO_LAYERS)
 source eco/tile/router_log.tcl
 # The new wires stay inside release 1.1's abstract (eco/tile/bands.tcl).
 source eco/tile/bands.tcl
+# The router sees guides only on the nets that it is to route.
+source eco/tile/kept_guides.tcl
 if {[info exists ::env(ROUTER_LOG)]} {
   file delete {*}[glob -nocomplain $::env(ROUTER_LOG).*]
 }
