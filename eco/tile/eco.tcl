@@ -26,7 +26,7 @@ wrap_detailed_route ECO
 # detailed_route's name while the logging router calls it. The first
 # complete build's first round routed for 56 minutes without a line.
 proc route_clean {report label args} {
-  set logged [expr {[info exists ::env(ROUTER_LOG)] ? "logged_router" : "::detailed_route_plain"}]
+  set logged [expr {[info exists ::env(ROUTER_LOG)] ? "logged_router" : "::detailed_route"}]
   rename ::detailed_route ::detailed_route_wrapped
   rename ::detailed_route_plain ::detailed_route
   set ::router $logged
@@ -39,11 +39,38 @@ proc route_clean {report label args} {
   }
   set ::eco_route [list $report $label $args]
 }
+
+# route_rounds_apart (flow/escallonia_gt/reroute.tcl) with up to the given
+# number of rounds while each leaves fewer markers. The session's route sees
+# no guides on the nets that keep their wires (eco/tile/kept_guides.tcl), so
+# it cannot move them, and nearly all of its markers lie between a net that
+# it routes and one that kept its wires (on the second complete build's
+# first round, 517 of 548 after four passes); each round strips the nets of
+# both sides and routes them again. The top's procedure, an input of
+# release 1.1's stages, keeps its two rounds.
+proc tile_rounds_apart {db report label rounds args} {
+  set round_script [file join $::reroute_dir reroute_round.tcl]
+  lassign [marker_nets $report] markers names shorts kinds
+  for {set round 1} {$markers > 0 && $round <= $rounds && [llength $names] > 0} {incr round} {
+    puts "$label: $markers markers left on [llength $names] nets, which lose their wires in a session of their own (round $round)"
+    set list [open $db.nets w]
+    puts $list [join $names "\n"]
+    close $list
+    exec env ROUND_DB=$db ROUND_NETS=$db.nets ROUND_REPORT=$report ROUND_LABEL=$label ROUND_ARGS=$args \
+      openroad -threads [thread_count] -no_init -no_splash -exit $round_script >@ stdout 2>@ stderr
+    set before $markers
+    lassign [marker_nets $report] markers names shorts kinds
+    if {$markers >= $before} {
+      break
+    }
+  }
+  end_markers $report $label $markers $shorts $kinds
+}
 source flow/scripts/eco.tcl
 
 if {[info exists ::eco_route]} {
   lassign $::eco_route report label args
-  route_rounds_apart $out/$to.odb $report $label {*}$args
+  tile_rounds_apart $out/$to.odb $report $label 6 {*}$args
   lassign [marker_nets $report] markers
   puts "ECO: $markers router markers left"
   source eco/tile/results.tcl

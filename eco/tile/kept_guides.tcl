@@ -15,6 +15,16 @@
 # retries on DRT-1231, the marker rounds) and the written database have
 # their guides as before. A net that had wires before the route and has
 # none after it stops the stage.
+#
+# The router cannot move a net without guides, so a marker between a net
+# that it routes and one that kept its wires stays: on the first round's
+# database 517 of 548 markers after four passes were of that kind, and the
+# count fell by 2 to 5% a pass after the third (2,461, 877, 608, 548, then
+# 500, 477, 473, 449, 438 in the stage's run). Each route here therefore
+# ends after at most kept_guides_passes passes, and the caller's marker
+# rounds strip the nets on both sides of each marker and route them again
+# (tile_rounds_apart in eco/tile/eco.tcl).
+set ::kept_guides_passes 6
 
 if {[llength [info commands ::detailed_route_all_guides]] == 0} {
   rename ::detailed_route ::detailed_route_all_guides
@@ -27,6 +37,12 @@ proc ::detailed_route {args} {
     error "kept guides: detailed route without -output_drc"
   }
   set file [lindex $args [expr {$at + 1}]].guide
+  set passes [lsearch -exact $args -droute_end_iter]
+  if {$passes >= 0 && [lindex $args [expr {$passes + 1}]] > $::kept_guides_passes} {
+    set args [lreplace $args [expr {$passes + 1}] [expr {$passes + 1}] $::kept_guides_passes]
+  } elseif {$passes < 0} {
+    lappend args -droute_end_iter $::kept_guides_passes
+  }
   write_guides $file
   if {![file exists $file]} {
     error "kept guides: write_guides wrote no $file"
