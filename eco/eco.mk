@@ -101,19 +101,20 @@ ECO_TILE_SDC ?= eco/tile/func.sdc
 # repaired to no margin, and once routed its nets lost up to 1.7 ps of hold
 # (+0.2 ps repaired, -1.5 ps after the route: the new flop access_data[28]
 # into the scan input of u_math.pt_carry[17]) and left 9 pins up to 2.3 ps
-# over the slew limit. The second runs on the first's extracted parasitics
-# and keeps release 1.1's cells as release 1.1 has them
-# (eco/tile/eco_2.tcl, eco/tile/keep_places.tcl): in the second complete
-# build the first round's sizing for slew moved two of them, which frozen
-# placement refused. It always runs, since the cells that go back need
-# their nets routed again.
+# over the slew limit. The second runs on the first's extracted parasitics.
+# Both keep release 1.1's cells as release 1.1 has them
+# (eco/tile/keep_places.tcl): in the second complete build the first
+# round's sizing for slew moved two of them, which frozen placement
+# refused. Each route sees guides only on the nets that it routes and those
+# beside them (eco/tile/kept_guides.tcl).
 ECO_TILE_ECO = env ECO_BUILD=$(ECO_TILE) ECO_PLATFORM=$(TILE)/platform.tcl \
   ECO_SDC=$(ECO_TILE_SDC) ECO_SLOW_LIBS= ECO_FAST_LIBS= ECO_DONT_USE='$(TILE_DONT_USE)' \
   ECO_LAYERS=$(ECO_TILE_LAYERS) ECO_SETUP_MARGIN=0 BANDS_LEF=$(ECO_BANDS_LEF) \
   $(OPENROAD) -threads $(ECO_THREADS) -no_init -no_splash -exit
 ECO_TILE_ECO_INPUTS = $(TILE_STAGE_INPUTS) $(ECO_TILE_SDC) flow/scripts/eco.tcl flow/scripts/port_buffers.tcl \
   eco/tile/eco.tcl eco/tile/reroute_round.tcl eco/tile/router_log.tcl eco/tile/results.tcl $(TOP_FLOW)/reroute.tcl \
-  eco/tile/bands.tcl $(ECO_BANDS_LEF) eco/tile/kept_guides.tcl eco/tile/rounds/reroute_round.tcl
+  eco/tile/bands.tcl $(ECO_BANDS_LEF) eco/tile/kept_guides.tcl eco/tile/rounds/reroute_round.tcl \
+  eco/tile/keep_places.tcl $(TILE)/7_eco.def
 ECO_TILE_ECO_SETTINGS = -v 'DONT_USE_CELLS=$(TILE_DONT_USE)' -v '$(OPENROAD_VERSION)' -v 'layers $(ECO_TILE_LAYERS)' \
   -v 'threads $(ECO_THREADS)'
 
@@ -123,17 +124,16 @@ eco-tile-eco-1: eco-tile-splice
 	  -o $(ECO_TILE)/9_eco_1.odb -o $(ECO_TILE)/9_eco_1.def -o $(ECO_TILE)/9_eco_1.v -o $(ECO_TILE)/9_eco_1.spef \
 	  $(addprefix -i ,$(ECO_TILE)/8_splice.odb $(ECO_TILE)/8_splice.spef $(ECO_TILE)/8_splice.v $(ECO_TILE_ECO_INPUTS)) \
 	  $(ECO_TILE_ECO_SETTINGS) -v 'hold margin 3' \
-	  -- env ECO_FROM=8_splice ECO_TO=9_eco_1 ECO_HOLD_MARGIN=3 ROUTER_LOG=$(ECO_TILE)/logs/9_eco_1_route.log \
-	    $(ECO_TILE_ECO) eco/tile/eco.tcl
+	  -- env ECO_FROM=8_splice ECO_TO=9_eco_1 ECO_HOLD_MARGIN=3 ECO_KEEP_DEF=$(TILE)/7_eco.def \
+	    ROUTER_LOG=$(ECO_TILE)/logs/9_eco_1_route.log $(ECO_TILE_ECO) eco/tile/eco.tcl
 
 eco-tile-eco: eco-tile-eco-1
 	$(RUN_STAGE) -n 9_eco -d $(ECO_TILE) \
 	  -o $(ECO_TILE)/9_eco.odb -o $(ECO_TILE)/9_eco.def -o $(ECO_TILE)/9_eco.v -o $(ECO_TILE)/9_eco.spef \
-	  $(addprefix -i ,$(ECO_TILE)/9_eco_1.odb $(ECO_TILE)/9_eco_1.spef $(ECO_TILE)/9_eco_1.v $(ECO_TILE_ECO_INPUTS) \
-	    eco/tile/eco_2.tcl eco/tile/keep_places.tcl $(TILE)/7_eco.def) \
+	  $(addprefix -i ,$(ECO_TILE)/9_eco_1.odb $(ECO_TILE)/9_eco_1.spef $(ECO_TILE)/9_eco_1.v $(ECO_TILE_ECO_INPUTS)) \
 	  $(ECO_TILE_ECO_SETTINGS) -v 'hold margin 3' -v 'release 1.1 places kept' \
 	  -- env ECO_FROM=9_eco_1 ECO_TO=9_eco ECO_HOLD_MARGIN=3 ECO_KEEP_DEF=$(TILE)/7_eco.def \
-	    ROUTER_LOG=$(ECO_TILE)/logs/9_eco_route.log $(ECO_TILE_ECO) eco/tile/eco_2.tcl
+	    ROUTER_LOG=$(ECO_TILE)/logs/9_eco_route.log $(ECO_TILE_ECO) eco/tile/eco.tcl
 
 # The platform's stream-out, in the ECO synthesis's results folder.
 .PHONY: eco-tile-gds do-eco-tile-gds

@@ -15,8 +15,14 @@ set ::env(ROUND_LAYERS) $::env(ECO_LAYERS)
 source eco/tile/router_log.tcl
 # The new wires stay inside release 1.1's abstract (eco/tile/bands.tcl).
 source eco/tile/bands.tcl
-# The router sees guides only on the nets that it is to route.
+# The router sees guides only on the nets that it is to route and those
+# beside them.
 source eco/tile/kept_guides.tcl
+# Release 1.1's cells stay as release 1.1 has them, in both rounds: none is
+# sized for a slew, and a slew that sizing would have mended gets a buffer.
+# In the second complete build the first round sized two of them and moved
+# them, and its second round's route, which put them back, did not converge.
+source eco/tile/keep_places.tcl
 if {[info exists ::env(ROUTER_LOG)]} {
   file delete {*}[glob -nocomplain $::env(ROUTER_LOG).*]
 }
@@ -41,13 +47,8 @@ proc route_clean {report label args} {
 }
 
 # route_rounds_apart (flow/escallonia_gt/reroute.tcl) with up to the given
-# number of rounds while each leaves fewer markers. The session's route sees
-# no guides on the nets that keep their wires (eco/tile/kept_guides.tcl), so
-# it cannot move them, and nearly all of its markers lie between a net that
-# it routes and one that kept its wires (on the second complete build's
-# first round, 517 of 548 after four passes); each round strips the nets of
-# both sides and routes them again. The top's procedure, an input of
-# release 1.1's stages, keeps its two rounds.
+# number of rounds while each leaves fewer markers. The top's procedure, an
+# input of release 1.1's stages, keeps its two rounds.
 proc tile_rounds_apart {db report label rounds args} {
   set round_script [file join $::reroute_dir reroute_round.tcl]
   lassign [marker_nets $report] markers names shorts kinds

@@ -9,22 +9,27 @@
 # the guides of every other net cleared, assigned 288 wires and ended 97, 1,
 # 0 markers in 9 min 23 s.
 #
-# So detailed_route here writes every net's guides to a file, clears the
-# guides of each signal or clock net that has wires, routes, and then reads
-# all guides back from the file, so that nets stripped afterwards (the
-# retries on DRT-1231, the marker rounds) and the written database have
-# their guides as before. A net that had wires before the route and has
-# none after it stops the stage.
+# Without any guide, though, the router cannot move a net that kept its
+# wires, so a marker between it and a net being routed stays: on the first
+# round's database such a route left 548 markers after four passes, 517 of
+# them against a net that kept its wires, and the count fell by 2 to 5% a
+# pass after the third (2,461, 877, 608, 548, 500, 477, 473). Stripping the
+# nets of those markers and routing them in a session of their own made it
+# worse (3,722 markers after the first pass, 802 after the fourth). With the
+# guides kept also on the nets that have a guide in any 1 um square that a
+# net being routed has a guide in (10,853 of 28,899 nets on that database),
+# the router moves the nets around what it routes, as a route of the whole
+# tile does: a scratch route read 2,315, 782, 643, 434, 362, 230, 212 and 89
+# markers in its first eight passes at seven threads.
 #
-# The router cannot move a net without guides, so a marker between a net
-# that it routes and one that kept its wires stays: on the first round's
-# database 517 of 548 markers after four passes were of that kind, and the
-# count fell by 2 to 5% a pass after the third (2,461, 877, 608, 548, then
-# 500, 477, 473, 449, 438 in the stage's run). Each route here therefore
-# ends after at most kept_guides_passes passes, and the caller's marker
-# rounds strip the nets on both sides of each marker and route them again
-# (tile_rounds_apart in eco/tile/eco.tcl).
-set ::kept_guides_passes 6
+# So detailed_route here writes every net's guides to a file, clears the
+# guides of each signal or clock net that has wires and no guide in those
+# squares, routes, and then reads all guides back from the file, so that
+# nets stripped afterwards (the retries on DRT-1231, the marker rounds) and
+# the written database have their guides as before. A net that had wires
+# before the route and has none after it stops the stage.
+
+set ::kept_guides_square 1.0
 
 if {[llength [info commands ::detailed_route_all_guides]] == 0} {
   rename ::detailed_route ::detailed_route_all_guides
@@ -37,30 +42,62 @@ proc ::detailed_route {args} {
     error "kept guides: detailed route without -output_drc"
   }
   set file [lindex $args [expr {$at + 1}]].guide
-  set passes [lsearch -exact $args -droute_end_iter]
-  if {$passes >= 0 && [lindex $args [expr {$passes + 1}]] > $::kept_guides_passes} {
-    set args [lreplace $args [expr {$passes + 1}] [expr {$passes + 1}] $::kept_guides_passes]
-  } elseif {$passes < 0} {
-    lappend args -droute_end_iter $::kept_guides_passes
-  }
   write_guides $file
   if {![file exists $file]} {
     error "kept guides: write_guides wrote no $file"
   }
-  set kept {}
+  set square [expr {round($::kept_guides_square * [$block getDbUnitsPerMicron])}]
+  set squares [dict create]
+  set wired {}
   set routed 0
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
       continue
     }
     if {[$net getWire] ne "NULL"} {
-      $net clearGuides
-      lappend kept $net
-    } elseif {[llength [$net getGuides]] > 0} {
-      incr routed
+      lappend wired $net
+      continue
+    }
+    set guides [$net getGuides]
+    if {[llength $guides] == 0} {
+      continue
+    }
+    incr routed
+    foreach guide $guides {
+      set box [$guide getBox]
+      for {set x [expr {[$box xMin] / $square}]} {$x <= [$box xMax] / $square} {incr x} {
+        for {set y [expr {[$box yMin] / $square}]} {$y <= [$box yMax] / $square} {incr y} {
+          dict set squares $x,$y 1
+        }
+      }
     }
   }
-  puts "kept guides: [llength $kept] nets keep their wires without guides, $routed nets with guides are routed"
+  set kept 0
+  set near 0
+  foreach net $wired {
+    set hit 0
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      for {set x [expr {[$box xMin] / $square}]} {!$hit && $x <= [$box xMax] / $square} {incr x} {
+        for {set y [expr {[$box yMin] / $square}]} {$y <= [$box yMax] / $square} {incr y} {
+          if {[dict exists $squares $x,$y]} {
+            set hit 1
+            break
+          }
+        }
+      }
+      if {$hit} {
+        break
+      }
+    }
+    if {$hit} {
+      incr near
+    } else {
+      $net clearGuides
+      incr kept
+    }
+  }
+  puts "kept guides: $routed nets without wires are routed, $near nets beside them are routed again, $kept nets keep their wires without guides"
   set failed [catch {::detailed_route_all_guides {*}$args} message]
   foreach net [$block getNets] {
     $net clearGuides
@@ -71,7 +108,7 @@ proc ::detailed_route {args} {
     error $message
   }
   set lost {}
-  foreach net $kept {
+  foreach net $wired {
     if {[$net getWire] eq "NULL"} {
       lappend lost [$net getName]
     }
