@@ -105,16 +105,14 @@ ECO_TILE_SDC ?= eco/tile/func.sdc
 # Both keep release 1.1's cells as release 1.1 has them
 # (eco/tile/keep_places.tcl): in the second complete build the first
 # round's sizing for slew moved two of them, which frozen placement
-# refused. Each route sees guides only on the nets that it routes and those
-# beside them (eco/tile/kept_guides.tcl).
+# refused.
 ECO_TILE_ECO = env ECO_BUILD=$(ECO_TILE) ECO_PLATFORM=$(TILE)/platform.tcl \
   ECO_SDC=$(ECO_TILE_SDC) ECO_SLOW_LIBS= ECO_FAST_LIBS= ECO_DONT_USE='$(TILE_DONT_USE)' \
   ECO_LAYERS=$(ECO_TILE_LAYERS) ECO_SETUP_MARGIN=0 BANDS_LEF=$(ECO_BANDS_LEF) \
   $(OPENROAD) -threads $(ECO_THREADS) -no_init -no_splash -exit
 ECO_TILE_ECO_INPUTS = $(TILE_STAGE_INPUTS) $(ECO_TILE_SDC) flow/scripts/eco.tcl flow/scripts/port_buffers.tcl \
   eco/tile/eco.tcl eco/tile/reroute_round.tcl eco/tile/router_log.tcl eco/tile/results.tcl $(TOP_FLOW)/reroute.tcl \
-  eco/tile/bands.tcl $(ECO_BANDS_LEF) eco/tile/kept_guides.tcl eco/tile/rounds/reroute_round.tcl \
-  eco/tile/keep_places.tcl $(TILE)/7_eco.def
+  eco/tile/bands.tcl $(ECO_BANDS_LEF) eco/tile/keep_places.tcl $(TILE)/7_eco.def
 ECO_TILE_ECO_SETTINGS = -v 'DONT_USE_CELLS=$(TILE_DONT_USE)' -v '$(OPENROAD_VERSION)' -v 'layers $(ECO_TILE_LAYERS)' \
   -v 'threads $(ECO_THREADS)'
 
