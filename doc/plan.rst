@@ -818,14 +818,21 @@ margin. Since the splice routes every net again, some of release 1.1's own
 nets get new slews, and sizing a driver of release 1.1 up can make the
 legaliser move it: in the second complete build the first round moved two
 cells so (runs/gt_tile-eco-3.rst), and signoff's frozen placement refused
-them. The second round therefore puts any cell of release 1.1 that stands
-elsewhere than in release 1.1's final DEF back with its master and place,
-sizes no cell of release 1.1, and mends a slew that sizing would have
-mended with a buffer ahead of the pins over the margin
-(``eco/tile/keep_places.tcl``). Once legalised, it stops if a cell of
-release 1.1 stands elsewhere. Every detailed route of a round routes the
-whole tile again from the global route's guides, so a round costs about as
-much as the splice's route.
+them. Both rounds therefore size no cell of release 1.1 and mend a slew
+that sizing would have mended with a buffer ahead of the pins over the
+margin; a cell of release 1.1 that stands elsewhere than in release 1.1's
+final DEF is put back with its master and place, and a round stops if one
+stands elsewhere once legalised (``eco/tile/keep_places.tcl``). Applied to
+the second round only, with the first round's two moved cells put back,
+the second round's route did not converge (253 markers for three passes).
+
+Every detailed route of a round routes the whole tile again from the
+global route's guides, so a round costs about as much as the splice's
+route. Two ways to route less were tried on the first round and dropped
+(runs/gt_tile-eco-4.rst): with the guides of every net that keeps its
+wires cleared, the router could not move those nets and stalled near 470
+markers; with the guides also kept on the nets beside what it routes, its
+passes ran on one thread for 6 min at about 150 markers.
 
 Hold margin across the tile boundary
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

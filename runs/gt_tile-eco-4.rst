@@ -1,0 +1,83 @@
+Leg quality cut, third build of the tile's timing rounds
+========================================================
+
+The build cache of runs/gt_tile-eco-3.rst survived: release 1.1 at both
+levels and the second build's splice (``8_splice``, 648 cells, no marker).
+This run builds the tile's two timing rounds again, at twelve threads
+(``ECO_THREADS``), with release 1.1's cells kept as release 1.1 has them.
+
+Routing less of the tile: three attempts, dropped
+-------------------------------------------------
+
+runs/gt_tile-eco-3.rst found that every net of the tile's databases keeps
+its global route guides beside its wires, so that each round's detailed
+route routes the whole tile again. Three attempts to route only what a
+round touched were made on the first round (stage ``9_eco_1``), each
+stopped before it wrote a result. The first round's repairs put 109 or 114
+cells in and touched 177 or 186 nets (the third attempt kept release 1.1's
+cells, see below); the router then had 239 or 263 nets without wires.
+
+1. **Guides cleared on every net that keeps its wires** (6b1f0dc). Before
+   each route, every net's guides were written to a file
+   (``write_guides``), the guides of each net with wires were cleared, and
+   all guides were read back after the route (``read_guides``); a net that
+   had wires before the route and none after it stopped the stage, which a
+   stand-in router that drops one net's wires showed (scratch run). The
+   route read 2,461, 877, 608, 548, 500, 477, 473, 449 and 438 markers in
+   its first nine passes, about 2.5 min each, and was stopped. A scratch
+   route of the same state ended after four passes with 548 markers, 517 of
+   them between a net being routed and a net that kept its wires, which
+   the router cannot move without guides.
+2. **The same, with the session's route cut to six passes and up to six
+   marker rounds apart** (39ea9d4). The route ended at 473 markers on 244
+   nets (63 of them routed by it, 181 that had kept their wires). The first
+   round apart stripped those 244 and read 3,722, 1,240, 952 and 802
+   markers in its first four passes, worse than the route before it, and
+   was stopped.
+3. **Guides kept also on the nets beside what is routed** (50d8175): every
+   net with a guide in a 1 um square that a net being routed has a guide
+   in. On the first round's state that was 13,347 nets of 28,883 with
+   wires, 291 of the 670 clock nets among them (95 with the tree builder's
+   non-default rule, read by a scratch script). A scratch route of the
+   earlier state (10,853 such nets) at seven threads read 2,315, 782, 643,
+   434, 362, 230, 212 and 89 markers in eight passes. The stage's route at
+   twelve threads read 2,699, 799, 642, 455, 276, 225, 165, 163, 163 and
+   149, its ninth pass taking 6 min 19 s with 6 min 45 s of processor
+   time, on one thread in effect, and was stopped after 48 min.
+
+All three are taken out again (3fa3565): both rounds route the whole tile
+as in runs/gt_tile-eco-3.rst, whose first round converged in 69 min.
+
+Release 1.1's cells kept in both rounds
+---------------------------------------
+
+``eco/tile/keep_places.tcl`` now runs in both rounds (it ran in the second
+only): no cell of release 1.1 is sized for a slew, and a slew that sizing
+would have mended gets a ``BUFx4`` buffer ahead of the pins over the
+margin. In the second complete build the first round had sized two cells of
+release 1.1, the legaliser moved them, and the second round that put them
+back did not converge. In this run's first round the check after
+legalisation found every cell of release 1.1 where release 1.1's DEF has
+it, and 8 slew buffers went in.
+
+First round (``9_eco_1``, 3fa3565)
+-----------------------------------
+
+* Repairs: 8 slew buffers of ``keep_places.tcl`` ahead of the pins of
+  nets whose driver it does not size, 19 buffers on 8 nets by
+  ``repair_design``, 83 hold buffers, four new NOR2 cells of the splice
+  sized up for slew; the three cells of release 1.1 that the sizing asked
+  for (``_31089_``, ``_31992_``, ``_46080_``) kept their size. 114 cells
+  new, moved or resized, 186 nets to route again; every cell of release 1.1
+  stood where release 1.1's DEF has it after legalisation.
+* Route of the whole tile: 2,609, 725, 568, 297, 214, 103, 98, 105, 80, 80,
+  10, 9, 9 and 0 markers in 14 passes, some of them on one thread in
+  effect (8 min 41 s with 8 min 42 s of processor time). No round apart
+  was needed. The stage took 4,074 s (68 min).
+* After the route (``build/eco/gt_tile/reports/9_eco_1_after.txt``):
+  setup +17.2 ps, hold +1.8 ps, and 12 pins over the 320 ps slew limit,
+  the worst 345.9 ps at ``_33125_/B``. They are loads of net ``_03150_``
+  (fanout 11), driven by the scan flop ``u_capture.objects_b[49]``
+  (``SDFHx1``), which has no larger size; its slew came from the round's
+  route of the whole tile, since the round's repairs, timed on the splice's
+  parasitics, did not see it.

@@ -59,13 +59,15 @@ Release 1.2 is not signed off yet. The second complete build of the
 tile's ECO (runs/gt_tile-eco-3.rst) keeps the tile's new wires inside
 release 1.1's tile abstract, so that release 1.1's top wires stay legal
 (`make eco-tile-abstract`); the first build's abstract had grown under the
-first row, and the top's sign-off trial found 8 shorts there. Its tile
-passed every check of `signoff run signoff/gt_tile_eco.toml` but frozen
-placement, where two cells of release 1.1 had been moved by sizing for
-slew. The second timing round now puts such cells back and buffers in
-their place (`eco/tile/keep_places.tcl`), but its route did not converge
-in its one run and was stopped, so the tile, the top's ECO on its views,
-both sign-offs and the release run are still to be done.
+first row, and the top's sign-off trial found 8 shorts there. That build's
+tile passed every check of `signoff run signoff/gt_tile_eco.toml` but
+frozen placement, where two cells of release 1.1 had been moved by sizing
+for slew. Both timing rounds now keep release 1.1's cells where and as
+release 1.1 has them and buffer the slews that sizing would have mended
+(`eco/tile/keep_places.tcl`). The third build of the tile's rounds
+(runs/gt_tile-eco-4.rst) routed its first round to no marker with
+them; its second round, the tile's sign-off, the top's ECO on its views,
+the top's sign-off and the release run are still to be done.
 
 RTL freeze: the RTL is frozen at commit cc4f195. From there on an RTL
 change needs a reason from a report, a review or a failing test, named in its
