@@ -81,3 +81,60 @@ First round (``9_eco_1``, 3fa3565)
   (``SDFHx1``), which has no larger size; its slew came from the round's
   route of the whole tile, since the round's repairs, timed on the splice's
   parasitics, did not see it.
+
+Second round (``9_eco``, 3fa3565)
+----------------------------------
+
+* Repairs on the first round's extracted parasitics: 55 pins over the
+  slew margin after sizing; ``keep_places.tcl`` put 3 ``BUFx4`` buffers
+  ahead of 16, 18 and 20 pins of nets ``_03132_``, ``_03025_`` and
+  ``_02990_``; 1 buffer by ``repair_design``, 1 hold buffer. No cell of
+  release 1.1 needed putting back, and every one stood where release 1.1's
+  DEF has it after legalisation. 5 cells new, moved or resized, 10 nets to
+  route again.
+* Route of the whole tile: 1,237, 444, 342, 303, 273, 220, 150, 96, 73, 37,
+  6, 1, 1 and 0 markers in 14 passes. The stage took 3,037 s (51 min).
+* After the route (``build/eco/gt_tile/reports/9_eco_after.txt``): setup
+  +17.2 ps, hold +3.0 ps, no pin over the slew limit.
+
+Views, GDS and the tile's sign-off
+----------------------------------
+
+``make eco-tile-all`` wrote the tile's GDS, views and chains (stages up to
+date by content were taken from the cache). ``make eco-tile-abstract``
+passed: macro ``gt_tile``, size and pins as release 1.1's, 10 obstructions
+on 10 layers inside release 1.1's.
+
+``signoff run signoff/gt_tile_eco.toml --record`` (4 min 38 s,
+runs/reports/gt_tile_eco-signoff-3.txt): **SIGNOFF PASS, 28 passed**;
+not applicable: macros, antenna, rebuilt, levels, faults, record.
+
+===================== =====================================================
+figure                value
+===================== =====================================================
+``[frozen]``          pass, 5 of 5; ``cells_added`` 763, ``cells_removed``
+                      0, ``cells_resized`` 0, ``cells_moved`` 0,
+                      ``nets_rerouted`` 21,005 (the rounds route the whole
+                      tile again); the clock-tree item allows the 80 added
+                      clock sinks under ``frozen.except``
+``equiv``             pass, 5 of 5, against the patched RTL's synthesis
+                      (compared with ``scan_en`` = 0)
+setup, SS             +17.2 ps
+hold, FF              +3.2 ps
+router markers        0
+power, workload at TT 5.72 mW
+IR drop               0.21% (1.47 mV)
+utilisation           65.2% (28,955 placed cells, 4,228 um2 of cells)
+wire                  192,012 um, 345,527 vias, nothing above M6
+===================== =====================================================
+
+Project checks on the tile: ``make eco-tile-scan`` passed (chains of 892,
+893, 892 and 893 flops, 20 more in each than release 1.1's 872 and 873).
+
+Pictures
+--------
+
+``make eco-pictures`` drew runs/pictures/gt_tile-1.2.png, the 763 added
+cells in red beside the conditions' logic, none of release 1.1 missing,
+and runs/pictures/escallonia_gt-1.2.png, the top of this build with the
+tile's views of this build.

@@ -27,3 +27,15 @@ gt_tile,setup_slack_ns,0.015768
 gt_tile,synth_cells,26658
 gt_tile,timed_endpoints,14248
 gt_tile,wire_length_um,174191
+gt_tile_eco,cell_area_um2,4227.98
+gt_tile_eco,core_area_um2,6538.37
+gt_tile_eco,die_area_um2,6899.02
+gt_tile_eco,excepted_endpoints,0
+gt_tile_eco,exceptions,2
+gt_tile_eco,hold_slack_ns,0.003247
+gt_tile_eco,period_ns,1
+gt_tile_eco,power_mw,5.72044
+gt_tile_eco,setup_slack_ns,0.017227
+gt_tile_eco,synth_cells,27134
+gt_tile_eco,timed_endpoints,14568
+gt_tile_eco,wire_length_um,192012
