@@ -138,3 +138,14 @@ Pictures
 cells in red beside the conditions' logic, none of release 1.1 missing,
 and runs/pictures/escallonia_gt-1.2.png, the top of this build with the
 tile's views of this build.
+
+The top on this build's tile
+----------------------------
+
+``make eco-top-start eco-top-eco eco-top-synth eco-top-gds eco-top-views
+eco-handoff NUM_CORES=12`` on release 1.1's top with this build's tile
+views and GDS: the top's ECO found worst hold +11.4 ps at FF and no slew
+miss, so it needed no round and kept its start (``9_eco`` from
+``8_start``). Its GDS, views and ``build/eco/handoff`` (both levels'
+GDS, LEF, netlist, parasitics, SS and FF Liberty views and SDC) were
+written.

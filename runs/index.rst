@@ -218,3 +218,13 @@ tree. Hold, overflow and DRC stay empty until the stage that measures them.
      - 0 markers; sign-off fails only frozen placement (2 cells moved by slew sizing); the round that puts them back stopped at 253 markers
      - 6,899 (die)
      - gt_tile-eco-3.rst
+   * - tile, release 1.2: third build of the timing rounds, release 1.1's cells kept in both
+     - 3fa3565
+     - ECO rounds, views, GDS, sign-off
+     - +17.2
+     - 0
+     - +3.2 (FF)
+     - 0
+     - 0 markers; SIGNOFF PASS, 28 passed (frozen and equiv pass; 763 cells added, none resized or moved); three attempts to route less of the tile dropped
+     - 6,899 (die)
+     - gt_tile-eco-4.rst
