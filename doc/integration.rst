@@ -8,17 +8,24 @@ what the chip team needs to place, connect and time it. The port list,
 register map and transfer rules are in *Escallonia-GT interface*, and the
 floorplan, clocking and reset derivations in *Escallonia-GT specification*.
 
-Every figure here names the run that gave it. Release 1.0 (commit 5fdeaf4)
-passes the project's sign-off at both levels. The fourth build of the top
-(runs/escallonia_gt-route-4.rst) passes it too, and all of the project's
-checks, in ``make signoff`` at e8552a2; the open items are listed in the
-README.
+These notes describe release 1.2, which adds a minimum quality to each leg
+of a condition (*Escallonia-GT interface*, *Releases*) as a functional ECO
+on release 1.1's routed databases: the tile takes 763 cells and the top
+takes the new tile, with its pins, outline, placement and clock trees
+unchanged. Every figure here names the release and the run that gave it.
+Release 1.2's runs are those of the third build of the tile's timing rounds
+(runs/gt_tile-eco-4.rst, build cache at 3fa3565); release 1.1's are
+``make signoff`` at e8552a2 (tag release-1.1). Release 1.2 is not signed off
+yet at the top, and has no tag: where a figure of release 1.2 is not
+measured yet, release 1.1's is given and named as such. The open items are
+listed in the README.
 
 Hand-off
 --------
 
-``make handoff`` collects the files below in ``build/handoff`` from the final
-databases of both levels.
+``make eco-handoff`` collects the files below in ``build/eco/handoff`` from
+release 1.2's final databases of both levels (``make handoff`` does the
+same for release 1.1 in ``build/handoff``).
 
 ========================================= ======================================================
 file                                      contents
@@ -37,9 +44,10 @@ file                                      contents
 ``_func.sdc``, ``_shift.sdc``
 ========================================= ======================================================
 
-``make handoff`` ran from a clean clone at 5fdeaf4 inside ``make signoff``; the
-files and their sizes are listed in the run record of the top's third build
-(runs/escallonia_gt-route-3.rst). It ran again, on the fourth build, in
+``make eco-handoff`` wrote release 1.2's files on the build cache at 3fa3565
+(runs/gt_tile-eco-4.rst); the tile's SDC there is release 1.2's
+(``eco/tile/func.sdc``: release 1.1's with each port's minimum delay from
+release 1.1's flat timing). Release 1.1's ``make handoff`` ran in
 ``make signoff`` at e8552a2.
 
 Timing models
@@ -77,8 +85,11 @@ both modes.
 * Port exceptions (the core reset's bound) are not in the models. The chip
   gives ``core_rst_n`` its own exception, as the block's SDC does.
 
-The top's views were checked against the routed top's own timing at its
-ports (``make model-check`` in ``make signoff`` at 5fdeaf4, ports driven with
+Release 1.2's views have not been model-checked yet (``make
+eco-model-check`` needs the top's ECO sign-off outputs); the figures below
+are release 1.0's and release 1.1's. The top's views were checked against
+the routed top's own timing at its ports (``make model-check`` in ``make
+signoff`` at 5fdeaf4, ports driven with
 10 ps clock slew and 20 ps data slew, loaded with 4 fF). Every arc of every
 one of the 487 timed ports is within 0.05 ps at SS (setup) and FF (hold);
 the table gives the worst port of each group (lowest slack) and the error
@@ -177,9 +188,11 @@ wide, 21.6 µm pitch), and the chip grid lands on them. The specification
 allows 3% of static drop per rail. We share it out as 2% for the top from
 its M9 pins and 1% for each tile from its M6 straps, so the drop of the
 chip's own grid up to the block's M9 pins comes on top of the block's 3%.
-The top's static drop at TT was 1.57% on VDD and 1.60% on VSS, and the tile's
-0.21% and 0.17% (both sign-off runs of ``make signoff`` at 5fdeaf4), with the
-supplies ideal at the pins.
+Release 1.2's tile has 0.21% of static drop at TT (1.47 mV, ``signoff run
+signoff/gt_tile_eco.toml``, runs/reports/gt_tile_eco-signoff-3.txt), with the
+supplies ideal at its pins. The top's drop in release 1.1 was 1.75% on VDD
+and 1.49% on VSS (top sign-off run of ``make signoff`` at e8552a2); release
+1.2's top sign-off has not finished yet.
 
 Clocks
 ------
@@ -196,21 +209,25 @@ registers:
 ==================================== ============ ============ ============
 from the clock pin to (ps)           SS           TT           FF
 ==================================== ============ ============ ============
-``core_clk``, hub registers, mean    663.3        501.8        407.2
-``core_clk``, hub registers, range   651 to 686   492 to 523   399 to 427
-``core_clk``, tile clock pins        461 to 491   383 to 406   336 to 355
-``core_clk``, tile registers, mean   677          548          473
-``fab_clk``, registers, mean         207.2        162.8        137.8
+``core_clk``, hub registers, mean    646.8        490.5        399.1
+``core_clk``, hub registers, range   632 to 667   480 to 509   391 to 417
+``core_clk``, tile clock pins        461.8 to     374.8 to     322.9 to
+                                     465.1        389.1        345.5
+``fab_clk``, registers, mean         204.8        160.6        135.7
 ==================================== ============ ============ ============
 
-The figures are the project's clock report on the final database with
-extracted parasitics (``make top-clock``, runs/reports/escallonia_gt-clock.txt:
-SS from ``make signoff`` at 5fdeaf4, TT and FF by the same script on the same
-database). A tile's registers follow its clock pin by the tile's own mean
-insertion delay, 206.4 ps at SS, 157.3 ps at TT and 129.5 ps at FF by the
-tile's views; the tile registers' mean above is the mean clock pin plus that
-delay. Flat timing reads the tiles' registers at 671 to 700 ps at SS and
-467 to 485 ps at FF against the hub's 653 and 401 ps (``make flat-timing``).
+The figures are release 1.2's, from the project's clock report on the top's
+final database with extracted parasitics (``make eco-top-clock`` on the
+build cache at 3fa3565, runs/reports/escallonia_gt_eco-clock.txt). The top's
+ECO changed no clock net, and at SS they are those of release 1.1's
+``make top-clock`` in ``make signoff`` at e8552a2. A tile's registers follow
+its clock pin by the tile's own insertion delay, 154.6 to 193.0 ps (mean
+172.9 ps) at TT in release 1.2 (``make eco-tile-clock``,
+runs/reports/gt_tile_eco-clock.txt), against 152.6 to 190.7 ps (mean
+171.3 ps) in release 1.1. Release 1.1's flat timing read the tiles'
+registers at 671 to 700 ps at SS and 467 to 485 ps at FF against the hub's
+653 and 401 ps (``make flat-timing`` at e8552a2); release 1.2's flat timing
+has not run yet.
 The trees are balanced at SS.
 
 The port budgets below count from the mean clock arrival at the block's
@@ -318,8 +335,10 @@ length returns its input inverted.
 Cells and threshold voltages
 ----------------------------
 
-Only LVT and SLVT cells are used. SLVT cells are 12.2% of the top's own
-cells and 10.4% of the tile's (``make top-final-check`` and
-``make tile-final-check`` at 5fdeaf4), against the specification's 35% at
-each level. The top has 34,049 cells of its own beside the sixteen tiles, and each
-tile 28,192, so flat timing counts 485,121 leaf cells in all.
+Only LVT and SLVT cells are used. In release 1.2, SLVT cells are 12.3% of
+the top's own cells and 10.2% of the tile's (``make eco-final-check`` on the
+build cache at 3fa3565), against the specification's 35% at each level.
+Release 1.2's tile has 28,955 placed cells (``signoff run
+signoff/gt_tile_eco.toml``: release 1.1's 28,192 and 763 added), and the
+top's ECO added no cell to release 1.1's 34,049 of its own, so the block
+holds 497,329 cells in all, fill and tap cells left out.

@@ -55,19 +55,20 @@ both ECO configurations on the patched RTL. The ECO's tile constraints take
 each port's minimum delay from release 1.1's flat timing (`eco/tile/func.sdc`,
 `make eco-tile-sdc`).
 
-Release 1.2 is not signed off yet. The second complete build of the
-tile's ECO (runs/gt_tile-eco-3.rst) keeps the tile's new wires inside
-release 1.1's tile abstract, so that release 1.1's top wires stay legal
-(`make eco-tile-abstract`); the first build's abstract had grown under the
-first row, and the top's sign-off trial found 8 shorts there. That build's
-tile passed every check of `signoff run signoff/gt_tile_eco.toml` but
-frozen placement, where two cells of release 1.1 had been moved by sizing
-for slew. Both timing rounds now keep release 1.1's cells where and as
-release 1.1 has them and buffer the slews that sizing would have mended
-(`eco/tile/keep_places.tcl`). The third build of the tile's rounds
-(runs/gt_tile-eco-4.rst) routed its first round to no marker with
-them; its second round, the tile's sign-off, the top's ECO on its views,
-the top's sign-off and the release run are still to be done.
+Release 1.2 is not signed off yet at the top. Its tile is: the third
+build of the tile's timing rounds (runs/gt_tile-eco-4.rst, build cache at
+3fa3565) keeps release 1.1's cells where and as release 1.1 has them in
+both rounds, buffers the slews that sizing would have mended
+(`eco/tile/keep_places.tcl`), keeps the new wires inside release 1.1's tile
+abstract (`eco/tile/bands.tcl`, `make eco-tile-abstract`), and routes to no
+marker. `signoff run signoff/gt_tile_eco.toml --record` gave SIGNOFF PASS,
+28 passed, `frozen` and `equiv` among them: 763 cells added, none removed,
+resized or moved, 21,005 nets routed again, setup +17.2 ps, hold +3.2 ps
+(runs/reports/gt_tile_eco-signoff-3.txt). On its views release 1.1's top
+needed no ECO round (hold +11.4 ps at FF); its GDS, views and
+`build/eco/handoff` were written. The top's ECO sign-off, flat timing, the
+model check, the release run from a clean checkout and the tag are still
+to be done (see *Open items*).
 
 RTL freeze: the RTL is frozen at commit cc4f195. From there on an RTL
 change needs a reason from a report, a review or a failing test, named in its
@@ -147,6 +148,21 @@ that failed in release 1.0's `make signoff` (`top-clock`, `model-check`,
   builder's double-spacing rule, which the tile's sign-off passed.
 - The DRC deck ran on 350 of the top's 1,750 windows, as the sign-off
   command samples them; the other windows were not run on this build.
+- Release 1.2 (issue: leg quality cut) is open. Not yet run on its
+  databases: `signoff run signoff/escallonia_gt_eco.toml`, `make
+  eco-flat-timing` (with its 5 ps hold target across the tile boundary),
+  `make eco-tile-flat`, `make eco-model-check`, the release run
+  (`make eco-quality-cut` from a clean checkout, then `signoff run
+  --release` on both ECO configurations) and the tag. Results of the other
+  project checks on them are in runs/gt_tile-eco-4.rst.
+- Each timing round of release 1.2's tile routes the whole tile again from
+  the global route's guides (21,005 nets routed again, about an hour a
+  round at twelve threads), since every net keeps its guides. Routing only
+  the touched nets, with or without the nets beside them, stalled or ran
+  passes on one thread, and was dropped (runs/gt_tile-eco-4.rst).
+- `make eco-tile-clock` times release 1.2's tile with release 1.1's tile
+  SDC (`flow/gt_tile/func.sdc`); the clocks are the same, the ports'
+  minimum delays of `eco/tile/func.sdc` play no part in the clock report.
 
 ## Tools
 
