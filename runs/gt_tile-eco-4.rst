@@ -128,8 +128,22 @@ utilisation           65.2% (28,955 placed cells, 4,228 um2 of cells)
 wire                  192,012 um, 345,527 vias, nothing above M6
 ===================== =====================================================
 
-Project checks on the tile: ``make eco-tile-scan`` passed (chains of 892,
-893, 892 and 893 flops, 20 more in each than release 1.1's 872 and 873).
+Project checks, on the build cache at 3fa3565:
+
+* ``make eco-tile-scan`` passed (chains of 892, 893, 892 and 893 flops, 20
+  more in each than release 1.1's 872 and 873), and
+  ``make eco-tile-scan-fail`` saw chain 2 fail with a flop bypassed
+  (runs/reports/gt_tile_eco-scan.txt).
+* ``make eco-tile-clock`` passed at TT: insertion 154.6 to 193.0 ps, spread
+  38.5 ps, clock-pin slew 37.4 ps (runs/reports/gt_tile_eco-clock.txt).
+* ``make eco-tile-abstract-fail`` saw the abstract check fail on the
+  abstract grown by 0.18 um.
+* ``make eco-final-check`` passed at both levels: the tile at 65.2% placed
+  utilisation (53 to 66%), SLVT 10.2%, every one of 3,570 scan flops on its
+  four chains; the top with SLVT 12.3% and 5,020 scan flops on 17 chains
+  (runs/reports/escallonia_gt_eco-final-check.txt).
+* ``make eco-top-clock`` passed at SS, TT and FF: tile clock pins within
+  3.3, 14.3 and 22.6 ps (runs/reports/escallonia_gt_eco-clock.txt).
 
 Pictures
 --------
