@@ -322,10 +322,11 @@ port                use
 =================== ===================================================
 
 Each core chain runs from its ``scan_in`` pin through the hub's flops of its
-share and then through the four chains of one tile, 3,796 or 3,797 flops in
-all. The fabric chain holds 110 flops. The scan shift simulation of the final
-netlists passes on every chain (``make top-scan``,
-runs/reports/escallonia_gt-scan.txt).
+share and then through the four chains of one tile, 3,876 or 3,877 flops in
+all in release 1.2 (80 more than release 1.1's: the tile's new flops, 20 in
+each of its chains). The fabric chain holds 110 flops. The scan shift
+simulation of release 1.2's final netlists passes on every chain (``make
+eco-top-scan`` on the build cache at 3fa3565, runs/reports/escallonia_gt_eco-scan.txt).
 
 Scan inputs are on the south edge west of the PLL hole, and scan outputs
 east of it. Every chain shifts on the rising edge. The scan flops have only
