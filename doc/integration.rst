@@ -341,5 +341,6 @@ the top's own cells and 10.2% of the tile's (``make eco-final-check`` on the
 build cache at 3fa3565), against the specification's 35% at each level.
 Release 1.2's tile has 28,955 placed cells (``signoff run
 signoff/gt_tile_eco.toml``: release 1.1's 28,192 and 763 added), and the
-top's ECO added no cell to release 1.1's 34,049 of its own, so the block
-holds 497,329 cells in all, fill and tap cells left out.
+top's ECO added no cell. Release 1.2's final netlists hold 33,992 cells of
+the top's own and 28,955 in each tile, 497,272 in all (``make
+eco-netlist-latency`` on the build cache at 3fa3565).

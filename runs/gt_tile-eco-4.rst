@@ -163,3 +163,9 @@ miss, so it needed no round and kept its start (``9_eco`` from
 ``8_start``). Its GDS, views and ``build/eco/handoff`` (both levels'
 GDS, LEF, netlist, parasitics, SS and FF Liberty views and SDC) were
 written.
+* ``make eco-netlist-latency`` passed: release 1.2's final netlists (top
+  33,992 cells, tile 28,955, 497,272 in all) run release 1.2's workload at
+  50 cycles for all 100 crossings, every word matching the model
+  (runs/reports/escallonia_gt_eco-netlist-latency.txt).
+* ``make eco-top-scan`` passed on all 17 chains (3,876 and 3,877 flops,
+  fabric 110; runs/reports/escallonia_gt_eco-scan.txt).

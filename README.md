@@ -68,7 +68,9 @@ resized or moved, 21,005 nets routed again, setup +17.2 ps, hold +3.2 ps
 needed no ECO round (hold +11.4 ps at FF); its GDS, views and
 `build/eco/handoff` were written. The top's ECO sign-off, flat timing, the
 model check, the release run from a clean checkout and the tag are still
-to be done (see *Open items*).
+to be done (see *Open items*). The netlist latency (50 cycles for all 100
+crossings of release 1.2's workload), scan shift, clock reports and
+floorplan checks pass on release 1.2's databases.
 
 RTL freeze: the RTL is frozen at commit cc4f195. From there on an RTL
 change needs a reason from a report, a review or a failing test, named in its
