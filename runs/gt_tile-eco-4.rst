@@ -169,3 +169,7 @@ written.
   (runs/reports/escallonia_gt_eco-netlist-latency.txt).
 * ``make eco-top-scan`` passed on all 17 chains (3,876 and 3,877 flops,
   fabric 110; runs/reports/escallonia_gt_eco-scan.txt).
+* Their failing cases failed as they should: ``make
+  eco-netlist-latency-fail`` (a broken tile: words differ from the model)
+  and ``make eco-top-scan-fail`` (chain 5 with a flop bypassed: length
+  differs).
