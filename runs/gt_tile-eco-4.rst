@@ -173,3 +173,9 @@ written.
   eco-netlist-latency-fail`` (a broken tile: words differ from the model)
   and ``make eco-top-scan-fail`` (chain 5 with a flop bypassed: length
   differs).
+* ``make eco-tile-flat`` (flat timing at FF of release 1.1's top with this
+  build's tiles, read before the top's ECO took the views): hold across the
+  tile boundary at least +11.2 ps in both modes (``bc_data[86]`` into tile
+  2), against the 5 ps target and release 1.1's +0.0 ps; hold WNS +3.4 ps,
+  TNS 0 (runs/reports/gt_tile_eco-flat-hold.txt). ``make eco-flat-timing``
+  on the top's ECO sign-off outputs has not run.
