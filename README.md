@@ -70,7 +70,9 @@ needed no ECO round (hold +11.4 ps at FF); its GDS, views and
 model check, the release run from a clean checkout and the tag are still
 to be done (see *Open items*). The netlist latency (50 cycles for all 100
 crossings of release 1.2's workload), scan shift, clock reports and
-floorplan checks pass on release 1.2's databases.
+floorplan checks pass on release 1.2's databases, and flat hold at FF of
+release 1.1's top with the new tiles is at least +11.2 ps across the tile
+boundary in both modes (`make eco-tile-flat`; release 1.1: +0.0 ps).
 
 RTL freeze: the RTL is frozen at commit cc4f195. From there on an RTL
 change needs a reason from a report, a review or a failing test, named in its
@@ -153,7 +155,7 @@ that failed in release 1.0's `make signoff` (`top-clock`, `model-check`,
 - Release 1.2 (issue: leg quality cut) is open. Not yet run on its
   databases: `signoff run signoff/escallonia_gt_eco.toml`, `make
   eco-flat-timing` (with its 5 ps hold target across the tile boundary),
-  `make eco-tile-flat`, `make eco-model-check`, the release run
+  `make eco-model-check`, the release run
   (`make eco-quality-cut` from a clean checkout, then `signoff run
   --release` on both ECO configurations) and the tag. Results of the other
   project checks on them are in runs/gt_tile-eco-4.rst.
