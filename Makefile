@@ -161,7 +161,6 @@ tile-check-fail: tile-place
 	grep -E "FAIL  placed utilization" $(TILE)/check_fail/check.log
 
 -include flow/escallonia_gt/top.mk
--include eco/eco.mk
 
 # PROJECT CHECKS ON THE FINAL LEVELS
 # Clock trees (insertion delay, spread, clock-pin slew at TT), flat timing

@@ -62,7 +62,8 @@
       "tb"
     ],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "tests/release_1.2"
     ],
     "seconds": 60,
     "timescale": "1ns/1ps",

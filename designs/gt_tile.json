@@ -35,7 +35,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "tests/release_1.2"
     ],
     "seconds": 5,
     "timescale": "1ns/1ps",

@@ -9,14 +9,18 @@ module gt_condition (
   input  logic                  enable,
   input  logic [3:0][11:0]      pt_a,
   input  logic [3:0][8:0]       eta_a,
+  input  logic [3:0][3:0]       quality_a,
   input  logic [3:0][11:0]      pt_b,
   input  logic [3:0][8:0]       eta_b,
+  input  logic [3:0][3:0]       quality_b,
   input  logic [11:0]           leg_a_pt_min,
   input  logic [11:0]           leg_a_pt_max,
+  input  logic [3:0]            leg_a_qual_min,
   input  logic [8:0]            leg_a_eta_min,
   input  logic [8:0]            leg_a_eta_max,
   input  logic [11:0]           leg_b_pt_min,
   input  logic [11:0]           leg_b_pt_max,
+  input  logic [3:0]            leg_b_qual_min,
   input  logic [8:0]            leg_b_eta_min,
   input  logic [8:0]            leg_b_eta_max,
 
@@ -47,12 +51,14 @@ module gt_condition (
   function automatic logic leg_pass(
     input logic        [11:0] pt,
     input logic signed [8:0]  eta,
+    input logic        [3:0]  quality,
     input logic        [11:0] pt_min,
     input logic        [11:0] pt_max,
+    input logic        [3:0]  qual_min,
     input logic signed [8:0]  eta_min,
     input logic signed [8:0]  eta_max
   );
-    leg_pass = (pt != 12'd0) & (pt >= pt_min) & (pt <= pt_max) & (eta >= eta_min) & (eta <= eta_max);
+    leg_pass = (pt != 12'd0) & (pt >= pt_min) & (pt <= pt_max) & (eta >= eta_min) & (eta <= eta_max) & (quality >= qual_min);
   endfunction
 
   // LEG CUTS AND ENABLE, SAMPLED ONCE A CROSSING
@@ -64,8 +70,8 @@ module gt_condition (
   logic       sample_clk;
 
   for (genvar o = 0; o < 4; o++) begin : g_leg
-    assign leg_a_next[o] = leg_pass(pt_a[o], eta_a[o], leg_a_pt_min, leg_a_pt_max, leg_a_eta_min, leg_a_eta_max);
-    assign leg_b_next[o] = leg_pass(pt_b[o], eta_b[o], leg_b_pt_min, leg_b_pt_max, leg_b_eta_min, leg_b_eta_max);
+    assign leg_a_next[o] = leg_pass(pt_a[o], eta_a[o], quality_a[o], leg_a_pt_min, leg_a_pt_max, leg_a_qual_min, leg_a_eta_min, leg_a_eta_max);
+    assign leg_b_next[o] = leg_pass(pt_b[o], eta_b[o], quality_b[o], leg_b_pt_min, leg_b_pt_max, leg_b_qual_min, leg_b_eta_min, leg_b_eta_max);
   end
 
   gt_clock_gate u_sample_gate (

@@ -47,10 +47,12 @@ module gt_tile #(
   logic [CONDITIONS-1:0]            cond_enable;
   logic [CONDITIONS-1:0][11:0]      leg_a_pt_min;
   logic [CONDITIONS-1:0][11:0]      leg_a_pt_max;
+  logic [CONDITIONS-1:0][3:0]       leg_a_qual_min;
   logic [CONDITIONS-1:0][8:0]       leg_a_eta_min;
   logic [CONDITIONS-1:0][8:0]       leg_a_eta_max;
   logic [CONDITIONS-1:0][11:0]      leg_b_pt_min;
   logic [CONDITIONS-1:0][11:0]      leg_b_pt_max;
+  logic [CONDITIONS-1:0][3:0]       leg_b_qual_min;
   logic [CONDITIONS-1:0][8:0]       leg_b_eta_min;
   logic [CONDITIONS-1:0][8:0]       leg_b_eta_max;
   logic [CONDITIONS-1:0][18:0]      dr2_min;
@@ -61,30 +63,32 @@ module gt_tile #(
   logic [31:0]                      read_data;
 
   gt_tile_config #(.CONDITIONS(CONDITIONS)) u_config (
-    .core_clk      (core_clk),
-    .rst_n         (reset_n),
-    .scan_en       (scan_en),
-    .cfg_valid     (cfg_valid),
-    .cfg_write     (cfg_write),
-    .cfg_addr      (cfg_addr),
-    .cfg_wdata     (cfg_wdata),
-    .type_a        (type_a),
-    .type_b        (type_b),
-    .cond_enable   (cond_enable),
-    .leg_a_pt_min  (leg_a_pt_min),
-    .leg_a_pt_max  (leg_a_pt_max),
-    .leg_a_eta_min (leg_a_eta_min),
-    .leg_a_eta_max (leg_a_eta_max),
-    .leg_b_pt_min  (leg_b_pt_min),
-    .leg_b_pt_max  (leg_b_pt_max),
-    .leg_b_eta_min (leg_b_eta_min),
-    .leg_b_eta_max (leg_b_eta_max),
-    .dr2_min       (dr2_min),
-    .dr2_max       (dr2_max),
-    .mass_min      (mass_min),
-    .mass_max      (mass_max),
-    .read_valid    (read_valid),
-    .read_data     (read_data)
+    .core_clk       (core_clk),
+    .rst_n          (reset_n),
+    .scan_en        (scan_en),
+    .cfg_valid      (cfg_valid),
+    .cfg_write      (cfg_write),
+    .cfg_addr       (cfg_addr),
+    .cfg_wdata      (cfg_wdata),
+    .type_a         (type_a),
+    .type_b         (type_b),
+    .cond_enable    (cond_enable),
+    .leg_a_pt_min   (leg_a_pt_min),
+    .leg_a_pt_max   (leg_a_pt_max),
+    .leg_a_qual_min (leg_a_qual_min),
+    .leg_a_eta_min  (leg_a_eta_min),
+    .leg_a_eta_max  (leg_a_eta_max),
+    .leg_b_pt_min   (leg_b_pt_min),
+    .leg_b_pt_max   (leg_b_pt_max),
+    .leg_b_qual_min (leg_b_qual_min),
+    .leg_b_eta_min  (leg_b_eta_min),
+    .leg_b_eta_max  (leg_b_eta_max),
+    .dr2_min        (dr2_min),
+    .dr2_max        (dr2_max),
+    .mass_min       (mass_min),
+    .mass_max       (mass_max),
+    .read_valid     (read_valid),
+    .read_data      (read_data)
   );
 
   // OBJECT CAPTURE
@@ -108,14 +112,18 @@ module gt_tile #(
 
   logic [3:0][11:0] pt_a;
   logic [3:0][8:0]  eta_a;
+  logic [3:0][3:0]  quality_a;
   logic [3:0][11:0] pt_b;
   logic [3:0][8:0]  eta_b;
+  logic [3:0][3:0]  quality_b;
 
   for (genvar o = 0; o < 4; o++) begin : g_object
     assign pt_a[o] = objects_a[36 * o +: 12];
     assign eta_a[o] = objects_a[36 * o + 12 +: 9];
+    assign quality_a[o] = objects_a[36 * o + 29 +: 4];
     assign pt_b[o] = objects_b[36 * o +: 12];
     assign eta_b[o] = objects_b[36 * o + 12 +: 9];
+    assign quality_b[o] = objects_b[36 * o + 29 +: 4];
   end
 
   // PAIR SCAN
@@ -202,39 +210,43 @@ module gt_tile #(
 
   for (genvar c = 0; c < CONDITIONS; c++) begin : g_condition
     gt_condition u_condition (
-      .core_clk      (core_clk),
-      .rst_n         (reset_n),
-      .scan_en       (scan_en),
-      .sample        (crossing_start),
-      .enable        (cond_enable[c]),
-      .pt_a          (pt_a),
-      .eta_a         (eta_a),
-      .pt_b          (pt_b),
-      .eta_b         (eta_b),
-      .leg_a_pt_min  (leg_a_pt_min[c]),
-      .leg_a_pt_max  (leg_a_pt_max[c]),
-      .leg_a_eta_min (leg_a_eta_min[c]),
-      .leg_a_eta_max (leg_a_eta_max[c]),
-      .leg_b_pt_min  (leg_b_pt_min[c]),
-      .leg_b_pt_max  (leg_b_pt_max[c]),
-      .leg_b_eta_min (leg_b_eta_min[c]),
-      .leg_b_eta_max (leg_b_eta_max[c]),
-      .dr2_min       (dr2_min[c]),
-      .dr2_max       (dr2_max[c]),
-      .mass_min      (mass_min[c]),
-      .mass_max      (mass_max[c]),
-      .one_type      (one_type),
-      .pair_valid    (math_valid),
-      .pair_index_i  (math_tag[17:16]),
-      .pair_index_j  (math_tag[15:14]),
-      .pair_dr2      (math_dr2),
-      .pair_mass     (math_mass),
-      .loop_first    (loop_first),
-      .loop_mass     (loop_mass[c / 4]),
-      .loop_tag      (loop_tag),
-      .hit           (hit[c]),
-      .best_mass     (best_mass[c]),
-      .best_tag      (best_tag[c])
+      .core_clk       (core_clk),
+      .rst_n          (reset_n),
+      .scan_en        (scan_en),
+      .sample         (crossing_start),
+      .enable         (cond_enable[c]),
+      .pt_a           (pt_a),
+      .eta_a          (eta_a),
+      .quality_a      (quality_a),
+      .pt_b           (pt_b),
+      .eta_b          (eta_b),
+      .quality_b      (quality_b),
+      .leg_a_pt_min   (leg_a_pt_min[c]),
+      .leg_a_pt_max   (leg_a_pt_max[c]),
+      .leg_a_qual_min (leg_a_qual_min[c]),
+      .leg_a_eta_min  (leg_a_eta_min[c]),
+      .leg_a_eta_max  (leg_a_eta_max[c]),
+      .leg_b_pt_min   (leg_b_pt_min[c]),
+      .leg_b_pt_max   (leg_b_pt_max[c]),
+      .leg_b_qual_min (leg_b_qual_min[c]),
+      .leg_b_eta_min  (leg_b_eta_min[c]),
+      .leg_b_eta_max  (leg_b_eta_max[c]),
+      .dr2_min        (dr2_min[c]),
+      .dr2_max        (dr2_max[c]),
+      .mass_min       (mass_min[c]),
+      .mass_max       (mass_max[c]),
+      .one_type       (one_type),
+      .pair_valid     (math_valid),
+      .pair_index_i   (math_tag[17:16]),
+      .pair_index_j   (math_tag[15:14]),
+      .pair_dr2       (math_dr2),
+      .pair_mass      (math_mass),
+      .loop_first     (loop_first),
+      .loop_mass      (loop_mass[c / 4]),
+      .loop_tag       (loop_tag),
+      .hit            (hit[c]),
+      .best_mass      (best_mass[c]),
+      .best_tag       (best_tag[c])
     );
   end
 

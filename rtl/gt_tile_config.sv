@@ -18,10 +18,12 @@ module gt_tile_config #(
   output logic [CONDITIONS-1:0]            cond_enable,
   output logic [CONDITIONS-1:0][11:0]      leg_a_pt_min,
   output logic [CONDITIONS-1:0][11:0]      leg_a_pt_max,
+  output logic [CONDITIONS-1:0][3:0]       leg_a_qual_min,
   output logic [CONDITIONS-1:0][8:0]       leg_a_eta_min,
   output logic [CONDITIONS-1:0][8:0]       leg_a_eta_max,
   output logic [CONDITIONS-1:0][11:0]      leg_b_pt_min,
   output logic [CONDITIONS-1:0][11:0]      leg_b_pt_max,
+  output logic [CONDITIONS-1:0][3:0]       leg_b_qual_min,
   output logic [CONDITIONS-1:0][8:0]       leg_b_eta_min,
   output logic [CONDITIONS-1:0][8:0]       leg_b_eta_max,
   output logic [CONDITIONS-1:0][18:0]      dr2_min,
@@ -57,7 +59,7 @@ module gt_tile_config #(
   logic                   access;
   logic                   access_write;
   logic [GROUPS-1:0][7:0] access_addr;
-  logic [27:0]            access_data;
+  logic [31:0]            access_data;
   logic                   data_clk;
 
   always_ff @(posedge core_clk) begin
@@ -98,7 +100,7 @@ module gt_tile_config #(
   );
 
   always_ff @(posedge data_clk) begin
-    access_data <= cfg_wdata[27:0];
+    access_data <= cfg_wdata;
   end
 
   // DECODE
@@ -140,13 +142,13 @@ module gt_tile_config #(
 
   // CONDITION REGISTERS
   for (genvar c = 0; c < CONDITIONS; c++) begin : g_condition
-    gt_config_register #(.WIDTH(24)) u_leg_a_pt (
+    gt_config_register #(.WIDTH(28)) u_leg_a_pt (
       .core_clk   (core_clk),
       .rst_n      (rst_n),
       .scan_en    (scan_en),
       .write      (write_condition[c][LEG_A_PT]),
-      .write_data ({access_data[27:16], access_data[11:0]}),
-      .value      ({leg_a_pt_max[c], leg_a_pt_min[c]})
+      .write_data ({access_data[31:28], access_data[27:16], access_data[11:0]}),
+      .value      ({leg_a_qual_min[c], leg_a_pt_max[c], leg_a_pt_min[c]})
     );
 
     gt_config_register #(.WIDTH(18)) u_leg_a_eta (
@@ -158,13 +160,13 @@ module gt_tile_config #(
       .value      ({leg_a_eta_max[c], leg_a_eta_min[c]})
     );
 
-    gt_config_register #(.WIDTH(24)) u_leg_b_pt (
+    gt_config_register #(.WIDTH(28)) u_leg_b_pt (
       .core_clk   (core_clk),
       .rst_n      (rst_n),
       .scan_en    (scan_en),
       .write      (write_condition[c][LEG_B_PT]),
-      .write_data ({access_data[27:16], access_data[11:0]}),
-      .value      ({leg_b_pt_max[c], leg_b_pt_min[c]})
+      .write_data ({access_data[31:28], access_data[27:16], access_data[11:0]}),
+      .value      ({leg_b_qual_min[c], leg_b_pt_max[c], leg_b_pt_min[c]})
     );
 
     gt_config_register #(.WIDTH(18)) u_leg_b_eta (
@@ -234,9 +236,9 @@ module gt_tile_config #(
   assign read_collect[0] = tile_word;
 
   for (genvar c = 0; c < CONDITIONS; c++) begin : g_word
-    assign condition_word[c][LEG_A_PT] = {4'b0, leg_a_pt_max[c], 4'b0, leg_a_pt_min[c]};
+    assign condition_word[c][LEG_A_PT] = {leg_a_qual_min[c], leg_a_pt_max[c], 4'b0, leg_a_pt_min[c]};
     assign condition_word[c][LEG_A_ETA] = {7'b0, leg_a_eta_max[c], 7'b0, leg_a_eta_min[c]};
-    assign condition_word[c][LEG_B_PT] = {4'b0, leg_b_pt_max[c], 4'b0, leg_b_pt_min[c]};
+    assign condition_word[c][LEG_B_PT] = {leg_b_qual_min[c], leg_b_pt_max[c], 4'b0, leg_b_pt_min[c]};
     assign condition_word[c][LEG_B_ETA] = {7'b0, leg_b_eta_max[c], 7'b0, leg_b_eta_min[c]};
     assign condition_word[c][DR2_MIN] = {13'b0, dr2_min[c]};
     assign condition_word[c][DR2_MAX] = {13'b0, dr2_max[c]};

@@ -69,16 +69,6 @@ start tile_function signoff_verdict "$OUT/tile_function.signoff" signoff/gt_tile
 start top_function signoff_verdict "$OUT/top_function.signoff" signoff/escallonia_gt.toml \
   --only lock,design,bench,coverage,mutants --out build/test/so_top_function
 
-# LEG QUALITY CUT (RELEASE 1.2): THE PATCHED RTL AND BENCHES
-eco_function() {
-  make -s eco-src || return 1
-  signoff_verdict build/test/tile_eco_function.signoff signoff/gt_tile_eco.toml \
-    --only lock,design,bench --out build/test/so_tile_eco_function || return 1
-  signoff_verdict build/test/top_eco_function.signoff signoff/escallonia_gt_eco.toml \
-    --only lock,design,bench --out build/test/so_top_eco_function
-}
-start eco_function eco_function
-
 # TILE FLOW THROUGH PLACEMENT, ITS EARLY CHECKS AND FLOORPLAN TARGETS
 tile_flow() {
   make tile-place NUM_CORES="$NUM_CORES" || return 1
@@ -106,7 +96,7 @@ start flow flow
 
 passed=0
 failed=0
-for name in tables cases reroute four_state tile_function top_function eco_function flow; do
+for name in tables cases reroute four_state tile_function top_function flow; do
   finish "$name"
   if [ "${results[$name]}" = pass ]; then
     passed=$((passed + 1))

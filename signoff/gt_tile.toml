@@ -14,11 +14,6 @@ sdc = ["flow/gt_tile/func.sdc"]
 name = "shift"
 sdc = ["flow/gt_tile/shift.sdc"]
 
-[[allow]]
-what = "unread_input"
-names = ["cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
-reason = "the configuration bus carries the AHB write word whole to every tile, and the tile's widest register field has 28 bits"
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -143,9 +143,11 @@ module escallonia_gt_tb;
   function automatic logic [31:0] random_pt_window();
     int low;
     int high;
+    int level;
     low = ($urandom % 4 == 0) ? 0 : $urandom % 120;
     high = ($urandom % 3 == 0) ? 4095 : low + 100 + $urandom % 900;
-    return {4'd0, 12'(high), 4'd0, 12'(low)};
+    level = ($urandom % 3 == 0) ? $urandom % 16 : 0;
+    return {4'(level), 12'(high), 4'd0, 12'(low)};
   endfunction
 
   function automatic logic [31:0] random_eta_window();
@@ -245,10 +247,14 @@ module escallonia_gt_tb;
     end
   endtask
 
-  task automatic load_case(input string name, output int writes, output int crossings);
+  // Release 1.1's vectors (tests/cases) carry noise in bits that release 1.1
+  // ignores, bits 31:28 of LEG_A_PT and LEG_B_PT among them. Release 1.2 reads
+  // those bits as qual_min, so they are cleared here, which keeps release 1.1's
+  // selection. Release 1.2's vectors (tests/release_1.2) are written as they stand.
+  task automatic load_case(input string folder, output int writes, output int crossings);
     int    fd;
     string dir;
-    dir = {"tests/cases/", name, "/"};
+    dir = {folder, "/"};
     foreach (meta[i])
       meta[i] = 32'hffff_ffff;
     fd = $fopen({dir, "meta.hex"}, "r");
@@ -270,17 +276,30 @@ module escallonia_gt_tb;
     end
     if (writes > 0)
       $readmemh({dir, "config.hex"}, cfg_mem, 0, writes - 1);
+    if (folder.substr(0, 10) == "tests/cases")
+      for (int w = 0; w < writes; w++)
+        if (is_tile_addr(cfg_mem[w][47:32]) && is_leg_pt_word(addr_word(cfg_mem[w][47:32])))
+          cfg_mem[w][31:28] = 4'd0;
     $readmemh({dir, "objects.hex"}, obj_mem, 0, crossings * 12 - 1);
     $readmemh({dir, "alg.hex"}, vec_alg, 0, crossings - 1);
     $readmemh({dir, "readout.hex"}, vec_ro, 0, crossings * 17 - 1);
   endtask
 
-  task automatic run_case(input string name, input bit workload);
+  // A case after the first of a run starts from a core reset at the minimum length.
+  task automatic run_case(input string folder, input bit workload, input bit after_reset = 0);
     int writes;
     int crossings;
     int end_cycle;
-    load_case(name, writes, crossings);
-    startup();
+    int checked;
+    if (after_reset) begin
+      stop_stream();
+      core_reset(2);
+      wait_core_access();
+    end
+    load_case(folder, writes, crossings);
+    if (!after_reset)
+      startup();
+    checked = sb_crossings_checked;
     ahb_write_list(writes);
     vec_n = crossings;
     drv_random = 0;
@@ -301,8 +320,8 @@ module escallonia_gt_tb;
     end
     while (core_cyc < end_cycle)
       @(posedge core_clk);
-    if (sb_crossings_checked < crossings)
-      fail($sformatf("only %0d of %0d crossings were checked", sb_crossings_checked, crossings));
+    if (sb_crossings_checked - checked < crossings)
+      fail($sformatf("only %0d of %0d crossings were checked", sb_crossings_checked - checked, crossings));
 
     if (workload) begin
       $display("FIGURE cycles_per_crossing %0d", max_alg_gap);
@@ -1062,13 +1081,14 @@ module escallonia_gt_tb;
   // Each field of a register kind takes a distinct value in every condition
   // of every tile (index CONDITIONS * t + c), because the multipliers are
   // prime to the moduli. Above 9 conditions a tile the eta fields repeat,
-  // since their modulus is 150. Bits outside the fields are written with
-  // noise.
+  // since their modulus is 150. qual_min takes each of its 16 values on both
+  // legs, nine times over. Bits outside the fields are written with noise.
   function automatic logic [31:0] write_all_value(int t, int word);
     int          index;
     logic [31:0] noise;
     int          low;
     int          high;
+    int          level;
     logic [31:0] value;
     noise = scramble(t, word);
     if (word == 0)
@@ -1080,7 +1100,8 @@ module escallonia_gt_tb;
       0, 2: begin
         low = ((word - 'h40) % 8 == 0) ? (index * 37) % 300 : (index * 53 + 17) % 300;
         high = low + 280 + int'(noise % 400);
-        value = {4'd0, 12'(high), 4'd0, 12'(low)};
+        level = ((word - 'h40) % 8 == 0) ? (index * 5 + 3) % 16 : (index * 11 + 6) % 16;
+        value = {4'(level), 12'(high), 4'd0, 12'(low)};
       end
       1, 3: begin
         low = ((word - 'h40) % 8 == 1) ? (index * 29) % 150 - 160 : (index * 71 + 5) % 150 - 160;
@@ -1114,6 +1135,10 @@ module escallonia_gt_tb;
       o[20:12] = 9'h0ff;
     else
       o[20:12] = 9'($signed(32'(roll[27:12] % 261)) - 130);
+
+    // half of quality 15, so that conditions with high qual_min on both legs fire too
+    if (upper[9] == 1'b0)
+      o[32:29] = 4'hf;
     return {roll[15:12] < 11, o};
   endfunction
 
@@ -1248,17 +1273,26 @@ module escallonia_gt_tb;
       "reset_read":   watchdog_ns = 1500000.0;
       default:        watchdog_ns = 600000.0;
     endcase
+    // The workload is release 1.2's, with quality cuts. Release 1.1's workload
+    // follows its absent objects, and release 1.2's quality case its uneven legs.
     case (test_name)
-      "workload":     run_case("workload", 1);
-      "absent",
-      "uneven",
-      "random":       run_case(test_name, 0);
+      "workload":     run_case("tests/release_1.2/workload", 1);
+      "absent": begin
+        run_case("tests/cases/absent", 0);
+        run_case("tests/cases/workload", 0, 1);
+      end
+      "random":       run_case("tests/cases/random", 0);
+      "uneven": begin
+        run_case("tests/cases/uneven", 0);
+        run_case("tests/release_1.2/quality", 0, 1);
+      end
       "extremes": begin
-        run_case(test_name, 0);
+        run_case("tests/cases/extremes", 0);
         test_edges_variant(0);
         test_edges_variant(1);
         test_window_timing();
         test_sample_timing();
+        test_quality_timing();
         test_reset_values();
       end
       "core_reset":   test_core_reset();

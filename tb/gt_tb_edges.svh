@@ -6,23 +6,25 @@
 // objects of both types fail their legs by eta, and the live objects take
 // each of the four sorted places in turn, since every place has compares of
 // its own. The two programmings have complementary bits where the windows
-// allow it, so a bit stuck at either value changes some limit.
-localparam int EDGE_FIELDS = 12;
-localparam int EDGE_PROBES = 72;
+// allow it, so a bit stuck at either value changes some limit. qual_min of
+// each leg is probed the same way, with the live object's quality equal to
+// it (the pair passes) or one below (the pair fails).
+localparam int EDGE_FIELDS = 14;
+localparam int EDGE_PROBES = 88;
 localparam int EDGE_SHAPES = 512 * 129;          // delta-eta by delta-phi
 
-// pt_a min and max, eta_a min and max, pt_b, eta_b, dr2 and mass limits
+// pt_a min and max, eta_a min and max, pt_b, eta_b, dr2 and mass limits, qual_min of a and b
 int edge_limit [2][EDGE_FIELDS] = '{
-  '{677, 3418, -171, 170, 819, 3276, -205, 204, 5537, 21969, 1418661, 6969946},
-  '{1370, 2725, -86, 85, 1228, 2867, -52, 51, 2645, 10852, 2775642, 9807269}
+  '{677, 3418, -171, 170, 819, 3276, -205, 204, 5537, 21969, 1418661, 6969946, 10, 6},
+  '{1370, 2725, -86, 85, 1228, 2867, -52, 51, 2645, 10852, 2775642, 9807269, 5, 9}
 };
 int edge_types [2][2] = '{'{1, 2}, '{3, 0}};
 
 function automatic logic [31:0] edge_register(int v, int r);
   case (r)
-    0: return {4'd0, 12'(edge_limit[v][1]), 4'd0, 12'(edge_limit[v][0])};
+    0: return {4'(edge_limit[v][12]), 12'(edge_limit[v][1]), 4'd0, 12'(edge_limit[v][0])};
     1: return {7'd0, 9'(edge_limit[v][3]), 7'd0, 9'(edge_limit[v][2])};
-    2: return {4'd0, 12'(edge_limit[v][5]), 4'd0, 12'(edge_limit[v][4])};
+    2: return {4'(edge_limit[v][13]), 12'(edge_limit[v][5]), 4'd0, 12'(edge_limit[v][4])};
     3: return {7'd0, 9'(edge_limit[v][7]), 7'd0, 9'(edge_limit[v][6])};
     default: return 32'(edge_limit[v][4 + r]);
   endcase
@@ -39,7 +41,9 @@ function automatic int random_in(int low, int high);
 endfunction
 
 // Live pair of probe field f, on the edge or one step outside it. The
-// returned flag is low only if no such pair exists. Every delta-eta and
+// returned flag is low only if no such pair exists. The qualities of the
+// pair are set last, at or above qual_min (at most 14, which a cut of 15
+// fails) unless qual_min is the probed field. Every delta-eta and
 // delta-phi is tried from a random start, and the pT pair is solved for
 // each, because random draws of the whole pair seldom hit an exact mass
 // limit and missed it on some seeds.
@@ -76,8 +80,10 @@ function automatic bit edge_pair(int v, int f, bit outside, output logic [35:0] 
     low[w] = lim[2 * w];
     high[w] = lim[2 * w + 1];
   end
-  low[f / 2] = f % 2 ? lim[f] + outside : lim[f] - outside;
-  high[f / 2] = low[f / 2];
+  if (f < 12) begin
+    low[f / 2] = f % 2 ? lim[f] + outside : lim[f] - outside;
+    high[f / 2] = low[f / 2];
+  end
 
   start = int'($urandom % EDGE_SHAPES);
   for (int step = 0; step < EDGE_SHAPES; step++) begin
@@ -130,8 +136,11 @@ function automatic bit edge_pair(int v, int f, bit outside, output logic [35:0] 
       ok = mass != 24'hff_ffff;
       for (int w = 0; w < 6; w++)
         ok &= found[w] >= low[w] && found[w] <= high[w];
-      if (ok)
+      if (ok) begin
+        a[32:29] = 4'(f == 12 ? lim[12] - outside : random_in(lim[12], 14));
+        b[32:29] = 4'(f == 13 ? lim[13] - outside : random_in(lim[13], 14));
         return 1;
+      end
     end
   end
   return 0;
@@ -234,7 +243,7 @@ task automatic test_edges_variant(int v);
   edge_program(v);
 
   // Leg probes: 8 limits, 4 places, on and outside the edge. Then the two
-  // dr2 and the two mass limits.
+  // dr2 and the two mass limits, and qual_min of each leg at 4 places.
   passing = 0;
   k = 0;
   for (int probe = 0; probe < EDGE_PROBES; probe++) begin
@@ -242,10 +251,14 @@ task automatic test_edges_variant(int v);
       f = probe / 8;
       place_a = f < 4 ? (probe / 2) % 4 : (probe / 2 + 1) % 4;
       place_b = f < 4 ? (probe / 2 + 3) % 4 : (probe / 2) % 4;
-    end else begin
+    end else if (probe < 72) begin
       f = 8 + (probe - 64) / 2;
       place_a = probe % 4;
       place_b = (probe + 2) % 4;
+    end else begin
+      f = 12 + (probe - 72) / 8;
+      place_a = f == 12 ? (probe / 2) % 4 : (probe / 2 + 1) % 4;
+      place_b = f == 12 ? (probe / 2 + 3) % 4 : (probe / 2) % 4;
     end
     outside = probe % 2;
     if (!edge_pair(v, f, outside, a, b)) begin
@@ -278,26 +291,32 @@ task automatic test_edges_variant(int v);
 endtask
 
 // REGISTER RESET
-// Every tile register holds a value other than zero, then a core reset
-// must clear each one, clock gated or not.
+// Every tile register holds a value other than zero, and every qual_min too,
+// then a core reset must clear each one, clock gated or not.
 task automatic test_reset_values();
   logic [15:0] addr [$];
   int          first;
   int          last;
   int          zero;
 
+  // qual_min where the earlier tests left it at zero
+  stop_stream();
+  for (int t = 0; t < TILES; t++)
+    for (int word = 'h40; word < 'h40 + 8 * CONDITIONS; word++)
+      if (is_leg_pt_word(word) && shadow[t][word][31:28] == 4'd0)
+        ahb_write(tile_addr(t, word), {4'(1 + (t + word) % 15), shadow[t][word][27:0]});
+
   zero = 0;
   for (int t = 0; t < TILES; t++)
     for (int word = 0; word < 'h40 + 8 * CONDITIONS; word++)
       if (tile_reg_mask(word) != 0) begin
         addr.push_back(tile_addr(t, word));
-        if (shadow[t][word] == 0)
+        if (shadow[t][word] == 0 || (is_leg_pt_word(word) && shadow[t][word][31:28] == 4'd0))
           zero++;
       end
   if (zero > 0)
-    fail($sformatf("bench: %0d tile registers hold zero before the core reset", zero));
+    fail($sformatf("bench: %0d tile registers or qual_min fields hold zero before the core reset", zero));
 
-  stop_stream();
   core_reset(2);
   wait_core_access();
   for (int i = 0; i < addr.size(); i += OPS / 2) begin

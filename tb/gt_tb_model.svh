@@ -25,7 +25,7 @@ function automatic logic [31:0] tile_reg_mask(int a);
     return 32'd0;
   r = (a - 'h40) % 8;
   case (r)
-    0, 2:    return 32'h0fff_0fff;
+    0, 2:    return 32'hffff_0fff;
     1, 3:    return 32'h01ff_01ff;
     4, 5:    return 32'h0007_ffff;
     default: return 32'h00ff_ffff;
@@ -80,7 +80,13 @@ function automatic bit leg_pass(logic [35:0] o, logic [31:0] pt_reg, logic [31:0
     return 0;
   if (pt < pt_reg[11:0] || pt > pt_reg[27:16])
     return 0;
+  if (o[32:29] < pt_reg[31:28])                 // qual_min
+    return 0;
   return eta >= eta_min && eta <= eta_max;
+endfunction
+
+function automatic bit is_leg_pt_word(int a);
+  return a >= 'h40 && a < 'h40 + 8 * CONDITIONS && (a - 'h40) % 8 inside {0, 2};
 endfunction
 
 function automatic void pair_math(input logic [35:0] a, input logic [35:0] b,

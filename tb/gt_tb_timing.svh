@@ -311,3 +311,53 @@ task automatic test_sample_timing();
   stop_stream();
   wait_core(100);
 endtask
+
+// QUAL_MIN SAMPLE TIMING
+// The live pair of the enable test stays last in the scan. In each tile,
+// qual_min of one leg of one condition is raised to 15, which the live
+// object's quality fails, and later written back, each write landing in the
+// middle of a scan. That crossing must keep the old cut for every pair, and
+// the next one take the new cut.
+task automatic test_quality_timing();
+  int          crossing;
+  int          id;
+  int          c;
+  int          word;
+  logic [31:0] value [2];
+  logic [CONDITIONS-1:0] all_bits;
+  logic [CONDITIONS-1:0] expected [2];
+  logic [CONDITIONS-1:0] bits;
+
+  if (land_delay < 0) begin
+    fail("bench: qual_min timing needs the measured write delay");
+    return;
+  end
+  all_bits = (1 << CONDITIONS) - 1;
+  drv_random = 0;
+  drv_garbage = 1;
+  drv_len = 1;
+  drv_count = 1 << 20;
+  drv_start = next_phase0(core_cyc + 2);
+  wait_core(60);
+
+  for (int t = 0; t < TILES; t++) begin
+    c = (t + 4) % CONDITIONS;
+    word = 'h40 + 8 * c + (t % 2 == 0 ? 0 : 2);
+    value[0] = {4'hf, shadow[t][word][27:0]};
+    value[1] = shadow[t][word];
+    for (int step = 0; step < 2; step++) begin
+      expected[0] = step == 0 ? all_bits : all_bits & ~(1 << c);
+      expected[1] = step == 0 ? all_bits & ~(1 << c) : all_bits;
+      push_landing(34 + (t + 3 * step) % 8, tile_addr(t, word), value[step], crossing, id);
+      for (int n = 0; n < 2; n++) begin
+        wait_done(crossing + n);
+        bits = got_alg[(crossing + n) % RING][t * CONDITIONS +: CONDITIONS];
+        if (bits != expected[n])
+          fail($sformatf("tile %0d: qual_min %0d of word %02h landing in the scan of crossing %0d gave crossing %0d bits %b, expected %b",
+                         t, value[step][31:28], word, crossing, crossing + n, bits, expected[n]));
+      end
+    end
+  end
+  stop_stream();
+  wait_core(100);
+endtask

@@ -50,8 +50,12 @@ module gt_tile_tb;
   logic [144:0] beat_mem   [4*MAX_CROSSINGS];
   logic [16:0]  alg_mem    [MAX_CROSSINGS];
   logic [48:0]  record_mem [MAX_CROSSINGS];
+  logic [40:0]  switch_mem [MAX_CROSSINGS];
+  logic         switched   [256];
   int           writes_total;
   int           crossings_total;
+  logic         switch_case;
+  int           switch_writes;
 
   // SCOREBOARD
   logic                  lane_due   [RING];
@@ -78,6 +82,7 @@ module gt_tile_tb;
   logic [7:0]            timing_addr;
   logic [31:0]           timing_value;
   logic                  timing_clears;
+  int                    timed_clears;
 
   // HELPERS
   function automatic logic [31:0] field_mask(input logic [7:0] addr);
@@ -91,13 +96,17 @@ module gt_tile_tb;
     if (int'(addr) >= 'h40 && int'(addr) < 'h40 + 8 * CONDITIONS) begin
       offset = (int'(addr) - 'h40) % 8;
       case (offset)
-        0, 2:    return 32'h0FFF_0FFF;
+        0, 2:    return 32'hFFFF_0FFF;
         1, 3:    return 32'h01FF_01FF;
         4, 5:    return 32'h0007_FFFF;
         default: return 32'h00FF_FFFF;
       endcase
     end
     return 32'h0;
+  endfunction
+
+  function automatic bit leg_pt_address(input logic [7:0] addr);
+    return int'(addr) >= 'h40 && int'(addr) < 'h40 + 8 * CONDITIONS && (int'(addr) - 'h40) % 8 inside {0, 2};
   endfunction
 
   function automatic logic [7:0] unmapped_address(input int n);
@@ -282,7 +291,11 @@ module gt_tile_tb;
   // one edge after the edge that samples it: the leg cuts and enables at
   // B + 2, the windows at the compare of the pair, B + 9 + k. The value
   // written fails the pair, so only a change before the edge clears the
-  // condition's bit. The register is written back in phase 24.
+  // condition's bit. The register is written back in phase 24. The last two
+  // targets are qual_min of LEG_A_PT and LEG_B_PT, written one above the
+  // quality of the leg's object with the pT window open, so that only the
+  // quality cut fails the pair. An object of quality 15 cannot fail it, and
+  // such a write must change nothing.
   task automatic plan_timing(input int k);
     int          type_a;
     int          type_b;
@@ -309,13 +322,20 @@ module gt_tile_tb;
       return;
     end
 
-    // 56 condition registers and the enable, each one edge before, at and after
-    target  = (timing_count / 3) % 57;
+    // 56 condition registers, the enable and two qual_min fields, each one edge before, at and after
+    target  = (timing_count / 3) % 59;
     variant = timing_count % 3;
+    timing_clears = variant == 0;
     if (target == 56) begin
-      timing_cond  = 1 + (timing_count / 171) % 7;
+      timing_cond  = 1 + (timing_count / 177) % 7;
       timing_addr  = 8'h01;
       timing_value = field_mask(8'h01) & ~(32'd1 << timing_cond);
+    end else if (target > 56) begin
+      timing_cond  = 1 + (timing_count / 177) % 7;
+      timing_addr  = 8'('h40 + 8 * timing_cond + (target == 57 ? 0 : 2));
+      word         = beat_mem[4 * k + (target == 57 ? type_a : type_b)][36 * (target == 57 ? index_a : index_b) +: 36];
+      timing_value = {word[32:29] == 4'hF ? 4'hF : word[32:29] + 4'd1, 12'hFFF, 4'hF, 12'h000};
+      timing_clears = variant == 0 && word[32:29] != 4'hF;
     end else begin
       timing_cond = 1 + target / 8;
       timing_addr = 8'('h40 + 8 * timing_cond + target % 8);
@@ -327,14 +347,43 @@ module gt_tile_tb;
         default: timing_value = 32'h0;
       endcase
     end
-    if (target == 56 || target % 8 < 4) begin
+    if (target >= 56 || target % 8 < 4) begin
       timing_phase = 2 + variant;
     end else begin
       timing_phase = 9 + 4 * index_a + index_b + variant;
     end
-    timing_clears = variant == 0;
+    if (timing_clears) begin
+      timed_clears++;
+    end
     timing_count++;
   endtask
+
+  // SWITCHED CUTS
+  // In a case with switch.hex, crossing j takes line j - 1, a new LEG_x_PT word.
+  // The writes step through every cycle from the sample of crossing j - 1 to
+  // the one before the sample of crossing j: phases 3 to 24 of crossing j - 1,
+  // then phases 0 to 2 of crossing j. Every pair of crossing j - 1 must see the
+  // old cut, since the file gives each crossing its own programming.
+  function automatic bit switch_due(input int k, input int phase, output int line);
+    int slot;
+    line = -1;
+    if (!switch_case || k < 0) begin
+      return 1'b0;
+    end
+    if (k + 1 < crossings_total) begin
+      slot = k % 25;
+      if (slot < 22 && phase == 3 + slot) begin
+        line = k;
+      end
+    end
+    if (k >= 1) begin
+      slot = (k - 1) % 25;
+      if (slot >= 22 && phase == slot - 22) begin
+        line = k - 1;
+      end
+    end
+    return line >= 0;
+  endfunction
 
   // CROSSINGS
   // A crossing takes 25 cycles: beats of types 0 to 3 in phases 0 to 3, reads between
@@ -346,6 +395,7 @@ module gt_tile_tb;
     logic [CONDITIONS-1:0] alg;
     logic [31:0]           restore;
     int                    written;
+    int                    line;
     written = -1;
     plan_timing(k);
     for (int phase = 0; phase < stop_phase && phase < PERIOD; phase++) begin
@@ -365,7 +415,11 @@ module gt_tile_tb;
         expect_lane(cycle + 31, record[31:16], 1);
         expect_lane(cycle + 32, record[47:32], 1);
       end
-      if (phase == timing_phase) begin
+      if (switch_due(k, phase, line)) begin
+        issue_write(switch_mem[line][39:32], switch_mem[line][31:0]);
+        written = int'(switch_mem[line][39:32]);
+        switch_writes++;
+      end else if (phase == timing_phase) begin
         restore = shadow[timing_addr];
         issue_write(timing_addr, timing_value);
         written = int'(timing_addr);
@@ -378,8 +432,10 @@ module gt_tile_tb;
         read_pointer = (read_pointer + 1) % 256;
         written = -1;
       end else if (phase == 5 && programmed && writes_total > 0) begin
-        issue_write(config_mem[rewrite_pointer][39:32], config_mem[rewrite_pointer][31:0]);
-        written = int'(config_mem[rewrite_pointer][39:32]);
+        // a switched register is written with the value it holds now
+        addr = config_mem[rewrite_pointer][39:32];
+        issue_write(addr, switched[addr] ? shadow[addr] : config_mem[rewrite_pointer][31:0]);
+        written = int'(addr);
         rewrite_pointer = (rewrite_pointer + 1) % writes_total;
       end else if (phase == 24) begin
         addr = unmapped_address(k + 4);
@@ -404,9 +460,12 @@ module gt_tile_tb;
   endtask
 
   // RUNS
-  task automatic load_case(input string name);
-    string folder;
-    folder = {"tests/cases/tile_", name};
+  // Release 1.1's vectors (tests/cases) carry noise in bits that release 1.1
+  // ignores, bits 31:28 of LEG_A_PT and LEG_B_PT among them. Release 1.2 reads
+  // those bits as qual_min, so they are cleared here, which keeps release 1.1's
+  // selection. Release 1.2's vectors (tests/release_1.2) are written as they stand.
+  task automatic load_case(input string folder);
+    int fd;
     foreach (meta[i]) meta[i] = 32'h0;
     $readmemh({folder, "/meta.hex"}, meta);
     writes_total    = int'(meta[1]);
@@ -431,6 +490,32 @@ module gt_tile_tb;
     $readmemh({folder, "/beats.hex"}, beat_mem, 0, 4 * crossings_total - 1);
     $readmemh({folder, "/alg.hex"}, alg_mem, 0, crossings_total - 1);
     $readmemh({folder, "/record.hex"}, record_mem, 0, crossings_total - 1);
+    if (folder.substr(0, 10) == "tests/cases") begin
+      for (int w = 0; w < writes_total; w++) begin
+        if (leg_pt_address(config_mem[w][39:32])) begin
+          config_mem[w][31:28] = 4'h0;
+        end
+      end
+    end
+
+    // LEG_x_PT words that change before each crossing
+    foreach (switched[a]) switched[a] = 1'b0;
+    switch_case = 1'b0;
+    fd = $fopen({folder, "/switch.hex"}, "r");
+    if (fd != 0) begin
+      $fclose(fd);
+      switch_case = 1'b1;
+      foreach (switch_mem[i]) switch_mem[i] = {1'b1, 40'h0};
+      $readmemh({folder, "/switch.hex"}, switch_mem, 0, crossings_total - 2);
+      for (int j = 0; j < crossings_total - 1; j++) begin
+        if (switch_mem[j][40] || !leg_pt_address(switch_mem[j][39:32])) begin
+          fail($sformatf("%s/switch.hex: line %0d missing or not a LEG_x_PT write", folder, j + 1));
+          crossings_total = 0;
+          return;
+        end
+        switched[switch_mem[j][39:32]] = 1'b1;
+      end
+    end
 
     // a missing or short file leaves marked entries
     for (int w = 0; w < writes_total; w++) begin
@@ -456,6 +541,31 @@ module gt_tile_tb;
     drain();
   endtask
 
+  // Every qual_min value on both legs of every condition, each leg with its
+  // own value, and ones in bits 15:12, which read as zero.
+  task automatic quality_read_back();
+    logic [3:0] level_a;
+    logic [3:0] level_b;
+    for (int q = 0; q < 16; q++) begin
+      for (int c = 0; c < CONDITIONS; c++) begin
+        level_a = 4'(q + c);
+        level_b = 4'(q + 3 * c + 7);
+        issue_write(8'('h40 + 8 * c), {level_a, 12'($urandom), 4'hF, 12'($urandom)});
+        next_cycle();
+        issue_write(8'('h42 + 8 * c), {level_b, 12'($urandom), 4'hF, 12'($urandom)});
+        next_cycle();
+      end
+      idle_cycles(1);
+      for (int c = 0; c < CONDITIONS; c++) begin
+        issue_read(8'('h40 + 8 * c));
+        idle_cycles(2);
+        issue_read(8'('h42 + 8 * c));
+        idle_cycles(2);
+      end
+    end
+    idle_cycles(3);
+  endtask
+
   task automatic registers_run();
     read_all();
     write_all(32'hFFFF_FFFF, 1'b0);
@@ -464,6 +574,7 @@ module gt_tile_tb;
     read_all();
     write_all(32'h0000_0000, 1'b0);
     read_all();
+    quality_read_back();
     write_config();
     read_back_config();
     run_crossings(0, 5);
@@ -472,8 +583,19 @@ module gt_tile_tb;
 
   task automatic reset_run();
     int first;
+    int cuts;
     write_config();
     read_back_config();
+
+    // the reset must clear qual_min, so some must be set before it
+    cuts = 0;
+    for (int c = 0; c < CONDITIONS; c++) begin
+      cuts += shadow['h40 + 8 * c][31:28] != 4'h0;
+      cuts += shadow['h42 + 8 * c][31:28] != 4'h0;
+    end
+    if (cuts == 0) begin
+      fail("bench: the reset run's case sets no qual_min");
+    end
 
     // reset in the middle of a scan, while a read is in flight
     first = 4;
@@ -542,13 +664,16 @@ module gt_tile_tb;
     read_pointer    = 0;
     rewrite_pointer = 0;
     timing_count    = 0;
+    timed_clears    = 0;
     timing_phase    = -1;
+    switch_writes   = 0;
+    switch_case     = 1'b0;
     programmed      = 1'b0;
     writes_total    = 0;
     crossings_total = 0;
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("test=%s", test));
-    timing_on = test == "tables";
+    timing_on = 1'b0;
     clear_scoreboard();
     foreach (shadow[a]) shadow[a] = 32'h0;
     drive_idle();
@@ -560,12 +685,18 @@ module gt_tile_tb;
       end
     join_none
 
-    // a run may hold several cases, each from its own reset
+    // A run may hold several cases, each from its own reset. Release 1.2's
+    // cases join the runs of release 1.1's that are nearest in kind.
     case (test)
-      "regs", "reset": cases = '{"workload"};
-      "extremes":      cases = '{"extremes", "extremes2"};
-      "ties":          cases = '{"ties", "ties2"};
-      default:         cases = '{test};
+      "workload": cases = '{"tests/cases/tile_workload", "tests/release_1.2/tile_quality"};
+      "onetype":  cases = '{"tests/cases/tile_onetype", "tests/release_1.2/tile_quality_onetype"};
+      "random":   cases = '{"tests/cases/tile_random", "tests/release_1.2/tile_legacy"};
+      "tables":   cases = '{"tests/cases/tile_tables", "tests/release_1.2/tile_switch"};
+      "regs":     cases = '{"tests/cases/tile_workload"};
+      "reset":    cases = '{"tests/release_1.2/tile_quality"};
+      "extremes": cases = '{"tests/cases/tile_extremes", "tests/cases/tile_extremes2"};
+      "ties":     cases = '{"tests/cases/tile_ties", "tests/cases/tile_ties2"};
+      default:    cases = '{{"tests/cases/tile_", test}};
     endcase
 
     foreach (cases[n]) begin
@@ -575,6 +706,8 @@ module gt_tile_tb;
           start_reset();
         end
         rewrite_pointer = 0;
+        switch_writes   = 0;
+        timing_on       = cases[n] == "tests/cases/tile_tables";
         idle_cycles(RESET_CYCLES);
         rst_n = 1'b1;
         idle_cycles(2);
@@ -583,12 +716,16 @@ module gt_tile_tb;
           "reset": reset_run();
           default: case_run();
         endcase
+        if (switch_case && switch_writes != crossings_total - 1) begin
+          fail($sformatf("%s: %0d of %0d switched cuts written", cases[n], switch_writes, crossings_total - 1));
+        end
+        timing_on = 1'b0;
       end
     end
 
-    $display("test %s: %0d cycles, %0d lane cycles judged, %0d record beats, %0d read beats, %0d tile_alg updates, %0d timed writes",
-             test, cycle, lane_checks, record_beats, read_beats, alg_updates, timing_count);
-    if (timing_on && timing_count < 3 * 57) begin
+    $display("test %s: %0d cycles, %0d lane cycles judged, %0d record beats, %0d read beats, %0d tile_alg updates, %0d timed writes (%0d that clear a bit)",
+             test, cycle, lane_checks, record_beats, read_beats, alg_updates, timing_count, timed_clears);
+    if (test == "tables" && timing_count < 3 * 59) begin
       fail($sformatf("only %0d timed writes", timing_count));
     end
     if (record_beats == 0 || read_beats == 0 || alg_updates == 0) begin
