@@ -4,7 +4,7 @@ module gt_pair_scanner (
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic         crossing_start,
-  input  logic [1:0]   type_a,
+  input  logic [1:0]   type_a,           // the crossing's type pair, as the capture took it
   input  logic [1:0]   type_b,
   input  logic [143:0] objects_a,
   input  logic [143:0] objects_b,

@@ -94,6 +94,8 @@ module gt_tile #(
   // OBJECT CAPTURE
   logic [143:0] objects_a;
   logic [143:0] objects_b;
+  logic [1:0]   crossing_type_a;
+  logic [1:0]   crossing_type_b;
   logic         crossing_start;
 
   gt_tile_capture u_capture (
@@ -107,6 +109,8 @@ module gt_tile #(
     .type_b         (type_b),
     .objects_a      (objects_a),
     .objects_b      (objects_b),
+    .crossing_type_a(crossing_type_a),
+    .crossing_type_b(crossing_type_b),
     .crossing_start (crossing_start)
   );
 
@@ -141,8 +145,8 @@ module gt_tile #(
     .rst_n          (reset_n),
     .scan_en        (scan_en),
     .crossing_start (crossing_start),
-    .type_a         (type_a),
-    .type_b         (type_b),
+    .type_a         (crossing_type_a),
+    .type_b         (crossing_type_b),
     .objects_a      (objects_a),
     .objects_b      (objects_b),
     .one_type       (one_type),

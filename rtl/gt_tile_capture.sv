@@ -10,18 +10,44 @@ module gt_tile_capture (
   input  logic [1:0]   type_b,
   output logic [143:0] objects_a,
   output logic [143:0] objects_b,
+  output logic [1:0]   crossing_type_a,  // type A of the crossing in flight, taken at its type 0 beat
+  output logic [1:0]   crossing_type_b,  // type B of the crossing in flight, taken at its type 0 beat
   output logic         crossing_start    // the type 3 beat was on the pins in the previous cycle
 );
 
+  localparam logic [1:0] FIRST_TYPE = 2'd0;
   localparam logic [1:0] LAST_TYPE = 2'd3;
+
+  // TYPE PAIR OF THE CROSSING
+  // TILE_TYPES is taken once a crossing, at its type 0 beat. That beat is
+  // compared with the register as it stands, the later beats and the pair
+  // scanner with the copy, so that a write landing while the crossing is in
+  // flight gives the whole crossing either the old pair or the new one.
+  logic       first_beat;
+  logic [1:0] beat_type_a;
+  logic [1:0] beat_type_b;
+
+  assign first_beat = bc_valid & (bc_type == FIRST_TYPE);
+  assign beat_type_a = first_beat ? type_a : crossing_type_a;
+  assign beat_type_b = first_beat ? type_b : crossing_type_b;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      crossing_type_a <= 2'd0;
+      crossing_type_b <= 2'd0;
+    end else if (first_beat) begin
+      crossing_type_a <= type_a;
+      crossing_type_b <= type_b;
+    end
+  end
 
   logic load_a;
   logic load_b;
   logic clk_a;
   logic clk_b;
 
-  assign load_a = bc_valid & (bc_type == type_a);
-  assign load_b = bc_valid & (bc_type == type_b);
+  assign load_a = bc_valid & (bc_type == beat_type_a);
+  assign load_b = bc_valid & (bc_type == beat_type_b);
 
   // OBJECT BANKS
   gt_clock_gate u_gate_a (
