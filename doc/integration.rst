@@ -241,14 +241,17 @@ Resets
 reset                      what the chip must provide
 ========================== ================================================
 ``core_rst_n``             active low, asynchronous to ``core_clk``, at
-                           least 2 ``core_clk`` cycles low
+                           least 2 ``core_clk`` cycles low, and also 2
+                           ``fab_clk`` cycles when ``fab_clk`` runs below
+                           125 MHz
 ``ahb_hresetn``            the AHB-Lite HRESETn, released in step with
                            ``fab_clk``, at least 1 ``fab_clk`` cycle low
 ========================== ================================================
 
-Either reset can be asserted alone, in any order. After ``core_rst_n`` rises
-in cycle *R*, the first ``soc`` that the block takes is the one in cycle
-*R* + 24. A core reset clears every tile register, so every condition is
+Either reset can be asserted alone, in any order, when it stays low for at
+least the time in the table. After ``core_rst_n`` rises in cycle *R*, the
+first ``soc`` that the block takes is the one in cycle *R* + 24. A core reset
+clears every tile register, so every condition is
 disabled and software programs the block again. A fabric reset leaves the
 programming in place. The slave takes a transfer in the first cycle in which
 ``ahb_hresetn`` is high. While the core domain is in reset, as ``STATUS``
@@ -321,11 +324,12 @@ port                use
 ``scan_out[16]``
 =================== ===================================================
 
-Each core chain runs from its ``scan_in`` pin through the hub's flops of its
-share and then through the four chains of one tile, 3,876 or 3,877 flops in
-all in release 1.2 (80 more than release 1.1's: the tile's new flops, 20 in
-each of its chains). The fabric chain holds 110 flops. The scan shift
-simulation of release 1.2's final netlists passes on every chain (``make
+Core chain *t* runs from ``scan_in[t]`` through the four chains of tile *t*
+and then through the hub's flops of its share to ``scan_out[t]``. It holds
+3,876 or 3,877 flops in release 1.2 (80 more than release 1.1's: the tile's
+new flops, 20 in each of its chains). The fabric chain holds 110 flops. The
+scan shift simulation of release 1.2's final netlists passes on every
+chain (``make
 eco-top-scan`` on the build cache at 3fa3565, runs/reports/escallonia_gt_eco-scan.txt).
 
 Scan inputs are on the south edge west of the PLL hole, and scan outputs

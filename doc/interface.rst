@@ -137,7 +137,9 @@ timer was aligned.
   This covers a thirteenth object.
 * After alignment, ``soc`` high on a port in any phase but 0 sets that port's
   bit in ``ALIGN_ERROR`` and is otherwise ignored. The word in that cycle is
-  taken or dropped by its phase as usual.
+  taken or dropped by its phase as usual. An ``soc`` on the pins in cycle *n*
+  sets its bit from cycle *n* + 2, so the header's ``ALIGN_ERROR`` field holds
+  the errors whose ``soc`` was on the pins up to cycle 53 of the crossing.
 * ``soc`` low at phase 0 is not an error.
 
 The four link receivers must deliver slot 0 of a crossing in the same cycle on
@@ -302,10 +304,12 @@ accessed as a word. Bits not listed read as zero and ignore writes.
 address             name              domain access   fields
 =================== ================= ====== ======== ==========================================================
 0x0000              ``ID``            fabric RO       31:16 0x4754, 15:8 ``CONDITIONS``, 7:0 16
-0x0004              ``STATUS``        fabric RO       0 the core domain is in reset
+0x0004              ``STATUS``        fabric RO       0 the core domain is in reset, as the fabric's synchronizer
+                                                      shows it in the address phase of the read
 0x0100              ``ALIGN_ERROR``   core   RW1C     3:0 sticky alignment error of mu, eg, tau, jet
 0x0104              ``DROP_COUNT``    core   RO, WC   7:0 mu, 15:8 eg, 23:16 tau, 31:24 jet, each saturating at 255
-0x0108              ``CROSSING``      core   RO       11:0 crossing number (0 before alignment), 16 the timer is aligned
+0x0108              ``CROSSING``      core   RO       11:0 number of the crossing in progress, *k* from phase 0 of
+                                                      crossing *k* (0 before alignment), 16 the timer is aligned
 0x4000 + 0x400 *t*  tile *t* window   core   RW       tile registers (see below)
 =================== ================= ====== ======== ==========================================================
 
@@ -338,7 +342,9 @@ offset             name             fields
 
 Every register resets to zero, so after a core reset every condition is
 disabled, both types are muon and every ``qual_min`` is 0. Bits 15:12 of
-``LEG_A_PT`` and ``LEG_B_PT`` read as zero and ignore writes.
+``LEG_A_PT`` and ``LEG_B_PT`` read as zero and ignore writes, and so do the
+registers of conditions ``CONDITIONS`` to 15 and bits ``CONDITIONS`` to 15 of
+``COND_ENABLE``.
 
 Releases
 ~~~~~~~~
@@ -376,7 +382,8 @@ Transfers
 * Every address other than ``ID`` and ``STATUS`` belongs to the core domain,
   unmapped ones included. A core-domain access crosses to ``core_clk`` and
   back. The slave holds ``ahb_hreadyout`` low until it ends: 4 or 5 wait
-  states for a write or a core register read, and 6 to 9 for a tile read.
+  states for a write or for a read outside the tile windows, unmapped
+  addresses included, and 6 to 9 for a read in a tile window.
 * The request of a core-domain access rises at the ``fab_clk`` edge that ends
   the first cycle of its data phase, or one edge later when its address phase
   overlapped the last cycle of another core-domain access. The core domain
@@ -385,6 +392,11 @@ Transfers
   at edge *n* + 1. ``ahb_hreadyout`` rises at the third ``fab_clk`` edge
   after the acknowledge. Where edges of the two clocks nearly meet, each of
   these steps can take one edge more.
+* A core register read returns the register as it stands in cycle *n*. A
+  write to ``ALIGN_ERROR`` or ``DROP_COUNT`` clears what the pins brought up
+  to cycle *n* − 1. An ``soc`` or a dropped word on the pins from cycle *n* on
+  sets its bit, or is counted, after the clear. A tile write is issued to its
+  tile in cycle *n* + 1 and changes the register at edge *n* + 3.
 * A tile read seen in cycle *n* is issued to its tile in cycle *m*, the first
   cycle from *n* + 2 on whose phase is not 23, 24, 0 or 1, and is
   acknowledged at edge *m* + 5. A read seen in phases 0 to 20 is therefore
@@ -392,15 +404,21 @@ Transfers
   2 or 1 more cycles. No read is held before alignment, so *m* = *n* + 2 when
   the first ``soc`` after a core reset is on the pins in cycle *n* or later.
 * These rules count edges, so they also hold with ``fab_clk`` slower than
-  250 MHz, where the wait states above change.
+  250 MHz, where the wait states above change, as long as every core reset
+  meets its minimum low time (see *Resets*).
 * A read of ``STATUS`` that starts in the first or the second cycle after
   ``ahb_hresetn`` rises returns 1, because its synchronizer resets to "in
   reset". A core-domain access that starts in either cycle is not refused.
   It waits for the synchronizers and ends normally, with at most one more
   wait state than given above.
 * Apart from that, while the core domain is in reset, as ``STATUS`` shows it,
-  a core-domain access ends with an ERROR response and writes nothing. An access that is
-  waiting when the core domain enters reset ends the same way.
+  a core-domain access ends with an ERROR response and writes nothing. It
+  raises no request, and its two ERROR cycles begin at the edge at which its
+  request would otherwise rise.
+* An access that is waiting when the core domain enters reset lowers its
+  request and begins its ERROR cycles at the first edge at which a ``STATUS``
+  read would take 1. If the fabric side has seen its acknowledge before that,
+  the access ends with OKAY instead, and the reset clears what a write wrote.
 * An ERROR response takes two cycles: ``ahb_hreadyout`` low and ``ahb_hresp``
   high, then both high.
 
@@ -432,14 +450,19 @@ reset
                                               the reset completes with its own address and data
 ``ahb_hresetn`` during a core-domain read     the read is dropped; the next transfer completes
                                               normally
-``core_rst_n`` during a core-domain access    the access ends with ERROR once the fabric domain
-                                              sees the reset
+``core_rst_n`` during a core-domain access    the access lowers its request and ends with ERROR
+                                              from the first edge at which a ``STATUS`` read
+                                              would take 1, or with OKAY if the fabric side has
+                                              seen its acknowledge first, in which case the reset
+                                              clears what a write wrote
 a tile read and the tile's record on the      they never meet: the core issues a tile read only
 result lane                                   where its beats fall outside the record beats
 a read that spans the first ``soc``           completes normally; no record beat is due until
                                               cycle 52 after alignment
 ``soc`` in a phase other than 0               sticky ``ALIGN_ERROR`` bit of that port, otherwise
                                               ignored
+a clear and a new error or dropped word       the new error or dropped word is kept in
+                                              ``ALIGN_ERROR`` or ``DROP_COUNT`` (see *Transfers*)
 a valid word in phases 12 to 24 (a thirteenth counted in ``DROP_COUNT`` and dropped
 object)
 object words before the first ``soc``         ignored, not counted
@@ -451,15 +474,18 @@ Resets
 ``core_rst_n`` resets the core domain: the object ports, crossing timer,
 sorter, readout, the core side of the AHB crossing and all sixteen tiles with
 their registers. ``ahb_hresetn`` resets the fabric domain: the AHB slave and
-the fabric side of the crossing. Either can be asserted alone; neither changes
-the other domain's registers.
+the fabric side of the crossing. Either can be asserted alone for its minimum
+low time (below), and neither changes the other domain's registers. After
+scan shift, a reset of both domains leaves the block as after power-up and
+reset.
 
 ``core_rst_n`` is sampled by a two-stage synchronizer. The core domain stays
 in reset while it is low and for 16 more cycles after it is seen high, then
 the reset is pipelined to the tiles. In the bench's terms, with
 ``core_rst_n`` low in cycle *R* − 1 and high from cycle *R*:
 
-* the minimum low time of ``core_rst_n`` is 2 ``core_clk`` cycles;
+* the minimum low time of ``core_rst_n`` is 2 ``core_clk`` cycles, and also
+  2 ``fab_clk`` cycles when ``fab_clk`` runs below 125 MHz;
 * the core domain enters reset 10 edges after ``core_rst_n`` is first
   sampled low, so the block's core outputs reach their reset values within 12
   cycles after ``core_rst_n`` falls;

@@ -378,18 +378,19 @@ metastable value to the pin in functional mode.
 Resets
 ------
 
-Each domain has its own reset. Either can be asserted alone, and neither
-changes the registers of the other domain. No port accepts a transfer while
-the logic behind it is in reset.
+Each domain has its own reset. Either can be asserted alone for its minimum
+low time, and neither changes the registers of the other domain. No port
+accepts a transfer while the logic behind it is in reset.
 
-==================== ====== ================= ===================================
-reset                domain minimum low time  release
-==================== ====== ================= ===================================
-``core_rst_n``       core   2 ``core_clk``    first ``soc`` taken in cycle *R* + 24
-                            cycles
-``ahb_hresetn``      fabric 1 ``fab_clk``     first transfer may start in the first
-                            cycle             cycle in which it is high
-==================== ====== ================= ===================================
+==================== ====== ============================== ======================================
+reset                domain minimum low time               release
+==================== ====== ============================== ======================================
+``core_rst_n``       core   2 ``core_clk`` cycles, and     first ``soc`` taken in cycle *R* + 24
+                            also 2 ``fab_clk`` cycles when
+                            ``fab_clk`` runs below 125 MHz
+``ahb_hresetn``      fabric 1 ``fab_clk`` cycle            first transfer may start in the first
+                                                           cycle in which it is high
+==================== ====== ============================== ======================================
 
 Core reset
 ~~~~~~~~~~
@@ -400,11 +401,11 @@ with two flip-flops, keeps its output low while the sampled pin is low and for
 reset is then pipelined to every unit of the top and to the tiles, and its
 last stage also drives the fabric's indicator.
 
-The minimum low time is 2 cycles. An asynchronous pulse of two periods
-contains two rising edges, and at most one of them can fall close enough to
-a transition of the pin to go metastable, so the first flip-flop always
-takes one clean low sample. A pulse of one period can hold a single edge that
-falls on its transition and may be missed.
+The core side needs a low time of 2 cycles. An asynchronous pulse of two
+periods contains two rising edges, and at most one of them can fall close
+enough to a transition of the pin to go metastable, so the first flip-flop
+always takes one clean low sample. A pulse of one period can hold a single
+edge that falls on its transition and may be missed.
 
 The stretch serves the fabric side. The fabric learns that the core is in
 reset from the last stage of the reset pipeline, through a ``gt_sync`` whose
@@ -412,12 +413,14 @@ reset value is "in reset". A two-flop synchronizer is certain to see a level
 that lasts longer than two of its periods, because one edge may go
 metastable and the next then samples a settled value. The internal reset
 lasts at least 16 core cycles even when the pin is sampled low only once.
-That is four fabric periods of 4 ns, twice what the synchronizer needs, so
-the fabric side sees every core reset. It then ends a waiting core-domain
-transfer with ERROR and lowers its request. Without the stretch a 3-cycle
-core reset could clear the core side of the handshake unseen, after which the
-core side waits for the request to fall and the fabric side waits for an
-acknowledge.
+That is four fabric periods of 4 ns, twice what the synchronizer needs, and
+still two periods at 125 MHz, so the fabric side sees every core reset while
+``fab_clk`` runs at 125 MHz or faster. Below 125 MHz the pin must also stay
+low for 2 fabric periods, which the internal reset outlasts. The fabric side
+then ends a waiting core-domain transfer with ERROR and lowers its request.
+Without the stretch a 3-cycle core reset could clear the core side of the
+handshake unseen, after which the core side waits for the request to fall
+and the fabric side waits for an acknowledge.
 
 With ``core_rst_n`` low in cycle *R* − 1 and high from cycle *R*, the
 release is counted as follows:
