@@ -169,7 +169,7 @@ tile-check-fail: tile-place
 CLOCK_REPORT = $(OPENROAD) -no_init -no_splash -exit flow/scripts/clock_report.tcl
 FLAT_JOBS ?= 2
 
-.PHONY: tile-clock tile-clock-fail top-clock flat-timing flat-timing-fail netlist-latency netlist-latency-fail
+.PHONY: tile-clock tile-clock-fail top-clock top-clock-fail flat-timing flat-timing-fail netlist-latency netlist-latency-fail
 tile-clock:
 	env CLOCK_DB=$(TILE)/7_eco.odb CLOCK_SPEF=$(TILE)/7_eco.spef $(CLOCK_REPORT)
 
@@ -179,16 +179,33 @@ tile-clock-fail: tile-place
 	  echo "clock_report passed a tile without a clock tree" >&2; exit 1; fi
 	grep -F "FAIL  core_clk has a built tree" $(TILE)/reports/clock_fail.txt
 
-# The plan's budgets for the top: 25 ps over the tile clock pins and 50 ps
-# over the hub's registers, at SS and TT, with FF reported beside them. Every
-# corner runs, and the target fails at the end if any of them failed.
+# The plan's budgets for the top: 25 ps over the tile clock pins, 50 ps over
+# the hub's registers, and the tiles' registers within 15 ps of the hub's on
+# the mean, at SS and TT, with FF reported beside them. Every corner runs, and
+# the target fails at the end if any of them failed.
 top-clock:
 	status=0; \
 	for corner in SS TT FF; do \
+	  offset=$$([ $$corner = FF ] || echo 15); \
 	  env CLOCK_DB=$(TOP)/7_eco.odb CLOCK_SPEF=$(TOP)/7_eco.spef CLOCK_CORNER=$$corner CLOCK_MAX_MACRO_SPREAD=25 \
-	    $(CLOCK_REPORT) || status=1; \
+	    CLOCK_MAX_MACRO_OFFSET=$$offset $(CLOCK_REPORT) || status=1; \
 	done; \
 	exit $$status
+
+# The tiles' own insertion stated 40 ps later than their view gives must
+# fail the offset at SS.
+top-clock-fail:
+	rm -rf $(TOP)/clock_fail
+	mkdir -p $(TOP)/clock_fail/views
+	cp $(TILE)/views/gt_tile_ss.lib $(TOP)/clock_fail/views/
+	awk '{ printf "%s %.2f\n", $$1, $$2 + 40 }' $(TILE)/views/gt_tile_ss_clock.txt > $(TOP)/clock_fail/views/gt_tile_ss_clock.txt
+	sed 's#^set TILE_SLOW_LIB .*#set TILE_SLOW_LIB {$(CURDIR)/$(TOP)/clock_fail/views/gt_tile_ss.lib}#' $(TOP)/platform.tcl \
+	  > $(TOP)/clock_fail/platform.tcl
+	if env CLOCK_DB=$(TOP)/7_eco.odb CLOCK_SPEF=$(TOP)/7_eco.spef CLOCK_PLATFORM=$(TOP)/clock_fail/platform.tcl \
+	    CLOCK_CORNER=SS CLOCK_MAX_MACRO_SPREAD=25 CLOCK_MAX_MACRO_OFFSET=15 $(CLOCK_REPORT) > $(TOP)/clock_fail/report.txt 2>&1; then \
+	  echo "clock_report passed tiles 40 ps late" >&2; exit 1; \
+	fi
+	grep -E "^FAIL  core_clk macro registers \+[0-9.]+ ps from the registers' mean" $(TOP)/clock_fail/report.txt
 
 flat-timing:
 	scripts/flat_timing.sh -t build/signoff/escallonia_gt -b build/signoff/gt_tile -o build/flat_timing -j $(FLAT_JOBS)

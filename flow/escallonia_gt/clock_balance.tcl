@@ -82,8 +82,14 @@ proc branch_input {cell} {
   error "no $name pin on [get_full_name $cell]"
 }
 
+# Arrival is the mean of the early and late rising edge, as the clock report
+# and flat timing take it, so the SDC's derates do not count as insertion.
+proc clock_arrival {pin} {
+  return [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+}
+
 proc arrival_of {pins} {
-  return [mean_of [lmap pin $pins {get_property $pin arrival_max_rise}]]
+  return [mean_of [lmap pin $pins {clock_arrival $pin}]]
 }
 
 # Pads are added in rounds, at most one a branch a round, until no branch is
@@ -94,14 +100,14 @@ proc arrival_of {pins} {
 # registers. refresh is the command that brings the parasitics up to date
 # after a round.
 proc balance_clocks {tile_leaves tile_pins branches hub_root tile_insertion tolerance refresh} {
-  set leaf_target [tcl::mathfunc::max {*}[lmap pin [dict values $tile_pins] {get_property $pin arrival_max_rise}]]
+  set leaf_target [tcl::mathfunc::max {*}[lmap pin [dict values $tile_pins] {clock_arrival $pin}]]
   set branch_target [tcl::mathfunc::max {*}[lmap pins [dict values $branches] {arrival_of $pins}]]
   set hub_pins [concat {*}[dict values $branches]]
   for {set round 0} {$round < 16} {incr round} {
     set added 0
     set hub_delayed 0
     dict for {index pin} $tile_pins {
-      if {[get_property $pin arrival_max_rise] < $leaf_target - $tolerance} {
+      if {[clock_arrival $pin] < $leaf_target - $tolerance} {
         set leaf [dict get $tile_leaves $index]
         clock_pad [get_pins [$leaf getName]/A] [inst_location $leaf] clock_tile_pad$index
         incr added
@@ -140,7 +146,7 @@ proc balance_clocks {tile_leaves tile_pins branches hub_root tile_insertion tole
 }
 
 proc report_clock_balance {tile_pins branches tile_insertion label} {
-  set leaves [lmap pin [dict values $tile_pins] {get_property $pin arrival_max_rise}]
+  set leaves [lmap pin [dict values $tile_pins] {clock_arrival $pin}]
   set groups [lmap pins [dict values $branches] {arrival_of $pins}]
   set tile_registers [expr {[mean_of $leaves] + $tile_insertion}]
   set hub_registers [arrival_of [concat {*}[dict values $branches]]]

@@ -8,7 +8,7 @@ source $flow/reroute.tcl
 proc leaf_arrivals {tile_pins} {
   set arrivals [dict create]
   dict for {index pin} $tile_pins {
-    dict set arrivals $index [get_property $pin arrival_max_rise]
+    dict set arrivals $index [clock_arrival $pin]
   }
   return $arrivals
 }
@@ -269,7 +269,7 @@ set leaf_estimate [leaf_arrivals $tile_pin_dict]
 proc predicted_leaf {index} {
   global leaf_arrival leaf_estimate tile_pin_dict
   return [expr {[dict get $leaf_arrival $index] - [dict get $leaf_estimate $index]
-    + [get_property [dict get $tile_pin_dict $index] arrival_max_rise]}]
+    + [clock_arrival [dict get $tile_pin_dict $index]]}]
 }
 proc leaf_error {index} {
   return [expr {abs([predicted_leaf $index] - $::leaf_target)}]

@@ -168,6 +168,7 @@ set max_spread [setting CLOCK_MAX_SPREAD 50.0]
 set max_macro_spread [setting CLOCK_MAX_MACRO_SPREAD $max_spread]
 set max_skew [setting CLOCK_MAX_SKEW]
 set max_insertion [setting CLOCK_MAX_INSERTION]
+set max_macro_offset [setting CLOCK_MAX_MACRO_OFFSET]
 
 proc limit_text {limit} {
   return [expr {$limit eq "" ? "not held" : $limit}]
@@ -176,7 +177,8 @@ proc limit_text {limit} {
 puts "Clock report of $design, $database"
 puts "Corner $corner, constraints $sdc, wires $wires"
 puts "Limits (ps): slew [limit_text $max_slew], arrival spread $max_spread, at macro clock pins $max_macro_spread,\
-  path skew [limit_text $max_skew], insertion [limit_text $max_insertion]"
+  path skew [limit_text $max_skew], insertion [limit_text $max_insertion],\
+  macro registers from the registers' mean [limit_text $max_macro_offset]"
 
 # CLOCK PINS BY CLOCK
 # Arrival is the mean of the early and late arrival of the rising edge, so
@@ -238,6 +240,26 @@ if {[llength $unclocked]} {
 }
 check {![llength $unclocked]} $message
 
+# The mean register insertion that the tile's view states for this corner
+# (gt_tile_<corner>_clock.txt beside its Liberty), or "" where there is none.
+proc macro_insertion {clock} {
+  global corner TILE_SLOW_LIB
+  if {![info exists TILE_SLOW_LIB]} {
+    return ""
+  }
+  set path [file join [file dirname $TILE_SLOW_LIB] gt_tile_[string tolower $corner]_clock.txt]
+  if {![file readable $path]} {
+    return ""
+  }
+  set source [open $path]
+  set text [read $source]
+  close $source
+  if {![regexp "(?n)^$clock\\s+(\\S+)\\s*\$" $text -> delay] || ![string is double -strict $delay]} {
+    return ""
+  }
+  return $delay
+}
+
 # PER CLOCK
 foreach clock [all_clocks] {
   set name [get_full_name $clock]
@@ -279,6 +301,23 @@ foreach clock [all_clocks] {
       [tcl::mathfunc::max {*}[lmap item $macro_pins {lindex $item 1}]]]
     check {$macro_max - $macro_min <= $max_macro_spread} \
       [format "%s arrival spread at macro clock pins %.1f ps at most %s ps" $name [expr {$macro_max - $macro_min}] $max_macro_spread]
+
+    # MACRO REGISTERS
+    # A macro's registers are clocked at its pin plus its own mean insertion,
+    # which its view states for this corner.
+    set inside [macro_insertion $name]
+    if {$inside ne ""} {
+      set offset [expr {$macro_mean + $inside - $mean}]
+      puts [format "  macro registers mean %.1f ps (pins %.1f, own insertion %.1f), %+.1f ps from the registers' mean" \
+        [expr {$macro_mean + $inside}] $macro_mean $inside $offset]
+      if {$max_macro_offset ne ""} {
+        check {abs($offset) <= $max_macro_offset} \
+          [format "%s macro registers %+.1f ps from the registers' mean, at most %s ps either way" $name $offset $max_macro_offset]
+      }
+    } elseif {$max_macro_offset ne ""} {
+      puts "FAIL  $name: no insertion delay of the macro's own registers at $corner"
+      incr failures
+    }
   }
   lassign [lindex [lsort -real -decreasing -index 0 [dict get $slews $name]] 0] slew slew_pin
   puts [format "  clock-pin slew max %.1f ps at %s" $slew $slew_pin]
