@@ -1250,6 +1250,162 @@ def tile_switch(conditions):
     return attempts("tile_switch", make)
 
 
+# TILE_TYPES WRITTEN IN A BROADCAST
+# The tile reads TILE_TYPES for a crossing from its type 0 beat (phase 0) to crossing_start
+# (phase 4). A landing is the phase in which the register first holds the new word.
+TYPES_LANDINGS = range(5)
+PAIR_KINDS = ("two to two", "two to one", "one to two", "one to one")
+
+
+def types_word(type_a, type_b):
+    return (type_b << 2) | type_a
+
+
+def pair_kind(old, new):
+    shapes = ["one" if a == b else "two" for a, b in (old, new)]
+    return f"{shapes[0]} to {shapes[1]}"
+
+
+def straddles(old, new, landing):
+    """A tile that compared each beat with the register as it stands would load its banks or take
+    its pair list from neither pair."""
+    sources = [None, None]
+    for t in range(gm.TYPES):
+        seen = new if t >= landing else old
+        for bank in range(2):
+            if t == seen[bank]:
+                sources[bank] = t
+    plan = (*sources, new[0] == new[1])
+    return plan not in {(*old, old[0] == old[1]), (*new, new[0] == new[1])}
+
+
+class TypesCase(TileCase):
+    """Tile case in which TILE_TYPES is written again in each crossing after the first. Line k - 1
+    of types.hex is the word that crossing k takes, with its landing in bits 39:32. alg.hex and
+    record.hex hold each crossing's result with the new pair, alg_old.hex and record_old.hex with
+    the pair before the write, both on that crossing's own objects."""
+
+    def __init__(self, name, program, beats_by_crossing, writes, switches, conditions):
+        super().__init__(name, program, beats_by_crossing, writes, conditions, NEW)
+        self.switches = switches
+        regs = gm.TileRegisters(conditions, NEW)
+        for addr, data in writes:
+            regs.write(addr, data)
+        self.programs = [regs.program()]
+        for _, data in switches:
+            regs.write(gm.REG_TILE_TYPES, data)
+            self.programs.append(regs.program())
+        self.results = [gm.tile_from_beats(program_k, beats)
+                        for program_k, beats in zip(self.programs, beats_by_crossing)]
+        self.old_results = [gm.tile_from_beats(program_k, beats)
+                            for program_k, beats in zip(self.programs[:1] + self.programs, beats_by_crossing)]
+
+    def pairs(self, k):
+        return (self.programs[max(0, k - 1)].type_a, self.programs[max(0, k - 1)].type_b), \
+            (self.programs[k].type_a, self.programs[k].type_b)
+
+    def allowed(self, k):
+        return {(self.results[k].alg, self.results[k].record), (self.old_results[k].alg, self.old_results[k].record)}
+
+    def faulty_results(self):
+        """Results of a tile that compares each beat with TILE_TYPES as it stands and takes the pair
+        list from it at crossing_start, so that a bank can keep an older crossing's objects, or a
+        pair list meet banks of another pair. A tile must never do this."""
+        bank_a, bank_b = None, None
+        landings = [0] + [landing for landing, _ in self.switches]
+        results = []
+        for k, beats in enumerate(self.beats_by_crossing):
+            old, new = self.programs[max(0, k - 1)], self.programs[k]
+            for t in range(gm.TYPES):
+                seen = new if t >= landings[k] else old
+                if t == seen.type_a:
+                    bank_a = beats[t]
+                if t == seen.type_b:
+                    bank_b = beats[t]
+            results.append(gm.tile_crossing(new, bank_a, bank_b))
+        return results
+
+    def files(self):
+        files = super().files()
+        alg_digits = (self.conditions + 3) // 4
+        files["types.hex"] = hex_lines([(landing << 32) | data for landing, data in self.switches], 10)
+        files["alg_old.hex"] = hex_lines([result.alg for result in self.old_results], alg_digits)
+        files["record_old.hex"] = hex_lines([result.record for result in self.old_results], 12)
+        return files
+
+
+def tile_types_switch(conditions):
+    """TILE_TYPES written again with the tile's conditions enabled, landing in each phase from the
+    type 0 beat to crossing_start for every kind of change between one-type and two-type pairs.
+    Every third crossing writes the word that the register holds, so that the crossing after a
+    change has one result only, the new pair's."""
+    r = random.Random(3005)
+    first = (0, 3)
+    repeats = 4
+
+    def make():
+        program = quality_program(r, *first, conditions, TWO_TYPE_CUTS)
+        writes = tile_writes(r, program, conditions, junk_share=0.3, release=NEW)
+
+        # the least used kind and landing that the register's pair allows
+        counts = {(kind, landing): 0 for kind in PAIR_KINDS for landing in TYPES_LANDINGS}
+        switches = []
+        types = first
+        while min(counts.values()) < repeats and len(switches) < 300:
+            k = len(switches) + 1
+            if k % 3 == 0:
+                new, landing = types, (k // 3) % len(TYPES_LANDINGS)
+            else:
+                start = "one" if types[0] == types[1] else "two"
+                _, _, kind, landing = min((count, r.random(), kind, landing)
+                                          for (kind, landing), count in counts.items() if kind.startswith(start))
+                pairs = [pair for pair in ALL_TYPE_PAIRS if pair != types and pair_kind(types, pair) == kind]
+
+                # Most writes move a bank or the pair list across the landing, since only such a
+                # write shows a tile that reads the register beat by beat.
+                hazards = [pair for pair in pairs if straddles(types, pair, landing)]
+                new = r.choice(hazards if hazards and r.random() < 0.75 else pairs)
+                counts[kind, landing] += 1
+            switches.append((landing, with_junk(r, gm.REG_TILE_TYPES, types_word(*new), conditions, 0.3, NEW)))
+            types = new
+        require(min(counts.values()) >= repeats, f"tile_types_switch: writes {counts}")
+
+        levels = sorted({level for cond in program.conditions for level in (cond.leg_a.qual_min, cond.leg_b.qual_min)})
+        beats_by_crossing = [quality_beats(r, levels, range(gm.TYPES), 0.3, (1, 2, 3, 4, 4))
+                             for _ in range(len(switches) + 1)]
+        case = TypesCase("types_switch", program, beats_by_crossing, writes, switches, conditions)
+
+        # each kind and landing tells the two pairs apart, and the fault from both where it can show
+        faulty = case.faulty_results()
+        differ = {}
+        exposed = {}
+        for k, (landing, _) in enumerate(switches, 1):
+            old, new = case.pairs(k)
+            if old == new:
+                continue
+            key = pair_kind(old, new), landing
+            differ[key] = differ.get(key, 0) + (len(case.allowed(k)) == 2)
+            exposed[key] = exposed.get(key, 0) + ((faulty[k].alg, faulty[k].record) not in case.allowed(k))
+        short = [key for key, count in differ.items() if count < 2]
+        require(not short, f"tile_types_switch: the two pairs give one result in {short}")
+        hidden = [(kind, landing) for kind in PAIR_KINDS for landing in TYPES_LANDINGS[1:4]
+                  if not exposed.get((kind, landing))]
+        hidden += [key for key in (("two to one", 4), ("one to two", 4)) if exposed.get(key, 0) < 2]
+        require(not hidden, f"tile_types_switch: the fault does not show for {hidden}")
+
+        # the crossing after a change must not keep the pair from before it
+        told = 0
+        for k in range(1, len(switches)):
+            before, after = case.pairs(k)
+            if before != after:
+                stale = gm.tile_from_beats(case.programs[k - 1], beats_by_crossing[k + 1])
+                told += (stale.alg, stale.record) not in case.allowed(k + 1)
+        require(told >= 30, f"tile_types_switch: only {told} crossings tell the new pair from the one before")
+        return case
+
+    return attempts("tile_types_switch", make)
+
+
 def top_quality(conditions):
     """Every type on one type and in pairs with cuts on each leg, and two tiles programmed as
     for release 1.1 with noise in bits 31:28."""
@@ -1356,7 +1512,7 @@ def top_workload_cuts(conditions):
 def eco_cases(conditions):
     tops = [top_workload_cuts(conditions), top_quality(conditions)]
     tiles = [tile_quality(conditions), tile_quality_onetype(conditions), tile_legacy(conditions),
-             tile_switch(conditions)]
+             tile_switch(conditions), tile_types_switch(conditions)]
     return tops, tiles, case_files(tops, tiles)
 
 

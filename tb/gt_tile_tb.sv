@@ -52,10 +52,15 @@ module gt_tile_tb;
   logic [48:0]  record_mem [MAX_CROSSINGS];
   logic [40:0]  switch_mem [MAX_CROSSINGS];
   logic         switched   [256];
+  logic [40:0]  types_mem  [MAX_CROSSINGS];
+  logic [16:0]  alg_old_mem    [MAX_CROSSINGS];
+  logic [48:0]  record_old_mem [MAX_CROSSINGS];
   int           writes_total;
   int           crossings_total;
   logic         switch_case;
   int           switch_writes;
+  logic         types_case;
+  int           types_writes;
 
   // SCOREBOARD
   logic                  lane_due   [RING];
@@ -63,6 +68,14 @@ module gt_tile_tb;
   logic                  alg_due    [RING];
   logic [CONDITIONS-1:0] alg_value  [RING];
   logic [CONDITIONS-1:0] alg_expected;
+  logic                  alg_either [RING];   // alg_old holds the result with the old type pair
+  logic [CONDITIONS-1:0] alg_old    [RING];
+  logic [1:0]            lane_either [RING];  // 1 a record beat with lane_old beside it, 3 the last one
+  logic [15:0]           lane_old    [RING];
+  logic [1:0]            pair_match;          // bit 0 the crossing matches the new type pair so far, bit 1 the old
+  int                    took_new;
+  int                    took_old;
+  int                    took_alike;
   logic [31:0]           shadow     [256];
   logic                  programmed;
   int                    cycle;
@@ -152,8 +165,13 @@ module gt_tile_tb;
       lane_kind[i] = 16'h0;
       alg_due[i]   = 1'b0;
       alg_value[i] = '0;
+      alg_either[i]  = 1'b0;
+      alg_old[i]     = '0;
+      lane_either[i] = 2'b00;
+      lane_old[i]    = 16'h0;
     end
     alg_expected = '0;
+    pair_match   = 2'b00;
   endtask
 
   task automatic expect_lane(input int at, input logic [15:0] data, input int kind);
@@ -172,6 +190,19 @@ module gt_tile_tb;
     alg_value[at % RING] = value;
   endtask
 
+  // tile_alg and the three record beats of the crossing must all come from one type pair
+  task automatic expect_either(input int at, input logic [CONDITIONS-1:0] alg, input logic [CONDITIONS-1:0] alg_before,
+                               input logic [47:0] record, input logic [47:0] record_before);
+    expect_alg(at, alg);
+    alg_either[at % RING] = 1'b1;
+    alg_old[at % RING]    = alg_before;
+    for (int beat = 0; beat < 3; beat++) begin
+      expect_lane(at + 4 + beat, record[16 * beat +: 16], 1);
+      lane_either[(at + 4 + beat) % RING] = beat == 2 ? 2'b11 : 2'b01;
+      lane_old[(at + 4 + beat) % RING]    = record_before[16 * beat +: 16];
+    end
+  endtask
+
   // CYCLE
   // Outputs of cycle n are judged at the falling edge inside cycle n, and inputs for
   // cycle n are driven right after, so they are registered at edge n + 1.
@@ -184,11 +215,28 @@ module gt_tile_tb;
     slot = cycle % RING;
     if (alg_due[slot]) begin
       alg_expected  = alg_value[slot];
-      alg_due[slot] = 1'b0;
+      if (alg_either[slot]) begin
+        pair_match = {tile_alg === alg_old[slot], tile_alg === alg_value[slot]};
+        if (pair_match == 2'b10) begin
+          alg_expected = alg_old[slot];
+        end
+        if (pair_match == 2'b00 && cycle >= judge_from) begin
+          fail($sformatf("tile_alg %h is neither the new type pair's %h nor the old pair's %h", tile_alg,
+                         alg_value[slot], alg_old[slot]));
+        end
+      end
+      alg_due[slot]    = 1'b0;
+      alg_either[slot] = 1'b0;
       alg_updates++;
     end
     due  = lane_due[slot];
     data = due ? lane_data[slot] : 16'h0;
+    if (due && lane_either[slot] != 2'b00) begin
+      pair_match &= {res_data === lane_old[slot], res_data === lane_data[slot]};
+      if (pair_match == 2'b10) begin
+        data = lane_old[slot];
+      end
+    end
     if (cycle >= judge_from) begin
       if (tile_alg !== alg_expected) begin
         fail($sformatf("tile_alg %h, expected %h", tile_alg, alg_expected));
@@ -196,6 +244,14 @@ module gt_tile_tb;
       if (res_valid !== due || res_data !== data) begin
         fail($sformatf("result lane valid %b data %h, expected valid %b data %h (%s)", res_valid, res_data,
                        due, data, lane_kind[slot] == 1 ? "record beat" : lane_kind[slot] == 2 ? "read beat" : "idle"));
+      end
+      if (due && lane_either[slot] == 2'b11) begin
+        case (pair_match)
+          2'b01:   took_new++;
+          2'b10:   took_old++;
+          2'b11:   took_alike++;
+          default: fail("crossing in flight during a TILE_TYPES write matches neither type pair");
+        endcase
       end
       lane_checks++;
       if (due && lane_kind[slot] == 1) begin
@@ -205,8 +261,9 @@ module gt_tile_tb;
         read_beats++;
       end
     end
-    lane_due[slot]  = 1'b0;
-    lane_kind[slot] = 16'h0;
+    lane_due[slot]    = 1'b0;
+    lane_kind[slot]   = 16'h0;
+    lane_either[slot] = 2'b00;
     drive_idle();
   endtask
 
@@ -385,6 +442,26 @@ module gt_tile_tb;
     return line >= 0;
   endfunction
 
+  // SWITCHED TYPE PAIRS
+  // In a case with types.hex, crossing j takes line j - 1, a TILE_TYPES word in
+  // bits 31:0 and in bits 39:32 the phase of crossing j in which the register
+  // first holds it, 0 (the type 0 beat) to 4 (crossing_start). A write changes
+  // the register two edges after it is issued, so landings 0 and 1 are issued in
+  // phases 23 and 24 of crossing j - 1.
+  function automatic bit types_due(input int k, input int phase, output int line);
+    line = -1;
+    if (!types_case || k < 0) begin
+      return 1'b0;
+    end
+    if (k + 1 < crossings_total && types_mem[k][39:32] < 2 && phase == 23 + int'(types_mem[k][39:32])) begin
+      line = k;
+    end
+    if (k >= 1 && types_mem[k - 1][39:32] >= 2 && phase == int'(types_mem[k - 1][39:32]) - 2) begin
+      line = k - 1;
+    end
+    return line >= 0;
+  endfunction
+
   // CROSSINGS
   // A crossing takes 25 cycles: beats of types 0 to 3 in phases 0 to 3, reads between
   // the record beats, a rewrite of a programmed register with its own value in phase 5
@@ -410,15 +487,23 @@ module gt_tile_tb;
         if (timing_phase >= 0 && timing_clears) begin
           alg[timing_cond] = 1'b0;
         end
-        expect_alg(cycle + 26, alg);
-        expect_lane(cycle + 30, record[15:0], 1);
-        expect_lane(cycle + 31, record[31:16], 1);
-        expect_lane(cycle + 32, record[47:32], 1);
+        if (types_case && !zero_result) begin
+          expect_either(cycle + 26, alg, alg_old_mem[k][CONDITIONS-1:0], record, record_old_mem[k][47:0]);
+        end else begin
+          expect_alg(cycle + 26, alg);
+          expect_lane(cycle + 30, record[15:0], 1);
+          expect_lane(cycle + 31, record[31:16], 1);
+          expect_lane(cycle + 32, record[47:32], 1);
+        end
       end
       if (switch_due(k, phase, line)) begin
         issue_write(switch_mem[line][39:32], switch_mem[line][31:0]);
         written = int'(switch_mem[line][39:32]);
         switch_writes++;
+      end else if (types_due(k, phase, line)) begin
+        issue_write(8'h00, types_mem[line][31:0]);
+        written = 0;
+        types_writes++;
       end else if (phase == timing_phase) begin
         restore = shadow[timing_addr];
         issue_write(timing_addr, timing_value);
@@ -514,6 +599,35 @@ module gt_tile_tb;
           return;
         end
         switched[switch_mem[j][39:32]] = 1'b1;
+      end
+    end
+
+    // TILE_TYPES words that change in each crossing's broadcast, and the results with the pair before
+    types_case = 1'b0;
+    fd = $fopen({folder, "/types.hex"}, "r");
+    if (fd != 0) begin
+      $fclose(fd);
+      types_case = 1'b1;
+      switched[8'h00] = 1'b1;
+      foreach (types_mem[i]) types_mem[i] = {1'b1, 40'h0};
+      foreach (alg_old_mem[i]) alg_old_mem[i] = {1'b1, 16'h0};
+      foreach (record_old_mem[i]) record_old_mem[i] = {1'b1, 48'h0};
+      $readmemh({folder, "/types.hex"}, types_mem, 0, crossings_total - 2);
+      $readmemh({folder, "/alg_old.hex"}, alg_old_mem, 0, crossings_total - 1);
+      $readmemh({folder, "/record_old.hex"}, record_old_mem, 0, crossings_total - 1);
+      for (int j = 0; j < crossings_total - 1; j++) begin
+        if (types_mem[j][40] || types_mem[j][39:32] > 8'd4) begin
+          fail($sformatf("%s/types.hex: line %0d missing or landing outside phases 0 to 4", folder, j + 1));
+          crossings_total = 0;
+          return;
+        end
+      end
+      for (int k = 0; k < crossings_total; k++) begin
+        if (alg_old_mem[k][16] || record_old_mem[k][48]) begin
+          fail($sformatf("%s: crossing %0d missing from alg_old.hex or record_old.hex", folder, k));
+          crossings_total = 0;
+          return;
+        end
       end
     end
 
@@ -668,6 +782,11 @@ module gt_tile_tb;
     timing_phase    = -1;
     switch_writes   = 0;
     switch_case     = 1'b0;
+    types_writes    = 0;
+    types_case      = 1'b0;
+    took_new        = 0;
+    took_old        = 0;
+    took_alike      = 0;
     programmed      = 1'b0;
     writes_total    = 0;
     crossings_total = 0;
@@ -686,12 +805,16 @@ module gt_tile_tb;
     join_none
 
     // A run may hold several cases, each from its own reset. Release 1.2's
-    // cases join the runs of release 1.1's that are nearest in kind.
+    // cases join the runs of release 1.1's that are nearest in kind. Sign-off
+    // takes twelve runs at most, so the type pair case runs within tables, and
+    // types_switch runs it alone.
     case (test)
       "workload": cases = '{"tests/cases/tile_workload", "tests/release_1.2/tile_quality"};
       "onetype":  cases = '{"tests/cases/tile_onetype", "tests/release_1.2/tile_quality_onetype"};
       "random":   cases = '{"tests/cases/tile_random", "tests/release_1.2/tile_legacy"};
-      "tables":   cases = '{"tests/cases/tile_tables", "tests/release_1.2/tile_switch"};
+      "tables":   cases = '{"tests/cases/tile_tables", "tests/release_1.2/tile_switch",
+                            "tests/release_1.2/tile_types_switch"};
+      "types_switch": cases = '{"tests/release_1.2/tile_types_switch"};
       "regs":     cases = '{"tests/cases/tile_workload"};
       "reset":    cases = '{"tests/release_1.2/tile_quality"};
       "extremes": cases = '{"tests/cases/tile_extremes", "tests/cases/tile_extremes2"};
@@ -707,6 +830,10 @@ module gt_tile_tb;
         end
         rewrite_pointer = 0;
         switch_writes   = 0;
+        types_writes    = 0;
+        took_new        = 0;
+        took_old        = 0;
+        took_alike      = 0;
         timing_on       = cases[n] == "tests/cases/tile_tables";
         idle_cycles(RESET_CYCLES);
         rst_n = 1'b1;
@@ -718,6 +845,14 @@ module gt_tile_tb;
         endcase
         if (switch_case && switch_writes != crossings_total - 1) begin
           fail($sformatf("%s: %0d of %0d switched cuts written", cases[n], switch_writes, crossings_total - 1));
+        end
+        if (types_case) begin
+          $display("%s: %0d TILE_TYPES writes; crossings with the new pair %0d, with the old %0d, alike with both %0d",
+                   cases[n], types_writes, took_new, took_old, took_alike);
+          if (types_writes != crossings_total - 1 || took_new + took_old + took_alike != crossings_total) begin
+            fail($sformatf("%s: %0d of %0d type pairs written, %0d of %0d crossings match a pair", cases[n],
+                           types_writes, crossings_total - 1, took_new + took_old + took_alike, crossings_total));
+          end
         end
         timing_on = 1'b0;
       end
