@@ -15,7 +15,8 @@ step top-signoff signoff_level escallonia_gt
 
 # PROJECT CHECKS
 for target in tile-final-check top-final-check tile-scan tile-scan-fail top-scan top-scan-fail \
-    tile-clock tile-clock-fail top-clock flat-timing flat-timing-fail model-check model-check-fail \
+    tile-clock tile-clock-fail top-clock top-clock-fail top-abstract-check top-abstract-check-fail \
+    handoff-sdc-check handoff-sdc-check-fail flat-timing flat-timing-fail model-check model-check-fail \
     netlist-latency netlist-latency-fail four-state four-state-fail; do
   step "$target" make "$target"
 done

@@ -43,7 +43,8 @@ tile-views:
 	mkdir -p $(TILE)/views
 	$(RUN_STAGE) -n views -d $(TILE)/views \
 	  -o $(TILE)/views/gt_tile.lef -o $(TILE)/views/gt_tile_ss.lib -o $(TILE)/views/gt_tile_tt.lib \
-	  -o $(TILE)/views/gt_tile_ff.lib -o $(TILE)/views/gt_tile_ss_clock.txt -o $(TILE)/views/gt_tile_ff_clock.txt \
+	  -o $(TILE)/views/gt_tile_ff.lib -o $(TILE)/views/gt_tile_ss_clock.txt -o $(TILE)/views/gt_tile_tt_clock.txt \
+	  -o $(TILE)/views/gt_tile_ff_clock.txt \
 	  $(addprefix -i ,$(TILE_VIEW_DB) $(wildcard $(TILE_VIEW_SPEF)) $(TILE)/platform.tcl $(TILE_FLOW)/func.sdc flow/scripts/views.tcl) \
 	  -v '$(OPENROAD_VERSION)' -v 'sta $(STA_VERSION)' -v 'clock driver $(TILE_CLOCK_LEAF)' \
 	  -- $(MAKE) --no-print-directory do-tile-views
@@ -227,9 +228,49 @@ do-top-views:
 	VIEW=ss $(TOP_VIEW_OPENROAD) flow/scripts/views.tcl
 	VIEW=ff $(TOP_VIEW_OPENROAD) flow/scripts/views.tcl
 
+# HAND-OFF CONSTRAINTS
+# The flow's SDCs take their port budgets from the sign-off command's own
+# script, which the chip team does not have. Each mode's SDC is therefore
+# read on the level's final database with its parasitics at SS and written
+# back as plain SDC, its delays counting from the register that
+# at_mean_arrival chose there.
+HANDOFF_SDC = $(OPENROAD) -threads $(NUM_CORES) -no_init -no_splash -exit flow/scripts/handoff_sdc.tcl
+
+.PHONY: tile-handoff-sdc do-tile-handoff-sdc top-handoff-sdc do-top-handoff-sdc
+tile-handoff-sdc: tile-eco
+	mkdir -p $(TILE)/views
+	$(RUN_STAGE) -n constraints -d $(TILE)/views -o $(TILE)/views/gt_tile_func.sdc -o $(TILE)/views/gt_tile_shift.sdc \
+	  $(addprefix -i ,$(TILE)/7_eco.odb $(TILE)/7_eco.spef $(TILE)/platform.tcl $(TILE_FLOW)/func.sdc $(TILE_FLOW)/shift.sdc \
+	    flow/scripts/handoff_sdc.tcl) \
+	  -v '$(OPENROAD_VERSION)' \
+	  -- $(MAKE) --no-print-directory do-tile-handoff-sdc
+
+do-tile-handoff-sdc:
+	for mode in func shift; do \
+	  env SDC_DB=$(TILE)/7_eco.odb SDC_SPEF=$(TILE)/7_eco.spef SDC_PLATFORM=$(TILE)/platform.tcl \
+	    SDC_IN=$(TILE_FLOW)/$$mode.sdc SDC_OUT=$(TILE)/views/gt_tile_$$mode.sdc $(HANDOFF_SDC) || exit 1; \
+	done
+
+# The tile's slow view comes from the top's platform settings.
+top-handoff-sdc: top-eco
+	mkdir -p $(TOP)/views
+	$(RUN_STAGE) -n constraints -d $(TOP)/views -o $(TOP)/views/escallonia_gt_func.sdc -o $(TOP)/views/escallonia_gt_shift.sdc \
+	  $(addprefix -i ,$(TOP)/7_eco.odb $(TOP)/7_eco.spef $(TOP)/platform.tcl $(TOP_FLOW)/func.sdc $(TOP_FLOW)/shift.sdc \
+	    $(TILE_VIEWS)/gt_tile_ss.lib flow/scripts/handoff_sdc.tcl) \
+	  -v '$(OPENROAD_VERSION)' \
+	  -- $(MAKE) --no-print-directory do-top-handoff-sdc
+
+do-top-handoff-sdc:
+	for mode in func shift; do \
+	  env SDC_DB=$(TOP)/7_eco.odb SDC_SPEF=$(TOP)/7_eco.spef SDC_PLATFORM=$(TOP)/platform.tcl \
+	    SDC_IN=$(TOP_FLOW)/$$mode.sdc SDC_OUT=$(TOP)/views/escallonia_gt_$$mode.sdc $(HANDOFF_SDC) || exit 1; \
+	done
+
 HANDOFF := build/handoff
-# The hand-off folder of a release:
-# $(call handoff_files,FOLDER,TOP STEM,TOP VIEWS,TILE STEM,TILE VIEWS,TILE SDC),
+ABSTRACT_CHECK    = $(OPENROAD) -no_init -no_splash -exit flow/scripts/abstract_check.tcl
+HANDOFF_SDC_CHECK = $(PYTHON_EXE) flow/scripts/handoff_sdc_check.py
+# The hand-off folder of a release, checked once it is written:
+# $(call handoff_files,FOLDER,TOP STEM,TOP VIEWS,TILE STEM,TILE VIEWS),
 # where a stem is a final database's path without its extension.
 define handoff_files
 rm -rf $(1)
@@ -238,19 +279,60 @@ rm -rf $(1)
 	cp $(2).v $(1)/escallonia_gt/escallonia_gt.v
 	cp $(2).spef $(1)/escallonia_gt/escallonia_gt.spef
 	cp $(3)/escallonia_gt.lef $(3)/escallonia_gt_ss.lib $(3)/escallonia_gt_ff.lib $(1)/escallonia_gt/
-	cp $(TOP)/6_final.sdc $(1)/escallonia_gt/escallonia_gt_func.sdc
-	cp $(TOP_FLOW)/shift.sdc $(1)/escallonia_gt/escallonia_gt_shift.sdc
+	cp $(3)/escallonia_gt_func.sdc $(3)/escallonia_gt_shift.sdc $(1)/escallonia_gt/
 	cp $(4).gds $(1)/gt_tile/gt_tile.gds
 	cp $(4).v $(1)/gt_tile/gt_tile.v
 	cp $(4).spef $(1)/gt_tile/gt_tile.spef
 	cp $(5)/gt_tile.lef $(5)/gt_tile_ss.lib $(5)/gt_tile_ff.lib $(1)/gt_tile/
-	cp $(6) $(1)/gt_tile/gt_tile_func.sdc
-	cp $(TILE_FLOW)/shift.sdc $(1)/gt_tile/gt_tile_shift.sdc
+	cp $(5)/gt_tile_func.sdc $(5)/gt_tile_shift.sdc $(1)/gt_tile/
 	ls -l $(1)/*
+	$(HANDOFF_SDC_CHECK) $(1)
+	env CHECK_LEF=$(1)/escallonia_gt/escallonia_gt.lef CHECK_DB=$(2).odb $(ABSTRACT_CHECK)
 endef
 
-handoff: top-gds top-views tile-views
-	$(call handoff_files,$(HANDOFF),$(TOP)/7_eco,$(TOP)/views,$(TILE)/7_eco,$(TILE)/views,$(TILE)/6_final.sdc)
+handoff: top-gds top-views tile-views top-handoff-sdc tile-handoff-sdc
+	$(call handoff_files,$(HANDOFF),$(TOP)/7_eco,$(TOP)/views,$(TILE)/7_eco,$(TILE)/views)
+
+# HAND-OFF CHECKS
+# The top's abstract must leave the PLL hole free on M1 to M7, held to the
+# keep-out of the final database. The hand-off's SDCs must be plain SDC with
+# both modes of each level. Each check is shown failing on a spoiled copy.
+TOP_ABSTRACT_LEF   ?= $(TOP)/views/escallonia_gt.lef
+TOP_ABSTRACT_DB    ?= $(TOP)/7_eco.odb
+TOP_ABSTRACT_FAIL  ?= $(TOP)/abstract_fail
+HANDOFF_CHECK      ?= $(HANDOFF)
+HANDOFF_CHECK_FAIL ?= build/handoff_sdc_fail
+
+.PHONY: top-abstract-check top-abstract-check-fail handoff-sdc-check handoff-sdc-check-fail
+top-abstract-check:
+	env CHECK_LEF=$(TOP_ABSTRACT_LEF) CHECK_DB=$(TOP_ABSTRACT_DB) $(ABSTRACT_CHECK)
+
+# A copy with an M4 obstruction over the whole block must fail.
+top-abstract-check-fail:
+	rm -rf $(TOP_ABSTRACT_FAIL)
+	mkdir -p $(TOP_ABSTRACT_FAIL)
+	perl -pe 'if (/^\s*SIZE (\S+) BY (\S+) ;/) { ($$width, $$height) = ($$1, $$2) } s/^(\s*)OBS\s*$$/$$1OBS\n$$1  LAYER M4 ;\n$$1    RECT  0 0 $$width $$height ;\n/' \
+	  $(TOP_ABSTRACT_LEF) > $(TOP_ABSTRACT_FAIL)/escallonia_gt.lef
+	if env CHECK_LEF=$(TOP_ABSTRACT_FAIL)/escallonia_gt.lef CHECK_DB=$(TOP_ABSTRACT_DB) $(ABSTRACT_CHECK) \
+	    > $(TOP_ABSTRACT_FAIL)/check.log 2>&1; then \
+	  echo "abstract_check passed an abstract with M4 over the PLL hole" >&2; exit 1; \
+	fi
+	grep -E '^FAIL  no obstruction on M1\.\.M7 over the PLL hole .*: M4 \(0\.000, 0\.000\) to ' $(TOP_ABSTRACT_FAIL)/check.log
+
+handoff-sdc-check:
+	$(HANDOFF_SDC_CHECK) $(HANDOFF_CHECK)
+
+# A copy of the hand-off's SDCs in which the tile's shift mode sources the
+# sign-off command's script must fail.
+handoff-sdc-check-fail:
+	rm -rf $(HANDOFF_CHECK_FAIL)
+	mkdir -p $(HANDOFF_CHECK_FAIL)
+	cd $(HANDOFF_CHECK) && find . -name '*.sdc' -exec cp --parents {} $(abspath $(HANDOFF_CHECK_FAIL)) \;
+	sed -i '1i source /opt/signoff/sdc.tcl' $(HANDOFF_CHECK_FAIL)/gt_tile/gt_tile_shift.sdc
+	if $(HANDOFF_SDC_CHECK) $(HANDOFF_CHECK_FAIL) > $(HANDOFF_CHECK_FAIL)/check.log 2>&1; then \
+	  echo "handoff_sdc_check passed an SDC that sources a file" >&2; exit 1; \
+	fi
+	grep -F "FAIL  gt_tile/gt_tile_shift.sdc line 1: sources a file (source /opt/signoff/sdc.tcl)" $(HANDOFF_CHECK_FAIL)/check.log
 
 # MODEL CHECK
 # The tile's Liberty views against flat timing of the top with every tile's

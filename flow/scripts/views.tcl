@@ -8,7 +8,128 @@ set block [ord::get_db_block]
 
 # ABSTRACT
 if {$view eq "lef"} {
-  write_abstract_lef -bloat_occupied_layers $views/$name.lef
+  set lef $views/$name.lef
+  write_abstract_lef -bloat_occupied_layers $lef
+
+  # The bloated obstruction of a layer also covers the block's own routing
+  # obstructions, which mark the PLL hole at the top. The chip routes to the
+  # PLL there, so each of them is cut out of its layer again. A block
+  # without routing obstructions keeps the LEF as written.
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set holes [dict create]
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    set layer [$box getTechLayer]
+    if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+      continue
+    }
+    dict lappend holes [$layer getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  if {![dict size $holes]} {
+    exit
+  }
+
+  proc overlaps {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
+  }
+
+  proc cut {rect hole} {
+    if {![overlaps $rect $hole]} {
+      return [list $rect]
+    }
+    lassign $rect x0 y0 x1 y1
+    lassign $hole hx0 hy0 hx1 hy1
+    set pieces {}
+    if {$y0 < $hy0} { lappend pieces [list $x0 $y0 $x1 $hy0] }
+    if {$hy1 < $y1} { lappend pieces [list $x0 $hy1 $x1 $y1] }
+    set low [expr {max($y0, $hy0)}]
+    set high [expr {min($y1, $hy1)}]
+    if {$x0 < $hx0} { lappend pieces [list $x0 $low $hx0 $high] }
+    if {$hx1 < $x1} { lappend pieces [list $hx1 $low $x1 $high] }
+    return $pieces
+  }
+
+  # Cells and supply shapes inside the holes
+  # A hole is left open only where the block has nothing. Signal wires are
+  # not looked at, because the router never enters an obstruction.
+  set inside {}
+  set boxes [lsort -unique [concat {*}[dict values $holes]]]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    foreach hole $boxes {
+      if {[overlaps $rect $hole]} {
+        lappend inside [$inst getName]
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {![$box isVia]} {
+          set layers [list [[$box getTechLayer] getName]]
+        } elseif {[$box getTechVia] ne "NULL"} {
+          set layers [list [[[$box getTechVia] getBottomLayer] getName] [[[$box getTechVia] getTopLayer] getName]]
+        } else {
+          set layers [list [[[$box getBlockVia] getBottomLayer] getName] [[[$box getBlockVia] getTopLayer] getName]]
+        }
+        foreach layer $layers {
+          if {![dict exists $holes $layer]} {
+            continue
+          }
+          foreach hole [dict get $holes $layer] {
+            if {[overlaps $rect $hole]} {
+              lappend inside "[$net getName] on $layer"
+            }
+          }
+        }
+      }
+    }
+  }
+  set inside [lsort -unique $inside]
+  if {[llength $inside]} {
+    file delete $lef
+    error "[llength $inside] shapes inside the block's routing obstructions: [join [lrange $inside 0 9] {, }]"
+  }
+
+  # Obstructions without the holes
+  set source [open $lef]
+  set lines [split [read -nonewline $source] "\n"]
+  close $source
+  set written {}
+  set in_obs 0
+  set layer ""
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obs 1
+    } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+      set in_obs 0
+    } elseif {$in_obs && [regexp {^\s*LAYER (\S+) ;\s*$} $line -> layer]} {
+    } elseif {$in_obs && [dict exists $holes $layer]} {
+      if {![regexp {^(\s*RECT\s+)(\S+) (\S+) (\S+) (\S+) ;\s*$} $line -> prefix x0 y0 x1 y1]} {
+        file delete $lef
+        error "obstruction on $layer not understood: $line"
+      }
+      set pieces [list [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]]
+      foreach hole [dict get $holes $layer] {
+        lassign $hole x0 y0 x1 y1
+        set hole [list [expr {$x0 - [$die xMin]}] [expr {$y0 - [$die yMin]}] [expr {$x1 - [$die xMin]}] [expr {$y1 - [$die yMin]}]]
+        set pieces [concat {*}[lmap piece $pieces {cut $piece $hole}]]
+      }
+      foreach piece $pieces {
+        lappend written "$prefix[join [lmap value $piece {format %.11g [expr {$value / double($dbu)}]}] { }] ;"
+      }
+      continue
+    }
+    lappend written $line
+  }
+  set sink [open $lef w]
+  puts $sink [join $written "\n"]
+  close $sink
   exit
 }
 
