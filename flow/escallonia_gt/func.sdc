@@ -66,6 +66,13 @@ set_input_delay {*}$fabric -min 0 [get_ports {scan_in[16]}]
 set_output_delay {*}$fabric -max 400 [get_ports {scan_out[16]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[16]}]
 
+# The flow frees scan_en (free_scan_enable), and its hold into both domains
+# is checked from these delays. This mode holds it at 0 (MODE above).
+set_input_delay {*}$core -max 400 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+set_input_delay {*}$fabric -max 400 -add_delay [get_ports scan_en]
+set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
+
 # CLOCK CROSSINGS
 # The two clocks are asynchronous. Every crossing is a four-phase handshake
 # through two-flop synchronizers, with address, data and read data held

@@ -15,9 +15,9 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # MODE
-# Scan shift: the scan enable and the test enable of every clock gate are
-# held high, and both clocks run at the tester's 100 MHz.
-set_case_analysis 1 [get_ports scan_en]
+# Scan shift: both clocks run at the tester's 100 MHz. scan_en is timed from
+# its pin to every scan enable and clock-gate test enable (SCAN ENABLE below),
+# so it is not held by case analysis.
 
 # PORT LOADS AND DRIVERS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
@@ -63,6 +63,18 @@ set_input_delay {*}$fabric -max 2000 [get_ports {scan_in[16]}]
 set_input_delay {*}$fabric -min 0 [get_ports {scan_in[16]}]
 set_output_delay {*}$fabric -max 2000 [get_ports {scan_out[16]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[16]}]
+
+# SCAN ENABLE
+# The tester changes scan_en between shift and capture in step with the clock
+# of each chain, so it has the scan ports' budget from both clocks. Where it
+# reaches the other clock's registers it is bounded by one shift period
+# rather than by the crossings' core period, and has no hold check there.
+set_input_delay {*}$core -max 2000 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+set_input_delay {*}$fabric -max 2000 -add_delay [get_ports scan_en]
+set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks fab_clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks fab_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
 
 # CLOCK CROSSINGS
 # The two clocks are asynchronous. Every crossing is a four-phase handshake
