@@ -306,9 +306,11 @@ The core clock splits at the port into the tiles' tree and the hub's tree.
   finally ahead of the hub's root until the mean arrival at the hub's
   registers meets the mean arrival at the tiles' registers. The latter is
   the arrival at the tile pin plus the tile's own mean insertion delay as
-  its timing view states it. Each target is fixed before the first buffer,
-  and a branch is padded only while it is early by more than 12 ps, about
-  half a buffer's delay at SS.
+  its timing view states it. Every arrival is the mean of the early and
+  late rising edge, the basis of the clock report and of flat timing, so
+  the SDC's derates do not count as insertion. Each target is fixed before
+  the first buffer, and a branch is padded only while it is early by more
+  than 12 ps, about half a buffer's delay at SS.
 * The routed top is balanced once more on its extracted parasitics
   (flow/escallonia_gt/clock_eco.tcl). A tile's pads then go behind its
   leaf, between the leaf and the tile pin, so that the H-tree's nets keep
@@ -338,7 +340,11 @@ over the sixteen tile clock pins and 50 ps over all of the hub's registers,
 at SS and at TT, with the mean of the hub's registers within 15 ps of the
 mean of the tiles' registers. Hold repair at the top covers what remains.
 
-Flat timing with every tile's parasitics checks that balance and the
+``make top-clock`` judges the three budgets at SS and TT on the final top,
+the offset as the mean arrival at the tiles' pins plus the tile view's own
+mean insertion at that corner, against the mean of the hub's registers, and
+reports them at FF. Flat timing with every tile's parasitics prints the mean
+arrival of the hub's and of each tile's registers, and checks the
 running-best loops of all sixteen instances.
 
 Clock gates
@@ -361,7 +367,9 @@ Scan
 
 Every flip-flop is on a scan chain. Scan ports stand in the RTL with their
 outputs tied low and are stitched in the flow. Shift runs at 100 MHz on both
-clocks, with ``scan_en`` high.
+clocks, with ``scan_en`` high. The shift mode times ``scan_en`` from its pin
+to every scan enable and clock-gate test enable, with the scan ports' 2.0 ns
+budget from each clock; the functional mode holds it low.
 
 * Each tile has four chains of its own (``scan_in[3:0]``, ``scan_out[3:0]``),
   stitched by location in the tile flow.
@@ -724,154 +732,41 @@ tile keeps about 350 ps from its pins to its first register and from its last
 register to its pins. The budgets count from the mean clock arrival at the
 tile's registers, and no minimum delay is credited to the top's wiring.
 
-The tile SDC sets an input delay of 650 ps and an output delay of 650 ps, with minimum delays of 0.
-
-Release 1.2: leg quality cut
-----------------------------
-
-Release 1.2 adds a minimum quality, ``qual_min``, to each leg of a condition
-(*Escallonia-GT interface*, *Releases*). It is the first change to a
-released design, so it is made as a functional ECO on release 1.1's routed
-databases. Release 1.1's RTL, benches, flow scripts and ``make signoff``
-stay as they are and still build release 1.1. The change lives in ``eco/``:
-
-* ``0001-rtl-leg-quality-cut.patch`` and ``0002-bench-leg-quality-cut.patch``
-  change the RTL and the benches. ``make eco-src`` applies them, in that
-  order, to a copy of ``rtl/`` and ``tb/`` under ``build/eco/src``. The
-  model writes release 1.2's cases into ``eco/cases``.
-* ``eco.mk`` holds the ECO's stages, and ``make eco-quality-cut`` runs them
-  all from a clean checkout, release 1.1's stages first where the cache
-  lacks them.
-
-Function in the tile
-~~~~~~~~~~~~~~~~~~~~
-
-Each leg's ``LEG_x_PT`` register grows from 24 to 28 bits, with
-``qual_min`` in the new top bits, and keeps its write enable and clock gate.
-The tile registers ``cfg_wdata[31:28]`` with the rest of the write word and
-returns bits 31:28 on reads. The quality compare is part of the leg cut
-sampled once a crossing, beside the pT and eta compares, so no path of the
-pair scan gets longer and the latency stays at 50 cycles. Every register of
-release 1.1 keeps its name. The tile gains 80 flops: 72 ``qual_min`` bits,
-``access_data[31:28]`` and ``read_data[31:28]``.
-
-The splice
-~~~~~~~~~~
-
-Synthesising the patched RTL would give the leg registers new fan-in cones
-whose gates match none of release 1.1's, and bringing them in would remove
-thousands of placed cells. So only the new logic is spliced into release
-1.1's routed tile (``eco/tile/splice.tcl``, stage ``8_splice``), and the
-patched RTL's synthesis (``build/eco/gt_tile/1_synth.v``) is what the
-sign-off proves the result against:
-
-* the 80 flops, created as scan flops under the names that the patched
-  synthesis gives them, each clocked by the net that clocks most of its
-  word's flops and placed at their centre;
-* the logic between the registers, written as one module
-  (``eco/tile/gt_tile_qual_glue.sv``) and mapped onto the kit's LVT cells
-  by Yosys and ABC (``eco/tile/glue_synth.tcl``): the write data with the
-  synchronous reset, a 4-bit compare of each object's quality with each
-  leg's ``qual_min``, ANDed into the input of the leg register, and the
-  read-back of bits 31:28. Its inputs are the registers' QN pins, so each
-  input is the inverse of a register's value. The result lane carries
-  ``read_data[31:16]`` in a read's second beat; release 1.1's
-  ``res_data[15:12]`` have no term for it, since its ``read_data[31:28]``
-  are zero, so the glue ORs the new registers into their inputs in that
-  beat (decoded from ``step[6:4]``, ``read_valid`` and ``read_second``);
-* an input buffer on each of ``cfg_wdata[31:28]``, which release 1.1 left
-  unread.
-
-A new gate starts at the centre of the cells it connects to, found in a few
-passes over the new gates with release 1.1's cells fixed; nets of more than
-twelve pins (reset, address, shared write data) are left out of the pull.
-Legalization then moves only the new cells, with every other cell locked.
-The fill cells of release 1.1 are taken out for the legalization and put
-back under their own names and in their own places, except where a new cell
-now stands.
-
-Each new flop enters the scan chain that passes nearest, after the chain
-flop closest to it, through the hold buffers of that link; the four chains
-keep within one flop of each other.
-
-The tile's signal nets are then routed again on that placement, as release
-1.1's route stage routes them: a global route under the tile's own rules
-(M2 and M3 derated, clock nets on M3 and above), then the detailed route.
-Routing only the 861 nets whose pins changed, through release 1.1's wires,
-did not converge: the object qualities' nets now reach all 72 compares,
-about 12,000 µm of new wire through a tile that release 1.1's wires fill,
-and three such runs read 13,988 markers after the first pass and 5,493
-after the second (runs/gt_tile-eco-2.rst). Pins, outline, placement and the
-clock tree stay as ``[frozen]`` keeps them; the routing is new. The fill is
-placed again over the whole tile after the route. The router's markers that
-are left, if any, get rounds in openroad sessions of their own on the
-written database (``route_rounds_apart``, ``eco/tile/reroute_round.tcl`` on
-the tile's layers M2 to M6).
-
-The clock nets keep the tree builder's non-default rule with double
-spacing on M3 to M6. On M1 and M2 the splice sets its spacing to the
-layer's default: a route meets the double spacing there in the session
-that makes it, but every later session reads markers where the nets reach
-their pins beside the rails (569 in release 1.1's tile, runs/gt_tile-eco-1.rst).
-The specification's routing check reads the technology LEF's spacing.
-
-Two timing rounds follow the splice (stages ``9_eco_1`` and ``9_eco``,
-``eco/tile/eco.tcl`` on flow/scripts/eco.tcl), each with 3 ps of hold
-margin. Since the splice routes every net again, some of release 1.1's own
-nets get new slews, and sizing a driver of release 1.1 up can make the
-legaliser move it: in the second complete build the first round moved two
-cells so (runs/gt_tile-eco-3.rst), and signoff's frozen placement refused
-them. Both rounds therefore size no cell of release 1.1 and mend a slew
-that sizing would have mended with a buffer ahead of the pins over the
-margin; a cell of release 1.1 that stands elsewhere than in release 1.1's
-final DEF is put back with its master and place, and a round stops if one
-stands elsewhere once legalised (``eco/tile/keep_places.tcl``). Applied to
-the second round only, with the first round's two moved cells put back,
-the second round's route did not converge (253 markers for three passes).
-
-Every detailed route of a round routes the whole tile again from the
-global route's guides, so a round costs about as much as the splice's
-route. Two ways to route less were tried on the first round and dropped
-(runs/gt_tile-eco-4.rst): with the guides of every net that keeps its
-wires cleared, the router could not move those nets and stalled near 470
-markers; with the guides also kept on the nets beside what it routes, its
-passes ran on one thread for 6 min at about 150 markers.
+The tile SDC sets an input delay of 650 ps and an output delay of 650 ps.
+Its minimum delays are 0, except at the ports whose paths lacked hold
+margin across the boundary in release 1.1's flat timing (below).
 
 Hold margin across the tile boundary
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In release 1.1 the worst broadcast hold at FF is +0.2 ps at the top and
+In release 1.1 the worst broadcast hold at FF was +0.2 ps at the top and
 +0.0 ps in flat timing, because the top's repairs lose their margin once
-routed. Release 1.2 states a margin of 5 ps on every path across a tile
-boundary at FF, in both modes, in flat timing.
+routed and the hub's registers were clocked 25 to 28 ps ahead of the
+tiles' at SS. We state a margin of 5 ps on every path across a tile
+boundary at FF, in both modes, in flat timing. Besides the clock balance on
+mean arrivals (*Clocks*), the tile itself pads the ports that lacked it.
 
-A uniform cut of the tile's minimum delays does not give it: the tile's
-hold repair adds delay only until a path meets its target, so a path with
-surplus inside the tile gets nothing. Each port therefore gets its own
-minimum delay (``eco/tile/port_delays.tcl``, ``make eco-tile-sdc``). For a
-port *p*, release 1.1's flat timing at FF gives the worst hold slack beyond
-*p* in each of the sixteen instances and in both modes, and the tile alone
-gives the worst hold slack of the paths from or to *p* under release 1.1's
-constraints. Their difference is what the top adds or takes away outside
-the tile. The port's minimum delay is
+A uniform cut of the tile's minimum delays does not give the margin: the
+tile's hold repair adds delay only until a path meets its target, so a path
+with surplus inside the tile gets nothing. Each port therefore has its own
+minimum delay. For a port *p*, release 1.1's flat timing at FF gives the
+worst hold slack beyond *p* in each of the sixteen instances and in both
+modes, and the tile alone gives the worst hold slack of the paths from or
+to *p* under release 1.1's constraints. Their difference is what the top
+adds or takes away outside the tile. The port's minimum delay is
 
    min over instances and modes (flat slack − tile slack) − 5 ps − allowance,
 
-and never more than release 1.1's 0. The allowance of 5 ps covers flat
-timing reading worse than the tile alone and the tile's repairs losing
-margin once routed. The tile's timing round (stage ``9_eco``) repairs hold
-to these constraints, so the tile itself pads each path by what flat timing
-lacks. Flat hold is read on the ECO's tile before its views go to the top.
+and never more than 0. The allowance of 5 ps covers flat timing reading
+worse than the tile alone and the tile's repairs losing margin once routed.
+``cfg_wdata[31:28]``, which release 1.1 left unread, takes the least, over
+the read bits of its bus and the sixteen instances, of a read bit's outside
+figure shifted by the difference of the two bits' earliest arrivals at the
+drivers of their nets in that instance.
 
-An input that no path of release 1.1 reads, ``cfg_wdata[31:28]``, has no
-flat slack of its own. It takes the least, over the read bits of its bus
-and the sixteen instances, of a read bit's outside figure shifted by the
-difference of the two bits' earliest arrivals at the drivers of their nets
-in that instance (flat timing writes that arrival, ``FLAT_PORT_SLACKS``).
-
-The figures (``eco/tile/port_delays.txt``, generated; release 1.1's flat
-timing at FF in both modes on the databases rebuilt from release 1.1's
-commit, run of 2026-12-26):
+The figures are release 1.1's flat timing at FF in both modes on the
+databases rebuilt from release 1.1's commit (``make eco-tile-sdc``, run of
+2026-12-26, eco/tile/port_delays.txt); the tile SDC carries them:
 
 =====================  =====  ==============  ==========================
 Ports                  Count  Below 0         Least minimum delay
@@ -896,51 +791,26 @@ Ports                  Count  Below 0         Least minimum delay
 ``scan_out``           4      1               −1.2 ps, ``scan_out[3]``
 =====================  =====  ==============  ==========================
 
-174 of the 223 ports get a minimum delay below release 1.1's 0. A port
-needs a repair inside the tile only where its own slack under the new
-minimum delay is negative: ``bc_data[107]`` by about 10 ps, and
-``cfg_wdata[31:28]``, whose paths are new, by what their new paths lack.
+174 of the 223 ports have a minimum delay below 0.
 
-The top
-~~~~~~~
+Release 1.2
+-----------
 
-The top's netlist does not change: ``cfg_wdata[31:28]`` already reaches
-every tile. The top's ECO starts from release 1.1's final DEF, read with
-the new tile LEF (stage ``8_start``, ``eco/top/start.tcl``), so that the
-database holds the new tile abstract. It takes the new tile views and GDS,
-and gets a timing round of its own only where a hold or slew miss is left
-(stage ``9_eco`` with ``ECO_WHEN_FAILING``). Such a round may add and size
-buffers; no cell of release 1.1 moves or is removed, and pins and outline
-stay.
+Release 1.2 adds a minimum quality, ``qual_min``, to each leg of a
+condition (*Escallonia-GT interface*, *Releases*), takes ``TILE_TYPES`` once
+a crossing, and is laid out anew by the main flow from ``rtl/``.
 
-Since the tile is routed again, its wires on M1 to M6 could reach where
-release 1.1's abstract left the top room. Release 1.1's tile abstract has
-one obstruction rectangle on each layer, the extent of the tile's shapes,
-from y 1.057 to 99.644 um over the tile's whole width. The first complete
-build of the splice routed 15 signal nets below it, down to y 0.877 um on
-M2, M3 and VIA23, under the first row. Its abstract grew to them, and the
-top's sign-off trial on that build found 8 shorts of top nets into the
-tiles (signoff's ``lvs``, runs/gt_tile-eco-2.rst).
+Each leg's ``LEG_x_PT`` register grows from 24 to 28 bits, with
+``qual_min`` in the new top bits, and keeps its write enable and clock gate.
+The tile registers ``cfg_wdata[31:28]`` with the rest of the write word and
+returns bits 31:28 on reads. The quality compare is part of the leg cut
+sampled once a crossing, beside the pT and eta compares, so no path of the
+pair scan gets longer and the latency stays at 50 cycles. The tile's
+capture keeps a copy of ``TILE_TYPES``, loaded with the type 0 beat, which
+the later beats and the pair scanner use. The tile gains 84 flops: 72
+``qual_min`` bits, ``access_data[31:28]``, ``read_data[31:28]`` and the four
+bits of the copy.
 
-The fix is at the tile, not at the top. The top keeps its wires, so the
-tile's new wires stay inside release 1.1's abstract. Each routing session
-of the tile's ECO (the splice, its marker rounds and both timing rounds)
-holds routing obstructions outside release 1.1's obstruction rectangle on
-each of M1 to M6, up to the die's edge (``eco/tile/bands.tcl``). They are
-made after every ``read_db`` and taken away around every ``write_db`` and
-``write_def``, so that no written database holds them and the written
-abstract does not grow by them. ``make eco-tile-abstract``
-(``eco/tile/abstract_within.py``) then checks the new abstract against
-release 1.1's: the same macro, size and pins, and every obstruction inside
-release 1.1's on its layer. The top's ECO starts only after that check
-passes. ``make eco-tile-abstract-fail`` grows every obstruction by 0.18 um
-and must see the check fail. With an abstract that offers the top no less
-room, release 1.1's top wires need no new route.
-
-Sign-off of the change
-~~~~~~~~~~~~~~~~~~~~~~
-
-Each level has its own sign-off configuration with the same locked limits
-(``signoff/gt_tile_eco.toml``, ``signoff/escallonia_gt_eco.toml``), with a
-``[frozen]`` table against release 1.1's database and ``files.synth`` from
-the patched RTL's synthesis.
+The same change was first made as a functional ECO on release 1.1's routed
+databases, whose patches and scripts are kept in ``eco/`` and run at commit
+bcaeaaf (runs/gt_tile-eco-1.rst to runs/gt_tile-eco-4.rst).
