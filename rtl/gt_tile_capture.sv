@@ -24,12 +24,10 @@ module gt_tile_capture (
   // scanner with the copy, so that a write landing while the crossing is in
   // flight gives the whole crossing either the old pair or the new one.
   logic       first_beat;
-  logic [1:0] beat_type_a;
-  logic [1:0] beat_type_b;
+  logic [3:0] match_a;   // a beat of type t is the crossing's type A
+  logic [3:0] match_b;
 
   assign first_beat = bc_valid & (bc_type == FIRST_TYPE);
-  assign beat_type_a = first_beat ? type_a : crossing_type_a;
-  assign beat_type_b = first_beat ? type_b : crossing_type_b;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -41,13 +39,24 @@ module gt_tile_capture (
     end
   end
 
+  // The beat type only selects among matches decoded from registers, since
+  // the pins leave little of the cycle to the clock gates' enables.
+  always_comb begin
+    match_a[0] = (type_a == FIRST_TYPE);
+    match_b[0] = (type_b == FIRST_TYPE);
+    for (int t = 1; t < 4; t++) begin
+      match_a[t] = (crossing_type_a == 2'(t));
+      match_b[t] = (crossing_type_b == 2'(t));
+    end
+  end
+
   logic load_a;
   logic load_b;
   logic clk_a;
   logic clk_b;
 
-  assign load_a = bc_valid & (bc_type == beat_type_a);
-  assign load_b = bc_valid & (bc_type == beat_type_b);
+  assign load_a = bc_valid & match_a[bc_type];
+  assign load_b = bc_valid & match_b[bc_type];
 
   // OBJECT BANKS
   gt_clock_gate u_gate_a (
