@@ -436,10 +436,11 @@ a register written during a crossing's scan   the enable and leg cuts (``qual_mi
                                               used old by some pairs and new by later ones.
                                               Software disables a condition, waits two
                                               crossings, rewrites it and enables it again.
-``TILE_TYPES`` written while the tile works   the tile takes ``TILE_TYPES`` once a crossing, with
-                                              its type 0 beat, so the crossing in flight uses the
-                                              old pair or the new pair, each on that crossing's
-                                              own objects, and every later crossing the new pair
+``TILE_TYPES`` written while the tile works   the tile takes ``TILE_TYPES`` once a crossing, as
+                                              it stands in the cycle before the type 0 beat, so
+                                              the crossing in flight uses the old pair or the new
+                                              pair, each on that crossing's own objects, and every
+                                              later crossing the new pair
 a read and a write of one register            AHB-Lite carries one transfer at a time, so they are
                                               ordered by the bus; a read after a write returns the
                                               written value

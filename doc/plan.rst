@@ -806,10 +806,14 @@ The tile registers ``cfg_wdata[31:28]`` with the rest of the write word and
 returns bits 31:28 on reads. The quality compare is part of the leg cut
 sampled once a crossing, beside the pT and eta compares, so no path of the
 pair scan gets longer and the latency stays at 50 cycles. The tile's
-capture keeps a copy of ``TILE_TYPES``, loaded with the type 0 beat, which
-the later beats and the pair scanner use. The tile gains 84 flops: 72
-``qual_min`` bits, ``access_data[31:28]``, ``read_data[31:28]`` and the four
-bits of the copy.
+capture compares the beats with a copy of ``TILE_TYPES`` that follows the
+register a cycle behind and is frozen from the type 0 beat through
+``crossing_start``, and the pair scanner takes the copy too. The copy is a
+register, so the compare ahead of the object banks' clock gates is as
+short as release 1.1's; a copy taken with the type 0 beat and chosen by
+the beat type put three more levels there and missed setup by 36 to 81 ps.
+The tile gains 85 flops: 72 ``qual_min`` bits, ``access_data[31:28]``,
+``read_data[31:28]``, the four bits of the copy and its freeze flag.
 
 The same change was first made as a functional ECO on release 1.1's routed
 databases, whose patches and scripts are kept in ``eco/`` and run at commit

@@ -10,8 +10,8 @@ module gt_tile_capture (
   input  logic [1:0]   type_b,
   output logic [143:0] objects_a,
   output logic [143:0] objects_b,
-  output logic [1:0]   crossing_type_a,  // type A of the crossing in flight, taken at its type 0 beat
-  output logic [1:0]   crossing_type_b,  // type B of the crossing in flight, taken at its type 0 beat
+  output logic [1:0]   crossing_type_a,  // type A of the crossing in flight
+  output logic [1:0]   crossing_type_b,  // type B of the crossing in flight
   output logic         crossing_start    // the type 3 beat was on the pins in the previous cycle
 );
 
@@ -19,44 +19,40 @@ module gt_tile_capture (
   localparam logic [1:0] LAST_TYPE = 2'd3;
 
   // TYPE PAIR OF THE CROSSING
-  // TILE_TYPES is taken once a crossing, at its type 0 beat. That beat is
-  // compared with the register as it stands, the later beats and the pair
-  // scanner with the copy, so that a write landing while the crossing is in
-  // flight gives the whole crossing either the old pair or the new one.
-  logic       first_beat;
-  logic [3:0] match_a;   // a beat of type t is the crossing's type A
-  logic [3:0] match_b;
-
-  assign first_beat = bc_valid & (bc_type == FIRST_TYPE);
-
-  always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      crossing_type_a <= 2'd0;
-      crossing_type_b <= 2'd0;
-    end else if (first_beat) begin
-      crossing_type_a <= type_a;
-      crossing_type_b <= type_b;
-    end
-  end
-
-  // The beat type only selects among matches decoded from registers, since
-  // the pins leave little of the cycle to the clock gates' enables.
-  always_comb begin
-    match_a[0] = (type_a == FIRST_TYPE);
-    match_b[0] = (type_b == FIRST_TYPE);
-    for (int t = 1; t < 4; t++) begin
-      match_a[t] = (crossing_type_a == 2'(t));
-      match_b[t] = (crossing_type_b == 2'(t));
-    end
-  end
-
+  // The capture compares the beats with a copy of TILE_TYPES that follows
+  // the register a cycle behind and is frozen from the type 0 beat through
+  // crossing_start, so that a write landing while a crossing is in flight
+  // leaves that crossing on one pair, the scanner's pair list included. The
+  // copy is a register, so the pins see the same compare as before it.
+  logic first_beat;
+  logic frozen;
   logic load_a;
   logic load_b;
   logic clk_a;
   logic clk_b;
 
-  assign load_a = bc_valid & match_a[bc_type];
-  assign load_b = bc_valid & match_b[bc_type];
+  assign first_beat = bc_valid & (bc_type == FIRST_TYPE);
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      frozen <= 1'b0;
+      crossing_type_a <= 2'd0;
+      crossing_type_b <= 2'd0;
+    end else begin
+      if (first_beat) begin
+        frozen <= 1'b1;
+      end else if (crossing_start) begin
+        frozen <= 1'b0;
+      end
+      if (!first_beat && !frozen) begin
+        crossing_type_a <= type_a;
+        crossing_type_b <= type_b;
+      end
+    end
+  end
+
+  assign load_a = bc_valid & (bc_type == crossing_type_a);
+  assign load_b = bc_valid & (bc_type == crossing_type_b);
 
   // OBJECT BANKS
   gt_clock_gate u_gate_a (
