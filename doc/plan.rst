@@ -809,11 +809,14 @@ pair scan gets longer and the latency stays at 50 cycles. The tile's
 capture compares the beats with a copy of ``TILE_TYPES`` that follows the
 register a cycle behind and is frozen from the type 0 beat through
 ``crossing_start``, and the pair scanner takes the copy too. The copy is a
-register, so the compare ahead of the object banks' clock gates is as
-short as release 1.1's; a copy taken with the type 0 beat and chosen by
-the beat type put three more levels there and missed setup by 36 to 81 ps.
-The tile gains 85 flops: 72 ``qual_min`` bits, ``access_data[31:28]``,
-``read_data[31:28]``, the four bits of the copy and its freeze flag.
+register. The two object banks share one clock gate, enabled by
+``bc_valid``, and each takes its own beat by an enable, so the type compare
+no longer stands ahead of a clock gate's enable, whose clock arrives about
+150 ps ahead of the registers' mean. With a gate per bank, as in release
+1.1, the compare there missed setup by 15 to 81 ps in three layouts of
+release 1.2's tile. The tile gains 85 flops: 72 ``qual_min`` bits,
+``access_data[31:28]``, ``read_data[31:28]``, the four bits of the copy
+and its freeze flag.
 
 The same change was first made as a functional ECO on release 1.1's routed
 databases, whose patches and scripts are kept in ``eco/`` and run at commit

@@ -22,14 +22,11 @@ module gt_tile_capture (
   // The capture compares the beats with a copy of TILE_TYPES that follows
   // the register a cycle behind and is frozen from the type 0 beat through
   // crossing_start, so that a write landing while a crossing is in flight
-  // leaves that crossing on one pair, the scanner's pair list included. The
-  // copy is a register, so the pins see the same compare as before it.
+  // leaves that crossing on one pair, the scanner's pair list included.
   logic first_beat;
   logic frozen;
   logic load_a;
   logic load_b;
-  logic clk_a;
-  logic clk_b;
 
   assign first_beat = bc_valid & (bc_type == FIRST_TYPE);
 
@@ -51,32 +48,31 @@ module gt_tile_capture (
     end
   end
 
-  assign load_a = bc_valid & (bc_type == crossing_type_a);
-  assign load_b = bc_valid & (bc_type == crossing_type_b);
+  assign load_a = bc_type == crossing_type_a;
+  assign load_b = bc_type == crossing_type_b;
 
   // OBJECT BANKS
-  gt_clock_gate u_gate_a (
+  // Both banks are clocked in the beat cycles alone and take their own beat
+  // by an enable. A gate per bank would put the type compare ahead of its
+  // enable, whose clock arrives well ahead of the registers' mean, and the
+  // pins' budget leaves too little of the cycle for that.
+  logic beat_clk;
+
+  gt_clock_gate u_beat_gate (
     .clk         (core_clk),
     .rst_n       (rst_n),
-    .enable      (load_a),
+    .enable      (bc_valid),
     .test_enable (scan_en),
-    .gated_clk   (clk_a)
+    .gated_clk   (beat_clk)
   );
 
-  gt_clock_gate u_gate_b (
-    .clk         (core_clk),
-    .rst_n       (rst_n),
-    .enable      (load_b),
-    .test_enable (scan_en),
-    .gated_clk   (clk_b)
-  );
-
-  always_ff @(posedge clk_a) begin
-    objects_a <= bc_data;
-  end
-
-  always_ff @(posedge clk_b) begin
-    objects_b <= bc_data;
+  always_ff @(posedge beat_clk) begin
+    if (load_a) begin
+      objects_a <= bc_data;
+    end
+    if (load_b) begin
+      objects_b <= bc_data;
+    end
   end
 
   // SCHEDULE START
