@@ -161,17 +161,19 @@ proc check_scan_chains {block sources expected} {
 
 # TILE
 # Targets of the plan's Floorplan and Budgets sections, refined from the first
-# synthesis: 58% starting utilization, a height that with the 11.88 um channel
+# synthesis: release 1.1's outline (58% starting utilization of its cells), at
+# most 6,950 um2, a height that with the 11.88 um channel
 # makes a row pitch of a whole number of M6 strap pitches, signals on M2 to M6,
 # and at most 35% SLVT cells.
 proc check_gt_tile {block} {
   source $::env(TILE_FLOW)/settings.tcl
   set planned_height 100.44
   set planned_width 68.9
+  set max_die_area 6950
   set channel 11.88
 
   # settings
-  check {$tile_utilization == 0.58} "starting utilization setting is 58% ($tile_utilization)"
+  check {$tile_width == 68.688} "tile width setting is release 1.1's 68.688 um ($tile_width)"
   check {$tile_height == $planned_height} "tile height setting is $planned_height um ($tile_height)"
   set strap_count [expr {($tile_height + $channel) / $strap_pitch}]
   check {abs($strap_count - round($strap_count)) < 1e-6} \
@@ -186,6 +188,8 @@ proc check_gt_tile {block} {
   check {abs($height - $planned_height) < 0.001} "tile height $height um is $planned_height um"
   check {abs($width - $planned_width) <= 0.05 * $planned_width} \
     "tile width $width um within 5% of $planned_width um"
+  check {$width * $height <= $max_die_area} \
+    [format "tile die %.1f um2 at most %s um2" [expr {$width * $height}] $max_die_area]
 
   # utilization
   set utilization [utilization $block]

@@ -33,20 +33,10 @@ puts [format "Cell area: %.1f um2 synthesized, %.1f um2 with scan flops (+%.1f)"
   $synth_area $scan_area [expr {$scan_area - $synth_area}]]
 
 # OUTLINE
-# The height is fixed by the top's row pitch, so the width follows from the
-# starting utilization. It is kept to whole sites on both sides of the core.
-foreach lib [[ord::get_db] getLibs] {
-  if {[$lib findSite $site] ne "NULL"} {
-    set site_width [[$lib findSite $site] getWidth]
-  }
-}
-set site_um [expr {$site_width / double([[$block getTech] getDbUnitsPerMicron])}]
 set core_height [expr {$tile_height - 2 * $core_margin}]
-set core_width [expr {$scan_area / $tile_utilization / $core_height}]
-set core_width [expr {ceil($core_width / (2 * $site_um)) * 2 * $site_um}]
-set tile_width [expr {$core_width + 2 * $core_margin}]
-puts [format "Tile outline: %.3f x %.3f um, core %.3f x %.3f um" \
-  $tile_width $tile_height $core_width $core_height]
+set core_width [expr {$tile_width - 2 * $core_margin}]
+puts [format "Tile outline: %.3f x %.3f um, core %.3f x %.3f um, starting utilization %.1f%%" \
+  $tile_width $tile_height $core_width $core_height [expr {100 * $scan_area / ($core_width * $core_height)}]]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $tile_width $tile_height] \

@@ -1,5 +1,8 @@
 # FLOORPLAN
-set tile_utilization 0.58
+# The outline is release 1.1's, which 58% starting utilization gave for its
+# cells. Release 1.2's cells start at about 59.6% in it: at 58% the die
+# would be 7,083 um2, over the 6,950 um2 limit.
+set tile_width 68.688
 # With the top's 11.88 um channel the row pitch is 112.32 um, 26 M6 strap pitches,
 # and the die comes out near 1.4:1.
 set tile_height 100.44
