@@ -228,3 +228,23 @@ tree. Hold, overflow and DRC stay empty until the stage that measures them.
      - 0 markers; SIGNOFF PASS, 28 passed (frozen and equiv pass; 763 cells added, none resized or moved); three attempts to route less of the tile dropped
      - 6,899 (die)
      - gt_tile-eco-4.rst
+   * - tile, release 1.2 laid out anew, three captures
+     - 870fbfd, cadb819, 7c90238
+     - final, ECO, global route; stopped
+     - -81.4, -36.2, -14.7
+     - -159.7, -69.4, -28.6
+     - +4.2, +3.0, +2.7 (SS)
+     - 0
+     -
+     -
+     - gt_tile-route-2.rst
+   * - tile, release 1.2, one gate on bc_valid for both object banks
+     - 6ed2dc7
+     - GDS, SIGNOFF FAIL (die goal only)
+     - +20.1
+     - 0
+     - +2.2 (FF)
+     - 0
+     - 0 markers; 26 passed
+     - 7,083.4 (die, over 6,950)
+     - gt_tile-route-2.rst

@@ -1,0 +1,95 @@
+Release 1.2's tile, laid out anew
+=================================
+
+Release 1.2 is built by the main flow from ``rtl/``, which now holds the
+leg quality cut and the copy of ``TILE_TYPES`` (doc/plan.rst, *Release
+1.2*). The build cache was empty at the start (a new machine), so the tile
+ran from synthesis: ``make tile-gds NUM_CORES=12``, four times, each time on
+a new capture after the one before missed setup, and a fifth time on
+release 1.1's outline after the fourth came out over the die limit. The tile's SDC carries the
+ports' minimum delays derived from release 1.1's flat timing (doc/plan.rst,
+*Hold margin across the tile boundary*).
+
+Capture setup, three misses
+---------------------------
+
+Every miss was on a path from ``bc_type`` (650 ps budget outside the tile)
+into the enable of an object bank's clock gate, whose clock arrives about
+150 ps ahead of the registers' mean (269.5 ps at SS). Release 1.1's compare
+there (XNOR pair and AND) met by about the same margin as the third layout
+missed by.
+
+=========== ============================================ ================ ==========================
+commit      capture                                      stage            worst setup at SS
+=========== ============================================ ================ ==========================
+870fbfd     copy taken with the type 0 beat, chosen by    final            −81.4 ps, ``u_gate_b/ENA``
+            ``first_beat`` ahead of the compare
+cadb819     the beat type selects a match decoded from    final; 7_eco     −36.2 ps; the ECO's repair
+            registers                                                      reached −35.1 ps
+7c90238     a registered copy, frozen from the type 0     global route     −14.7 ps, ``u_gate_a/ENA``
+            beat through ``crossing_start``
+6ed2dc7     one gate on ``bc_valid`` for both banks,      final            +20.2 ps (enable muxes of
+            each bank loaded by an enable                                  ``objects_b``)
+=========== ============================================ ================ ==========================
+
+The third layout's path, at global route::
+
+    650.0  919.5 ^ input external delay
+     16.8  941.4 ^ input145/Y (BUFx12f_ASAP7_75t_SL)
+     32.1  973.5 v _50233_/Y (XNOR2x2_ASAP7_75t_SL)
+     35.0 1008.4 v _50234_/Y (OR3x1_ASAP7_75t_SL)
+     31.3 1039.7 ^ _50235_/Y (NAND2x2_ASAP7_75t_SL)     9.1 fF, slew 73.7 ps
+      5.5 1045.2 ^ u_capture.u_gate_a.u_icg/ENA
+          1115.1   clock at the gate, less 30.0 uncertainty and 54.6 setup
+    -14.7 slack (VIOLATED)
+
+The first three layouts were stopped at the stage named; their databases
+were not kept.
+
+The fourth layout: timing met, die over its limit
+-------------------------------------------------
+
+Stage times at 12 threads (s): synthesis 151, floorplan 9, power grid 30,
+placement 212, clock tree 109, global route 69, detailed route 3,561,
+final 106, timing ECO 2,309 (2 cells, and a detailed route of the whole
+tile). The router's passes read 8,198, 1,167, 817, 20 and 0 markers.
+
+``signoff run signoff/gt_tile.toml --record -j 3`` on it failed only its
+die goal (runs/reports/gt_tile-1.2-layout-4-signoff.txt; the figures it
+wrote to runs/signoff.csv were taken back)::
+
+    FAIL  goals        0 of 1 items passed, 0 s
+            fail die_area_um2: 7083.4 (at most 6950)
+    figures: synth_cells=27827 die_area_um2=7083.4 core_area_um2=6718.8 cell_area_um2=4213.6
+      wire_length_um=1.7708e+05 power_mw=5.8149 period_ns=1 setup_slack_ns=0.020063
+      hold_slack_ns=0.002224 timed_endpoints=14586 exceptions=2 excepted_endpoints=0
+    SIGNOFF FAIL gt_tile (not signed off): 26 passed; failed: goals
+
+Every other check passed, equiv, gatesim, mutants, DRC and IR among them.
+``make tile-final-check`` (SLVT 11.7%, placed utilization 63.2%),
+``tile-scan`` (893, 894, 894 and 894 flops) and ``tile-scan-fail`` passed
+on it. The width followed from 58% starting utilization of release 1.2's
+cells (70.524 um), and the top's floorplan on that tile came out
+502.632 x 346.680 um, 174,253 um2, over the top's 171,500 um2; the top was
+stopped at global route. The floorplan check held the tile's width to 5%
+of 68.9 um only, so it passed; it now also holds the die to 6,950 um2,
+which failed on this layout's placed tile::
+
+    pass  tile width 70.524 um within 5% of 68.9 um
+    FAIL  tile die 7083.4 um2 at most 6950 um2
+
+The fifth layout: release 1.1's outline
+---------------------------------------
+
+At 2206feb the tile keeps release 1.1's outline, 68.688 x 100.44 um, and
+its cells start at 59.6% utilization against the requirements' 58%
+(signoff/pending)::
+
+    Tile outline: 68.688 x 100.440 um, core 66.528 x 98.280 um, starting utilization 59.6%
+
+That layout was still running at the end of the session; nothing of it past
+the floorplan is claimed here.
+
+.. figure:: pictures/gt_tile-1.2-layout.png
+
+   The fourth layout (70.524 um wide), drawn from its 7_eco database.
