@@ -87,8 +87,11 @@ its cells start at 59.6% utilization against the requirements' 58%
 
     Tile outline: 68.688 x 100.440 um, core 66.528 x 98.280 um, starting utilization 59.6%
 
-That layout was still running at the end of the session; nothing of it past
-the floorplan is claimed here.
+Its placement reads 59.3% utilization and +13.4 ps of setup at SS; its
+global route +13.3 ps of setup and −4.2 ps of hold (the stage's own
+report, before the route and the timing ECO repair hold again). Its
+detailed route was still running when the session's runs ended, so nothing
+past global route is claimed here.
 
 .. figure:: pictures/gt_tile-1.2-layout.png
 
