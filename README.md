@@ -68,8 +68,8 @@ release 1.0's. Release 1.2's are from the runs named in its column.
 
 | target | specification | release 1.1 (`make signoff` at e8552a2) | release 1.2 (new layout) | run |
 |---|---|---|---|---|
-| throughput | 1 crossing / 25 cycles | 25 cycles | 25 cycles (top bench, CI at 6ed2dc7) | top bench `+test=workload` in the top's sign-off run |
-| latency, RTL | at most 60 cycles, same for every crossing | 50 cycles, spread 0 | 50 cycles, spread 0 (top bench, CI at 6ed2dc7) | top bench `+test=workload`, top sign-off run |
+| throughput | 1 crossing / 25 cycles | 25 cycles | 25 cycles (top bench, CI at 2206feb) | top bench `+test=workload` in the top's sign-off run |
+| latency, RTL | at most 60 cycles, same for every crossing | 50 cycles, spread 0 | 50 cycles, spread 0 (top bench, CI at 2206feb) | top bench `+test=workload`, top sign-off run |
 | latency, final netlists | same for every crossing, within 60 | 50 cycles for all 100 crossings, 100 of 100 words match (485,064 cells) | not measured yet | `make netlist-latency`, runs/reports/escallonia_gt-netlist-latency.txt |
 | clocks and modes | `core_clk` 1.0 GHz, `fab_clk` 250 MHz; `func` and `shift` at SS, TT and FF | both clocks at their periods in both modes, every corner timed | not measured yet | both sign-off runs |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed | fourth layout SIGNOFF FAIL, 26 passed, die goal failed (runs/reports/gt_tile-1.2-layout-4-signoff.txt); fifth layout not run yet | runs/reports/gt_tile-signoff.txt |
@@ -82,9 +82,9 @@ release 1.0's. Release 1.2's are from the runs named in its column.
 | tile routing layers | M1 to M6 | no net above M6 | not measured yet | tile sign-off run (routing) |
 | tile clock tree, TT | clock-pin slew at most 60 ps | 26.1 ps; insertion 152.6 to 190.7 ps, spread 38.1 ps | not measured yet | `make tile-clock`, runs/reports/gt_tile-clock.txt |
 | tile scan | every chain shifts | 4 chains, 872/873/872/873, PASS | fourth layout 893/894/894/894, PASS | `make tile-scan`, runs/reports/gt_tile-scan.txt |
-| coverage, lines and branches | 90% at each level | tile 100%/100%, top 100%/100% | tile 100%/100% (signoff --only coverage,mutants at 7c90238), top: CI at 6ed2dc7 passed | both sign-off runs |
-| mutants | all at least 85%, control at least 70% | tile 30/30, 20/20; top 29/30, 20/20 (survivor 13 is shown equivalent in the bench notes) | tile 30/30, 20/20 (at 7c90238); top passed in CI at 6ed2dc7 | both sign-off runs |
-| four-state run | no control output unknown after reset | PASS, 907 core and 230 fabric cycles | PASS, 907 core and 230 fabric cycles (6ed2dc7) | `make four-state` |
+| coverage, lines and branches | 90% at each level | tile 100%/100%, top 100%/100% | both levels pass (CI at 2206feb); tile 100%/100% at 7c90238 | both sign-off runs |
+| mutants | all at least 85%, control at least 70% | tile 30/30, 20/20; top 29/30, 20/20 (survivor 13 is shown equivalent in the bench notes) | both levels pass (CI at 2206feb); tile 30/30, 20/20 at 7c90238 | both sign-off runs |
+| four-state run | no control output unknown after reset | PASS, 907 core and 230 fabric cycles | PASS, 907 core and 230 fabric cycles (CI at 2206feb) | `make four-state` |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | not measured yet | runs/reports/escallonia_gt-signoff.txt |
 | top setup, SS 0.63 V 100 C, 5% OCV | slack >= 0 | +40.1 ps, broadcast bit 86 into tile 15 (tile views); outputs +68.4 ps (`ro_first`) | not measured yet | top sign-off run |
 | top hold, FF | slack >= 0 | +0.2 ps, broadcast bit 107 into tile 2 (tile views) | not measured yet | top sign-off run |
