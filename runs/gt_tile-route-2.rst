@@ -6,7 +6,7 @@ leg quality cut and the copy of ``TILE_TYPES`` (doc/plan.rst, *Release
 1.2*). The build cache was empty at the start (a new machine), so the tile
 ran from synthesis: ``make tile-gds NUM_CORES=12``, four times, each time on
 a new capture after the one before missed setup, and a fifth time on
-release 1.1's outline after the fourth came out over the die limit. The tile's SDC carries the
+release 1.1's outline after the fourth came out over the die limit; the fifth was signed off. The tile's SDC carries the
 ports' minimum delays derived from release 1.1's flat timing (doc/plan.rst,
 *Hold margin across the tile boundary*).
 
@@ -89,10 +89,34 @@ its cells start at 59.6% utilization against the requirements' 58%
 
 Its placement reads 59.3% utilization and +13.4 ps of setup at SS; its
 global route +13.3 ps of setup and −4.2 ps of hold (the stage's own
-report, before the route and the timing ECO repair hold again). Its
-detailed route was still running when the session's runs ended, so nothing
-past global route is claimed here.
+report, before the route and the timing ECO repair hold again).
+
+``make tile-gds NUM_CORES=12`` at 6953c18 took its stages from detailed
+route on (the stages before it had the same inputs as at 2206feb and were
+not run again). Stage times at 12 threads (s): detailed route 3,313, final
+57, timing ECO 3,769 (2 cells, one ``DRT-1231`` retry and a detailed route
+of the whole tile), GDS 17. The router's passes read 8,487, 1,195, 882, 10
+and 0 markers. The final stage read +23.9 ps of setup and −8.5 ps of hold
+(``u_math.tag[16]`` scan input); after the ECO +23.9 ps and +2.2 ps.
+
+``signoff run signoff/gt_tile.toml --record -j 3`` on it
+(runs/reports/gt_tile-1.2-signoff.txt)::
+
+    figures: synth_cells=27827 die_area_um2=6899 core_area_um2=6538.4 cell_area_um2=4225.3
+      wire_length_um=1.7743e+05 power_mw=5.8534 period_ns=1 setup_slack_ns=0.024395
+      hold_slack_ns=0.002228 timed_endpoints=14586 exceptions=2 excepted_endpoints=0
+    SIGNOFF PASS gt_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Its worst paths: setup +24.4 ps at SS from ``bc_type[0]`` to
+``u_capture.objects_a[83]``, hold +2.2 ps at FF on the scan input of
+``u_math.mass[9]``, output hold +18.9 ps at FF (``tile_alg[0]``); IR drop
+0.23% on VDD and 0.18% on VSS; no net above M6. ``make tile-final-check``
+(placed utilization 65.1%, SLVT 11.8%, die 6,899 um2), ``tile-scan`` (893,
+894, 894 and 894 flops; runs/reports/gt_tile-1.2-scan.txt),
+``tile-scan-fail``, ``tile-clock`` (spread 40.6 ps, clock-pin slew 49.4 ps
+at TT; runs/reports/gt_tile-1.2-clock.txt) and ``tile-clock-fail`` passed
+on it.
 
 .. figure:: pictures/gt_tile-1.2-layout.png
 
-   The fourth layout (70.524 um wide), drawn from its 7_eco database.
+   The fifth layout (68.688 um wide), drawn from its 7_eco database.

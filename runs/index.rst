@@ -248,3 +248,13 @@ tree. Hold, overflow and DRC stay empty until the stage that measures them.
      - 0 markers; 26 passed
      - 7,083.4 (die, over 6,950)
      - gt_tile-route-2.rst
+   * - tile, release 1.2 in release 1.1's outline (fifth layout)
+     - 2206feb, 6953c18
+     - GDS, sign-off
+     - +24.4
+     - 0
+     - +2.2 (FF)
+     - 0
+     - 0 markers; SIGNOFF PASS, 27 passed
+     - 6,899 (die)
+     - gt_tile-route-2.rst

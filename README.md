@@ -24,12 +24,11 @@ the old type pair or the new one (*Escallonia-GT interface*, *Releases* and
 *Where requests meet*). Its flow balances the top's clock trees on mean
 arrivals and judges the hub-to-tile offset, times `scan_en` in the shift
 mode, writes a top abstract that leaves the PLL hole free, and hands off
-every mode's SDC resolved on the final database. Release 1.2 is not signed
-off at either level yet. Its RTL passes both levels' benches, coverage and
-mutants. Its tile's fourth layout met timing and every sign-off check but
-the die goal (7,083.4 um2 against 6,950), so the tile now keeps release
-1.1's outline and its fifth layout is to be run; release 1.2's top has not
-been built (runs/gt_tile-route-2.rst).
+every mode's SDC resolved on the final database. Release 1.2 as a whole is not
+signed off yet. Its RTL passes both levels' benches, coverage and
+mutants. Its tile's fifth layout, in release 1.1's outline, is signed off
+(SIGNOFF PASS, 27 passed; runs/gt_tile-route-2.rst); release 1.2's top is
+not signed off yet.
 
 Release 1.1 is commit e8552a2 (tag release-1.1), the last layout signed off
 at both levels: the top's fourth build (runs/escallonia_gt-route-4.rst) on
@@ -72,16 +71,16 @@ release 1.0's. Release 1.2's are from the runs named in its column.
 | latency, RTL | at most 60 cycles, same for every crossing | 50 cycles, spread 0 | 50 cycles, spread 0 (top bench, CI at 2206feb) | top bench `+test=workload`, top sign-off run |
 | latency, final netlists | same for every crossing, within 60 | 50 cycles for all 100 crossings, 100 of 100 words match (485,064 cells) | not measured yet | `make netlist-latency`, runs/reports/escallonia_gt-netlist-latency.txt |
 | clocks and modes | `core_clk` 1.0 GHz, `fab_clk` 250 MHz; `func` and `shift` at SS, TT and FF | both clocks at their periods in both modes, every corner timed | not measured yet | both sign-off runs |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed | fourth layout SIGNOFF FAIL, 26 passed, die goal failed (runs/reports/gt_tile-1.2-layout-4-signoff.txt); fifth layout not run yet | runs/reports/gt_tile-signoff.txt |
-| tile setup, SS 0.63 V 100 C, 5% OCV | slack >= 0 | +15.8 ps | fourth layout +20.1 ps | runs/reports/gt_tile-signoff.txt |
-| tile hold, FF | slack >= 0 | +4.9 ps | fourth layout +2.2 ps | runs/reports/gt_tile-signoff.txt |
-| tile IR drop | at most 1% (its share of 3%) | 0.21% VDD, 0.17% VSS | not measured yet | tile sign-off run |
-| tile SLVT share | at most 35% | 10.4% | fourth layout 11.7% | `make tile-final-check` |
-| tile utilization | 58% at the start | 58.0% placed, 63.7% routed | 59.6% at the start (release 1.1's outline), a miss against 58% (`signoff/pending`) | `make tile-final-check`, runs/gt_tile-route-1.rst |
-| tile outline | at most 6,950 um2 | 68.688 x 100.44 um, 6,899 um2 (die) | fourth layout 70.524 x 100.44 um, 7,083.4 um2 (over); fifth layout keeps release 1.1's | tile sign-off run (goals) |
-| tile routing layers | M1 to M6 | no net above M6 | not measured yet | tile sign-off run (routing) |
-| tile clock tree, TT | clock-pin slew at most 60 ps | 26.1 ps; insertion 152.6 to 190.7 ps, spread 38.1 ps | not measured yet | `make tile-clock`, runs/reports/gt_tile-clock.txt |
-| tile scan | every chain shifts | 4 chains, 872/873/872/873, PASS | fourth layout 893/894/894/894, PASS | `make tile-scan`, runs/reports/gt_tile-scan.txt |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 27 passed (fifth layout, built by `make tile-gds` at 6953c18; runs/reports/gt_tile-1.2-signoff.txt); the fourth layout failed only the die goal | runs/reports/gt_tile-signoff.txt, runs/reports/gt_tile-1.2-signoff.txt |
+| tile setup, SS 0.63 V 100 C, 5% OCV | slack >= 0 | +15.8 ps | +24.4 ps, `bc_type[0]` into `objects_a[83]` | runs/reports/gt_tile-signoff.txt |
+| tile hold, FF | slack >= 0 | +4.9 ps | +2.2 ps, scan input of `u_math.mass[9]` | runs/reports/gt_tile-signoff.txt |
+| tile IR drop | at most 1% (its share of 3%) | 0.21% VDD, 0.17% VSS | 0.23% VDD, 0.18% VSS | tile sign-off run |
+| tile SLVT share | at most 35% | 10.4% | 11.8% | `make tile-final-check` |
+| tile utilization | 58% at the start | 58.0% placed, 63.7% routed | 59.6% at the start (release 1.1's outline), a miss against 58% (`signoff/pending`); 65.1% placed | `make tile-final-check`, runs/gt_tile-route-1.rst |
+| tile outline | at most 6,950 um2 | 68.688 x 100.44 um, 6,899 um2 (die) | 68.688 x 100.44 um, 6,899 um2 (die); the fourth layout was 7,083.4 um2 (over) | tile sign-off run (goals) |
+| tile routing layers | M1 to M6 | no net above M6 | no net above M6 | tile sign-off run (routing) |
+| tile clock tree, TT | clock-pin slew at most 60 ps | 26.1 ps; insertion 152.6 to 190.7 ps, spread 38.1 ps | 49.4 ps; insertion 166.6 to 207.2 ps, spread 40.6 ps (runs/reports/gt_tile-1.2-clock.txt) | `make tile-clock`, runs/reports/gt_tile-clock.txt |
+| tile scan | every chain shifts | 4 chains, 872/873/872/873, PASS | 4 chains, 893/894/894/894, PASS (runs/reports/gt_tile-1.2-scan.txt) | `make tile-scan`, runs/reports/gt_tile-scan.txt |
 | coverage, lines and branches | 90% at each level | tile 100%/100%, top 100%/100% | both levels pass (CI at 2206feb); tile 100%/100% at 7c90238 | both sign-off runs |
 | mutants | all at least 85%, control at least 70% | tile 30/30, 20/20; top 29/30, 20/20 (survivor 13 is shown equivalent in the bench notes) | both levels pass (CI at 2206feb); tile 30/30, 20/20 at 7c90238 | both sign-off runs |
 | four-state run | no control output unknown after reset | PASS, 907 core and 230 fabric cycles | PASS, 907 core and 230 fabric cycles (CI at 2206feb) | `make four-state` |
@@ -123,9 +122,7 @@ Weaknesses and steps not taken:
 - Release 1.2's top has not been built. Its sign-off, `make top-clock`
   (with the offset), flat timing with the 5 ps boundary hold target, the
   model check, the netlist latency, scan shift, the hand-off and its
-  checks, and the release run with its tag are still to be done, and so
-  are the tile's fifth layout (release 1.1's outline, 2206feb) and its
-  sign-off.
+  checks, and the release run with its tag are still to be done.
 - Release 1.2's tile starts at 59.6% utilization in release 1.1's outline,
   against the requirements' 58% (`signoff/pending`): at 58% its die is
   over the locked 6,950 um2.
