@@ -18,8 +18,9 @@ e8552a2, tag release-1.1): the tile keeps release 1.1's outline of
 scripts have not changed.
 
 Every figure here names the release and the run that gave it. The tile of
-release 1.2 is being built and its top has not been built, so no figure of
-the new layout exists yet. Where one is missing, the figure of release 1.1
+release 1.2 is signed off (its fifth layout, runs/gt_tile-route-2.rst), and
+its top is built only through detailed route (runs/escallonia_gt-route-5.rst),
+so no figure of the new top exists yet. Where one is missing, the figure of release 1.1
 from ``make signoff`` at e8552a2 is given and named as such. Release 1.1 is
 the last layout signed off at both levels. Release 1.2 is not signed off and
 has no tag. The databases of the functional ECO of the same change
@@ -201,7 +202,7 @@ tile's own mean insertion delay as its timing view states it.
 it at FF, beside the spread budgets of 25 ps over the tile clock pins and
 50 ps over the hub's registers.
 
-Release 1.2's top has not been built, so the insertion delays below are
+Release 1.2's top is not finished, so the insertion delays below are
 release 1.1's. The chip must assume them from the clock pin to the
 registers. They come from the project's clock report on the final database
 with extracted parasitics (``make top-clock``,

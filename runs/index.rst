@@ -258,3 +258,13 @@ tree. Hold, overflow and DRC stay empty until the stage that measures them.
      - 0 markers; SIGNOFF PASS, 27 passed
      - 6,899 (die)
      - gt_tile-route-2.rst
+   * - top, release 1.2, first build on the tile's fifth layout
+     - 6953c18
+     - detailed route; clock balance stopped for the landing
+     - -216.7 (global route estimate, scan_in[4] into tile 4)
+     - -359.6 (global route estimate)
+     - -30.9 (global route estimate, FF)
+     - 0
+     - 0 markers after detailed route
+     - 170,433 (die)
+     - escallonia_gt-route-5.rst

@@ -1,0 +1,103 @@
+Release 1.2's top, first build
+==============================
+
+The top of release 1.2 is built by the main flow on the tile's fifth layout
+(gt_tile-route-2.rst), in release 1.1's floorplan, with the clock balance
+on mean arrivals (43d00e4) and the shift SDC that times ``scan_en``
+(5f3241b). ``make top-gds NUM_CORES=12`` ran in /work/main at 6953c18
+(the tile's stages ran in the same checkout just before), from the tile's
+views on. The build was stopped at the landing limit of the session, in the
+stage named in the last section; nothing after it is claimed here.
+
+Stages
+------
+
+Stage times at 12 threads (s): tile views 551 (four sessions), synthesis
+90, floorplan 3, power grid 186, placement 97, clock tree 595, global route
+569, detailed route 5,489.
+
+=================================== ==========================================
+figure                              this build (6953c18)
+=================================== ==========================================
+die                                 491.616 x 346.680 um (release 1.1's)
+global route overflow               0 (M2 22.4%, M3 23.6%, M4 13.9% of capacity)
+global route wire length            679,721 um
+global route, setup at SS, estimate −216.7 ps, ``scan_in[4]`` to tile 4
+global route, hold at FF, estimate  −30.9 ps, ``u_readout.beat0_data[45]``
+detailed route                      5,489 s; 9,672, 2,147, 1,852, 99, 28, 25,
+                                    24, 24 and 0 markers
+=================================== ==========================================
+
+.. figure:: pictures/escallonia_gt-1.2-congestion.png
+
+   Global-route usage of this build (the stage's own picture,
+   reports/congestion.png): the tiles read full because their abstract
+   blocks M1 to M6; the hub in the middle of rows 1 and 0 and the row
+   channels carry the top's wires, with no overflow.
+
+The detailed route took twice as long as release 1.1's fourth build
+(2,712 s): the router held at 24 to 28 markers for three passes before the
+last cleared them.
+
+The setup miss at global route is on the kind of path that release 1.1's
+builds also missed there and met once extracted (escallonia_gt-route-3.rst:
+−142.8 ps estimated, +62.3 ps extracted): a core scan input on the south
+edge, through five or six wire repeaters, into chain 0 of a far tile. Its
+budget of 400 ps counts from the hub's mean clock arrival. Release 1.1's
+hub registers were 24.6 to 27.9 ps ahead of the tiles' registers at SS;
+balanced to them on the mean, the hub launches this budget later by about
+as much, so the path has that much less time than in release 1.1. On placement estimates at the same stage the
+path into tile 4 read::
+
+        400.00 1278.73 v input external delay
+          2.63 1281.35 v scan_in[4] (in)
+        ...    (input222, wire4822, wire4821, wire8723, wire4820, wire4819)
+         23.47 1561.62 v g_tile[4].u_tile/scan_in[0] (gt_tile)
+         1.00 1433.68 ^ g_tile[4].u_tile/core_clk (gt_tile)
+       -30.00 1403.68   clock uncertainty
+        60.08 1463.76   library setup time
+               -97.86   slack (VIOLATED)
+
+Clock balance
+-------------
+
+The tree stage and global route balanced the hub to the tiles on estimated
+wires (the stages' own lines at SS)::
+
+    Clock balance, after repair: tile pins 309.2 to 315.4 ps, hub branches 527.9 to 548.6 ps,
+      hub registers 539.6 ps, tile registers 536.0 ps
+    Clock balance, global routes, 5 ahead of the hub: tile pins 381.3 to 441.1 ps,
+      hub branches 602.7 to 624.3 ps, hub registers 614.2 ps, tile registers 634.8 ps
+
+On the routed top's extraction the hub came out 46.5 ps after the tiles'
+registers, and the balance after routing planned pads at the tile leaves
+only, which bring the tiles up to the hub::
+
+    Clock balance, extracted: tile pins 405.6 to 484.9 ps, hub branches 696.4 to 723.3 ps,
+      hub registers 710.8 ps, tile registers 664.3 ps
+    Clock pads: 47 at tile leaves, 19 at hub branches, 0 ahead of the hub's root
+    Clock balance, predicted: tile pins 482.5 to 485.3 ps, hub registers 721.3 ps,
+      tile registers 708.8 ps
+    Clock pads: 66 cells new or moved, 99 nets to route again
+
+The predicted offset is 12.5 ps at SS against the plan's 15 ps; it is the
+stage's own prediction, and ``make top-clock`` has not run on this build.
+
+The reroute of the 99 nets stopped twice on a pin without an access point
+(``DRT-1231``), each time on a scan pin of a hub register in the type
+register files, which the route had not touched: the scan enable of
+``g_type[2].u_regfile.g_word[2].word[25]`` about 9 minutes into the first
+attempt, and the scan input of ``g_type[3].u_regfile.g_word[10].word[32]``
+in the third pass of the second attempt. Each time the stage stripped that
+pin's net and routed again. A pass of the second attempt took about 20
+minutes over the whole die (420 and then 345 markers before the stop).
+Release 1.1's fourth build stopped in the same way on tile pins
+(escallonia_gt-route-4.rst); here both pins are on hub registers. Whether
+the 19 hub-branch pads, which detailed placement put among the hub's
+registers, took those pins' access was not looked at.
+
+The build was stopped for the session's landing during the third attempt,
+so the clock balance stage did not finish, and the final stage, both ECO
+rounds, the hand-off, ``make top-clock``, flat timing and the top's
+sign-off did not run on this build. The stages up to detailed route are
+kept in the build cache under their input hashes.

@@ -103,7 +103,7 @@ release 1.0's. Release 1.2's are from the runs named in its column.
 | DRC | the kit's deck | both levels pass (the top on 350 of its 1,750 windows, as the deck samples them) | not measured yet | both sign-off runs |
 | top power, workload at TT |  | 86.9 mW (each tile 5.25 mW) | not measured yet | top sign-off run |
 | `TILE_TYPES` written while the tile works | the crossing in flight on one type pair, each with its own objects | the same fault as release 1.2's first RTL: a crossing can mix pairs | the tile bench's TILE_TYPES case passes (0 crossings on the new pair, 75 on the old, 45 alike); it fails on the RTL before 870fbfd | tile bench `+test=tables` |
-| hub-to-tile clock offset | the tiles' registers within 15 ps of the hub's on the mean, at SS and TT (plan) | missed: hub registers 646.8 ps at SS (`make top-clock`), tiles' registers 671.4 to 674.7 ps (`make flat-timing`), 24.6 to 27.9 ps apart | not measured yet (the balance reads 541.3 ps against 543.8 ps on placement estimates in the stopped top of the fourth tile layout) | `make top-clock` (`top-clock-fail` with the tiles stated 40 ps late) |
+| hub-to-tile clock offset | the tiles' registers within 15 ps of the hub's on the mean, at SS and TT (plan) | missed: hub registers 646.8 ps at SS (`make top-clock`), tiles' registers 671.4 to 674.7 ps (`make flat-timing`), 24.6 to 27.9 ps apart | not measured yet; the first build's balance after routing predicts the hub's registers at 721.3 ps and the tiles' at 708.8 ps at SS (its own prediction, runs/escallonia_gt-route-5.rst) | `make top-clock` (`top-clock-fail` with the tiles stated 40 ps late) |
 | `scan_en` in the shift mode | setup and hold with the 2.0 ns shift budget | not timed in any mode (held by case analysis) | not measured yet; the SDC passes the early checks (CI) | top sign-off run, shift mode |
 | hand-off abstract | PLL hole free of obstructions on M1 to M7 | obstructed on M1 to M7 | not measured yet | `make top-abstract-check` (`-fail` on a copy with M4 over the block) |
 | hand-off SDCs | every mode of both levels in plain SDC | both shift SDCs source the sign-off command's script | not measured yet | `make handoff-sdc-check` (`-fail` on a copy that sources it) |
@@ -119,10 +119,14 @@ registers 24.6 to 27.9 ps ahead of the tiles' at SS against the plan's
 hole, and hand-off SDCs that source the sign-off command's script.
 Weaknesses and steps not taken:
 
-- Release 1.2's top has not been built. Its sign-off, `make top-clock`
-  (with the offset), flat timing with the 5 ps boundary hold target, the
-  model check, the netlist latency, scan shift, the hand-off and its
-  checks, and the release run with its tag are still to be done.
+- Release 1.2's top has been built through detailed route (0 markers); its
+  clock balance after routing was stopped for a landing while its reroute
+  was retrying on hub register pins without an access point
+  (runs/escallonia_gt-route-5.rst). Its final stage, ECO rounds and
+  sign-off, `make top-clock` (with the offset), flat timing with the 5 ps
+  boundary hold target, the model check, the netlist latency, scan shift,
+  the hand-off and its checks, and the release run with its tag are still
+  to be done.
 - Release 1.2's tile starts at 59.6% utilization in release 1.1's outline,
   against the requirements' 58% (`signoff/pending`): at 58% its die is
   over the locked 6,950 um2.
