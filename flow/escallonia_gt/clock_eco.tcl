@@ -404,7 +404,10 @@ foreach net [$block getNets] {
     incr touched
   }
 }
-puts "Clock pads: [dict size $moved] cells new or moved, $touched nets to route again"
+set beside [row_neighbour_nets [dict keys $moved]]
+strip_wires $beside
+incr touched [llength $beside]
+puts "Clock pads: [dict size $moved] cells new or moved, $touched nets to route again, [llength $beside] of them on cells that abut those in their rows"
 global_route -end_incremental
 
 # The nets that lost their wires are routed again with the retries of

@@ -40,6 +40,81 @@ proc strip_pin_neighbours {iterm radius} {
   return [lsort -unique $nets]
 }
 
+# The nets on the cells that abut the given cells in their rows, through
+# any run of abutting cells. The router chooses the access points of a run
+# of abutting cells together, so a new or moved cell can change those of an
+# untouched neighbour whose net keeps its old wires, and a worker that takes
+# up that net then stops with DRT-1231. The release 1.2 top's first clock
+# balance stopped so twice, on scan pins of hub registers next to hub pads,
+# at about 40 minutes an attempt. These nets lose their wires ahead of the
+# route, so that the router takes them to the new access points. Supply and
+# clock nets keep theirs; the retries still cover them.
+proc row_neighbour_nets {names} {
+  set block [ord::get_db_block]
+  set targets [dict create]
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "row neighbours: no cell $name"
+    }
+    dict set targets [$inst getName] 1
+  }
+  # The cells of every row that holds a target, by their left edge.
+  set rows [dict create]
+  foreach name [dict keys $targets] {
+    dict set rows [[[$block findInst $name] getBBox] yMin] {}
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set y [$box yMin]
+    if {[dict exists $rows $y]} {
+      dict lappend rows $y [list [$box xMin] [$box xMax] $inst]
+    }
+  }
+  set cells [dict create]
+  dict for {y row} $rows {
+    set row [lsort -integer -index 0 $row]
+    set count [llength $row]
+    for {set i 0} {$i < $count} {incr i} {
+      lassign [lindex $row $i] x0 x1 inst
+      if {![dict exists $targets [$inst getName]]} {
+        continue
+      }
+      set left $x0
+      for {set j [expr {$i - 1}]} {$j >= 0} {incr j -1} {
+        lassign [lindex $row $j] a0 a1 other
+        if {$a1 < $left} {
+          break
+        }
+        dict set cells $other 1
+        set left [expr {min($left, $a0)}]
+      }
+      set right $x1
+      for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+        lassign [lindex $row $j] a0 a1 other
+        if {$a0 > $right} {
+          break
+        }
+        dict set cells $other 1
+        set right [expr {max($right, $a1)}]
+      }
+    }
+  }
+  set nets {}
+  foreach inst [dict keys $cells] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+        lappend nets $net
+      }
+    }
+  }
+  return [lsort -unique $nets]
+}
+
 # The nets of the given names; a name without a net is an error.
 proc named_nets {names} {
   set nets {}

@@ -170,6 +170,36 @@ proc check_apart {name expect outcome} {
 check_apart "apart clean"  pass clean
 check_apart "apart short"  stop short
 
+# Row neighbours: u2 and u3 abut u1 in its row and u4 stands a cell width
+# apart. u3's clock input keeps its wires, and an unknown cell stops the
+# search.
+set width [[$db findMaster BUFx2_ASAP7_75t_L] getWidth]
+foreach {name x} [list u1 [expr {4 * $width}] u2 [expr {3 * $width}] u3 [expr {5 * $width}] u4 [expr {7 * $width}]] {
+  set cell [$block findInst $name]
+  if {$cell eq "NULL"} {
+    set cell [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] $name]
+  }
+  $cell setLocation $x 0
+  $cell setPlacementStatus PLACED
+}
+foreach {pin name} {u2/A n_b u2/Y n_c u3/A n_clk u3/Y n_d u4/A n_e} {
+  lassign [split $pin /] cell term
+  set net [odb::dbNet_create $block $name]
+  [[$block findInst $cell] findITerm $term] connect $net
+}
+[$block findNet n_clk] setSigType CLOCK
+set found [lsort [lmap net [row_neighbour_nets {u1}] {$net getName}]]
+set ok [expr {$found eq {n_b n_c n_d}}]
+puts [format "%s: %-15s expected n_b n_c n_d, got %s" [expr {$ok ? "ok" : "FAIL"}] "row neighbours" $found]
+if {!$ok} {
+  incr failures
+}
+set ok [catch {row_neighbour_nets {u1 no_such_cell}}]
+puts [format "%s: %-15s expected stop, got %s" [expr {$ok ? "ok" : "FAIL"}] "unknown cell" [expr {$ok ? "stop" : "pass"}]]
+if {!$ok} {
+  incr failures
+}
+
 if {$failures > 0} {
   puts "reroute test: $failures cases failed"
   exit 1
