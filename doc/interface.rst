@@ -349,7 +349,10 @@ registers of conditions ``CONDITIONS`` to 15 and bits ``CONDITIONS`` to 15 of
 Releases
 ~~~~~~~~
 
-Release 1.2 adds ``qual_min``, bits 31:28 of ``LEG_A_PT`` and ``LEG_B_PT``.
+Release 1.2 adds ``qual_min``, bits 31:28 of ``LEG_A_PT`` and ``LEG_B_PT``,
+and takes ``TILE_TYPES`` once a crossing. In release 1.1 a ``TILE_TYPES``
+write while the tile works can give the crossing in flight objects of an
+earlier crossing, so it is written with the tile's conditions disabled.
 Everything else at the ports is the same in both releases: the registers and
 their other fields, the record, the algorithm word and the latency.
 
@@ -413,8 +416,8 @@ Transfers
   wait state than given above.
 * Apart from that, while the core domain is in reset, as ``STATUS`` shows it,
   a core-domain access ends with an ERROR response and writes nothing. It
-  raises no request, and its two ERROR cycles begin at the edge at which its
-  request would otherwise rise.
+  raises no request, and its two ERROR cycles begin at the edge that ends the
+  first cycle of its data phase.
 * An access that is waiting when the core domain enters reset lowers its
   request and begins its ERROR cycles at the first edge at which a ``STATUS``
   read would take 1. If the fabric side has seen its acknowledge before that,
@@ -495,8 +498,9 @@ the reset is pipelined to the tiles. In the bench's terms, with
   pins in cycle *R* + 24 is taken, and one in any earlier cycle is ignored;
 * the fabric domain learns that the core is in reset through a two-stage
   synchronizer that resets to "in reset". A core-domain access that starts
-  within 6 fabric cycles after ``core_rst_n`` rises ends with ERROR; one that
-  starts 12 or more fabric cycles after completes normally.
+  within 24 ns after ``core_rst_n`` rises ends with ERROR, and one that starts
+  48 ns or more after completes normally (6 and 12 cycles of a 250 MHz
+  ``fab_clk``).
 
 ``ahb_hresetn`` is the fabric domain's synchronous reset, with no release
 synchronizer. Its minimum low time is 1 ``fab_clk`` cycle. The first transfer

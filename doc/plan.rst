@@ -447,11 +447,11 @@ reset, so it is the first ``soc`` taken. One in cycle *R* + 23 reaches the
 timer while it is still in reset and is ignored.
 
 The fabric indicator is a copy of the last stage and falls at edge *R* + 25
-(25 ns after the pin rises). The fabric side then sees the core in reset for
-at least 29 ns after the pin rises (one fabric period after the release) and
-out of reset within 37 ns (three fabric periods after it). These meet the
-figures of 6 fabric cycles (24 ns) and 12 fabric cycles (48 ns) in the
-interface specification.
+(25 ns after the pin rises), whatever the fabric clock. With a 250 MHz
+``fab_clk`` the fabric side then sees the core in reset for at least 29 ns
+after the pin rises (one fabric period after the release) and out of reset
+within 37 ns (three fabric periods after it). These meet the interface
+specification's 24 ns and 48 ns (6 and 12 cycles of a 250 MHz ``fab_clk``).
 
 Fabric reset
 ~~~~~~~~~~~~

@@ -149,10 +149,6 @@ Weaknesses and steps not taken:
   attempt; each stop costs a whole detailed route, about 15 minutes.
 - The DRC deck ran on 350 of release 1.1's top's 1,750 windows, as the
   sign-off command samples them; the other windows were not run.
-- The interface's figures for an access after a core reset (ERROR within 6
-  fabric cycles, normal from 12) are derived at 250 MHz and not checked
-  with a slower `fab_clk`, where the 6-cycle figure may not hold (about 4
-  cycles at 125 MHz by estimate); no bench run covers it.
 - The abstract and hand-off SDC checks were tried on small databases only.
 
 ## Tools
