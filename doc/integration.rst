@@ -19,8 +19,9 @@ scripts have not changed.
 
 Every figure here names the release and the run that gave it. The tile of
 release 1.2 is signed off (its fifth layout, runs/gt_tile-route-2.rst), and
-its top is built only through detailed route (runs/escallonia_gt-route-5.rst),
-so no figure of the new top exists yet. Where one is missing, the figure of release 1.1
+its top is built only through its final stage, ahead of the ECO rounds
+(runs/escallonia_gt-route-5.rst), so no signed-off figure of the new top
+exists yet. Where one is missing, the figure of release 1.1
 from ``make signoff`` at e8552a2 is given and named as such. Release 1.1 is
 the last layout signed off at both levels. Release 1.2 is not signed off and
 has no tag. The databases of the functional ECO of the same change

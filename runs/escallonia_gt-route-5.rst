@@ -96,8 +96,68 @@ Release 1.1's fourth build stopped in the same way on tile pins
 the 19 hub-branch pads, which detailed placement put among the hub's
 registers, took those pins' access was not looked at.
 
-The build was stopped for the session's landing during the third attempt,
-so the clock balance stage did not finish, and the final stage, both ECO
-rounds, the hand-off, ``make top-clock``, flat timing and the top's
-sign-off did not run on this build. The stages up to detailed route are
-kept in the build cache under their input hashes.
+The build was stopped for that session's landing during the third
+attempt.
+
+Clock balance, second run
+-------------------------
+
+``make top-gds NUM_CORES=12`` ran again in /work/main at e8e31e0, which
+adds ``row_neighbour_nets`` (reroute.tcl): the nets on cells that abut a
+new or moved cell in its row lose their wires ahead of the route. The
+stages through detailed route came from the build cache under the same
+input hashes, and the clock balance ran from its start (12,529 s). It
+placed the same 66 pads and made the same prediction as in the first run;
+131 nets on abutting cells joined the 99 that the pads touch::
+
+    Clock pads: 66 cells new or moved, 230 nets to route again, 131 of them on cells that abut those in their rows
+
+The reroute stopped on the same two pins as in the first run, in the same
+order: the scan enable of ``g_type[2].u_regfile.g_word[2].word[25]`` at
+30 to 40% of the first pass, and the scan input of
+``g_type[3].u_regfile.g_word[10].word[32]`` at 90% of the third pass of
+the second attempt. The third attempt ran all 64 passes and kept 466
+markers from its sixth pass on (222 spacing on M2, 107 on M1, 82 shorts,
+mostly on M3). The round in a session of its own stripped their 242 nets
+and ended with none (890, 90, 45, 5, 3, 3 and 0 markers). The routed top,
+extracted in a session of its own, read (the stage's lines at SS)::
+
+    Clock balance, routed: tile pins 484.1 to 486.5 ps, hub branches 710.8 to 735.1 ps,
+      hub registers 721.3 ps, tile registers 709.4 ps
+    Clock balance, trimmed, 0 swaps: (the same)
+
+That is 2.4 ps between tile clock pins and 11.9 ps from the tiles' mean to
+the hub's, by the stage's own measure; ``make top-clock`` has not run on
+this build.
+
+Why the two pins stop the router was looked at on the database of the
+replayed stage, with the pads placed and the nets stripped, just before
+the route (scratch sessions outside the build):
+
+- the two registers are 6.8 um and 27.0 um from the nearest new cell, and
+  no wire of their nets lies within 0.3 um of one, so neither abuts a pad;
+- ``pin_access`` on that database gives every standard-cell pin an access
+  point (``stdCellPinNoAp = 0``), and of the 102,475 signal pins only the
+  136 on nets without wires (the new and moved cells' nets) change their
+  preferred access points; the two pins keep theirs.
+
+So the cause that ``row_neighbour_nets`` names is not the cause of these
+stops, and its comment is wrong in that. It is not changed yet, because a
+change to reroute.tcl reruns the clock balance (3.5 hours here). What makes
+the router lose these pins is not known.
+
+Final stage
+-----------
+
+``6_final`` (137 s) on the balanced top, its own report
+(``reports/6_final_timing.txt``)::
+
+    worst slack max -2.5
+    worst slack min -15.8
+    wire3857/A                            320.00  350.39  -30.39 (VIOLATED)
+    (5 pins over 320 ps, the last wire2042/A at 322.65)
+    g_tile[4].u_tile/scan_in[0] (gt_tile) 1480.3 1482.9   -2.5 (VIOLATED)
+    g_tile[7].u_tile/bc_data[97] (gt_tile)  497.2  481.4  -15.8 (VIOLATED)
+
+The scan input into tile 4 that read -216.7 ps on the global route's
+estimate reads -2.5 ps extracted. The ECO rounds are to mend these.

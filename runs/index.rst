@@ -268,3 +268,13 @@ tree. Hold, overflow and DRC stay empty until the stage that measures them.
      - 0 markers after detailed route
      - 170,433 (die)
      - escallonia_gt-route-5.rst
+   * - top, release 1.2, first build, clock balance run again
+     - e8e31e0
+     - clock balance after routing and final stage (extracted)
+     - -2.5 (scan_in[4] into tile 4)
+     - -2.5
+     - -15.8 (FF, bc_data[97] into tile 7)
+     - 0
+     - 0 markers after the clock balance
+     - 170,433 (die)
+     - escallonia_gt-route-5.rst

@@ -119,14 +119,15 @@ registers 24.6 to 27.9 ps ahead of the tiles' at SS against the plan's
 hole, and hand-off SDCs that source the sign-off command's script.
 Weaknesses and steps not taken:
 
-- Release 1.2's top has been built through detailed route (0 markers); its
-  clock balance after routing was stopped for a landing while its reroute
-  was retrying on hub register pins without an access point
-  (runs/escallonia_gt-route-5.rst). Its final stage, ECO rounds and
-  sign-off, `make top-clock` (with the offset), flat timing with the 5 ps
-  boundary hold target, the model check, the netlist latency, scan shift,
-  the hand-off and its checks, and the release run with its tag are still
-  to be done.
+- Release 1.2's top has been built through its clock balance after
+  routing (0 markers; 11.9 ps from the tiles' registers to the hub's on the
+  mean at SS, by the stage's own extraction) and its final stage (setup
+  -2.5 ps, hold -15.8 ps, 5 pins over the slew limit before the ECO rounds;
+  runs/escallonia_gt-route-5.rst). Its ECO rounds and sign-off,
+  `make top-clock` (with the offset), flat timing with the 5 ps boundary
+  hold target, the model check, the netlist latency, scan shift, the
+  hand-off and its checks, and the release run with its tag are still to
+  be done.
 - Release 1.2's tile starts at 59.6% utilization in release 1.1's outline,
   against the requirements' 58% (`signoff/pending`): at 58% its die is
   over the locked 6,950 um2.
@@ -147,6 +148,14 @@ Weaknesses and steps not taken:
 - Every clock balance and the first ECO round of release 1.1 stopped once
   on `DRT-1231` (a pin without an access point) and passed at the second
   attempt; each stop costs a whole detailed route, about 15 minutes.
+  Release 1.2's clock balance stopped twice, on the same two hub register
+  pins in both of its runs, about 25 and 45 minutes into its attempts.
+  Those pins are not beside a new cell and keep their access points when
+  pin access is run again, so the cause is not known. The comment over
+  `row_neighbour_nets` in flow/escallonia_gt/reroute.tcl names a cause
+  (access points of abutting cells) that this build showed not to hold;
+  it is to be corrected with the next change that reruns the clock
+  balance, which any change to that file does.
 - The DRC deck ran on 350 of release 1.1's top's 1,750 windows, as the
   sign-off command samples them; the other windows were not run.
 - The abstract and hand-off SDC checks were tried on small databases only.
