@@ -201,7 +201,10 @@ the tiles' registers, which is the arrival at the tile clock pin plus the
 tile's own mean insertion delay as its timing view states it.
 ``make top-clock`` judges this offset within 15 ps at SS and TT, and reports
 it at FF, beside the spread budgets of 25 ps over the tile clock pins and
-50 ps over the hub's registers.
+50 ps over the hub's registers, which it judges at all three corners. The
+tree meets the offset at SS only: release 1.2's first build reads -11.9 ps
+at SS and +29.4 ps at TT on its final stage, before the ECO rounds
+(runs/escallonia_gt-route-5.rst), with the tiles' registers late.
 
 Release 1.2's top is not finished, so the insertion delays below are
 release 1.1's. The chip must assume them from the clock pin to the

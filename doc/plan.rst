@@ -339,11 +339,17 @@ setup side leaves 50 ps of the top's 650 ps for skew. The budgets are 25 ps
 over the sixteen tile clock pins and 50 ps over all of the hub's registers,
 at SS and at TT, with the mean of the hub's registers within 15 ps of the
 mean of the tiles' registers. Hold repair at the top covers what remains.
+The top's tree does not meet the offset at both corners: balanced at SS,
+the tiles' registers lag the hub's at TT, because the tiles' path carries
+the H-tree's long wires, whose delay changes little between corners, and
+the hub's path carries gates. Release 1.2's first build reads -11.9 ps at
+SS and +29.4 ps at TT on its final stage (runs/escallonia_gt-route-5.rst),
+a miss at TT.
 
-``make top-clock`` judges the three budgets at SS and TT on the final top,
-the offset as the mean arrival at the tiles' pins plus the tile view's own
-mean insertion at that corner, against the mean of the hub's registers, and
-reports them at FF. Flat timing with every tile's parasitics prints the mean
+``make top-clock`` judges the two spreads at SS, TT and FF and the offset
+at SS and TT on the final top, the offset as the mean arrival at the tiles'
+pins plus the tile view's own mean insertion at that corner, against the
+mean of the hub's registers, and reports the offset at FF. Flat timing with every tile's parasitics prints the mean
 arrival of the hub's and of each tile's registers, and checks the
 running-best loops of all sixteen instances.
 

@@ -161,3 +161,38 @@ Final stage
 
 The scan input into tile 4 that read -216.7 ps on the global route's
 estimate reads -2.5 ps extracted. The ECO rounds are to mend these.
+
+Clock report on the final stage
+-------------------------------
+
+``make top-clock`` reads the last ECO round's database. Its script
+(flow/scripts/clock_report.tcl) was run by hand on ``6_final.odb`` and
+``6_final.spef`` with the target's limits, at 3 threads, one corner a
+session, before the ECO rounds:
+
+======================================= ========= ========= =========
+core_clk (ps)                           SS        TT        FF
+======================================= ========= ========= =========
+hub registers, mean                     721.3     541.8     436.8
+hub registers, spread (at most 50)      28.7      23.1      21.7
+tile clock pins, mean                   485.1     400.0     350.5
+tile clock pins, spread (at most 25)    2.3       18.9      28.8 (fail)
+tile view's own mean insertion          224.3     171.2     141.3
+tiles' registers from the hub's mean    -11.9     +29.4     +55.1
+                                                  (fail)    (reported)
+clock-pin slew, TT (at most 60)                   36.9
+======================================= ========= ========= =========
+
+The offset holds at SS and misses the plan's 15 ps at TT by 14.4 ps. From
+SS to TT the hub's registers come 24.9% earlier and the tiles' registers
+19.5% earlier: the tiles' path from the port carries the top's long
+H-tree wires, whose delay changes little between corners, and the hub's
+carries gates. Balanced at SS, the tiles therefore lag the hub at TT and
+FF. The offsets of the two corners differ by 41.3 ps, more than the 30 ps
+that the ±15 ps budget leaves, so no choice of pads at the hub or the
+tiles meets both corners on this tree; a tile path with less of its delay
+in wire would. Release 1.1's figures (integration notes) have the same
+sign: 24.6 to 27.9 ps at SS with the tiles late, and more at FF. The
+tile clock pins' spread at FF (28.8 ps) is over the 25 ps that the
+report holds at every corner; the pads chosen at SS are of several sizes
+and thresholds, which scale apart at FF.

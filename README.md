@@ -96,14 +96,14 @@ release 1.0's. Release 1.2's are from the runs named in its column.
 | channels | at most 12 um | 11.88 um | not measured yet | doc/plan.rst |
 | routing layers | tile M1-M6, top to M7, M8 and M9 for power | no signal net above M7, supply on M9 | not measured yet | top sign-off run (routing); `make top-final-check` |
 | top SLVT share | at most 35% | 12.3% | not measured yet | `make top-final-check` |
-| top clock trees | tile clock pins within 25 ps, hub registers within 50 ps (plan) | tile pins 3.3 ps at SS (461.8 to 465.1 ps), 14.3 ps at TT, 22.6 ps at FF; hub registers 34.6 / 29.5 / 26.3 ps; clock-pin slew 44.0 ps at TT | not measured yet | `make top-clock`, runs/reports/escallonia_gt-clock.txt |
+| top clock trees | tile clock pins within 25 ps, hub registers within 50 ps (plan) | tile pins 3.3 ps at SS (461.8 to 465.1 ps), 14.3 ps at TT, 22.6 ps at FF; hub registers 34.6 / 29.5 / 26.3 ps; clock-pin slew 44.0 ps at TT | on the final stage, before the ECO rounds (runs/escallonia_gt-route-5.rst): tile pins 2.3 ps at SS (484.1 to 486.5 ps), 18.9 ps at TT, 28.8 ps at FF (over 25); hub registers 28.7 / 23.1 / 21.7 ps; clock-pin slew 36.9 ps at TT | `make top-clock`, runs/reports/escallonia_gt-clock.txt |
 | top scan | every chain shifts | 16 core chains of 3,796-3,797 flops through the tiles, fabric chain of 110, PASS | not measured yet | `make top-scan`, runs/reports/escallonia_gt-scan.txt |
 | flat timing | no negative slack in either mode at SS or FF, running-best loops in all 16 instances | setup +37.7 ps at SS (func), hold +0.0 ps at FF in both modes (broadcast bit 107 into tile 2; the check fails below zero), TNS 0; every running-best loop +312.1 ps | not measured yet | `make flat-timing`, runs/reports/escallonia_gt-flat-timing.txt |
 | detailed routing | no marker | tile 0 after its route, top 0 after its route, its clock balance and both ECO rounds; the tile's ECO route kept 569 spacing markers on clock nets under the tree builder's double-spacing rule, none against the technology LEF's rules | not measured yet | run records (runs/gt_tile-route-1.rst, runs/escallonia_gt-route-4.rst); both sign-off runs (routing) |
 | DRC | the kit's deck | both levels pass (the top on 350 of its 1,750 windows, as the deck samples them) | not measured yet | both sign-off runs |
 | top power, workload at TT |  | 86.9 mW (each tile 5.25 mW) | not measured yet | top sign-off run |
 | `TILE_TYPES` written while the tile works | the crossing in flight on one type pair, each with its own objects | the same fault as release 1.2's first RTL: a crossing can mix pairs | the tile bench's TILE_TYPES case passes (0 crossings on the new pair, 75 on the old, 45 alike); it fails on the RTL before 870fbfd | tile bench `+test=tables` |
-| hub-to-tile clock offset | the tiles' registers within 15 ps of the hub's on the mean, at SS and TT (plan) | missed: hub registers 646.8 ps at SS (`make top-clock`), tiles' registers 671.4 to 674.7 ps (`make flat-timing`), 24.6 to 27.9 ps apart | not measured yet; the first build's balance after routing predicts the hub's registers at 721.3 ps and the tiles' at 708.8 ps at SS (its own prediction, runs/escallonia_gt-route-5.rst) | `make top-clock` (`top-clock-fail` with the tiles stated 40 ps late) |
+| hub-to-tile clock offset | the tiles' registers within 15 ps of the hub's on the mean, at SS and TT (plan) | missed: hub registers 646.8 ps at SS (`make top-clock`), tiles' registers 671.4 to 674.7 ps (`make flat-timing`), 24.6 to 27.9 ps apart | missed at TT on the final stage, before the ECO rounds (the report's script on `6_final`, runs/escallonia_gt-route-5.rst): tiles' registers -11.9 ps from the hub's at SS (met), +29.4 ps at TT (missed), +55.1 ps at FF (reported). Cause: the tiles' clock path carries the H-tree's long wires, whose delay changes little between corners, so the two corners differ by 41.3 ps, more than the 30 ps that ±15 ps leaves | `make top-clock` (`top-clock-fail` with the tiles stated 40 ps late) |
 | `scan_en` in the shift mode | setup and hold with the 2.0 ns shift budget | not timed in any mode (held by case analysis) | not measured yet; the SDC passes the early checks (CI) | top sign-off run, shift mode |
 | hand-off abstract | PLL hole free of obstructions on M1 to M7 | obstructed on M1 to M7 | not measured yet | `make top-abstract-check` (`-fail` on a copy with M4 over the block) |
 | hand-off SDCs | every mode of both levels in plain SDC | both shift SDCs source the sign-off command's script | not measured yet | `make handoff-sdc-check` (`-fail` on a copy that sources it) |
