@@ -19,11 +19,6 @@ proc detailed_placement {args} {
 source $::env(TOP_FLOW)/reroute.tcl
 wrap_detailed_route ECO
 proc route_clean {report label args} {
-  if {[info exists ::moved]} {
-    set beside [row_neighbour_nets [dict keys $::moved]]
-    strip_wires $beside
-    puts "$label: [llength $beside] nets on cells that abut new, moved or resized cells lose their wires"
-  }
   route_with_retries $report $label {*}$args
   set ::eco_route [list $report $label $args]
 }
