@@ -196,3 +196,15 @@ sign: 24.6 to 27.9 ps at SS with the tiles late, and more at FF. The
 tile clock pins' spread at FF (28.8 ps) is over the 25 ps that the
 report holds at every corner; the pads chosen at SS are of several sizes
 and thresholds, which scale apart at FF.
+
+First ECO round
+---------------
+
+The first ECO round (``7_eco_1``) started at e8e31e0, from the final
+stage's extraction: setup -2.5 ps on ``scan_in[4]`` into tile 4, which
+the repair did not move, and 3,185 endpoints under its 15 ps hold margin,
+the worst -20.0 ps at ``g_tile[3].u_tile/scan_en``. After the repair it
+counted 3,414 cells new, moved or resized and 6,600 nets to route again,
+and ``row_neighbour_nets`` added 9,361 nets on abutting cells. That round
+was stopped, since the clock balance had shown that cause not to hold, and
+the round started again at 105a2c9 without that call.

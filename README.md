@@ -151,11 +151,13 @@ Weaknesses and steps not taken:
   Release 1.2's clock balance stopped twice, on the same two hub register
   pins in both of its runs, about 25 and 45 minutes into its attempts.
   Those pins are not beside a new cell and keep their access points when
-  pin access is run again, so the cause is not known. The comment over
-  `row_neighbour_nets` in flow/escallonia_gt/reroute.tcl names a cause
-  (access points of abutting cells) that this build showed not to hold;
-  it is to be corrected with the next change that reruns the clock
-  balance, which any change to that file does.
+  pin access is run again, so the cause is not known. The clock balance
+  strips the nets on cells that abut its new cells ahead of its route
+  (`row_neighbour_nets`, flow/escallonia_gt/reroute.tcl), and the comment
+  there names a cause (access points of abutting cells) that this build
+  showed not to hold; it is to be corrected, or the call taken out, with
+  the next change that reruns the clock balance, which any change to that
+  file does. The ECO rounds do not call it.
 - The DRC deck ran on 350 of release 1.1's top's 1,750 windows, as the
   sign-off command samples them; the other windows were not run.
 - The abstract and hand-off SDC checks were tried on small databases only.
