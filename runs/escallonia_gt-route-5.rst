@@ -208,3 +208,18 @@ counted 3,414 cells new, moved or resized and 6,600 nets to route again,
 and ``row_neighbour_nets`` added 9,361 nets on abutting cells. That round
 was stopped, since the clock balance had shown that cause not to hold, and
 the round started again at 105a2c9 without that call.
+
+At 105a2c9 the round inserted 112 hold buffers (its hold table ends at
++14.96 ps against its 15 ps margin, "Unable to repair all hold checks
+within margin") and sized the slew repeaters as before; setup stayed at
+-2.5 ps on ``scan_in[4]``. It again counted 3,414 cells new, moved or
+resized and 6,600 nets to route again, although its legalization moved
+only the 112 new cells (1,915 um in all, at most 7.5 um) and about a dozen
+repeaters changed size; why the count is so large was not looked at. Its
+route went 4,065 and then 666 markers in the first two passes and stopped
+on ``DRT-1231`` early in the third, on the D pin of
+``u_readout.beat1_data[200]`` (net ``net4411``, untouched), about 45
+minutes in. The second attempt was running when the build was stopped for
+the session's landing, so the first ECO round did not finish, and the
+second round, the GDS, the hand-off and every top check did not run on
+this build.

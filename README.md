@@ -123,7 +123,8 @@ Weaknesses and steps not taken:
   routing (0 markers; 11.9 ps from the tiles' registers to the hub's on the
   mean at SS, by the stage's own extraction) and its final stage (setup
   -2.5 ps, hold -15.8 ps, 5 pins over the slew limit before the ECO rounds;
-  runs/escallonia_gt-route-5.rst). Its ECO rounds and sign-off,
+  runs/escallonia_gt-route-5.rst). Its first ECO round was stopped for the
+  landing in its second route attempt. Its ECO rounds and sign-off,
   `make top-clock` (with the offset), flat timing with the 5 ps boundary
   hold target, the model check, the netlist latency, scan shift, the
   hand-off and its checks, and the release run with its tag are still to
@@ -149,7 +150,9 @@ Weaknesses and steps not taken:
   on `DRT-1231` (a pin without an access point) and passed at the second
   attempt; each stop costs a whole detailed route, about 15 minutes.
   Release 1.2's clock balance stopped twice, on the same two hub register
-  pins in both of its runs, about 25 and 45 minutes into its attempts.
+  pins in both of its runs, about 25 and 45 minutes into its attempts, and
+  its first ECO round once, on a readout register's D pin, about 45
+  minutes in.
   Those pins are not beside a new cell and keep their access points when
   pin access is run again, so the cause is not known. The clock balance
   strips the nets on cells that abut its new cells ahead of its route
