@@ -41,14 +41,13 @@ proc strip_pin_neighbours {iterm radius} {
 }
 
 # The nets on the cells that abut the given cells in their rows, through
-# any run of abutting cells. The router chooses the access points of a run
-# of abutting cells together, so a new or moved cell can change those of an
-# untouched neighbour whose net keeps its old wires, and a worker that takes
-# up that net then stops with DRT-1231. The release 1.2 top's first clock
-# balance stopped so twice, on scan pins of hub registers next to hub pads,
-# at about 40 minutes an attempt. These nets lose their wires ahead of the
-# route, so that the router takes them to the new access points. Supply and
-# clock nets keep theirs; the retries still cover them.
+# any run of abutting cells. The clock balance strips them ahead of its
+# route, so that they are routed again with the new and moved cells' nets.
+# It does not prevent the DRT-1231 stops of release 1.2's clock balance:
+# those came on the same two hub register pins with and without it, and
+# neither pin is beside a new cell or loses its access point when pin
+# access is run again, so their cause is not known; the retries of
+# route_with_retries take them. Supply and clock nets keep their wires.
 proc row_neighbour_nets {names} {
   set block [ord::get_db_block]
   set targets [dict create]

@@ -156,11 +156,14 @@ Weaknesses and steps not taken:
   Those pins are not beside a new cell and keep their access points when
   pin access is run again, so the cause is not known. The clock balance
   strips the nets on cells that abut its new cells ahead of its route
-  (`row_neighbour_nets`, flow/escallonia_gt/reroute.tcl), and the comment
-  there names a cause (access points of abutting cells) that this build
-  showed not to hold; it is to be corrected, or the call taken out, with
-  the next change that reruns the clock balance, which any change to that
-  file does. The ECO rounds do not call it.
+  (`row_neighbour_nets`, flow/escallonia_gt/reroute.tcl); it did not
+  prevent those stops. The ECO rounds do not call it.
+- The first ECO round of release 1.2 counted 3,414 cells new, moved or
+  resized and 6,600 nets to route again, where it had inserted 112 hold
+  buffers and sized about a dozen repeaters; which step makes the count is
+  not known. The round now prints what each repair step and the
+  legalization changed (flow/escallonia_gt/eco.tcl), but has not run
+  with it yet.
 - The DRC deck ran on 350 of release 1.1's top's 1,750 windows, as the
   sign-off command samples them; the other windows were not run.
 - The abstract and hand-off SDC checks were tried on small databases only.
