@@ -223,3 +223,45 @@ minutes in. The second attempt was running when the build was stopped for
 the session's landing, so the first ECO round did not finish, and the
 second round, the GDS, the hand-off and every top check did not run on
 this build.
+
+The first ECO round started again, and stopped by a restart
+------------------------------------------------------------
+
+The round ran again from its start at 5b074a0 (its inputs those of
+105a2c9) and repeated the run above step for step: the same slew sizing
+(12 pins still over the margin after sizing), the same 112 hold buffers,
+the same 3,414 cells and 6,600 nets to route again. Its route stopped on
+``DRT-1231`` twice: on the D pin of ``u_readout.beat1_data[200]`` (net
+``net4411``) after 4,065 and 666 markers, and in the second attempt on the
+D pin of ``u_readout.beat0_data[22]`` (net ``net4147``) after 4,730 and
+1,336 markers, each about half an hour into its attempt. Both registers
+are SDFHx1 at x = 232.254 um (y = 206.82 um, R0, and y = 162.27 um, MX),
+and each net joins three readout D pins and a gate input behind a wire
+repeater (``wire4411``, ``wire4147``); why the router loses these pins was
+not found. The third attempt ran all its passes and ended with 1,340
+markers on 681 nets that no longer moved (its estimate: setup TNS
+−6.7 ps, worst hold +3.7 ps). The marker round in a session of its own
+had started when the machine was restarted, which ended every run, so the
+round did not finish and wrote no database.
+
+The build started again (27ac449)
+---------------------------------
+
+The machine was then replaced, and its build folder came back empty. The
+tile's fifth layout was built again from synthesis with the same figures
+(gt_tile-route-2.rst), and ``make top-gds NUM_CORES=12`` started at
+27ac449 from the tile's views. At 27ac449 the ECO rounds print, for each
+repair step and the legalization, the cells new, gone, moved or of
+another master and the nets new or gone (flow/escallonia_gt/eco.tcl), to
+find the step that makes the 3,414 cells; the only other change to the
+top's stage inputs is a comment in reroute.tcl.
+
+Stage times at 12 threads (s): tile views 394, synthesis 64, floorplan 2,
+power grid 114, placement 57, clock tree 368, global route 387, detailed
+route 2,798. Each stage repeated the first build's figures: the clock
+tree's balance (after repair: tile pins 309.2 to 315.4 ps, hub registers
+539.6 ps, tile registers 536.0 ps), the global route (no overflow, 679,721
+um, estimates −216.7 ps of setup and −30.9 ps of hold) and the router's
+passes (9,672, 2,147, 1,852, 99, 28, 25, 24, 24 and 0 markers). The clock
+balance after routing was running when the session landed; nothing after
+detailed route is claimed for this build.

@@ -120,3 +120,26 @@ on it.
 .. figure:: pictures/gt_tile-1.2-layout.png
 
    The fifth layout (68.688 um wide), drawn from its 7_eco database.
+
+The fifth layout built again (27ac449)
+--------------------------------------
+
+The machine was replaced between sessions and its build folder came back
+empty, so ``make tile-gds NUM_CORES=12`` ran at 27ac449 from synthesis on
+(the tile's inputs are those of 6953c18). Stage times at 12 threads (s):
+synthesis 118, floorplan 8, power grid 14, placement 89, clock tree 65,
+global route 101, detailed route 1,965, final 61, timing ECO 2,372, GDS
+17. Every figure that the first build recorded came out the same: 27,827
+cells after synthesis, the router's passes at 8,487, 1,195, 882, 10 and 0
+markers, the final stage at +23.9 ps of setup and −8.5 ps of hold, the ECO
+with 2 cells and one ``DRT-1231`` retry (the scan input of
+``g_condition[8].u_condition.best_mass[22]``), and +23.9 ps and +2.2 ps
+after it. The stages ran faster than on the earlier machine at the same
+thread count (detailed route 1,965 s against 3,313 s).
+``signoff run signoff/gt_tile.toml --record -j 3`` on the rebuilt tile gave
+the same verdicts and the same figures line as the first build's report
+(runs/reports/gt_tile-1.2-signoff.txt): SIGNOFF PASS, 27 passed
+(runs/reports/gt_tile-1.2-signoff-rebuild.txt). ``make
+tile-final-check``, ``tile-scan`` (4 chains, longest 894 flops),
+``tile-scan-fail``, ``tile-clock`` (spread 40.6 ps) and
+``tile-clock-fail`` passed on it, at 3 threads beside the top's stages.

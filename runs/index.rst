@@ -278,3 +278,23 @@ tree. Hold, overflow and DRC stay empty until the stage that measures them.
      - 0 markers after the clock balance
      - 170,433 (die)
      - escallonia_gt-route-5.rst
+   * - tile, release 1.2 fifth layout built again on a new machine
+     - 27ac449
+     - GDS, sign-off
+     - +24.4
+     - 0
+     - +2.2 (FF)
+     - 0
+     - 0 markers; SIGNOFF PASS, 27 passed
+     - 6,899 (die)
+     - gt_tile-route-2.rst
+   * - top, release 1.2, built again on the rebuilt tile
+     - 27ac449
+     - detailed route; clock balance running at the landing
+     - -216.7 (global route estimate, scan_in[4] into tile 4)
+     - -359.6 (global route estimate)
+     - -30.9 (global route estimate, FF)
+     - 0
+     - 0 markers after detailed route
+     - 170,433 (die)
+     - escallonia_gt-route-5.rst

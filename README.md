@@ -119,12 +119,18 @@ registers 24.6 to 27.9 ps ahead of the tiles' at SS against the plan's
 hole, and hand-off SDCs that source the sign-off command's script.
 Weaknesses and steps not taken:
 
-- Release 1.2's top has been built through its clock balance after
+- Release 1.2's top was built once through its clock balance after
   routing (0 markers; 11.9 ps from the tiles' registers to the hub's on the
   mean at SS, by the stage's own extraction) and its final stage (setup
   -2.5 ps, hold -15.8 ps, 5 pins over the slew limit before the ECO rounds;
-  runs/escallonia_gt-route-5.rst). Its first ECO round was stopped for the
-  landing in its second route attempt. Its ECO rounds and sign-off,
+  runs/escallonia_gt-route-5.rst). Its first ECO round did not finish: its
+  third route attempt left 1,340 markers, and the machine was restarted
+  during their marker round. The build folder was then lost with the
+  machine. The tile was built again with the same figures and sign-off
+  (runs/gt_tile-route-2.rst), and the top's stages are being built again
+  from the tile's views: at the landing they had reached the clock
+  balance, with the same figures as the first build through detailed
+  route (0 markers). Its ECO rounds and sign-off,
   `make top-clock` (with the offset), flat timing with the 5 ps boundary
   hold target, the model check, the netlist latency, scan shift, the
   hand-off and its checks, and the release run with its tag are still to
