@@ -265,3 +265,121 @@ um, estimates −216.7 ps of setup and −30.9 ps of hold) and the router's
 passes (9,672, 2,147, 1,852, 99, 28, 25, 24, 24 and 0 markers). The clock
 balance after routing was running when the session landed; nothing after
 detailed route is claimed for this build.
+
+Clock balance and final stage of the rebuilt top (27ac449)
+----------------------------------------------------------
+
+The clock balance after routing (``6_clock``, 7,070 s) repeated the first
+build: its route stopped twice on ``DRT-1231``, on the SE pin of
+``g_type[2].u_regfile.g_word[2].word[25]`` and on the SI pin of
+``g_type[3].u_regfile.g_word[10].word[32]``, and its third attempt left 466
+markers on 242 nets, which its round in a session of its own took to none.
+Its own lines (``build/escallonia_gt/logs/6_clock.log``)::
+
+    Clock balance, predicted: tile pins 482.5 to 485.3 ps, hub registers 721.3 ps, tile registers 708.8 ps
+    Clock balance, routed: tile pins 484.1 to 486.5 ps, hub branches 710.8 to 735.1 ps, hub registers 721.3 ps, tile registers 709.4 ps
+
+The final stage (103 s) read setup -2.5 ps and hold -15.8 ps, as in the
+first build.
+
+What the first ECO round changes
+--------------------------------
+
+The first ECO round at 27ac449 prints what each step changed
+(``7_eco_1.log``)::
+
+    ECO step repair_design: 0 new, 0 gone, 0 moved, 0 resized, 0 status, nets 0 new, 0 gone, 0 with another pin count
+    ECO step repair_timing -setup: 0 new, 0 gone, 0 moved, 11 resized, 0 status, nets 0 new, 0 gone, 0 with another pin count
+    [INFO RSZ-0046] Found 3185 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 112 hold buffers.
+    ECO step repair_timing -hold: 3403 new, 0 gone, 0 moved, 0 resized, 0 status, nets 3403 new, 0 gone, 268 with another pin count
+
+So the hold repair makes the count: it leaves 3,403 new BUFx2 buffers
+(``hold8795`` to ``hold12203``), where its own message reads 112. A probe
+(the round's script stopped at its legalization, on the same database,
+at 8 threads) read each new buffer from the database: all 3,403 are
+placed, with a driver on the input net and one to three loads on the
+output net; 3,217 stand alone on their net and the rest form chains of two
+or three; they stand at 3,364 distinct places. Read from the round's netlist
+(``7_eco_1.v``), 1,716 of them drive the SI pin of a hub scan flop,
+1,195 drive a hold buffer of an earlier stage, and the rest drive logic
+gates, repeaters and 59 D pins. They are real delay on
+3,185 endpoints that were under the round's 15 ps hold margin, so the
+round's 6,600 nets to route again follow from the margin, not from an
+error of the flow. The legalization that follows moved 3,016 cells
+(its own summary counts 112, the same number as the repair's message)::
+
+    ECO step detailed_placement: 0 new, 0 gone, 3016 moved, 0 resized, 11 status, nets 0 new, 0 gone, 0 with another pin count
+    ECO: 3414 cells new, moved or resized, 6600 nets to route again Release 1.1's first round showed the same
+(23 hold buffers in the message, 3,550 cells new, moved or resized,
+escallonia_gt-route-4.rst). Why the repair's message counts fewer buffers
+than it leaves was not looked at in the tool's source.
+
+The round (8,385 s at 12 threads) then repeated the earlier build's route:
+``DRT-1231`` on the D pins of ``u_readout.beat1_data[200]`` and
+``u_readout.beat0_data[22]``, 1,340 markers on 681 nets after the third
+attempt, and the round in a session of its own took them to none (1,630,
+209, 190, 17, 5, 5 and 0). On the round's extraction
+(``reports/7_eco_1_after.txt``)::
+
+    worst slack max -6.2
+    worst slack min 3.3
+    wire2164/A                            320.00  386.08  -66.08 (VIOLATED)
+    (4 pins over 320 ps)
+    g_tile[4].u_tile/scan_in[0] (gt_tile) 1480.4 1486.5   -6.2 (VIOLATED)
+
+The setup miss is the path that read -2.5 ps on the final stage: from the
+port ``scan_in[4]`` at the west of the south edge, around the PLL hole,
+through six repeaters to tile 4 in the east. Its budget counts from a hub
+register at 770.3 ps, and its slowest stage is the 100 um wire from
+``wire4820`` to ``wire4819`` (104.8 ps with the buffer). The setup repair
+made no move on it in either round. At 4c483be the last round splits the
+longest wire (over 30 ps) of each path left under the setup margin
+(flow/escallonia_gt/eco_last.tcl).
+
+Second ECO round, GDS and sign-off (4c483be)
+--------------------------------------------
+
+The second round (``7_eco``, 1,834 s) split eight nets for their extracted
+slew and the setup path's longest wire::
+
+    ECO: setup -6.1 ps at g_tile[4].u_tile/scan_in[0]: net4820 (58.0 ps from wire4820/Y) split at (332.1, 30.7) um
+    [INFO RSZ-0032] Inserted 2 hold buffers.
+    ECO: 11 cells new, moved or resized, 22 nets to route again
+
+Its route ended with no marker (216, 2, 2, 0). On its extraction
+(``reports/7_eco_after.txt``): worst setup slack +23.1 ps
+(``scan_in[0]`` of tile 4), worst hold slack +11.6 ps (``cfg_valid`` of
+tile 7), no pin over the slew limit; 34,411 cells, 12.2% SLVT, 69.6% of
+the core. The GDS took 37 s.
+
+``signoff run signoff/escallonia_gt.toml --record -j 8`` on it
+(runs/reports/escallonia_gt-1.2-signoff.txt) gave SIGNOFF FAIL, 27 passed,
+with setup +23.8 ps, hold +11.6 ps and 96.6 mW, and two failures:
+
+* ``crossings``: in the shift mode, ``core_rst_n`` into
+  ``u_reset_sync.sample_first`` has no ``[[crossing]]`` entry (the
+  configuration lists the reset crossing for the functional mode only).
+* ``ir``: a static drop of 2.03% on VDD (14.2 mV at
+  ``clock_tile_pad6_428771``) against the 2% limit.
+
+The project's checks on the same database: ``top-final-check``,
+``top-scan`` and ``top-scan-fail``, ``top-abstract-check`` and its
+``-fail`` passed. ``top-clock`` failed as the plan's offset and the FF
+spread predict: SS passes (tiles' registers -12.0 ps from the hub's),
+TT fails (+29.3 ps against 15 ps), FF fails on the tile clock pins'
+spread (28.8 ps against 25 ps). ``netlist-latency`` ran 100 crossings
+at 50 cycles each, but none of the 100 words matched the model; the cause
+was not looked at. ``make handoff`` stopped in the top's timing views:
+the sign-off command's SDC script refuses to unset the input delay of
+``scan_en``, which the functional SDC now times from both clocks with a
+reference pin; flow/scripts/views.tcl now leaves out the input delays of
+a port that the SDC times against two clocks, and a view written so at SS
+on this database (in a scratch folder, by hand) passed the script's own
+comparison with write_timing_model. Since the hand-off did not run, the
+hand-off SDC check, flat timing (it needs the sign-off run's parasitics
+and ran before them) and the model check did not run on this build.
+
+``make pictures`` drew the top from ``7_eco``
+(runs/pictures/escallonia_gt-1.2-eco.png, written by ``make pictures`` at
+4c483be and copied under this name).

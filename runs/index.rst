@@ -298,3 +298,13 @@ tree. Hold, overflow and DRC stay empty until the stage that measures them.
      - 0 markers after detailed route
      - 170,433 (die)
      - escallonia_gt-route-5.rst
+   * - top, release 1.2, ECO rounds, GDS and sign-off of the rebuilt top
+     - 4c483be
+     - 7_eco (extracted), sign-off
+     - +23.8 (sign-off)
+     - 0
+     - +11.6 (sign-off, FF)
+     - 0
+     - 0 markers; SIGNOFF FAIL (crossings, ir), 27 passed
+     - 170,433 (die)
+     - escallonia_gt-route-5.rst

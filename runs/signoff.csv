@@ -2,19 +2,19 @@ name,figure,value
 escallonia_gt,bench_cycles_per_crossing,25
 escallonia_gt,bench_latency_cycles,50
 escallonia_gt,bench_latency_spread_cycles,0
-escallonia_gt,cell_area_um2,5260.51
+escallonia_gt,cell_area_um2,5290.62
 escallonia_gt,core_area_um2,166831
 escallonia_gt,die_area_um2,170433
-escallonia_gt,excepted_endpoints,552
-escallonia_gt,exceptions,14
-escallonia_gt,hold_slack_ns,0.000188
-escallonia_gt,max_delays_ns,1.8
+escallonia_gt,excepted_endpoints,15846
+escallonia_gt,exceptions,15
+escallonia_gt,hold_slack_ns,0.011628
+escallonia_gt,max_delays_ns,11.8
 escallonia_gt,period_ns,1
-escallonia_gt,power_mw,86.8667
-escallonia_gt,setup_slack_ns,0.040145
+escallonia_gt,power_mw,96.5687
+escallonia_gt,setup_slack_ns,0.023759
 escallonia_gt,synth_cells,21643
-escallonia_gt,timed_endpoints,26788
-escallonia_gt,wire_length_um,622680
+escallonia_gt,timed_endpoints,32014
+escallonia_gt,wire_length_um,625603
 gt_tile,cell_area_um2,4225.3
 gt_tile,core_area_um2,6538.37
 gt_tile,die_area_um2,6899.02

@@ -160,12 +160,26 @@ foreach lib $libs {
 # exceptions from a port (an asynchronous reset's max_delay) go as well: a
 # model holds only checks against its clock pins, which are measured at the
 # registers, and the level above constrains the port as it needs.
+# The input delays of a port that the SDC times against two clocks
+# (-add_delay, the top's scan_en) go as well: they count from a reference
+# pin, which the sign-off command's script refuses to unset, and the
+# measurements below give such a pin a delay from one clock at a time.
 set source [open $::env(VIEW_SDC)]
 set constraints [read $source]
 close $source
+set two_clocks {}
+foreach line [split $constraints "\n"] {
+  if {[regexp {^\s*set_input_delay\M.*-add_delay.*(\[get_ports [^]]+\])\s*$} $line -> ports]} {
+    lappend two_clocks $ports
+  }
+}
 set kept {}
 foreach line [split $constraints "\n"] {
-  if {![regexp {^\s*(set_driving_cell|set_case_analysis|set_load)\M} $line]
+  set dropped 0
+  if {[regexp {^\s*set_input_delay\M.*(\[get_ports [^]]+\])\s*$} $line -> ports] && $ports in $two_clocks} {
+    set dropped 1
+  }
+  if {!$dropped && ![regexp {^\s*(set_driving_cell|set_case_analysis|set_load)\M} $line]
       && ![regexp {^\s*set_(max_delay|min_delay|false_path|multicycle_path)\M.*-from \[get_ports } $line]} {
     lappend kept $line
   }

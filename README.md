@@ -69,7 +69,7 @@ release 1.0's. Release 1.2's are from the runs named in its column.
 |---|---|---|---|---|
 | throughput | 1 crossing / 25 cycles | 25 cycles | 25 cycles (top bench, CI at 2206feb) | top bench `+test=workload` in the top's sign-off run |
 | latency, RTL | at most 60 cycles, same for every crossing | 50 cycles, spread 0 | 50 cycles, spread 0 (top bench, CI at 2206feb) | top bench `+test=workload`, top sign-off run |
-| latency, final netlists | same for every crossing, within 60 | 50 cycles for all 100 crossings, 100 of 100 words match (485,064 cells) | not measured yet | `make netlist-latency`, runs/reports/escallonia_gt-netlist-latency.txt |
+| latency, final netlists | same for every crossing, within 60 | 50 cycles for all 100 crossings, 100 of 100 words match (485,064 cells) | FAIL: 50 cycles for all 100 crossings, 0 of 100 words match the model (cause not found) | `make netlist-latency`, runs/reports/escallonia_gt-netlist-latency.txt |
 | clocks and modes | `core_clk` 1.0 GHz, `fab_clk` 250 MHz; `func` and `shift` at SS, TT and FF | both clocks at their periods in both modes, every corner timed | not measured yet | both sign-off runs |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 27 passed (fifth layout, built by `make tile-gds` at 6953c18; runs/reports/gt_tile-1.2-signoff.txt); the fourth layout failed only the die goal | runs/reports/gt_tile-signoff.txt, runs/reports/gt_tile-1.2-signoff.txt |
 | tile setup, SS 0.63 V 100 C, 5% OCV | slack >= 0 | +15.8 ps | +24.4 ps, `bc_type[0]` into `objects_a[83]` | runs/reports/gt_tile-signoff.txt |
@@ -84,28 +84,28 @@ release 1.0's. Release 1.2's are from the runs named in its column.
 | coverage, lines and branches | 90% at each level | tile 100%/100%, top 100%/100% | both levels pass (CI at 2206feb); tile 100%/100% at 7c90238 | both sign-off runs |
 | mutants | all at least 85%, control at least 70% | tile 30/30, 20/20; top 29/30, 20/20 (survivor 13 is shown equivalent in the bench notes) | both levels pass (CI at 2206feb); tile 30/30, 20/20 at 7c90238 | both sign-off runs |
 | four-state run | no control output unknown after reset | PASS, 907 core and 230 fabric cycles | PASS, 907 core and 230 fabric cycles (CI at 2206feb) | `make four-state` |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | not measured yet | runs/reports/escallonia_gt-signoff.txt |
-| top setup, SS 0.63 V 100 C, 5% OCV | slack >= 0 | +40.1 ps, broadcast bit 86 into tile 15 (tile views); outputs +68.4 ps (`ro_first`) | not measured yet | top sign-off run |
-| top hold, FF | slack >= 0 | +0.2 ps, broadcast bit 107 into tile 2 (tile views) | not measured yet | top sign-off run |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF FAIL, 27 passed; failed: crossings (reset in the shift mode unlisted), ir (runs/reports/escallonia_gt-1.2-signoff.txt) | runs/reports/escallonia_gt-signoff.txt |
+| top setup, SS 0.63 V 100 C, 5% OCV | slack >= 0 | +40.1 ps, broadcast bit 86 into tile 15 (tile views); outputs +68.4 ps (`ro_first`) | +23.8 ps (sign-off); `scan_in[4]` into tile 4 at +23.1 ps in the ECO's own report | top sign-off run |
+| top hold, FF | slack >= 0 | +0.2 ps, broadcast bit 107 into tile 2 (tile views) | +11.6 ps (sign-off) | top sign-off run |
 | top slew | Liberty and SDC limits (320 ps) | 0 pins over at SS, TT and FF; worst 295.7 ps at SS (`wire1985/A`) | not measured yet | top sign-off run |
 | port budgets | object inputs 400 ps, `alg_*` 450 ps, `ro_*` 500 ps, AHB 2.0 ns, scan 400 ps (SDC) | met: worst output setup +68.4 ps at SS (`ro_first`), worst input hold +27.2 ps at SS (`obj_tau_data[11]`); the top's views match the routed top within 0.05 ps at all 487 ports at SS and FF | not measured yet | top sign-off run; `make model-check` |
 | top port register skew | at most 50 ps | 17.0 ps SS, 16.7 ps TT, 16.5 ps FF | not measured yet | top sign-off run (clocks) |
-| top IR drop | at most 2% (its share of 3%) | 1.75% VDD, 1.49% VSS | not measured yet | top sign-off run |
+| top IR drop | at most 2% (its share of 3%) | 1.75% VDD, 1.49% VSS | 2.03% VDD, a miss (14.2 mV at `clock_tile_pad6_428771`) | top sign-off run |
 | top outline | about 1.4:1, long side west-east, at most 171,500 um2 | 491.616 x 346.680 um, 1.42:1, 170,433 um2 | not measured yet | `make top-final-check`; top sign-off run (goals) |
 | PLL keep-out | 50 x 60 um, south edge east of centre, no cells or M1-M7 routing | (253.854, 0) to (303.854, 60), no cell, obstruction on M1 to M7 | not measured yet | `make top-final-check` |
 | channels | at most 12 um | 11.88 um | not measured yet | doc/plan.rst |
 | routing layers | tile M1-M6, top to M7, M8 and M9 for power | no signal net above M7, supply on M9 | not measured yet | top sign-off run (routing); `make top-final-check` |
-| top SLVT share | at most 35% | 12.3% | not measured yet | `make top-final-check` |
+| top SLVT share | at most 35% | 12.3% | 12.2% | `make top-final-check` |
 | top clock trees | tile clock pins within 25 ps, hub registers within 50 ps (plan) | tile pins 3.3 ps at SS (461.8 to 465.1 ps), 14.3 ps at TT, 22.6 ps at FF; hub registers 34.6 / 29.5 / 26.3 ps; clock-pin slew 44.0 ps at TT | on the final stage, before the ECO rounds (runs/escallonia_gt-route-5.rst): tile pins 2.3 ps at SS (484.1 to 486.5 ps), 18.9 ps at TT, 28.8 ps at FF (over 25); hub registers 28.7 / 23.1 / 21.7 ps; clock-pin slew 36.9 ps at TT | `make top-clock`, runs/reports/escallonia_gt-clock.txt |
-| top scan | every chain shifts | 16 core chains of 3,796-3,797 flops through the tiles, fabric chain of 110, PASS | not measured yet | `make top-scan`, runs/reports/escallonia_gt-scan.txt |
+| top scan | every chain shifts | 16 core chains of 3,796-3,797 flops through the tiles, fabric chain of 110, PASS | 16 core chains of 3,882, fabric chain of 110, PASS | `make top-scan`, runs/reports/escallonia_gt-scan.txt |
 | flat timing | no negative slack in either mode at SS or FF, running-best loops in all 16 instances | setup +37.7 ps at SS (func), hold +0.0 ps at FF in both modes (broadcast bit 107 into tile 2; the check fails below zero), TNS 0; every running-best loop +312.1 ps | not measured yet | `make flat-timing`, runs/reports/escallonia_gt-flat-timing.txt |
 | detailed routing | no marker | tile 0 after its route, top 0 after its route, its clock balance and both ECO rounds; the tile's ECO route kept 569 spacing markers on clock nets under the tree builder's double-spacing rule, none against the technology LEF's rules | not measured yet | run records (runs/gt_tile-route-1.rst, runs/escallonia_gt-route-4.rst); both sign-off runs (routing) |
 | DRC | the kit's deck | both levels pass (the top on 350 of its 1,750 windows, as the deck samples them) | not measured yet | both sign-off runs |
-| top power, workload at TT |  | 86.9 mW (each tile 5.25 mW) | not measured yet | top sign-off run |
+| top power, workload at TT |  | 86.9 mW (each tile 5.25 mW) | 96.6 mW (each tile 5.85 mW) | top sign-off run |
 | `TILE_TYPES` written while the tile works | the crossing in flight on one type pair, each with its own objects | the same fault as release 1.2's first RTL: a crossing can mix pairs | the tile bench's TILE_TYPES case passes (0 crossings on the new pair, 75 on the old, 45 alike); it fails on the RTL before 870fbfd | tile bench `+test=tables` |
 | hub-to-tile clock offset | the tiles' registers within 15 ps of the hub's on the mean, at SS and TT (plan) | missed: hub registers 646.8 ps at SS (`make top-clock`), tiles' registers 671.4 to 674.7 ps (`make flat-timing`), 24.6 to 27.9 ps apart | missed at TT on the final stage, before the ECO rounds (the report's script on `6_final`, runs/escallonia_gt-route-5.rst): tiles' registers -11.9 ps from the hub's at SS (met), +29.4 ps at TT (missed), +55.1 ps at FF (reported). Cause: the tiles' clock path carries the H-tree's long wires, whose delay changes little between corners, so the two corners differ by 41.3 ps, more than the 30 ps that ±15 ps leaves | `make top-clock` (`top-clock-fail` with the tiles stated 40 ps late) |
 | `scan_en` in the shift mode | setup and hold with the 2.0 ns shift budget | not timed in any mode (held by case analysis) | not measured yet; the SDC passes the early checks (CI) | top sign-off run, shift mode |
-| hand-off abstract | PLL hole free of obstructions on M1 to M7 | obstructed on M1 to M7 | not measured yet | `make top-abstract-check` (`-fail` on a copy with M4 over the block) |
+| hand-off abstract | PLL hole free of obstructions on M1 to M7 | obstructed on M1 to M7 | free: `make top-abstract-check` passed on the views' LEF of 7_eco; the hand-off folder itself was not written | `make top-abstract-check` (`-fail` on a copy with M4 over the block) |
 | hand-off SDCs | every mode of both levels in plain SDC | both shift SDCs source the sign-off command's script | not measured yet | `make handoff-sdc-check` (`-fail` on a copy that sources it) |
 | boundary hold in flat timing | at least +5 ps at FF across every tile boundary, both modes (plan) | +0.0 ps (broadcast bit 107 into tile 2) | not measured yet | `make flat-timing` |
 
@@ -119,22 +119,17 @@ registers 24.6 to 27.9 ps ahead of the tiles' at SS against the plan's
 hole, and hand-off SDCs that source the sign-off command's script.
 Weaknesses and steps not taken:
 
-- Release 1.2's top was built once through its clock balance after
-  routing (0 markers; 11.9 ps from the tiles' registers to the hub's on the
-  mean at SS, by the stage's own extraction) and its final stage (setup
-  -2.5 ps, hold -15.8 ps, 5 pins over the slew limit before the ECO rounds;
-  runs/escallonia_gt-route-5.rst). Its first ECO round did not finish: its
-  third route attempt left 1,340 markers, and the machine was restarted
-  during their marker round. The build folder was then lost with the
-  machine. The tile was built again with the same figures and sign-off
-  (runs/gt_tile-route-2.rst), and the top's stages are being built again
-  from the tile's views: at the landing they had reached the clock
-  balance, with the same figures as the first build through detailed
-  route (0 markers). Its ECO rounds and sign-off,
-  `make top-clock` (with the offset), flat timing with the 5 ps boundary
-  hold target, the model check, the netlist latency, scan shift, the
-  hand-off and its checks, and the release run with its tag are still to
-  be done.
+- Release 1.2's top was built through its ECO rounds and GDS at 4c483be
+  (runs/escallonia_gt-route-5.rst) and is not signed off: its sign-off
+  run failed on the reset crossing in the shift mode, which the
+  configuration lists for the functional mode only, and on a 2.03% static
+  drop on VDD against 2%. `make netlist-latency` matched none of its 100
+  words with the model (cause not found). `make handoff` stopped in the
+  top's timing views on `scan_en`'s two-clock input delays; the views
+  script is mended after that run (a view written by hand at SS passed its
+  own comparison), but the hand-off, its SDC check, flat timing with the
+  5 ps boundary hold target and the model check did not run on this
+  build, nor did the release run or its tag.
 - Release 1.2's tile starts at 59.6% utilization in release 1.1's outline,
   against the requirements' 58% (`signoff/pending`): at 58% its die is
   over the locked 6,950 um2.
@@ -164,12 +159,12 @@ Weaknesses and steps not taken:
   strips the nets on cells that abut its new cells ahead of its route
   (`row_neighbour_nets`, flow/escallonia_gt/reroute.tcl); it did not
   prevent those stops. The ECO rounds do not call it.
-- The first ECO round of release 1.2 counted 3,414 cells new, moved or
-  resized and 6,600 nets to route again, where it had inserted 112 hold
-  buffers and sized about a dozen repeaters; which step makes the count is
-  not known. The round now prints what each repair step and the
-  legalization changed (flow/escallonia_gt/eco.tcl), but has not run
-  with it yet.
+- The first ECO round of release 1.2 inserts 3,403 hold buffers (most in
+  front of the hub's scan-in pins) to bring 3,185 endpoints to its 15 ps
+  margin, although the repair's message reads 112; the round then routes
+  6,600 nets, and its route stops twice on `DRT-1231` on readout register
+  D pins before its markers go to none in a session of their own
+  (8,385 s in all).
 - The DRC deck ran on 350 of release 1.1's top's 1,750 windows, as the
   sign-off command samples them; the other windows were not run.
 - The abstract and hand-off SDC checks were tried on small databases only.
