@@ -383,3 +383,8 @@ and ran before them) and the model check did not run on this build.
 ``make pictures`` drew the top from ``7_eco``
 (runs/pictures/escallonia_gt-1.2-eco.png, written by ``make pictures`` at
 4c483be and copied under this name).
+
+At 0027c67 ``make handoff NUM_CORES=6`` wrote the hand-off from ``7_eco``
+(about 17 minutes), and ``make handoff-sdc-check`` (every mode of both
+levels, plain SDC), ``handoff-sdc-check-fail`` and ``top-abstract-check``
+on the hand-off LEF passed.

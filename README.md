@@ -105,8 +105,8 @@ release 1.0's. Release 1.2's are from the runs named in its column.
 | `TILE_TYPES` written while the tile works | the crossing in flight on one type pair, each with its own objects | the same fault as release 1.2's first RTL: a crossing can mix pairs | the tile bench's TILE_TYPES case passes (0 crossings on the new pair, 75 on the old, 45 alike); it fails on the RTL before 870fbfd | tile bench `+test=tables` |
 | hub-to-tile clock offset | the tiles' registers within 15 ps of the hub's on the mean, at SS and TT (plan) | missed: hub registers 646.8 ps at SS (`make top-clock`), tiles' registers 671.4 to 674.7 ps (`make flat-timing`), 24.6 to 27.9 ps apart | missed at TT on the final stage, before the ECO rounds (the report's script on `6_final`, runs/escallonia_gt-route-5.rst): tiles' registers -11.9 ps from the hub's at SS (met), +29.4 ps at TT (missed), +55.1 ps at FF (reported). Cause: the tiles' clock path carries the H-tree's long wires, whose delay changes little between corners, so the two corners differ by 41.3 ps, more than the 30 ps that ±15 ps leaves | `make top-clock` (`top-clock-fail` with the tiles stated 40 ps late) |
 | `scan_en` in the shift mode | setup and hold with the 2.0 ns shift budget | not timed in any mode (held by case analysis) | not measured yet; the SDC passes the early checks (CI) | top sign-off run, shift mode |
-| hand-off abstract | PLL hole free of obstructions on M1 to M7 | obstructed on M1 to M7 | free: `make top-abstract-check` passed on the views' LEF of 7_eco; the hand-off folder itself was not written | `make top-abstract-check` (`-fail` on a copy with M4 over the block) |
-| hand-off SDCs | every mode of both levels in plain SDC | both shift SDCs source the sign-off command's script | not measured yet | `make handoff-sdc-check` (`-fail` on a copy that sources it) |
+| hand-off abstract | PLL hole free of obstructions on M1 to M7 | obstructed on M1 to M7 | free: `make top-abstract-check` passed on the hand-off LEF written at 0027c67 from 7_eco | `make top-abstract-check` (`-fail` on a copy with M4 over the block) |
+| hand-off SDCs | every mode of both levels in plain SDC | both shift SDCs source the sign-off command's script | plain: `make handoff-sdc-check` passed on the hand-off written at 0027c67 from 7_eco, and its `-fail` copy failed | `make handoff-sdc-check` (`-fail` on a copy that sources it) |
 | boundary hold in flat timing | at least +5 ps at FF across every tile boundary, both modes (plan) | +0.0 ps (broadcast bit 107 into tile 2) | not measured yet | `make flat-timing` |
 
 ## Open items
@@ -126,10 +126,10 @@ Weaknesses and steps not taken:
   drop on VDD against 2%. `make netlist-latency` matched none of its 100
   words with the model (cause not found). `make handoff` stopped in the
   top's timing views on `scan_en`'s two-clock input delays; the views
-  script is mended after that run (a view written by hand at SS passed its
-  own comparison), but the hand-off, its SDC check, flat timing with the
-  5 ps boundary hold target and the model check did not run on this
-  build, nor did the release run or its tag.
+  script is mended after that run, and `make handoff` at 0027c67 then
+  wrote the hand-off, whose SDC and abstract checks passed. Flat timing
+  with the 5 ps boundary hold target and the model check did not run on
+  this build, nor did the release run or its tag.
 - Release 1.2's tile starts at 59.6% utilization in release 1.1's outline,
   against the requirements' 58% (`signoff/pending`): at 58% its die is
   over the locked 6,950 um2.
